@@ -1,0 +1,236 @@
+Kadina-FDE interface
+====================
+
+This page gives what is seen at the ports and registers of ``fde_top``,
+enough to verify the block from outside. The specification gives the
+arithmetic and the internal schedules.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Edge
+     - Use
+   * - ``clk``
+     - 1
+     - in
+     -
+     - north
+     - sample clock, 1.0 GHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - north
+     - sample-domain reset, active low
+   * - ``hclk``
+     - 1
+     - in
+     -
+     - north
+     - fabric clock, 500 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - 1
+     - in
+     - async
+     - north
+     - fabric-domain reset, active low
+   * - ``ahb_*``
+     -
+     -
+     - ``hclk``
+     - north
+     - AHB-Lite slave (below)
+   * - ``bin<b>_valid``, ``bin<b>_i``, ``bin<b>_q``
+     - 1, 16, 16
+     - in
+     - ``clk``
+     - south
+     - beam *b* input, one valid every four cycles
+   * - ``bout<b>_valid``, ``bout<b>_i``, ``bout<b>_q``
+     - 1, 16, 16
+     - out
+     - ``clk``
+     - south
+     - beam *b* output
+   * - ``lpbk_valid``, ``lpbk_i``, ``lpbk_q``
+     - 1, 16, 16
+     - in
+     - ``clk``
+     - south
+     - loop-back capture of the beam that ``lpbk_sel`` names
+   * - ``lpbk_sel``
+     - 2
+     - out
+     - ``clk``
+     - south
+     - beam to be switched onto the loop-back
+   * - ``scan_en``, ``scan_mode``
+     - 1, 1
+     - in
+     - ``clk``
+     - north
+     - scan enable and test mode, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - ``SCAN_CHAINS``
+     - in, out
+     - chain's clock
+     - north
+     - scan chains
+
+Streams
+-------
+
+A stream sample is 16-bit two's complement I and Q with a valid. The router
+drives one valid every four cycles at any phase of its choice. The block
+re-times each input to its frame (see the specification, Framing) and never
+back-pressures.
+
+- The first valid after the sample-domain reset sets the stream's phase.
+- A valid at another phase is dropped and sets the stream's PHASE status bit.
+  Four consecutive valids at one new phase relock the stream (RELOCK bit),
+  and the fourth is used.
+- A frame slot without a sample takes a zero sample and sets the MISSING bit.
+- Valids before the reset's initialization is done are ignored.
+
+Each output stream gives one valid every four cycles from the first block
+period onwards, at a fixed cycle of the frame, whatever the input does. The
+first two block periods carry zeros from initialization. The latency from ``bin<b>`` to ``bout<b>``, port registers included,
+is ``LATENCY_CYCLES`` plus the stream's phase offset (0 to 3 cycles), as given
+in the specification.
+
+Loop-back. ``lpbk_sel`` names the beam whose capture window is open or comes
+next. It changes in the cycle after a window's last loop-back sample is
+taken, so the switch outside has 768 cycles before the next window opens.
+The loop-back input is framed like a beam input, with its own status bits.
+
+AHB-Lite slave
+--------------
+
+The slave accepts 32-bit accesses (``ahb_hsize`` = 2) at word-aligned
+addresses. ``ahb_htrans`` IDLE and BUSY get a zero-wait OKAY. Every register
+but ``ID`` lives in the sample domain, so an access to it crosses to ``clk``
+and back, and the slave holds ``ahb_hreadyout`` low until the access is done
+(typically 6 to 8 ``hclk`` cycles). The value read is the one in effect in
+the sample domain when the access was served, and a write is in effect when
+its OKAY is given.
+
+An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low, both
+with ``ahb_hresp`` high. ERROR is given, and the access has no effect, for:
+
+- a size other than 32 bits, or an address that is not word-aligned;
+- an address outside the map, or a write to a read-only register;
+- any access but ``ID`` while the sample domain is in reset or its
+  initialization is not done;
+- an access that is pending when the sample-domain reset is asserted.
+
+``ahb_hrdata`` is zero except in the last cycle of an OKAY read.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x46440E01
+     - [31:16] 0x4644, [15:8] ``COEF_W``, [7:0] revision 1
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [3:0] ``ADAPT_EN``, adaptation enable of beam 0 to 3
+   * - 0x008
+     - ``STEP``
+     - RW
+     - 0
+     - [15:0] step size of the tap update
+   * - 0x00C
+     - ``ALIGN``
+     - RW
+     - 0
+     - [8:0] loop-back samples skipped before a capture window
+   * - 0x010
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``INIT_DONE`` (RO); [7:4] ``IN_MISSING``; [11:8] ``IN_PHASE``;
+       [15:12] ``IN_RELOCK``; [16] ``LPBK_MISSING``; [17] ``LPBK_PHASE``;
+       [18] ``LPBK_RELOCK``; [23:20] ``SKIP``, an update not run because its
+       capture was not valid
+   * - 0x014
+     - ``UPDATES``
+     - RO
+     - 0
+     - [8b+7:8b] weight sets sent to beam *b*, modulo 256
+   * - 0x018
+     - ``FRAME``
+     - RO
+     - 0
+     - [15:0] global block count *g*, modulo 65536
+   * - 0x020 to 0x02C
+     - ``CH_DATA0`` to ``CH_DATA3``
+     - RW
+     - 0
+     - channel estimate of bin *k* + 64 *j* for ``CH_DATAj``: [31:16] I,
+       [15:0] Q, 16-bit coefficient fields (1.0 = 0x4000)
+   * - 0x030
+     - ``CH_ADDR``
+     - WO
+     -
+     - [7:6] beam, [5:0] *k*; the write stores ``CH_DATA0`` to ``CH_DATA3``
+       as one table word
+
+Unused bits read as zero and are ignored on write. Writing ``CH_ADDR`` while
+an update reads the channel-estimate table is allowed: the table write waits
+for a cycle that the update leaves free (at most two cycles), and the update
+uses the old or the new word of that address depending on which comes first.
+The order is free, and software that needs a defined estimate for an update
+writes the table while adaptation of that beam is off.
+
+A write to ``ALIGN`` or to a beam's ``ADAPT_EN`` marks the captures in flight
+as not valid, so the next update that it could disturb is skipped (``SKIP``)
+or not run.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Other domain
+   * - ``rst_n`` alone
+     - 40 ns
+     - every sample-domain register, the frame, every partition; then runs
+       initialization
+     - a pending AHB access ends with ERROR; later sample-domain accesses get
+       ERROR until ``INIT_DONE``
+   * - ``hresetn`` alone
+     - 20 ns
+     - the AHB slave and its side of the crossing
+     - streams and adaptation go on; a write in flight takes effect or not,
+       and the order is free
+   * - both
+     - 40 ns
+     - everything
+     -
+
+After ``rst_n`` rises, the first frame starts a fixed number of cycles later,
+initialization takes about 300 cycles, and ``INIT_DONE`` reads as 1 once it is
+over.
