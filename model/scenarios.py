@@ -1,0 +1,699 @@
+#!/usr/bin/env python3
+"""Top-level testbench scenarios: pin-level stimulus and the model's outputs.
+
+Each scenario is written to tb/vectors/NAME/ in the formats that
+tb/README.rst describes. Times are rising edges of clk counted from the first
+output valid after the release of rst_n (edge 0). The block arithmetic comes
+from fde_model and the transmit chain from scenario.Chain; this file only
+places samples and events in time, using the frame constants of fde_pkg.
+"""
+
+import argparse
+import os
+import re
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import fde_model as fm
+import scenario as sc
+
+
+
+def package_values(path=fm.PACKAGE_PATH):
+    """Every integer localparam of fde_pkg, expressions evaluated in order."""
+    values = {}
+    pattern = re.compile(r"localparam\s+[^=]*?\b(\w+)\s*=\s*([^;]+);")
+    with open(path) as source:
+        text = re.sub(r"//[^\n]*", "", source.read())
+    for name, expression in pattern.findall(text):
+        expression = re.sub(r"\d*'([bdh])([0-9a-fA-F_]+)",
+                            lambda m: str(int(m.group(2).replace("_", ""),
+                                              {"b": 2, "d": 10, "h": 16}[m.group(1)])),
+                            expression)
+        expression = expression.replace("/", "//")
+        try:
+            values[name] = int(eval(expression, {"__builtins__": {}}, dict(values)))
+        except (NameError, SyntaxError, TypeError):
+            pass
+    return values
+
+
+PKG = package_values()
+BLOCK = PKG["BLOCK_CYCLES"]
+SLOTS = fm.NEW_SAMPLES
+
+# Frame cycle of edge 0 (the first output valid), and a pin edge's frame
+# cycle as the framer counts it (one port register later)
+FRAME_OF_EDGE0 = PKG["TOP_OUT_FIRST"] - 2 * BLOCK
+FRAMER_DELAY = 1
+WINDOW_PHASE = PKG["FRAME_SLOT_PHASE"]
+OUTPUT_SLOT0 = 2 * SLOTS
+
+# Assumed delays that the register crossing and the error pipeline add; the
+# generator requires every decision to hold for a margin around them
+WRITE_DELAY = 12
+WRITE_MARGIN = 64
+ERROR_DELAY = 8
+ERROR_MARGIN = 16
+
+MARK = (16000, -16000)
+
+# Register map
+CTRL = 0x004
+STEP = 0x008
+ALIGN = 0x00C
+STATUS = 0x010
+UPDATES = 0x014
+CH_DATA0 = 0x020
+CH_ADDR = 0x030
+
+WRITE = 1
+READ = 2
+
+
+def quantize(value):
+    """Complex tap to 1.14 fixed point, rounded half up."""
+    return (int(np.floor(value.real * 16384 + 0.5)),
+            int(np.floor(value.imag * 16384 + 0.5)))
+
+
+def beam_taps(beam):
+    """Transmit chain of one beam: 0.9 x [1, (0.12+0.05j) j^b, -0.04]."""
+    second = (0.12 + 0.05j) * (1j ** beam)
+    return [quantize(0.9 * t) for t in (1.0, second, -0.04)]
+
+
+def chain_of(taps, delay):
+    exact = tuple((re + 1j * im) / 16384 for re, im in taps)
+    return sc.Chain(taps=exact, gain=1.0, delay=delay)
+
+
+def invert16(value):
+    return -np.asarray(value, dtype=np.int64) - 1
+
+
+@dataclass
+class Event:
+    kind: int
+    at: int
+    addr: int
+    data: int = 0
+    mask: int = 0xFFFFFFFF
+    what: str = ""
+
+
+@dataclass
+class Scenario:
+    name: str
+    end: int
+    seed: int = 1
+    entries: int = 0
+    in_base: int = 2
+    lb_base: int = 3
+    align: int = 0
+    delay: int = 0
+    step: int = 0
+    phases: tuple = (0, 1, 2, 3)
+    marks: dict = field(default_factory=dict)
+    phase_moves: dict = field(default_factory=dict)
+    drops: dict = field(default_factory=dict)
+    extras: dict = field(default_factory=dict)
+    lb_events: list = field(default_factory=list)
+    events: list = field(default_factory=list)
+    adapt_beams: int = 0
+    converge_db: int = 0
+    poll: int = 0
+    update_max: int = 0
+    phase_beam: int = 0xFF
+    phase_shift: int = 0
+    pre_valids: int = 0
+    base_block: int = 0
+
+
+# Stimulus
+
+def stimulus(scn):
+    """Input samples, valid words and framer-cycle streams of the four beams."""
+    rng = np.random.default_rng(scn.seed)
+    beams = []
+    for beam in range(4):
+        data = sc.make_input("qam16", rng, scn.entries)
+        for entry in scn.marks.get(beam, []):
+            data[:, entry] = MARK
+        phase = np.full(scn.entries, scn.phases[beam])
+        for entry, new_phase in scn.phase_moves.get(beam, []):
+            phase[entry:] = new_phase
+        main = np.ones(scn.entries, dtype=bool)
+        for first, count in scn.drops.get(beam, []):
+            main[first:first + count] = False
+        extra = np.zeros(scn.entries, dtype=bool)
+        extra_phase = np.zeros(scn.entries, dtype=np.int64)
+        for entry, cycle in scn.extras.get(beam, []):
+            extra[entry] = True
+            extra_phase[entry] = cycle
+        beams.append(dict(data=data, phase=phase, main=main, extra=extra,
+                          extra_phase=extra_phase))
+    return beams
+
+
+def input_words(stim):
+    words = fm.pack(stim["data"], 16)
+    return [(int(x) << 38) | (int(xp) << 36) | (int(m) << 34) | (int(p) << 32) | w
+            for w, m, p, x, xp in zip(words, stim["main"], stim["phase"],
+                                      stim["extra"], stim["extra_phase"])]
+
+
+def framer_cycle(edge):
+    return edge + FRAME_OF_EDGE0 + FRAMER_DELAY
+
+
+def input_stream(scn, stim, cycles):
+    """Per framer cycle: valid and sample of one beam input."""
+    valid = np.zeros(cycles, dtype=bool)
+    data = np.zeros((2, cycles), dtype=np.int64)
+    for entry in range(scn.entries):
+        base = scn.in_base + 4 * entry
+        for present, cycle, value in (
+                (stim["main"][entry], stim["phase"][entry], stim["data"][:, entry]),
+                (stim["extra"][entry], stim["extra_phase"][entry],
+                 invert16(stim["data"][:, entry]))):
+            if not present:
+                continue
+            at = framer_cycle(base + int(cycle))
+            if at < cycles:
+                if valid[at]:
+                    raise ValueError("%s: two valids in one cycle" % scn.name)
+                valid[at] = True
+                data[:, at] = value
+    return valid, data
+
+
+def frame(valid, data, slot_count):
+    """Run the model's framer slot by slot, keeping per-slot status events."""
+    framer = fm.Framer()
+    slots = np.zeros((2, slot_count), dtype=np.int64)
+    missing = np.zeros(slot_count, dtype=bool)
+    phase_event = np.zeros(slot_count, dtype=bool)
+    relock_event = np.zeros(slot_count, dtype=bool)
+    for slot in range(slot_count):
+        taken = False
+        for cycle in range(max(1, 4 * slot - 3), 4 * slot + 1):
+            if cycle >= len(valid) or not valid[cycle]:
+                continue
+            framer.status_phase = False
+            framer.status_relock = False
+            if framer.accept(cycle, True):
+                slots[:, slot] = data[:, cycle]
+                taken = True
+            phase_event[slot] |= framer.status_phase
+            relock_event[slot] |= framer.status_relock
+        if not taken and framer.locked:
+            missing[slot] = True
+    return slots, missing, phase_event, relock_event
+
+
+# Loop-back pin stream
+
+def loopback_pins(scn, sample_count):
+    """Per loop-back sample m: list of (edge, sample index, inverted)."""
+    phase = 0
+    pins = []
+    moves = sorted((e[1], e[2]) for e in scn.lb_events if e[0] == 3)
+    for m in range(sample_count):
+        for start, new_phase in moves:
+            if start <= m:
+                phase = new_phase
+        dropped = any(e[0] == 1 and e[1] <= m < e[1] + e[2] for e in scn.lb_events)
+        if not dropped:
+            pins.append((scn.lb_base + 4 * m + phase, m, False))
+        for e in scn.lb_events:
+            if e[0] == 2 and e[1] == m:
+                pins.append((scn.lb_base + 4 * m + e[2], m, True))
+    return pins
+
+
+# Timing of captures and updates
+
+def local_cycle(frame_cycle):
+    return (frame_cycle - PKG["FRM_PIPE"]) % BLOCK
+
+
+def send_cycle(start):
+    """Cycle of the weight-send stage after the hold of the busy window."""
+    send = start + PKG["UPDATE_SEND"]
+    first = PKG["UPDATE_SEND_HOLD_FIRST"]
+    last = PKG["UPDATE_SEND_HOLD_LAST"]
+    while first <= local_cycle(send) <= last:
+        send += 1
+    return send
+
+
+def applied_block(send):
+    """First block that uses the weights of a send at this cycle."""
+    landed = send + PKG["ADAPT_SEND_LAND"] + fm.POINTS // 2 - 1
+    period = (landed - PKG["FRM_PIPE"] - PKG["BEAM_WEIGHT_BUSY_FIRST"]) // BLOCK + 1
+    return period - 1
+
+
+@dataclass
+class Capture:
+    beam: int
+    block: int
+    slots: np.ndarray
+    close: int
+    start: int
+    send: int
+    done: int
+    applied: int
+    run: bool = False
+    skip: bool = False
+
+
+def capture_plan(scn, block_count):
+    captures = []
+    for block in range(block_count):
+        beam = fm.captured_beam(block)
+        if beam is None:
+            continue
+        first_output = block * BLOCK + PKG["TOP_OUT_FIRST"]
+        slots = fm.window_slots(first_output, scn.align, WINDOW_PHASE)
+        close = 4 * int(slots[-1]) + WINDOW_PHASE
+        start = close + ERROR_DELAY
+        send = send_cycle(start)
+        applied = applied_block(send)
+        for shift in (-ERROR_MARGIN, ERROR_MARGIN):
+            if applied_block(send_cycle(start + shift)) != applied:
+                raise ValueError("%s: update of block %d applies at a block that "
+                                 "depends on the error pipeline" % (scn.name, block))
+        done = send + PKG["UPDATE_DONE"]
+        captures.append(Capture(beam, block, slots, close, start, send, done,
+                                applied))
+    return captures
+
+
+def check_clear(scn, when, moments, what):
+    for moment in moments:
+        if abs(when - moment) < WRITE_MARGIN:
+            raise ValueError("%s: %s at frame cycle %d is within %d cycles of "
+                             "frame cycle %d" % (scn.name, what, when, WRITE_MARGIN,
+                                                 moment))
+
+
+# Closed-loop simulation
+
+def simulate(scn, stims):
+    config = fm.Config.from_package()
+    end_cycle = scn.end + FRAME_OF_EDGE0
+    block_count = end_cycle // BLOCK + 2
+    slot_count = block_count * SLOTS
+    cycles = 4 * slot_count + 8
+
+    # Input framers
+    inputs = []
+    for beam in range(4):
+        valid, data = input_stream(scn, stims[beam], cycles)
+        inputs.append(frame(valid, data, slot_count))
+
+    # Register writes in frame cycles
+    writes = [(e.at + FRAME_OF_EDGE0 + WRITE_DELAY, e) for e in scn.events
+              if e.kind == WRITE and e.at]
+    enable_changes = [[] for _ in range(4)]
+    enable = 0
+    enables = [(0, 0)]
+    align_writes = []
+    steps = [(0, 0)]
+    channel = [fm.unity_field() for _ in range(4)]
+    channel_writes = []
+    ch_data = [0, 0, 0, 0]
+    def value_at(history, when):
+        value = history[0][1]
+        for moment, new in history:
+            if moment <= when:
+                value = new
+        return value
+
+    def channel_at(beam, when):
+        table = fm.unity_field().copy()
+        for moment, which, k, words in channel_writes:
+            if which == beam and moment <= when:
+                for j in range(4):
+                    table[0, k + 64 * j] = np.int64(np.int16(words[j] >> 16))
+                    table[1, k + 64 * j] = np.int64(np.int16(words[j] & 0xFFFF))
+        return table
+
+    timed_seen = False
+    for e in scn.events:
+        if e.kind != WRITE:
+            continue
+        timed_seen |= e.at != 0
+        when = e.at + FRAME_OF_EDGE0 + WRITE_DELAY if e.at else 0
+        if timed_seen and not e.at and not CH_DATA0 <= e.addr <= CH_ADDR:
+            raise ValueError("%s: untimed write of 0x%03x after a timed event"
+                             % (scn.name, e.addr))
+        if e.addr == CTRL:
+            for beam in range(4):
+                if ((e.data ^ enable) >> beam) & 1:
+                    enable_changes[beam].append(when)
+            enable = e.data & 0xF
+            enables.append((when, enable))
+        elif e.addr == ALIGN:
+            align_writes.append(when)
+            if e.at and (e.data & 0x1FF) != scn.align:
+                raise ValueError("%s: ALIGN changes mid-run" % scn.name)
+        elif e.addr == STEP:
+            steps.append((when, e.data & 0xFFFF))
+        elif CH_DATA0 <= e.addr < CH_ADDR:
+            ch_data[(e.addr - CH_DATA0) // 4] = e.data
+        elif e.addr == CH_ADDR:
+            if timed_seen and not e.at:
+                table = channel_at((e.data >> 6) & 3, 1 << 40)
+                k = e.data & 63
+                old = [((int(table[0, k + 64 * j]) & 0xFFFF) << 16)
+                       | (int(table[1, k + 64 * j]) & 0xFFFF) for j in range(4)]
+                if old != ch_data:
+                    raise ValueError("%s: untimed channel write that changes the "
+                                     "table after a timed event" % scn.name)
+            channel_writes.append((when, (e.data >> 6) & 3, e.data & 63,
+                                   list(ch_data)))
+
+    # Loop-back framer: which sample lands in which slot
+    pins = loopback_pins(scn, slot_count)
+    lb_valid = np.zeros(cycles, dtype=bool)
+    lb_index = np.zeros((2, cycles), dtype=np.int64)
+    for edge, m, inverted in pins:
+        at = framer_cycle(edge)
+        if at < cycles:
+            lb_valid[at] = True
+            lb_index[:, at] = (-1 - m if inverted else m, 0)
+    lb_slots, lb_missing, lb_phase, lb_relock = frame(lb_valid, lb_index, slot_count)
+    captures = capture_plan(scn, block_count)
+    for cap in captures:
+        capture_start = cap.block * BLOCK - 4
+        moments = [capture_start, cap.close, cap.start]
+        for when, e in writes:
+            if e.addr in (CTRL, ALIGN):
+                check_clear(scn, when, moments, "write of 0x%03x" % e.addr)
+        valid = cap.block >= 0
+        for when in align_writes + enable_changes[cap.beam]:
+            if capture_start <= when <= cap.close:
+                valid = False
+        slots = cap.slots
+        if slots[-1] >= slot_count or lb_missing[slots].any() or lb_phase[slots].any():
+            valid = False
+        enabled = (value_at(enables, cap.start) >> cap.beam) & 1
+        cap.run = bool(enabled and valid)
+        cap.skip = bool(enabled and not valid)
+
+    for when, value in steps[1:]:
+        for cap in captures:
+            if cap.run and cap.start - WRITE_MARGIN < when < cap.done + WRITE_MARGIN:
+                raise ValueError("%s: STEP write at frame cycle %d during the update "
+                                 "of block %d" % (scn.name, when, cap.block))
+
+    # Beams block by block, with each update's weights from its block on
+    beams = [fm.Beam(config) for _ in range(4)]
+    adaptation = fm.Adaptation(config)
+    outputs = [np.zeros((2, OUTPUT_SLOT0 + slot_count), dtype=np.int64) for _ in range(4)]
+    chained = [None] * 4
+    spectra = {}
+    pending = sorted((c for c in captures if c.run), key=lambda c: c.applied)
+    for block in range(block_count):
+        for cap in [c for c in pending if c.applied == block]:
+            indices = lb_slots[0, cap.slots]
+            if np.abs(indices).max() - scn.delay >= OUTPUT_SLOT0 + block * SLOTS:
+                raise ValueError("%s: update of block %d applies before its window "
+                                 "is filtered" % (scn.name, cap.block))
+            z = np.zeros((2, SLOTS), dtype=np.int64)
+            for i, index in enumerate(indices):
+                m = -1 - index if index < 0 else index
+                source = m - scn.delay
+                if source >= 0:
+                    z[:, i] = chained[cap.beam][:, source]
+                    if index < 0:
+                        z[:, i] = invert16(z[:, i])
+            d = inputs[cap.beam][0][:, cap.block * SLOTS:(cap.block + 1) * SLOTS]
+            error = fm.error_sample(d, z)
+            adaptation.channel[cap.beam] = channel_at(cap.beam, cap.start)
+            weights = adaptation.update(cap.beam, error, spectra[(cap.beam, cap.block)],
+                                        value_at(steps, cap.start))
+            beams[cap.beam].write_weights(weights)
+        for beam in range(4):
+            segment = inputs[beam][0][:, block * SLOTS:(block + 1) * SLOTS]
+            y16, spectrum = beams[beam].run_block(segment)
+            spectra[(beam, block)] = spectrum
+            first = OUTPUT_SLOT0 + block * SLOTS
+            outputs[beam][:, first:first + SLOTS] = y16
+            chain = chain_of(beam_taps(beam), 0)
+            chained[beam] = chain.run(outputs[beam][:, :first + SLOTS])
+
+    return dict(inputs=inputs, outputs=outputs, captures=captures,
+                lb=(lb_missing, lb_phase, lb_relock), enables=enables)
+
+
+# Expected register values at read events
+
+def expected_reads(scn, result):
+    """Fill STATUS and UPDATES reads from the simulated events."""
+    clears = []
+    for e in scn.events:
+        when = e.at + FRAME_OF_EDGE0 + WRITE_DELAY
+        if e.kind == WRITE and e.addr == STATUS:
+            clears.append((when, e.data))
+        if e.kind != READ or e.what not in ("status", "updates"):
+            continue
+        moments = []
+        value = 0
+        if e.what == "status":
+            value = 1
+            bits = []
+            for beam in range(4):
+                missing, phase, relock = result["inputs"][beam][1:]
+                bits += [(4 + beam, missing), (8 + beam, phase), (12 + beam, relock)]
+            lb_missing, lb_phase, lb_relock = result["lb"]
+            bits += [(16, lb_missing), (17, lb_phase), (18, lb_relock)]
+            for bit, flags in bits:
+                set_at = 4 * np.flatnonzero(flags) + 1
+                since = max([c for c, mask in clears if (mask >> bit) & 1 and c < when]
+                            or [-1])
+                moments += [s for s in set_at if abs(s - when) < WRITE_MARGIN
+                            or abs(s - since) < WRITE_MARGIN]
+                if ((set_at > since) & (set_at < when)).any():
+                    value |= 1 << bit
+            for cap in result["captures"]:
+                if cap.skip:
+                    since = max([c for c, mask in clears
+                                 if (mask >> (20 + cap.beam)) & 1 and c < when] or [-1])
+                    moments += [cap.start]
+                    if since < cap.start < when:
+                        value |= 1 << (20 + cap.beam)
+        else:
+            for cap in result["captures"]:
+                moments.append(cap.done)
+                if cap.run and cap.done < when:
+                    value += 1 << (8 * cap.beam)
+        check_clear(scn, when, moments, "read of %s" % e.what)
+        e.data = value
+
+
+# Files
+
+def write_scenario(scn, root, with_model=True):
+    folder = os.path.join(root, scn.name)
+    os.makedirs(folder, exist_ok=True)
+    stims = stimulus(scn)
+    outputs_count = 0
+    if with_model:
+        result = simulate(scn, stims)
+        expected_reads(scn, result)
+        outputs_count = (scn.end - 64) // 4
+        for beam in range(4):
+            words = fm.pack(result["outputs"][beam][:, :outputs_count], 16)
+            write_words(os.path.join(folder, "exp%d.hex" % beam), words, 32)
+        summary(scn, result)
+    for beam in range(4):
+        write_words(os.path.join(folder, "in%d.hex" % beam), input_words(stims[beam]), 40)
+    events = [(e.kind << 120) | (e.at << 96) | (e.addr << 64)
+              | ((e.data & 0xFFFFFFFF) << 32) | (e.mask & 0xFFFFFFFF) for e in scn.events]
+    write_words(os.path.join(folder, "ahb.hex"), events, 128)
+    lb_words = [(kind << 60) | (start << 32) | arg for kind, start, arg in scn.lb_events]
+    write_words(os.path.join(folder, "lbev.hex"), lb_words, 64)
+    param = [0] * 64
+    param[0] = 1
+    param[1] = outputs_count
+    param[2] = scn.entries
+    param[3] = scn.in_base
+    param[4] = scn.lb_base
+    param[5] = scn.delay
+    param[6] = len(scn.events)
+    param[7] = len(scn.lb_events)
+    param[8] = scn.end
+    param[9] = 0
+    param[10] = scn.adapt_beams
+    param[11] = scn.converge_db
+    param[12] = scn.poll
+    param[13] = scn.update_max
+    param[14] = scn.phase_beam
+    param[15] = scn.phase_shift & 0xFFFFFFFF
+    param[16] = scn.pre_valids
+    param[17] = scn.base_block
+    for beam in range(4):
+        for k, (re, im) in enumerate(beam_taps(beam)):
+            param[20 + 6 * beam + 2 * k] = re & 0xFFFFFFFF
+            param[21 + 6 * beam + 2 * k] = im & 0xFFFFFFFF
+    write_words(os.path.join(folder, "param.hex"), param, 32)
+
+
+def write_words(path, words, bits):
+    digits = (bits + 3) // 4
+    with open(path, "w") as out:
+        for word in words:
+            out.write("%0*x\n" % (digits, int(word) & ((1 << bits) - 1)))
+
+
+def summary(scn, result):
+    runs = [c for c in result["captures"] if c.run]
+    skips = [c for c in result["captures"] if c.skip]
+    print("%s: %d updates, %d skipped" % (scn.name, len(runs), len(skips)))
+    for cap in runs + skips:
+        print("  beam %d block %3d %s, window closes at edge %6d, applied from block %d"
+              % (cap.beam, cap.block, "run " if cap.run else "skip",
+                 cap.close - FRAME_OF_EDGE0, cap.applied))
+
+
+# Scenarios
+
+def block_edge(block, offset=BLOCK // 2):
+    """Edge at a point of a frame block period, counted from edge 0."""
+    return block * BLOCK + offset - FRAME_OF_EDGE0
+
+
+def channel_events(beams, at=0):
+    """Channel estimates of the beams' transmit chains, written word by word."""
+    config = fm.Config.from_package()
+    events = []
+    for beam in beams:
+        response = chain_of(beam_taps(beam), 0).response()
+        words = fm.channel_words(sc.channel_field(response, config))
+        for k, word in enumerate(words):
+            for j in range(4):
+                events.append(Event(WRITE, at, CH_DATA0 + 4 * j,
+                                    (word >> (96 - 32 * j)) & 0xFFFFFFFF))
+            events.append(Event(WRITE, at, CH_ADDR, (beam << 6) | k))
+            at = 0
+    return events
+
+
+def status_read(at):
+    return Event(READ, at, STATUS, what="status")
+
+
+def updates_read(at):
+    return Event(READ, at, UPDATES, what="updates")
+
+
+def scenario_pass():
+    end = 5 * BLOCK
+    return Scenario("pass", end=end, seed=11, entries=end // 4 + 64,
+                    marks={b: [300] for b in range(4)})
+
+
+def scenario_workload():
+    end = block_edge(62, 0)
+    align = 40
+    events = [Event(WRITE, 0, STEP, 8192), Event(WRITE, 0, ALIGN, align)]
+    events += channel_events(range(4))
+    events += [Event(WRITE, block_edge(36), CTRL, 0xF),
+               status_read(block_edge(61, 600))]
+    return Scenario("workload", end=end, seed=1, entries=end // 4 + 64,
+                    align=align, delay=align - 1, step=8192,
+                    marks={b: [400] for b in range(4)}, events=events,
+                    adapt_beams=0xF, converge_db=6, poll=256, update_max=8,
+                    base_block=30)
+
+
+def scenario_align(align, seed):
+    end = block_edge(34, 0)
+    events = [Event(WRITE, 0, STEP, 8192), Event(WRITE, 0, ALIGN, align),
+              Event(WRITE, block_edge(2), CTRL, 0xF),
+              updates_read(block_edge(33, 600))]
+    return Scenario("align%d" % align, end=end, seed=seed, entries=end // 4 + 64,
+                    align=align, delay=max(align - 1, 0), step=8192,
+                    marks={b: [100] for b in range(4)}, events=events,
+                    adapt_beams=0xF, converge_db=6 if align else 0, poll=256,
+                    update_max=8, base_block=4)
+
+
+def scenario_stream():
+    end = 8 * BLOCK
+    events = [status_read(block_edge(5, 100)),
+              Event(WRITE, block_edge(5, 400), STATUS, 0xFFFFFFFF),
+              status_read(block_edge(6, 100))]
+    return Scenario(
+        "stream", end=end, seed=21, entries=end // 4 + 64,
+        phases=(1, 0, 2, 3),
+        marks={0: [600, 1000]},
+        phase_moves={0: [(800, 3)], 3: [(700, 1), (703, 3), (704, 1), (707, 3)]},
+        drops={1: [(700, 1), (900, 3)]},
+        extras={2: [(650, 0), (950, 3)]},
+        events=events, phase_beam=0, phase_shift=2, pre_valids=120)
+
+
+def scenario_lpbk():
+    end = block_edge(36, 0)
+    align = 40
+    events = [Event(WRITE, 0, STEP, 8192), Event(WRITE, 0, ALIGN, align),
+              Event(WRITE, block_edge(2), CTRL, 0xF),
+              Event(WRITE, block_edge(27, 200), ALIGN, align),
+              status_read(block_edge(35, 300)),
+              updates_read(block_edge(35, 400))]
+    lb_events = [(1, 192 * 17 + 100, 1),
+                 (1, 192 * 20, 400), (3, 192 * 20 + 400, 2),
+                 (2, 192 * 23 + 50, 1)]
+    return Scenario("lpbk", end=end, seed=31, entries=end // 4 + 64,
+                    align=align, delay=align - 1, step=8192,
+                    marks={b: [100] for b in range(4)}, events=events,
+                    lb_events=lb_events, poll=256)
+
+
+def scenario_step():
+    end = block_edge(34, 0)
+    events = [Event(WRITE, 0, STEP, 1), Event(WRITE, 0, ALIGN, 40)]
+    events += channel_events([3])
+    events += [Event(WRITE, block_edge(12), CTRL, 0xF),
+               Event(WRITE, block_edge(20, 50), STEP, 0xFFFF)]
+    for beam in range(3):
+        events += channel_events([beam])
+    events += [updates_read(block_edge(33, 600))]
+    return Scenario("step", end=end, seed=41, entries=end // 4 + 64, align=40,
+                    delay=39, step=1, marks={b: [100] for b in range(4)},
+                    events=events, adapt_beams=0x7, poll=256, update_max=8)
+
+
+SCENARIOS = {
+    "pass": scenario_pass,
+    "workload": scenario_workload,
+    "align0": lambda: scenario_align(0, 2),
+    "align300": lambda: scenario_align(300, 3),
+    "align511": lambda: scenario_align(511, 4),
+    "stream": scenario_stream,
+    "lpbk": scenario_lpbk,
+    "step": scenario_step,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("names", nargs="*", default=sorted(SCENARIOS))
+    parser.add_argument("--out", default=os.path.join(fm.MODEL_DIR, "..", "tb", "vectors"))
+    parser.add_argument("--stimulus-only", action="store_true")
+    args = parser.parse_args()
+    for name in args.names:
+        write_scenario(SCENARIOS[name](), args.out, not args.stimulus_only)
+
+
+if __name__ == "__main__":
+    main()
