@@ -1,0 +1,164 @@
+# Synthesis, layout, views and sign-off of every level; targets are STAGE-LEVEL, LEVEL, lint, sim, early and signoff
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+VIEWS := $(BUILD)/views
+PARTITIONS := fde_beam fde_adapt
+LEVELS := $(PARTITIONS) fde_top
+STAGES := floorplan pdn place_global place_detail cts route final
+
+RTL_PACKAGES := rtl/fde_pkg.sv $(filter-out rtl/fde_pkg.sv,$(wildcard rtl/*_pkg.sv))
+RTL := $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODELS := $(sort $(wildcard tb/models/*.sv))
+BENCH := $(filter-out $(MODELS),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+
+# Views of a hardened partition, as the top's layout and sign-off read them
+view_files = $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).lib $(VIEWS)/$(1)/$(1)_typical.lib $(VIEWS)/$(1)/$(1)_fast.lib
+TOP_VIEWS := $(foreach p,$(PARTITIONS),$(call view_files,$(p)))
+
+.PHONY: all lint sim early signoff clean FORCE $(LEVELS)
+
+all: $(LEVELS)
+
+FORCE:
+
+# A stage reruns when the content of its inputs or its command changes, not
+# their dates: its stamp holds a hash of both and is rewritten only when that
+# hash moves.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(subst ',,$(strip $(1)))'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis at the slow corner; the top takes the partitions' views once they exist
+define synth_level
+$(BUILD)/$(1)/synth.stamp: $(RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $(if $(filter fde_top,$(1)),$(wildcard $(VIEWS)/*/*.lib)) FORCE
+	$$(call stamp,$$(call synth_run,$(1),$(BUILD)/$(1)/synth,$(2)))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.stamp
+	@mkdir -p $$(@D)
+	$$(call synth_run,$(1),$$(@D),$(2)) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	cp constraints/$(1).sdc $$(@D)/$(1).sdc
+
+$(BUILD)/$(1)/synth/$(1).sdc: $(BUILD)/$(1)/synth/$(1).v ;
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+.PHONY: synth-$(1)
+endef
+
+$(foreach l,$(PARTITIONS),$(eval $(call synth_level,$(l),)))
+$(eval $(call synth_level,fde_top,$(foreach p,$(PARTITIONS),$(wildcard $(VIEWS)/$(p)/$(p).lib))))
+
+# Layout stages: flow/STAGE.tcl reads IN and writes OUT (.odb, with a .def
+# beside it); flow/common.tcl and flow/LEVEL.tcl hold the shared and the
+# level's settings.
+define layout_stage
+$(BUILD)/$(1)/$(2).stamp: $(3) $(BUILD)/$(1)/synth/$(1).sdc flow/$(2).tcl flow/common.tcl flow/$(1).tcl $(if $(filter fde_top,$(1)),$(TOP_VIEWS)) FORCE
+	$$(call stamp,$(2) $(1) $(3))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) IN=$(3) OUT=$$@ SDC=$(BUILD)/$(1)/synth/$(1).sdc BLOCK_VIEWS=$(VIEWS) \
+	  $$(call pnr_run,flow/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log) > /dev/null
+
+$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(2)-$(1)
+endef
+
+# Each stage reads the one before it
+after_pdn := floorplan
+after_place_global := pdn
+after_place_detail := place_global
+after_cts := place_detail
+after_route := cts
+after_final := route
+stage_input = $(if $(after_$(2)),$(BUILD)/$(1)/$(after_$(2)).odb,$(BUILD)/$(1)/synth/$(1).v)
+
+$(foreach l,$(LEVELS),$(foreach s,$(STAGES),$(eval $(call layout_stage,$(l),$(s),$(call stage_input,$(l),$(s))))))
+
+$(foreach l,$(LEVELS),$(eval place-$(l): place_detail-$(l)))
+$(foreach l,$(LEVELS),$(eval .PHONY: place-$(l)))
+
+# GDS: the kit's cells and SRAMs (and the partitions at the top) merged into
+# the final DEF by KLayout
+GDS_MERGE = klayout -zz -rd def=$(1) -rd out=$(2) -rd views=$(VIEWS) -r flow/gds.py
+
+define gds_level
+$(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.odb flow/gds.py $(if $(filter fde_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)) FORCE
+	$$(call stamp,gds $(1))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
+	$$(call GDS_MERGE,$(BUILD)/$(1)/final.def,$$@) > $(BUILD)/$(1)/logs/gds.log 2>&1
+
+gds-$(1): $(BUILD)/$(1)/final.gds
+$(1): gds-$(1)
+.PHONY: gds-$(1)
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call gds_level,$(l))))
+
+# Partition views for the top: flow/abstract.tcl writes OUT as LEF and the
+# timing model beside it, in one session for each corner
+define views_level
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb flow/abstract.tcl flow/common.tcl flow/$(1).tcl FORCE
+	$$(call stamp,views $(1))
+
+$(call view_files,$(1)) &: $(BUILD)/$(1)/views.stamp
+	@mkdir -p $(VIEWS)/$(1)
+	for corner in slow typical fast; do \
+	  out=$(VIEWS)/$(1)/$(1)_$$$$corner.lef; \
+	  [ $$$$corner = slow ] && out=$(VIEWS)/$(1)/$(1).lef; \
+	  LEVEL=$(1) IN=$(BUILD)/$(1)/final.odb OUT=$$$$out SDC=$(BUILD)/$(1)/synth/$(1).sdc VIEW_CORNER=$$$$corner \
+	    $$(call pnr_run,flow/abstract.tcl,$(BUILD)/$(1)/logs/abstract_$$$$corner.log) > /dev/null || exit 1; \
+	done
+
+views-$(1): $(call view_files,$(1))
+$(1): views-$(1)
+.PHONY: views-$(1)
+endef
+
+$(foreach p,$(PARTITIONS),$(eval $(call views_level,$(p))))
+
+# RTL lint, and the testbench on the RTL in Verilator as sign-off runs it
+lint:
+	verilator --lint-only --timing --top-module fde_top $(RTL) $(MODELS)
+
+sim:
+	@mkdir -p $(BUILD)/sim
+	verilator --binary --timing -j 4 --Mdir $(BUILD)/sim/obj --top-module fde_tb $(RTL) $(MODELS) $(BENCH) > $(BUILD)/sim/build.log
+	$(BUILD)/sim/obj/Vfde_tb +test=workload | tee $(BUILD)/sim/workload.log | tail -5
+	grep -q '^BENCH PASS' $(BUILD)/sim/workload.log
+
+# Each level's constraints held to its limits before layout, on the global
+# placement where there is one and else on the synthesized netlist
+early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v)
+	status=0; \
+	for level in $(LEVELS); do \
+	  design=$(BUILD)/$$level/place_global.def; \
+	  [ -f $$design ] || design=$(BUILD)/$$level/synth/$$level.v; \
+	  signoff run signoff/$$level.toml --early $$design || status=1; \
+	done; \
+	exit $$status
+
+# Every level to GDS, then sign-off of each, partitions first since the top
+# needs their verdicts
+SIGNOFF_SCRIPTS :=
+
+signoff: $(LEVELS)
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml || status=1; \
+	done; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $$script || status=1; \
+	done; \
+	exit $$status
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) views sim)

@@ -1,0 +1,66 @@
+# Adaptation partition, modes func and shift (ps, fF)
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# Sample clock
+if {$mode eq "shift"} {
+  set period 10000
+} else {
+  set period 1000
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Planned arrival of the top's tree at this clock pin
+set_clock_latency -source 280 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so they get 10% each way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
+
+# Drivers and loads of the top's repeaters
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+if {$mode eq "func"} {
+  # Functional mode, scan idle
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source /opt/signoff/sdc.tcl
+set clock_at [at_mean_arrival clk]
+
+# Every port is registered just inside the block, so the top takes 800 ps of
+# an input's cycle and 750 ps of an output's
+set inputs [get_ports {rst_n frm_* cfg_* err_* ch_* sp_data*}]
+set outputs [get_ports {sp_rd sp_beam* sp_addr* wt_* sts_*}]
+set_input_delay {*}$clock_at -max 800 $inputs
+set_input_delay {*}$clock_at -min 0 $inputs
+set_output_delay {*}$clock_at -max 750 $outputs
+set_output_delay {*}$clock_at -min 0 $outputs
+
+# Scan chains, 4 ns of each cycle outside while they shift and the data budget
+# otherwise
+if {$mode eq "shift"} {
+  set scan_inputs [get_ports {scan_en scan_in*}]
+  set scan_input_budget 4000
+  set scan_output_budget 4000
+} else {
+  set scan_inputs [get_ports scan_in*]
+  set scan_input_budget 800
+  set scan_output_budget 750
+}
+set_input_delay {*}$clock_at -max $scan_input_budget $scan_inputs
+set_input_delay {*}$clock_at -min 0 $scan_inputs
+set_output_delay {*}$clock_at -max $scan_output_budget [get_ports scan_out*]
+set_output_delay {*}$clock_at -min 0 [get_ports scan_out*]

@@ -1,0 +1,71 @@
+# Sign-off of the adaptation partition
+include = "signoff/fde_adapt.limits.toml"
+design = "designs/fde_adapt.json"
+
+[files]
+synth = "build/fde_adapt/synth/fde_adapt.v"
+def = "build/fde_adapt/final.def"
+gds = "build/fde_adapt/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fde_adapt.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fde_adapt.sdc"]
+
+# Port budgets, derived in the specification's section on budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Kit SRAMs, with the project's models
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Scan is added after the floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Bits that the number formats fix at COEF_W = 14
+[[allow]]
+what = "constant_output"
+names = ["wt_data[0]", "wt_data[1]", "wt_data[16]", "wt_data[17]", "wt_data[32]", "wt_data[33]", "wt_data[48]", "wt_data[49]"]
+reason = "a weight fills the top COEF_W bits of its 16-bit field, so at 14 bits the two low bits of each field are 0"
+
+[[allow]]
+what = "unread_input"
+names = ["sp_data[0]", "sp_data[16]", "sp_data[32]", "sp_data[48]"]
+reason = "a 16-bit field is rounded to COEF_W = 14 bits by adding 2 and dropping two bits, so its lowest bit cannot change the result"
