@@ -1,0 +1,49 @@
+# Beam partition, four identical R0 instances at the top
+# (sizes derived under Floorplan in the specification)
+
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Outline: the width is five feed pitches of the top's M7 straps, the
+# height follows from the area at 52%
+set core_width 51.840
+set utilization 0.52
+
+# Row keep-out around SRAMs: room for the pin escapes on M4 and the hold buffers at the pins
+set halo_x 1.08
+set halo_y 0.54
+
+# Input ring and output memory at the south end above the stream pins, weight and capture
+# memories at the north end below the adaptation pins, working banks beside the engine
+proc place_macros {} {
+  set banks [macros_of fakeram7_64x28]
+  stack_macros west east south [macros_matching *u_ring*]
+  stack_macros east west south [macros_matching *u_out*]
+  stack_macros west east middle [lrange $banks 0 3]
+  stack_macros east west middle [lrange $banks 4 7]
+  stack_macros west east north [macros_matching *u_weight*]
+  stack_macros east west north [macros_matching *u_capture*]
+}
+
+# Streams on the south edge, input under the ring and output under the output memory.
+# Adaptation side on the north edge, weights over the weight memory and spectrum reads over
+# the capture memory, clock in the middle. Positions are shares of the edge.
+proc place_ports {} {
+  place_edge_pins south 0.02 0.47 {bin_valid bin_i* bin_q*}
+  place_edge_pins south 0.53 0.98 {bout_valid bout_i* bout_q*}
+  place_edge_pins north 0.02 0.45 {wt_valid wt_addr* wt_data*}
+  place_edge_pins north 0.455 0.495 {rst_n frm_block frm_capture sts_init_done scan_en}
+  place_edge_pins north 0.5 0.5 {clk}
+  place_edge_pins north 0.505 0.545 {scan_in* scan_out*}
+  place_edge_pins north 0.55 0.98 {sp_rd sp_addr* sp_data*}
+}
+
+# Power: M5 and M6 straps, supply pins on M6. The top lands its M7 straps on every M6 strap
+# at its feed pitch, which holds the drop along M6 within the partition's share.
+set strap_pitch_m5 5.4
+set strap_pitch_m6 5.4
+
+# Scan chains by clock, as many as the RTL declares
+set scan_chains {clk 8}
+
+set place_density 0.60

@@ -1,0 +1,138 @@
+# Top: four beams and the adaptation partition in one row between the south strip and the
+# north channel (sizes derived under Floorplan in the specification)
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+set blocks {fde_beam fde_adapt}
+
+set halo_x 1.08
+set halo_y 0.54
+
+# M7 straps land on the partitions' M6 straps at this pitch. The beams stand at multiples of
+# it, so all four see their feed points at the same places.
+set feed_pitch_m7 10.368
+
+# Outline 1.6 wide to 1 high. The columns beside the adaptation partition carry the clock
+# trunk and the north-south nets; their width puts beam 2 at 21 feed pitches.
+set aspect 1.6
+set column_width 7.344
+set south_strip 6.48
+set least_north_channel 10.0
+
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [list [to_um [$master getWidth]] [to_um [$master getHeight]]]
+}
+
+proc top_outline {} {
+  lassign [master_size fde_beam] beam_width beam_height
+  lassign [master_size fde_adapt] adapt_width adapt_height
+  lassign [master_size fakeram_256x64] sram_width sram_height
+  set width [expr {4 * $beam_width + $adapt_width + 2 * $::column_width}]
+  set middle [expr {max($beam_height, $adapt_height + $sram_height + 2 * $::halo_y)}]
+  set height [snap_up [expr {$width / $::aspect}] $::row_height]
+  set north [expr {$height - $::south_strip - $middle}]
+  if {$north < $::least_north_channel} {
+    error [format "north channel of %.2f um is below %.1f um at a %.1f outline" $north $::least_north_channel $::aspect]
+  }
+  puts [format "top outline %.3f x %.3f um, partitions %.3f um high, north channel %.2f um" \
+    $width $height $middle $north]
+  set box [list 0 0 $width $height]
+  return [list $box $box]
+}
+
+# Beams 0 and 1 west of the adaptation partition, 2 and 3 east of it, all R0 on the south
+# strip. The adaptation partition meets the beams' north edges, and the reference delay sits
+# below it with its pins turned to the middle.
+proc place_macros {} {
+  lassign [master_size fde_beam] beam_width beam_height
+  lassign [master_size fde_adapt] adapt_width adapt_height
+  set beams [macros_of fde_beam]
+  set adapt [lindex [macros_of fde_adapt] 0]
+  set adapt_x [expr {2 * $beam_width + $::column_width}]
+  set east_x [expr {$adapt_x + $adapt_width + $::column_width}]
+  set beam_x [list 0.0 $beam_width $east_x [expr {$east_x + $beam_width}]]
+  foreach beam $beams x $beam_x {
+    set pitches [expr {$x / $::feed_pitch_m7}]
+    if {abs($pitches - round($pitches)) > 1e-6} {
+      error "beam [$beam getName] at $x um is off the feed pitch"
+    }
+    place_macro -macro_name [$beam getName] -location [list $x $::south_strip] -orientation R0 -exact
+  }
+  set adapt_y [expr {$::south_strip + $beam_height - $adapt_height}]
+  place_macro -macro_name [$adapt getName] -location [list $adapt_x $adapt_y] -orientation R0 -exact
+
+  # The columns keep their rows for the clock trunk and the repeaters of north-south nets
+  set top [expr {$::south_strip + $beam_height}]
+  foreach x [list [expr {2 * $beam_width}] [expr {$adapt_x + $adapt_width}]] {
+    create_blockage -region [list $x $::south_strip [expr {$x + $::column_width}] $top] -soft
+  }
+
+  lassign [master_size fakeram_256x64] sram_width sram_height
+  set reference [macros_matching *u_refdelay*]
+  stack_macros $adapt_x east $::south_strip [lrange $reference 0 0]
+  stack_macros [expr {$adapt_x + $adapt_width - $sram_width}] west $::south_strip [lrange $reference 1 1]
+}
+
+# Centres of a partition's westmost and eastmost pins
+proc block_pin_span {inst pattern} {
+  set centres {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend centres [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$centres] [tcl::mathfunc::max {*}$centres]]
+}
+
+# Each port straight above or below the partition pin that it meets. Returns the ports
+# that meet none.
+proc place_over_block_pins {edge patterns} {
+  set others {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      set net [$::block findNet [get_full_name [get_nets -of_objects $port]]]
+      set x ""
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set box [$iterm getBBox]
+          set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+      }
+      if {$x eq ""} {
+        lappend others [get_full_name $port]
+      } else {
+        spread_pins $edge $x $x [list [get_full_name $port]]
+      }
+    }
+  }
+  return $others
+}
+
+# Every stream under its beam's own pins, in the same order, so that each runs straight
+# north through its port registers. The loop-back enters below the reference delay.
+# AHB, clocks and scan on the north edge, sample clock in the middle. The top's own chains
+# stand east of the adaptation partition's scan pins.
+proc place_ports {} {
+  set index 0
+  foreach beam [macros_of fde_beam] {
+    spread_pins south {*}[block_pin_span $beam bin_*] [list bin${index}_valid bin${index}_i* bin${index}_q*]
+    spread_pins south {*}[block_pin_span $beam bout_*] [list bout${index}_valid bout${index}_i* bout${index}_q*]
+    incr index
+  }
+  set die [$::block getDieArea]
+  set middle [expr {[to_um [$die dx]] / 2.0}]
+  spread_pins south [expr {$middle - 16.0}] [expr {$middle + 16.0}] {lpbk_valid lpbk_i* lpbk_q* lpbk_sel*}
+
+  spread_pins north [expr {$middle - 48.0}] [expr {$middle - 2.0}] {hclk hresetn ahb_*}
+  spread_pins north [expr {$middle - 1.0}] [expr {$middle - 1.0}] {rst_n}
+  spread_pins north $middle $middle {clk}
+  set own_chains [place_over_block_pins north {scan_in* scan_out*}]
+  spread_pins north [expr {$middle + 6.0}] [expr {$middle + 11.0}] [concat {scan_en scan_mode} $own_chains]
+}
+
+# Scan chains by clock, as many as the RTL declares
+set scan_chains {clk 3 hclk 1}
+
+set place_density 0.60

@@ -1,0 +1,34 @@
+# Layout picture of one stage, drawn by OpenROAD from the stage's DEF
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+}
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach sram {fakeram7_64x28 fakeram7_128x64 fakeram7_256x34 fakeram_256x128 fakeram_256x64} {
+  read_lef $platform_dir/lef/$sram.lef
+}
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  foreach folder [glob -nocomplain -type d [file join $::env(BLOCK_VIEWS) *]] {
+    set lef [file join $folder [file tail $folder].lef]
+    if {[file exists $lef]} {
+      read_lef $lef
+    }
+  }
+}
+read_def $::env(IN)
+
+# Macros, pins and the density of the cells; supply straps and taps off
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set longest [expr {max([$die dx], [$die dy]) / double($dbu)}]
+save_image -resolution [expr {min($longest / 1000.0, 0.2)}] \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {Layers/M6 false} \
+  $::env(OUT)
