@@ -64,7 +64,7 @@
       "tb/fde_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.g_beam[0].u_beam",
+    "instance": "dut.u_beam0",
     "plusargs": [
       "+test=workload"
     ]

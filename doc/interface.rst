@@ -96,7 +96,8 @@ back-pressures.
 - A valid at another phase is dropped and sets the stream's PHASE status bit.
   Four consecutive valids at one new phase relock the stream (RELOCK bit),
   and the fourth is used.
-- A frame slot without a sample takes a zero sample and sets the MISSING bit.
+- Once the stream has locked, a frame slot without a sample takes a zero
+  sample and sets the MISSING bit. Before lock every slot takes zero.
 - Valids before the reset's initialization is done are ignored.
 
 Each output stream gives one valid every four cycles from the first block
@@ -117,7 +118,7 @@ The slave accepts 32-bit accesses (``ahb_hsize`` = 2) at word-aligned
 addresses. ``ahb_htrans`` IDLE and BUSY get a zero-wait OKAY. Every register
 but ``ID`` lives in the sample domain, so an access to it crosses to ``clk``
 and back, and the slave holds ``ahb_hreadyout`` low until the access is done
-(typically 6 to 8 ``hclk`` cycles). The value read is the one in effect in
+(6 wait states of ``hclk``). The value read is the one in effect in
 the sample domain when the access was served, and a write is in effect when
 its OKAY is given.
 
@@ -128,7 +129,23 @@ with ``ahb_hresp`` high. ERROR is given, and the access has no effect, for:
 - an address outside the map, or a write to a read-only register;
 - any access but ``ID`` while the sample domain is in reset or its
   initialization is not done;
-- an access that is pending when the sample-domain reset is asserted.
+- an access that is pending when the sample-domain reset is asserted, unless
+  its acknowledge was already crossing back: such an access ends with OKAY
+  or ERROR, the order being free, and a write among them is undone by the
+  reset either way.
+
+An access counts as pending at a sample-domain reset if it has not completed
+by the third ``hclk`` edge after ``rst_n`` falls. A transfer that arrives in
+the last two ``hclk`` cycles of the slave's own reset release after
+``hresetn`` rises gets ERROR.
+
+Size, alignment, address and read-only errors are decided in ``hclk`` without
+a crossing. ``CH_ADDR`` is write-only, so a read of it gets ERROR. If ``clk``
+stops while ``rst_n`` is high, an access to a sample-domain register waits
+until ``clk`` runs again, so the chip must hold ``rst_n`` low whenever it
+stops ``clk``. The synchronizers that bring ``INIT_DONE`` and ``rst_n`` into
+``hclk`` have no reset, so ``hresetn`` alone does not make sample-domain
+accesses fail.
 
 ``ahb_hrdata`` is zero except in the last cycle of an OKAY read.
 
@@ -201,9 +218,14 @@ uses the old or the new word of that address depending on which comes first.
 The order is free, and software that needs a defined estimate for an update
 writes the table while adaptation of that beam is off.
 
-A write to ``ALIGN`` or to a beam's ``ADAPT_EN`` marks the captures in flight
-as not valid, so the next update that it could disturb is skipped (``SKIP``)
-or not run.
+A write to ``ALIGN`` cancels every capture in flight, and a change of a
+beam's ``ADAPT_EN`` bit marks that beam's captures in flight as not valid.
+The updates that they would have fed are not run (``SKIP`` where the beam is
+enabled). Writing ``CTRL`` with a beam's bit unchanged has no effect on that
+beam. A loop-back that has not locked makes every window not valid.
+
+``STATUS`` bits are set by the hardware and cleared by writing 1. When a
+clear and a new event meet in one cycle, the bit stays set.
 
 Resets
 ------
@@ -231,6 +253,6 @@ Resets
      - everything
      -
 
-After ``rst_n`` rises, the first frame starts a fixed number of cycles later,
-initialization takes about 300 cycles, and ``INIT_DONE`` reads as 1 once it is
-over.
+After ``rst_n`` rises, initialization takes about 300 cycles and the first
+block period starts when it is over. Until then every sample-domain access
+gets ERROR, so ``INIT_DONE`` is only ever read as 1.

@@ -1,0 +1,269 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second set of cases was raised later against
+the plan and the requirements. Each row gives the failing case, its severity,
+the fix taken (or the reason for none) and the test or run that covers it.
+The status column says whether that test or run exists and passes at the
+commit named in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-01
+     - The loop-back select and the captured block followed the block index,
+       while the capture window moves by 2,044 cycles over ``ALIGN`` 0 to 511.
+       At ``ALIGN`` = 300 the end of beam 2's window came from beam 3, and
+       the single error memory was overwritten or read stale.
+     - high
+     - Every update is timed from its capture window. Captured blocks are two
+       blocks apart, so windows open exactly 1,536 cycles apart for any
+       ``ALIGN``. ``lpbk_sel`` moves as a window closes, 768 cycles before
+       the next opens, and the update starts when its window closes.
+     - bench runs of adaptation at ``ALIGN`` = 0, a middle value and 511
+       against the model
+   * - DR-02
+     - After reset the first block read ring words that nothing had written,
+       so in four-state simulation the first block and every update using it
+       were unknown for good.
+     - medium
+     - Initialization writes zeros into each ring and output memory and unity
+       into weights, taps and channel estimates before the frame starts.
+     - four-state reset simulation; gate-level runs from random and all-ones
+       starts
+   * - DR-03
+     - The half-rate last forward stage needs two products a cycle in the
+       beam and four in the adaptation partition, and one multiplier gave a
+       block of 832 cycles.
+     - medium
+     - All four multipliers serve the last stage, where the twiddles are 1.
+     - ``FIGURE block_cycles`` of the workload run (goal 768)
+   * - DR-04
+     - The update interval is exactly eight blocks with no margin, and the
+       first update of beam 3 comes 10 to 13 blocks after reset.
+     - medium
+     - The limit holds between successive updates once a beam has had its
+       first. Nothing may delay an update: the engine has priority over
+       channel-estimate writes.
+     - ``FIGURE update_blocks`` of the workload run (goal 8), and a run that
+       writes channel estimates during updates
+   * - DR-05
+     - After a sample-domain reset alone, software could write channel
+       estimates that the unity fill then overwrote, and read enables that
+       were no longer in effect.
+     - high
+     - Sample-domain accesses get ERROR until initialization is done.
+       Registers are read through the crossing, so no stale fabric copy
+       exists. Adaptation is off after reset.
+     - reset runs with an access in the first cycle after each reset ends and
+       during initialization
+   * - DR-06
+     - ``scan_en`` was held in both modes, which sign-off rejects, and the
+       scan-enable transition was never timed.
+     - high
+     - In ``shift`` only ``scan_mode`` is held (at 1), and ``scan_en`` is
+       timed under the scan port budget.
+     - ``signoff run --early`` on every level, in both modes
+   * - DR-07
+     - The 17-bit accumulators lose any correction under one LSB and wrap at
+       a large step.
+     - medium
+     - The width is fixed by the 256x34 tap sets. Each correction is rounded
+       to nearest and the sum saturates. The specification gives the step
+       range and the smallest correction held.
+     - model and bench runs at the smallest and largest step
+   * - DR-08
+     - An update had no validity: the first slots after reset, a lost or
+       stopped loop-back valid, or an ``ALIGN`` change fed it wrong data.
+     - medium
+     - Each capture carries a valid bit (see the specification). An update
+       whose bit is clear is not run and sets ``SKIP``.
+     - bench runs with a dropped and a stopped loop-back valid and an
+       ``ALIGN`` write mid-update
+   * - DR-09
+     - The locked cell counts are twice the planned sizes, so the size check
+       allows three times the plan.
+     - high as reported
+     - No change: the counts are ceilings, because synthesis settings alone
+       move the count by half. The count is measured at the first synthesis
+       and ``COEF_W`` is set to come nearest the plan.
+     - cell counts in runs/ at the first synthesis and after ``COEF_W`` is
+       set
+   * - DR-10
+     - Adding SRAM power on top of the Liberty counted 4.3 mW per SRAM against
+       the requirement's 1.5 mW.
+     - medium
+     - No SRAM power is added. SRAM clocks are not gated, so each draws the
+       Liberty's figure, the stricter case.
+     - sign-off power and IR at each level
+   * - DR-11
+     - At the stated sizes the partitions were over 52% and the outline did
+       not add up.
+     - medium
+     - Partition sizes and the outline are derived in the specification from
+       measured areas.
+     - own utilization and channel-width script on the placed design
+   * - DR-12
+     - With M6 and M8 both horizontal and no M7 straps, the drop along a
+       partition's M6 straps appeared in neither level's IR figure.
+     - medium
+     - The top runs M7 straps over the partitions and lands on their M6
+       straps at every crossing. Each partition's IR run is fed only at those
+       sites.
+     - sign-off IR at each level with feed points at the via sites
+   * - DR-13
+     - Wire delay does not scale with the corner while buffer delay at FF is
+       0.55 of SS, so a top tree balanced at SS with buffers near the root is
+       50 to 65 ps skewed at FF.
+     - medium
+     - The top's own flops are fed through wire comparable to the
+       partitions', and skew is held at SS and FF.
+     - own clock report at SS and FF, flat over both levels
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-14
+     - Rounding each frequency-domain correction leaves about 0.29 LSB rms per
+       bin and update, three quarters of it in taps 65 to 255, which the
+       gradient constraint never corrects. It grows as a random walk (about
+       780 LSB rms after a minute), and the filter outgrows the 65 taps that
+       overlap-save allows.
+     - high
+     - The accumulators hold the 65 time-domain taps, and the weights are
+       their forward transform (equal by linearity, no extra transform). Taps
+       65 to 255 are never stored, so nothing builds up there.
+     - model run of 10,000 updates showing no energy outside the 65 taps;
+       bench outputs bit-exact to that model
+   * - DR-15
+     - With 540 ps of clock insertion, a 500 ps output budget on
+       ``lpbk_sel`` leaves no time if the budget counts from the clock
+       source.
+     - medium
+     - No change: port budgets count from the mean clock arrival at the
+       registers, so insertion delay cancels; what remains is the port
+       register's distance from the mean, which sign-off bounds.
+     - sign-off slack and port skew in ``func`` at SS and FF
+   * - DR-16
+     - The assertion of ``rst_n`` reached running fabric-side logic through an
+       asynchronous-assert synchronizer, so one flop could see it a cycle
+       before another and give a malformed response.
+     - high
+     - In ``hclk`` the synchronized ``rst_n`` passes through a further
+       ``fde_sync``, so its assertion is synchronous, and the minimum
+       ``rst_n`` length covers it.
+     - bench reset run asserting ``rst_n`` in each cycle of an AHB transfer
+   * - DR-17
+     - A register write pending when ``rst_n`` asserts kept its request high
+       and took effect after the reset, so an enable was 1 while software
+       read 0.
+     - high
+     - The fabric side of the crossing returns to idle on the synchronized
+       ``rst_n`` and ends the pending access with ERROR, without effect.
+     - bench reset run with ``rst_n`` during a pending ``CTRL`` write
+   * - DR-18
+     - Nothing said when a beam learns its input phase, so a router that
+       restarts a stream at a new phase was either silenced until reset or
+       moved the latency unannounced.
+     - medium
+     - The first valid locks the phase; four consecutive valids at one new
+       phase relock it and set ``IN_RELOCK``. The latency moves by the phase
+       difference (0 to 3 cycles), as the specification states. The loop-back
+       follows the same rule.
+     - bench stream run with a phase change mid-stream
+
+Review of the changed plan
+--------------------------
+
+The specification changed the plan in five places: accumulation on the
+time-domain taps, framing in the top, registers read through the crossing,
+the output memory as a ring, and a frame that starts after initialization.
+These were reviewed in the same way, from the requirements, the plan and the
+specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-19
+     - A loop-back that never locks gives zero samples without MISSING, so
+       every window counted as valid, e = d, and tap 0 grew by 512 LSB an
+       update until it saturated at 2.0 (+6 dB on a live beam).
+     - high
+     - A window is valid only if the loop-back framer was locked throughout
+       it.
+     - bench stream run with a stopped loop-back valid
+   * - DR-20
+     - An ``ALIGN`` write from 511 to 0 made the windows of two captures in
+       flight overlap, and 74 of 192 error samples of a valid update were
+       overwritten.
+     - medium
+     - ``ALIGN`` is taken when a capture starts, and a write cancels every
+       capture in flight, which then streams no error.
+     - bench run with an ``ALIGN`` write mid-update
+   * - DR-21
+     - In the first block period the last inverse stage read a working set
+       that nothing had written and sent 192 unknown samples on every beam.
+     - medium
+     - The output-memory writes of that period are suppressed, so the
+       streams carry the initialization zeros.
+     - four-state reset simulation; bench outputs from reset
+   * - DR-22
+     - The forward transform keeps its coherent gain, so narrowband inputs
+       clip: a -12 dBFS signal in a quarter of the band gives -31 dB of
+       error.
+     - medium
+     - No change to the data path; the specification states the supported
+       input (at least 60% of the band at -12 dBFS or below).
+     - model runs
+   * - DR-23
+     - An access whose acknowledge is already crossing back when ``rst_n``
+       asserts ends with OKAY, against the rule that a pending access ends
+       with ERROR.
+     - medium
+     - The interface states that such an access ends with OKAY or ERROR, the
+       order being free; the reset undoes a write either way.
+     - bench reset run sweeping ``rst_n`` over a transfer
+   * - DR-24
+     - Round half up moves a tap on a gradient of +1 but not -1 at a step of
+       8192, a slight positive bias.
+     - low
+     - No change; the specification states both thresholds.
+     - model runs at the smallest and largest step
+   * - DR-25
+     - With ``clk`` stopped and ``rst_n`` high, every sample-domain access
+       waits for ever.
+     - low
+     - Integration rule: ``rst_n`` is held low while ``clk`` is stopped.
+     - integration notes
+   * - DR-26
+     - A write of ``CTRL`` that leaves a beam's bit unchanged invalidated its
+       capture under one reading, which with writes every few blocks stops
+       all updates.
+     - medium
+     - Only a change of a beam's bit invalidates its captures.
+     - bench adaptation runs with ``CTRL`` rewrites
