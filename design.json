@@ -76,8 +76,24 @@
       "tb/fde_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tb/vectors"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=align0",
+      "+test=align300",
+      "+test=align511",
+      "+test=ahb",
+      "+test=stream",
+      "+test=lpbk",
+      "+test=step",
+      "+test=reset",
+      "+test=reset_sweep",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

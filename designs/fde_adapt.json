@@ -66,8 +66,24 @@
     "inc": [],
     "instance": "dut.u_adapt",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=align0",
+      "+test=align300",
+      "+test=align511",
+      "+test=ahb",
+      "+test=stream",
+      "+test=lpbk",
+      "+test=step",
+      "+test=reset",
+      "+test=reset_sweep",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2"
+    ],
+    "data": [
+      "tb/vectors"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 10
   },
   "spec": "doc/spec.rst",
   "model": "model/fde_model.py",

@@ -46,10 +46,8 @@ PKG = package_values()
 BLOCK = PKG["BLOCK_CYCLES"]
 SLOTS = fm.NEW_SAMPLES
 
-# Frame cycle of edge 0 (the first output valid), and a pin edge's frame
-# cycle as the framer counts it (one port register later)
+# Frame cycle of edge 0, the first output valid (block -2's first sample)
 FRAME_OF_EDGE0 = PKG["TOP_OUT_FIRST"] - 2 * BLOCK
-FRAMER_DELAY = 1
 WINDOW_PHASE = PKG["FRAME_SLOT_PHASE"]
 OUTPUT_SLOT0 = 2 * SLOTS
 
@@ -92,6 +90,10 @@ def chain_of(taps, delay):
     return sc.Chain(taps=exact, gain=1.0, delay=delay)
 
 
+def signed16(word):
+    return ((int(word) + 0x8000) & 0xFFFF) - 0x8000
+
+
 def invert16(value):
     return -np.asarray(value, dtype=np.int64) - 1
 
@@ -112,7 +114,7 @@ class Scenario:
     end: int
     seed: int = 1
     entries: int = 0
-    in_base: int = 2
+    in_base: int = 66
     lb_base: int = 3
     align: int = 0
     delay: int = 0
@@ -168,7 +170,20 @@ def input_words(stim):
 
 
 def framer_cycle(edge):
-    return edge + FRAME_OF_EDGE0 + FRAMER_DELAY
+    """Frame cycle in which the port register holds a valid sampled at a
+    rising edge, which is the cycle that the model's framer counts (slot k
+    takes cycles 4k-3 to 4k). The valid is on the pins in the cycle before."""
+    return edge + FRAME_OF_EDGE0
+
+
+def aligned_delay(align, lb_base):
+    """Chain delay in samples that puts output sample j of a captured block
+    into window slot j, from the specification's loop-back alignment rule."""
+    for delay in range(align + 2, -1, -1):
+        cycles = lb_base - 1 + 4 * delay
+        if -(-(cycles + PKG["TOP_OUT_FIRST"] - PKG["TOP_WINDOW_FIRST"] + 2) // 4) == align:
+            return delay
+    return 0
 
 
 def input_stream(scn, stim, cycles):
@@ -341,8 +356,8 @@ def simulate(scn, stims):
         for moment, which, k, words in channel_writes:
             if which == beam and moment <= when:
                 for j in range(4):
-                    table[0, k + 64 * j] = np.int64(np.int16(words[j] >> 16))
-                    table[1, k + 64 * j] = np.int64(np.int16(words[j] & 0xFFFF))
+                    table[0, k + 64 * j] = signed16(words[j] >> 16)
+                    table[1, k + 64 * j] = signed16(words[j])
         return table
 
     timed_seen = False
@@ -402,7 +417,9 @@ def simulate(scn, stims):
             if capture_start <= when <= cap.close:
                 valid = False
         slots = cap.slots
-        if slots[-1] >= slot_count or lb_missing[slots].any() or lb_phase[slots].any():
+        if cap.done > end_cycle:
+            continue
+        if lb_missing[slots].any() or lb_phase[slots].any():
             valid = False
         enabled = (value_at(enables, cap.start) >> cap.beam) & 1
         cap.run = bool(enabled and valid)
@@ -566,6 +583,42 @@ def summary(scn, result):
 
 # Scenarios
 
+def clear_edge(scn, target, step=16):
+    """First edge from target at which a register write takes effect clear of
+    every capture start, window close and update start."""
+    captures = capture_plan(scn, (target + FRAME_OF_EDGE0) // BLOCK + 8)
+    moments = []
+    for cap in captures:
+        moments += [cap.block * BLOCK - 4, cap.close, cap.start]
+    edge = target
+    while any(abs(edge + FRAME_OF_EDGE0 + WRITE_DELAY - m) < WRITE_MARGIN + 8
+              for m in moments):
+        edge += step
+    return edge
+
+
+def idle_edge(scn, target, step=16):
+    """First edge from target at which a write lands outside every update."""
+    captures = capture_plan(scn, (target + FRAME_OF_EDGE0) // BLOCK + 8)
+    edge = target
+    while any(cap.start - WRITE_MARGIN - 8 < edge + FRAME_OF_EDGE0 + WRITE_DELAY
+              < cap.done + WRITE_MARGIN + 8 for cap in captures
+              if (scn.adapt_beams >> cap.beam) & 1):
+        edge += step
+    return edge
+
+
+def window_sample(scn, block, index):
+    """Loop-back sample m that lands in sample index of the window of a block."""
+    first = fm.window_slots(block * BLOCK + PKG["TOP_OUT_FIRST"], scn.align,
+                            WINDOW_PHASE)[0]
+    slot = first + index
+    for m in range(slot - 16, slot + 16):
+        if -(-framer_cycle(scn.lb_base + 4 * m) // 4) == slot:
+            return m
+    raise ValueError("no loop-back sample for slot %d" % slot)
+
+
 def block_edge(block, offset=BLOCK // 2):
     """Edge at a point of a frame block period, counted from edge 0."""
     return block * BLOCK + offset - FRAME_OF_EDGE0
@@ -609,7 +662,7 @@ def scenario_workload():
     events += [Event(WRITE, block_edge(36), CTRL, 0xF),
                status_read(block_edge(61, 600))]
     return Scenario("workload", end=end, seed=1, entries=end // 4 + 64,
-                    align=align, delay=align - 1, step=8192,
+                    align=align, delay=aligned_delay(align, 3), step=8192,
                     marks={b: [400] for b in range(4)}, events=events,
                     adapt_beams=0xF, converge_db=6, poll=256, update_max=8,
                     base_block=30)
@@ -621,7 +674,7 @@ def scenario_align(align, seed):
               Event(WRITE, block_edge(2), CTRL, 0xF),
               updates_read(block_edge(33, 600))]
     return Scenario("align%d" % align, end=end, seed=seed, entries=end // 4 + 64,
-                    align=align, delay=max(align - 1, 0), step=8192,
+                    align=align, delay=aligned_delay(align, 3), step=8192,
                     marks={b: [100] for b in range(4)}, events=events,
                     adapt_beams=0xF, converge_db=6 if align else 0, poll=256,
                     update_max=8, base_block=4)
@@ -633,11 +686,11 @@ def scenario_stream():
               Event(WRITE, block_edge(5, 400), STATUS, 0xFFFFFFFF),
               status_read(block_edge(6, 100))]
     return Scenario(
-        "stream", end=end, seed=21, entries=end // 4 + 64,
-        phases=(1, 0, 2, 3),
+        "stream", end=end, seed=21, entries=end // 4 + 64, in_base=3,
+        phases=(0, 0, 2, 3),
         marks={0: [600, 1000]},
-        phase_moves={0: [(800, 3)], 3: [(700, 1), (703, 3), (704, 1), (707, 3)]},
-        drops={1: [(700, 1), (900, 3)]},
+        phase_moves={0: [(800, 2)], 3: [(700, 1), (703, 3), (704, 1), (707, 3)]},
+        drops={1: [(0, 20), (700, 1), (900, 3)], 2: [(0, 20)], 3: [(0, 20)]},
         extras={2: [(650, 0), (950, 3)]},
         events=events, phase_beam=0, phase_shift=2, pre_valids=120)
 
@@ -645,32 +698,53 @@ def scenario_stream():
 def scenario_lpbk():
     end = block_edge(36, 0)
     align = 40
-    events = [Event(WRITE, 0, STEP, 8192), Event(WRITE, 0, ALIGN, align),
-              Event(WRITE, block_edge(2), CTRL, 0xF),
-              Event(WRITE, block_edge(27, 200), ALIGN, align),
-              status_read(block_edge(35, 300)),
-              updates_read(block_edge(35, 400))]
-    lb_events = [(1, 192 * 17 + 100, 1),
-                 (1, 192 * 20, 400), (3, 192 * 20 + 400, 2),
-                 (2, 192 * 23 + 50, 1)]
-    return Scenario("lpbk", end=end, seed=31, entries=end // 4 + 64,
-                    align=align, delay=align - 1, step=8192,
-                    marks={b: [100] for b in range(4)}, events=events,
-                    lb_events=lb_events, poll=256)
+    scn = Scenario("lpbk", end=end, seed=31, entries=end // 4 + 64, align=align,
+                   delay=aligned_delay(align, 3), step=8192, marks={b: [100] for b in range(4)},
+                   poll=256, adapt_beams=0xF)
+
+    # A dropped valid in beam 1's window of block 10, a stop over beam 2's
+    # window of block 12 that resumes at another phase, and an off-phase
+    # valid in beam 3's window of block 14. STATUS is read and cleared after
+    # those, and then an ALIGN write during the update of block 16 must skip
+    # the capture of block 18 (beam 1) and let the running update finish.
+    stop = window_sample(scn, 12, 0) - 50
+    scn.lb_events = [(1, window_sample(scn, 10, 100), 1),
+                     (1, stop, 300), (3, stop + 300, 2),
+                     (2, window_sample(scn, 14, 50), 1)]
+    scn.events = [Event(WRITE, 0, STEP, 8192), Event(WRITE, 0, ALIGN, align),
+                  Event(WRITE, clear_edge(scn, block_edge(2)), CTRL, 0xF),
+                  status_read(block_edge(18, 0)),
+                  Event(WRITE, block_edge(18, 200), STATUS, 0xFFFFFFFF),
+                  Event(WRITE, clear_edge(scn, block_edge(19, 480)), ALIGN, align),
+                  status_read(block_edge(35, 300)),
+                  updates_read(block_edge(35, 400))]
+    return scn
 
 
 def scenario_step():
     end = block_edge(34, 0)
+    scn = Scenario("step", end=end, seed=41, entries=end // 4 + 64, align=40,
+                   delay=aligned_delay(40, 3), step=1, marks={b: [100] for b in range(4)},
+                   adapt_beams=0xD, poll=256, update_max=8)
+
+    # Beam 3's estimates first, then beams 0, 2 and 3 adapt at the smallest
+    # step while the unchanged estimates of beams 0 and 2 are written again,
+    # and at the largest step from a time with no update in flight
+    config = fm.Config.from_package()
+    unity = fm.channel_words(fm.unity_field())
     events = [Event(WRITE, 0, STEP, 1), Event(WRITE, 0, ALIGN, 40)]
     events += channel_events([3])
-    events += [Event(WRITE, block_edge(12), CTRL, 0xF),
-               Event(WRITE, block_edge(20, 50), STEP, 0xFFFF)]
-    for beam in range(3):
-        events += channel_events([beam])
-    events += [updates_read(block_edge(33, 600))]
-    return Scenario("step", end=end, seed=41, entries=end // 4 + 64, align=40,
-                    delay=39, step=1, marks={b: [100] for b in range(4)},
-                    events=events, adapt_beams=0x7, poll=256, update_max=8)
+    events.append(Event(WRITE, clear_edge(scn, block_edge(9)), CTRL, 0xD))
+    for beam in (0, 2):
+        for k, word in enumerate(unity):
+            for j in range(4):
+                events.append(Event(WRITE, 0, CH_DATA0 + 4 * j,
+                                    (word >> (96 - 32 * j)) & 0xFFFFFFFF))
+            events.append(Event(WRITE, 0, CH_ADDR, (beam << 6) | k))
+    events.append(Event(WRITE, idle_edge(scn, block_edge(24)), STEP, 0xFFFF))
+    events.append(updates_read(block_edge(33, 600)))
+    scn.events = events
+    return scn
 
 
 SCENARIOS = {

@@ -78,10 +78,10 @@ module fde_regs
       ADDR_STATUS: access_rdata = status_value;
       ADDR_UPDATES: access_rdata = updates;
       ADDR_FRAME: access_rdata = {16'd0, block};
-      ADDR_CH_DATA0: access_rdata = ch_data[31:0];
-      ADDR_CH_DATA1: access_rdata = ch_data[63:32];
-      ADDR_CH_DATA2: access_rdata = ch_data[95:64];
-      ADDR_CH_DATA3: access_rdata = ch_data[127:96];
+      ADDR_CH_DATA0: access_rdata = ch_data[127:96];
+      ADDR_CH_DATA1: access_rdata = ch_data[95:64];
+      ADDR_CH_DATA2: access_rdata = ch_data[63:32];
+      ADDR_CH_DATA3: access_rdata = ch_data[31:0];
       default: ;
     endcase
     if (access_write) begin
@@ -117,10 +117,10 @@ module fde_regs
             align <= access_wdata[8:0];
             align_write <= 1'b1;
           end
-          ADDR_CH_DATA0: ch_data[31:0] <= access_wdata;
-          ADDR_CH_DATA1: ch_data[63:32] <= access_wdata;
-          ADDR_CH_DATA2: ch_data[95:64] <= access_wdata;
-          ADDR_CH_DATA3: ch_data[127:96] <= access_wdata;
+          ADDR_CH_DATA0: ch_data[127:96] <= access_wdata;
+          ADDR_CH_DATA1: ch_data[95:64] <= access_wdata;
+          ADDR_CH_DATA2: ch_data[63:32] <= access_wdata;
+          ADDR_CH_DATA3: ch_data[31:0] <= access_wdata;
           ADDR_CH_ADDR: begin
             ch_valid <= 1'b1;
             ch_addr <= access_wdata[7:0];

@@ -452,8 +452,8 @@ module top_tb;
     ahb_read(CH_ADDR, value, 1'b1);
     repeat (4) @(negedge clk);
     if (dut.u_adapt.ch_writes != 1 || dut.u_adapt.last_ch_addr != 8'h9b
-        || dut.u_adapt.last_ch_data != {32'h4444_4444 + 32'h0f0f_0000, 32'h3333_3333 + 32'h0f0f_0000,
-                                        32'h2222_2222 + 32'h0f0f_0000, 32'h1111_1111 + 32'h0f0f_0000}) begin
+        || dut.u_adapt.last_ch_data != {32'h1111_1111 + 32'h0f0f_0000, 32'h2222_2222 + 32'h0f0f_0000,
+                                        32'h3333_3333 + 32'h0f0f_0000, 32'h4444_4444 + 32'h0f0f_0000}) begin
       fail("channel-estimate write");
     end
     ahb_read(FRAME, frame_before, 1'b0);
