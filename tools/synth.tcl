@@ -34,8 +34,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*}
 set_thread_count 8
 
 # Port budgets count from the mean clock arrival at the registers, so the
-# estimated tree must not move them
-set_layout_estimate -figures {latency 0}
+# estimated tree must not move them. The estimate otherwise leaves out the
+# constraints' 5% derate and builds every path to the full period, which
+# left the multipliers 65 ps short before placement: derate it and aim at
+# 90% of the period.
+set_layout_estimate -figures {latency 0 derate 0.05 aim 0.9}
 
 # Registers pair by name with the RTL for the sign-off rtl check, and keep
 # their polarity for equivalence
