@@ -163,7 +163,7 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x46440E01
+     - 0x46441001
      - [31:16] 0x4644, [15:8] ``COEF_W``, [7:0] revision 1
    * - 0x004
      - ``CTRL``

@@ -53,6 +53,11 @@ access. A write does not pass its data to ``rdata``. The wrappers
 Number formats
 --------------
 
+The coefficient width ``COEF_W`` is 16. The plan had 14; at 14 the first
+synthesis gave 15,911 cells for a beam and 19,337 for the adaptation
+partition, and 16 brings them nearest the planned 21,000 and 23,000 (see the
+run records). Throughput and the schedule do not depend on it.
+
 All values are two's complement. A complex value is stored with I in the
 upper half of its field and Q in the lower half.
 
@@ -72,7 +77,7 @@ upper half of its field and Q in the lower half.
      - integer
      - working banks, butterfly, capture
    * - coefficient
-     - ``COEF_W`` (14, 12 to 16)
+     - ``COEF_W`` (16; 12 to 16 accepted)
      - 1.0 = 2^(``COEF_W``-2), range [-2, 2)
      - twiddles, weights, channel estimates, conj(X) operand
    * - 16-bit coefficient field
@@ -182,19 +187,23 @@ Stage scaling:
      - weights, 14-bit with 1.0 = 2^12
 
 Engine timing. A stage is started by ``cmd_start``, and every time below
-counts from the cycle in which it is sampled. Butterfly *i* is read at *i* + 1
-(full rate) or 2 *i* + 1 (half rate). A full-rate result is written five
-cycles after its read, and a half-rate one eight cycles after, so a stage
-takes 72 cycles at full rate and 136 at half rate, and the next
-``cmd_start`` may come then. ``busy`` is high from the cycle after
+counts from the cycle in which it is sampled. Butterfly *i* is read from the
+banks at *i* + 2 (full rate) or 2 *i* + 2 (half rate). Each multiplier has
+three register stages (the four products, their rounded sums, the saturated
+result), so a full-rate result is written six cycles after its read and a
+half-rate one nine cycles after. A stage takes 72 cycles at full rate and 136
+at half rate, and the next ``cmd_start`` may come then, since its first read
+still follows the last write. ``busy`` is high from the cycle after
 ``cmd_start`` to the stage's last write or export. The last stage exports
 the scaled butterfly outputs on ``pre_*`` at ``XFORM_PRE_LATENCY`` (5) and the
-results on ``out_*`` at ``XFORM_OUT_LATENCY`` (10), plus *i* or 2 *i*; other
+results on ``out_*`` at ``XFORM_OUT_LATENCY`` (11), plus *i* or 2 *i*; other
 stages export nothing. The product coefficients of butterfly *i* are sampled
 at ``XFORM_COEF_A_LATENCY`` (4) and ``XFORM_COEF_B_LATENCY`` (7) plus 2 *i*.
-Two products force half rate. The load port is registered, so a load is
-written one cycle after it is presented, and loads presented up to the
-``cmd_start`` cycle are seen by that stage.
+Two products force half rate. The second product of a butterfly takes the
+first from the saturation stage, in the multiplier's free cycle between two
+first products. The load port is registered, so a load is written one cycle
+after it is presented, and loads presented up to the ``cmd_start`` cycle are
+seen by that stage.
 
 Beam partition
 --------------
@@ -242,7 +251,7 @@ time, so every block uses one complete weight set. The capture memory holds
 Latency. Sample *j* of block *b* leaves the beam's ``bout_`` register
 ``2*768 + BEAM_OUT_LOCAL`` cycles after it entered the ``bin_`` register. The
 exact figure from ``bin<b>_*`` pins to ``bout<b>_*`` pins, port registers
-included, is ``LATENCY_CYCLES`` (1,557 cycles with the constants of
+included, is ``LATENCY_CYCLES`` (1,558 cycles with the constants of
 ``fde_pkg``) plus the stream's phase offset of 0 to 3 cycles (see Timing).
 
 In the first block period after initialization the last inverse stage has no
@@ -300,7 +309,7 @@ Update. The update of beam *b* starts when its window closes:
      - 216
    * - wait for the beam's free window, then forward stage 3 at half rate,
        sending two weights a cycle on ``wt_``
-     - up to 255, then 140
+     - up to 255, then 141
 
 Bit *s* of ``GRAD_SCALE`` (``4'b1100``) makes inverse stage *s* of the
 gradient divide by two, so only the last two stages scale. With fewer scaled
@@ -457,7 +466,7 @@ frame timer holds *f*, and *f* = 0 of *g* = 0 is the cycle after the top has
 seen every partition's ``sts_init_done``. That is two cycles after the last of
 those outputs rises, because the top registers them once. An absolute time is
 written 768 *g* + *f*. The constants are those of ``fde_pkg``, and the figures
-in brackets are for ``FRM_PIPE`` = 2 and ``BEAM_OUT_LOCAL`` = 17.
+in brackets are for ``FRM_PIPE`` = 2 and ``BEAM_OUT_LOCAL`` = 18.
 
 Frame strobes. ``frm_block`` (and ``frm_capture`` of beam *b* when
 *g* mod 8 = 2 *b*) is held by every partition's input register at frame cycle
@@ -491,14 +500,14 @@ the pins before frame cycle 0, so slot 0 of block 0 is always a zero sample.
      - 4 *k* + 2 + 1,536 + ``BEAM_OUT_LOCAL``
    * - ``bout<b>`` port register and pins
      - ``TOP_OUT_FIRST`` + 4 *k*, with ``TOP_OUT_FIRST`` =
-       ``FRM_PIPE`` + 1,536 + ``BEAM_OUT_LOCAL`` + 1 [1,556]
+       ``FRM_PIPE`` + 1,536 + ``BEAM_OUT_LOCAL`` + 1 [1,557]
 
 Latency. From the ``bin<b>`` pins to the ``bout<b>`` pins a sample takes
 ``LATENCY_CYCLES`` = 1,540 + ``BEAM_OUT_LOCAL`` cycles plus its phase offset
 of 0 to 3 cycles: one cycle in the port register, one to four in the framer,
 one in the beam's input register, 1,536 + ``BEAM_OUT_LOCAL`` in the beam and
-one in the output port register. At ``BEAM_OUT_LOCAL`` = 17 that is 1,557 to
-1,560 cycles, against the limit of 1,600. The loop-back path is framed the
+one in the output port register. At ``BEAM_OUT_LOCAL`` = 18 that is 1,558 to
+1,561 cycles, against the limit of 1,600. The loop-back path is framed the
 same way, so a loop-back slot at frame cycle *f* (*f* mod 4 = 1) holds the
 valid seen on the ``lpbk`` pins in frame cycles *f* - 5 to *f* - 2.
 
@@ -519,8 +528,8 @@ Loop-back alignment. When the loop-back input repeats the ``bout`` pins of
 the selected beam *L* cycles later, output sample *j* of block *g* falls into
 window slot *j* for
 ``ALIGN`` = ceil((*L* + ``TOP_OUT_FIRST`` - ``TOP_WINDOW_FIRST`` + 2) / 4),
-which is ceil((*L* + 1) / 4) at ``BEAM_OUT_LOCAL`` = 17. The largest such
-delay is 2,043 cycles.
+which is ceil((*L* + 2) / 4) at ``BEAM_OUT_LOCAL`` = 18. The largest such
+delay is 2,042 cycles.
 
 .. list-table::
    :header-rows: 1

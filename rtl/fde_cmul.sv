@@ -1,15 +1,17 @@
-// Complex product of a working value and a coefficient, rounded once and saturated, two register stages
+// Complex product of a working value and a coefficient, rounded once and saturated, three register stages
 module fde_cmul
   import fde_pkg::*;
 (
   input  logic                   clk,
   input  logic [2*DATA_W-1:0]    operand,
   input  logic [2*COEF_W-1:0]    coefficient,
+  output logic [2*DATA_W-1:0]    result,
   output logic [2*DATA_W-1:0]    product
 );
 
   localparam int SHIFT = COEF_W - 2;
-  localparam int SUM_W = DATA_W + COEF_W + 1;
+  localparam int TERM_W = DATA_W + COEF_W;
+  localparam int SUM_W = TERM_W + 1;
   localparam int SHIFTED_W = SUM_W - SHIFT;
 
   localparam logic signed [SUM_W-1:0] HALF = SUM_W'(2**(SHIFT-1));
@@ -20,6 +22,10 @@ module fde_cmul
   logic signed [DATA_W-1:0]    x_im;
   logic signed [COEF_W-1:0]    c_re;
   logic signed [COEF_W-1:0]    c_im;
+  logic signed [TERM_W-1:0]    re_re;
+  logic signed [TERM_W-1:0]    im_im;
+  logic signed [TERM_W-1:0]    re_im;
+  logic signed [TERM_W-1:0]    im_re;
   logic signed [SUM_W-1:0]     sum_re;
   logic signed [SUM_W-1:0]     sum_im;
   logic signed [SHIFTED_W-1:0] shifted_re;
@@ -40,9 +46,17 @@ module fde_cmul
   assign c_re = coefficient[2*COEF_W-1:COEF_W];
   assign c_im = coefficient[COEF_W-1:0];
 
-  // Products summed with the rounding constant, then shifted
-  assign sum_re = SUM_W'(x_re) * SUM_W'(c_re) - SUM_W'(x_im) * SUM_W'(c_im) + HALF;
-  assign sum_im = SUM_W'(x_re) * SUM_W'(c_im) + SUM_W'(x_im) * SUM_W'(c_re) + HALF;
+  // Products
+  always_ff @(posedge clk) begin
+    re_re <= TERM_W'(x_re) * TERM_W'(c_re);
+    im_im <= TERM_W'(x_im) * TERM_W'(c_im);
+    re_im <= TERM_W'(x_re) * TERM_W'(c_im);
+    im_re <= TERM_W'(x_im) * TERM_W'(c_re);
+  end
+
+  // Sums with the rounding constant, then shifted
+  assign sum_re = SUM_W'(re_re) - SUM_W'(im_im) + HALF;
+  assign sum_im = SUM_W'(re_im) + SUM_W'(im_re) + HALF;
 
   always_ff @(posedge clk) begin
     shifted_re <= sum_re[SUM_W-1:SHIFT];
@@ -50,8 +64,10 @@ module fde_cmul
   end
 
   // Saturate
+  assign result = {saturate(shifted_re), saturate(shifted_im)};
+
   always_ff @(posedge clk) begin
-    product <= {saturate(shifted_re), saturate(shifted_im)};
+    product <= result;
   end
 
 endmodule

@@ -1,7 +1,7 @@
 package fde_pkg;
 
   // Sizing
-  localparam int COEF_W = 14;
+  localparam int COEF_W = 16;
   localparam int DATA_W = 14;
   localparam int SAMPLE_W = 16;
   localparam int ACC_W = 17;
@@ -26,7 +26,7 @@ package fde_pkg;
   localparam int BEAM_WEIGHT_BUSY_LAST = 479;
   localparam int BEAM_CAPTURE_BUSY_FIRST = 358;
   localparam int BEAM_CAPTURE_BUSY_LAST = 485;
-  localparam int BEAM_OUT_LOCAL = 17;
+  localparam int BEAM_OUT_LOCAL = 18;
 
   // Fixed pipeline depths between partitions, counted register to register
   localparam int FRM_PIPE = 2;
@@ -39,7 +39,7 @@ package fde_pkg;
   localparam int XFORM_COEF_A_LATENCY = 4;
   localparam int XFORM_COEF_B_LATENCY = 7;
   localparam int XFORM_PRE_LATENCY = 5;
-  localparam int XFORM_OUT_LATENCY = 10;
+  localparam int XFORM_OUT_LATENCY = 11;
 
   // Adaptation arithmetic
   localparam int STEP_W = 16;

@@ -134,14 +134,14 @@ module fde_xform
   assign issue.command = command;
 
   // Token pipeline. Token n is registered n cycles after the butterfly's issue cycle.
-  token_t [9:1] token;
+  token_t [10:1] token;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token <= '0;
     end else begin
       token[1] <= issue;
-      for (int n = 2; n <= 9; n++) begin
+      for (int n = 2; n <= 10; n++) begin
         token[n] <= token[n-1];
       end
     end
@@ -235,9 +235,12 @@ module fde_xform
   // Operand registers of the multipliers. The first product loads the butterfly
   // output and twiddle or coef_a; at half rate the second loads the first
   // product and coef_b (or unity) three cycles later, in the free odd cycle.
+  // The first product is then still ahead of the multiplier's output register,
+  // so the second pass takes it from the saturation logic.
   logic                       second_pass;
   logic [3:0][WORD_W-1:0]     operand;
   logic [3:0][2*COEF_W-1:0]   coefficient;
+  logic [3:0][WORD_W-1:0]     result;
   logic [3:0][WORD_W-1:0]     product;
 
   assign second_pass = token[6].valid & token[6].command.half;
@@ -245,7 +248,7 @@ module fde_xform
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (second_pass) begin
-        operand[k] <= product[k];
+        operand[k] <= result[k];
         coefficient[k] <= token[6].command.use_b ? coef_b[k] : UNITY;
       end else begin
         operand[k] <= butterfly[k];
@@ -260,6 +263,7 @@ module fde_xform
       .clk         (clk),
       .operand     (operand[k]),
       .coefficient (coefficient[k]),
+      .result      (result[k]),
       .product     (product[k])
     );
   end
@@ -272,9 +276,9 @@ module fde_xform
   logic [3:0][WORD_W-1:0] delay_2;
   logic [3:0][WORD_W-1:0] delay_3;
 
-  assign delay_enable = (token[6].valid & token[6].command.last & ~token[6].command.half)
-                      | (token[7].valid & token[7].command.last & ~token[7].command.half)
-                      | (token[8].valid & token[8].command.last & ~token[8].command.half);
+  assign delay_enable = (token[7].valid & token[7].command.last & ~token[7].command.half)
+                      | (token[8].valid & token[8].command.last & ~token[8].command.half)
+                      | (token[9].valid & token[9].command.last & ~token[9].command.half);
 
   fde_clock_gate u_delay_gate (
     .clk         (clk),
@@ -293,11 +297,11 @@ module fde_xform
   assign pre_valid = token[4].valid & token[4].command.last;
   assign pre_butterfly = token[4].index;
   assign pre_data = operand;
-  assign out_valid = token[9].valid & token[9].command.last;
-  assign out_butterfly = token[9].index;
-  assign out_data = token[9].command.half ? product : delay_3;
+  assign out_valid = token[10].valid & token[10].command.last;
+  assign out_butterfly = token[10].index;
+  assign out_data = token[10].command.half ? product : delay_3;
 
-  // Write requests, in the cycle after the last product: token 6 at full rate, token 9 at half rate
+  // Write requests, in the cycle after the last product: token 7 at full rate, token 10 at half rate
   token_t                 write_token;
   logic [1:0]             write_sum;
   logic [3:0][5:0]        write_addr;
@@ -306,11 +310,11 @@ module fde_xform
   logic [3:0][WORD_W-1:0] write_data;
 
   always_comb begin
-    if (token[9].valid && token[9].command.half) begin
-      write_token = token[9];
+    if (token[10].valid && token[10].command.half) begin
+      write_token = token[10];
     end else begin
-      write_token = token[6];
-      write_token.valid = token[6].valid & ~token[6].command.half;
+      write_token = token[7];
+      write_token.valid = token[7].valid & ~token[7].command.half;
     end
   end
 
@@ -501,10 +505,10 @@ module fde_xform
   // Busy until the last bank write or export of the stage
   always_comb begin
     busy = issue_active | (write_enable != '0);
-    for (int n = 1; n <= 5; n++) begin
+    for (int n = 1; n <= 6; n++) begin
       busy = busy | token[n].valid;
     end
-    for (int n = 6; n <= 9; n++) begin
+    for (int n = 7; n <= 10; n++) begin
       busy = busy | (token[n].valid & (token[n].command.half | token[n].command.last));
     end
   end

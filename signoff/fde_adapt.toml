@@ -59,13 +59,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Bits that the number formats fix at COEF_W = 14
-[[allow]]
-what = "constant_output"
-names = ["wt_data[0]", "wt_data[1]", "wt_data[16]", "wt_data[17]", "wt_data[32]", "wt_data[33]", "wt_data[48]", "wt_data[49]"]
-reason = "a weight fills the top COEF_W bits of its 16-bit field, so at 14 bits the two low bits of each field are 0"
-
-[[allow]]
-what = "unread_input"
-names = ["sp_data[0]", "sp_data[16]", "sp_data[32]", "sp_data[48]"]
-reason = "a 16-bit field is rounded to COEF_W = 14 bits by adding 2 and dropping two bits, so its lowest bit cannot change the result"

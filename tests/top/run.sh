@@ -50,7 +50,7 @@ run handshake handshake tests/top/handshake_tb.sv rtl/fde_handshake.sv rtl/fde_s
 args=()
 benches="tests/top/beam_standin.sv tests/top/adapt_standin.sv tests/top/top_tb.sv"
 run top top $top_rtl $benches
-options=(-GLOOP_DELAY=2043)
+options=(-GLOOP_DELAY=2042)
 run top_align511 top $top_rtl $benches
 
 echo "$passed passed, $failed failed"
