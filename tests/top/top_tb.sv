@@ -132,7 +132,7 @@ module top_tb;
   localparam logic [11:0] FRAME = 12'h018;
   localparam logic [11:0] CH_DATA0 = 12'h020;
   localparam logic [11:0] CH_ADDR = 12'h030;
-  localparam logic [31:0] ID_VALUE = 32'h4644_0e01;
+  localparam logic [31:0] ID_VALUE = {16'h4644, 8'(COEF_W), 8'h01};
 
   logic bus_busy = 1'b0;
   logic data_phase_read = 1'b0;
