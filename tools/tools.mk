@@ -18,3 +18,10 @@ sim_run = $(SIM) sim --top $(1) $(2) $(3)
 
 # Equivalence of a netlist with the RTL: $(call equiv_run,JOB,LOG)
 equiv_run = $(EQUIV) --config $(1) --log $(2)
+
+# Equivalence of a placed level with the RTL, scan held off:
+# $(call equiv_placed,LEVEL,DATABASE,SYNTH_STAGES,OUT_DIR,CLOCKS)
+equiv_placed = tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
+
+# Timer warnings of an SDC line that matches nothing, in layout logs: $(call pnr_unmatched_sdc,LOGS)
+pnr_unmatched_sdc = grep -H -E 'STA-[0-9]+\] .*(not found|does nothing|there is no clock)' $(1)
