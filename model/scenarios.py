@@ -682,16 +682,32 @@ def scenario_align(align, seed):
 
 def scenario_stream():
     end = 8 * BLOCK
-    events = [status_read(block_edge(5, 100)),
+
+    # Every framer locks at a phase other than 0, the candidate phase that
+    # its reset leaves, and then sees three valids at phase 0 before its own
+    # phase again: three dropped valids and no relock. Beams 1 to 3 lock at
+    # entry 20, after their first 20 entries are dropped, and later relock
+    # once each. The loop-back does the same from sample 0.
+    phases = (1, 1, 2, 3)
+    moves = {0: [(1, 0), (4, phases[0]), (800, 3)]}
+    for beam in (1, 2, 3):
+        moves[beam] = [(21, 0), (24, phases[beam])]
+    moves[1] += [(400, 2)]
+    moves[2] += [(450, 1)]
+    moves[3] += [(500, 2), (700, 1), (703, 2), (704, 1), (707, 2)]
+    events = [status_read(300),
+              Event(WRITE, 500, STATUS, 0xFFFFFFFF),
+              status_read(block_edge(5, 100)),
               Event(WRITE, block_edge(5, 400), STATUS, 0xFFFFFFFF),
               status_read(block_edge(6, 100))]
     return Scenario(
         "stream", end=end, seed=21, entries=end // 4 + 64, in_base=3,
-        phases=(0, 0, 2, 3),
+        phases=phases,
         marks={0: [600, 1000]},
-        phase_moves={0: [(800, 2)], 3: [(700, 1), (703, 3), (704, 1), (707, 3)]},
+        phase_moves=moves,
         drops={1: [(0, 20), (700, 1), (900, 3)], 2: [(0, 20)], 3: [(0, 20)]},
         extras={2: [(650, 0), (950, 3)]},
+        lb_events=[(3, 0, 1), (3, 1, 0), (3, 4, 1)],
         events=events, phase_beam=0, phase_shift=2, pre_valids=120)
 
 

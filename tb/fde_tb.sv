@@ -1068,6 +1068,7 @@ module fde_tb;
     logic [31:0] data;
     real done;
     real asserted;
+    real fifth_edge;
     string what;
     int outcome [2][2];
     outcome = '{'{0, 0}, '{0, 0}};
@@ -1087,8 +1088,18 @@ module fde_tb;
             #(real'(offset) * clk_period + 0.05 * clk_period);
             assert_rst();
             asserted = $realtime;
+            repeat (5) @(posedge hclk);
+            fifth_edge = $realtime;
           end
         join
+        // The third rising edge of hclk after rst_n falls is the first that
+        // sees the reset, so an ERROR that it causes takes the cycles that
+        // the fourth and fifth edges close. The access ends at the rising
+        // edge after the falling edge that sees hreadyout high.
+        if (resp == ERROR && done + 0.5 * hclk_period < fifth_edge - 0.01) begin
+          $error("%s: ERROR ends %0.1f ns after rst_n fell, before the fifth rising edge of hclk",
+                 what, done + 0.5 * hclk_period - asserted);
+        end
         if (resp == OKAY) begin
           // Pending at the reset means not complete by the third rising edge
           // of hclk after rst_n falls; an acknowledge already crossing back
