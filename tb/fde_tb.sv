@@ -75,6 +75,15 @@ module fde_tb;
     forever #(hclk_period / 2.0) hclk = ~hclk;
   end
 
+  // The design's own assertions are judged only once the first reset has
+  // reached every register: from a random start state they would fire on the
+  // first edges, before the reset has acted.
+  initial begin
+    $assertoff;
+    wait (rst_n === 1'b1);
+    $asserton;
+  end
+
   // Rising edges of clk; read on the falling edge, now is the last one's number
   always @(posedge clk) now <= now + 1;
 
