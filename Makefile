@@ -1,4 +1,5 @@
-# Synthesis, layout, views and sign-off of every level; targets are STAGE-LEVEL, LEVEL, lint, sim, early and signoff
+# Synthesis, layout, views and sign-off of every level; targets are STAGE-LEVEL, LEVEL, lint, sim, early,
+# signoff, check-floorplan and ci
 
 include tools/tools.mk
 
@@ -11,6 +12,9 @@ VIEWS := $(BUILD)/views
 PARTITIONS := fde_beam fde_adapt
 LEVELS := $(PARTITIONS) fde_top
 STAGES := floorplan pdn place_global place_detail cts route final
+
+# Stages source each other's procedures and the scan scripts, so each depends on all of them
+FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl))
 
 RTL_PACKAGES := rtl/fde_pkg.sv $(filter-out rtl/fde_pkg.sv,$(wildcard rtl/*_pkg.sv))
 RTL := $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -59,7 +63,7 @@ $(eval $(call synth_level,fde_top,$(foreach p,$(PARTITIONS),$(wildcard $(VIEWS)/
 # beside it); flow/common.tcl and flow/LEVEL.tcl hold the shared and the
 # level's settings.
 define layout_stage
-$(BUILD)/$(1)/$(2).stamp: $(3) $(BUILD)/$(1)/synth/$(1).sdc flow/$(2).tcl flow/common.tcl flow/$(1).tcl $(if $(filter fde_top,$(1)),$(TOP_VIEWS)) FORCE
+$(BUILD)/$(1)/$(2).stamp: $(3) $(BUILD)/$(1)/synth/$(1).sdc $(FLOW_SCRIPTS) $(if $(filter fde_top,$(1)),$(TOP_VIEWS)) FORCE
 	$$(call stamp,$(2) $(1) $(3))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
@@ -87,14 +91,15 @@ $(foreach l,$(LEVELS),$(eval .PHONY: place-$(l)))
 
 # GDS: the kit's cells and SRAMs (and the partitions at the top) merged into
 # the final DEF by KLayout
-GDS_MERGE = klayout -zz -rd def=$(1) -rd out=$(2) -rd views=$(VIEWS) -r flow/gds.py
+GDS_MERGE = klayout -zz -rd def=$(1) -rd out=$(2) -rd views=$(VIEWS) -rd blocks='$(3)' -r flow/gds.py
 
 define gds_level
 $(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.odb flow/gds.py $(if $(filter fde_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)) FORCE
 	$$(call stamp,gds $(1))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
-	$$(call GDS_MERGE,$(BUILD)/$(1)/final.def,$$@) > $(BUILD)/$(1)/logs/gds.log 2>&1
+	$$(call GDS_MERGE,$(BUILD)/$(1)/final.def,$$@,$(if $(filter fde_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds))) \
+	  > $(BUILD)/$(1)/logs/gds.log 2>&1
 
 gds-$(1): $(BUILD)/$(1)/final.gds
 $(1): gds-$(1)
@@ -131,9 +136,15 @@ lint:
 
 sim:
 	@mkdir -p $(BUILD)/sim
-	verilator --binary --timing -j 4 --Mdir $(BUILD)/sim/obj --top-module fde_tb $(RTL) $(MODELS) $(BENCH) > $(BUILD)/sim/build.log
-	$(BUILD)/sim/obj/Vfde_tb +test=workload | tee $(BUILD)/sim/workload.log | tail -5
-	grep -q '^BENCH PASS' $(BUILD)/sim/workload.log
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --Mdir $(BUILD)/sim/obj --top-module fde_tb $(RTL) $(MODELS) $(BENCH) > $(BUILD)/sim/build.log
+	status=0; \
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BUILD)/sim/runs.txt; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' =' ',='); \
+	  $(BUILD)/sim/obj/Vfde_tb $$args +period_ns=1 > "$(BUILD)/sim/$$name.log" 2>&1; \
+	  if grep -qx 'BENCH PASS' "$(BUILD)/sim/$$name.log" && ! grep -q 'BENCH FAIL' "$(BUILD)/sim/$$name.log"; then echo "pass $$args"; else echo "FAIL $$args"; status=1; fi; \
+	done < $(BUILD)/sim/runs.txt; \
+	exit $$status
 
 # Each level's constraints held to its limits before layout, on the global
 # placement where there is one and else on the synthesized netlist
@@ -159,6 +170,96 @@ signoff: $(LEVELS)
 	  $$script || status=1; \
 	done; \
 	exit $$status
+
+# Floorplan and scan rules on each level's placed database, and each rule shown failing
+# once on a damaged copy
+CHECK_STAGE := place_detail
+CHECK_LEVELS := $(LEVELS)
+
+define check_floorplan_level
+check-floorplan-$(1): $(BUILD)/$(1)/$(CHECK_STAGE).odb
+	LEVEL=$(1) IN=$$< $$(call pnr_run,checks/floorplan.tcl,$(BUILD)/$(1)/logs/check_floorplan.log) \
+	  | grep -v -E '^(read |generated-by)'
+
+.PHONY: check-floorplan-$(1)
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call check_floorplan_level,$(l))))
+
+check-floorplan: $(foreach l,$(CHECK_LEVELS),check-floorplan-$(l))
+
+check-floorplan-faults: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(CHECK_STAGE).odb)
+	ROUTER='$(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)' UNMATCHED_SDC="$(call pnr_unmatched_sdc,)" \
+	  BUILD=$(BUILD) STAGE=$(CHECK_STAGE) tests/faults/run.sh
+
+# CI: the sign-off command's lock, design, bench and mutants checks (CI_MUTANTS=0 leaves the
+# mutants out), the layout of every level through detailed placement, the proof of the
+# beam's placed netlist against the RTL, each level's constraints held to its limits, and
+# the floorplan and scan rules. In CI the top is placed on views written from the
+# partitions' placement, which serve its floorplan, pins and chains but not its timing.
+CI_DIR := $(BUILD)/ci
+CI_VIEWS := $(CI_DIR)/views
+CI_JOBS := 4
+CI_MUTANTS := 1
+CI_PARTS := ci-signoff ci-layout ci-equiv ci-early ci-floorplan
+comma := ,
+ci_checks := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+ci_top := VIEWS=$(CI_VIEWS) $(addprefix -o ,$(subst $(VIEWS)/,$(CI_VIEWS)/,$(TOP_VIEWS)))
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; : > $(CI_DIR)/times.txt; \
+	for part in $(CI_PARTS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory THREADS=$(CI_JOBS) PNR_THREADS=$(CI_JOBS) $(ci_top) $$part; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "$$result $$part in $$(($$(date +%s) - start)) s" >> $(CI_DIR)/times.txt; \
+	done; \
+	cat $(CI_DIR)/times.txt; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-signoff:
+	signoff run signoff/fde_top.toml --only $(ci_checks) --out $(CI_DIR)/signoff/fde_top -j $(CI_JOBS)
+
+# Layout, failing also on an SDC line that matches nothing (grep exits 1 when it finds none)
+ci-layout:
+	$(MAKE) $(foreach p,$(PARTITIONS),$(CHECK_STAGE)-$(p))
+	$(call pnr_unmatched_sdc,$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/logs/*.log)); [ $$? -eq 1 ]
+	@mkdir -p $(CI_DIR)/logs
+	for level in $(PARTITIONS); do \
+	  for corner in slow typical fast; do \
+	    out=$(CI_VIEWS)/$$level/$${level}_$$corner.lef; \
+	    [ $$corner = slow ] && out=$(CI_VIEWS)/$$level/$$level.lef; \
+	    LEVEL=$$level IN=$(BUILD)/$$level/$(CHECK_STAGE).odb OUT=$$out SDC=$(BUILD)/$$level/synth/$$level.sdc \
+	      VIEW_CORNER=$$corner $(call pnr_run,checks/placed_views.tcl,$(CI_DIR)/logs/views_$${level}_$$corner.log) \
+	      > /dev/null || exit 1; \
+	  done; \
+	done
+	$(MAKE) $(ci_top) $(CHECK_STAGE)-fde_top
+	$(call pnr_unmatched_sdc,$(BUILD)/fde_top/logs/*.log); [ $$? -eq 1 ]
+
+ci-equiv: $(BUILD)/fde_beam/$(CHECK_STAGE).odb
+	$(call equiv_placed,fde_beam,$<,$(BUILD)/fde_beam/synth/stages,$(CI_DIR)/equiv/fde_beam,clk)
+
+# The partitions on their placement, the top on its netlist, since the top's sign-off
+# configuration reads the partitions' final views
+ci-early: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(CHECK_STAGE).odb) $(BUILD)/fde_top/synth/fde_top.v
+	status=0; \
+	for level in $(LEVELS); do \
+	  design=$(BUILD)/$$level/$(CHECK_STAGE).def; \
+	  [ $$level = fde_top ] && design=$(BUILD)/$$level/synth/$$level.v; \
+	  signoff run signoff/$$level.toml --early $$design --out $(CI_DIR)/signoff/$$level.early -j $(CI_JOBS) || status=1; \
+	done; \
+	exit $$status
+
+ci-floorplan:
+	$(MAKE) -k $(ci_top) check-floorplan
+
+.PHONY: check-floorplan check-floorplan-faults ci $(CI_PARTS)
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) views sim)

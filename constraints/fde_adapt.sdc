@@ -15,8 +15,8 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# Planned arrival of the top's tree at this clock pin
-set_clock_latency -source 280 [get_clocks clk]
+# Arrival of the top's tree at this clock pin, as measured on the routed top
+set_clock_latency -source 160 [get_clocks clk]
 
 # On-chip variation
 set_timing_derate -early 0.95

@@ -619,11 +619,13 @@ only decides how the cycle is split between the two levels. We give the top
 most of it, because its wires are long and the partition's are not.
 
 Budgets count from the mean clock arrival at the partition's registers, as
-sign-off measures them. The clock plan puts every flop and SRAM clock pin of
-both levels near 540 ps after the top's ``clk`` pin: the top's tree reaches
-each partition clock pin at about 280 ps, and the partition's own tree adds
-about 260 ps. The partition SDC states those 280 ps as the source latency of
-``clk``. Since a budget counts from the registers, the insertion delay drops
+sign-off measures them. The plan put every flop and SRAM clock pin of both
+levels near 540 ps after the top's ``clk`` pin, with 280 ps to each partition
+clock pin and 260 ps inside. The built trees are shorter: the top reaches the
+partition clock pins at 157 to 165 ps at SS (93 to 100 ps at FF), and a
+partition's own tree adds about 165 ps, so every register of both levels
+arrives near 305 ps at SS and 186 ps at FF. The partition SDC states 160 ps
+as the source latency of ``clk``. Since a budget counts from the registers, the insertion delay drops
 out of it, and what is left for the budget to cover is the offset of a port
 register from the mean and the wire between the pin and that register.
 

@@ -20,27 +20,35 @@ set output_stem [file rootname $output]
 set report_dir [file join [file dirname $output] reports]
 file mkdir $report_dir
 set stage [file tail $output_stem]
+set stage_start [clock seconds]
 
-# Layout works at the slow corner (SS, 0.63 V, 100 C); a partition's views are also written
-# at the others, one session each
-set corner slow
-if {[info exists ::env(VIEW_CORNER)]} {
-  set corner $::env(VIEW_CORNER)
+# Layout works at the slow corner (SS, 0.63 V, 100 C). From the clock tree on, a stage sets
+# stage_corners to {slow fast} before it sources this file, so that hold is also repaired at
+# FF. A partition's views are written one corner a session.
+if {![info exists stage_corners]} {
+  set stage_corners {slow}
 }
+if {![info exists stage_modes]} {
+  set stage_modes {func}
+}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set stage_corners [list $::env(VIEW_CORNER)]
+}
+
+# LAYOUT_MODES narrows the modes that a stage times and repairs, for a level whose
+# constraints of one mode are known to be wrong
+if {[info exists ::env(LAYOUT_MODES)]} {
+  set stage_modes [lmap mode $stage_modes {
+    if {$mode ni $::env(LAYOUT_MODES)} {
+      continue
+    }
+    set mode
+  }]
+}
+set corner [lindex $stage_corners 0]
 set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    # The kit's first release of each library, as the platform takes it
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*]] 0]
-  }
-}
-
-# SRAMs have a typical view only
 set srams {fakeram7_64x28 fakeram7_128x64 fakeram7_256x34 fakeram_256x128 fakeram_256x64}
-foreach sram $srams {
-  read_liberty $lib_dir/$sram.lib
-}
 
 # Hardened partitions of this level, with their views in BLOCK_VIEWS/NAME/NAME.lef and .lib
 set blocks {}
@@ -51,9 +59,37 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
 
 source $flow_dir/$level.tcl
 
-set view_suffix [dict get {slow "" typical _typical fast _fast} $corner]
-foreach block $blocks {
-  read_liberty [file join $block_views $block $block$view_suffix.lib]
+# Cells of each corner (the kit's first release of each library, as the platform takes it),
+# then the SRAMs, which have a typical view only, and the partitions' views of that corner
+proc corner_libraries {corner} {
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend files [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*]] 0]
+    }
+  }
+  foreach sram $::srams {
+    lappend files $::lib_dir/$sram.lib
+  }
+  set suffix [dict get {slow "" typical _typical fast _fast} $corner]
+  foreach block $::blocks {
+    lappend files [file join $::block_views $block $block$suffix.lib]
+  }
+  return $files
+}
+
+if {[llength $stage_corners] == 1} {
+  foreach file [corner_libraries $corner] {
+    read_liberty $file
+  }
+} else {
+  define_corners {*}$stage_corners
+  foreach stage_corner $stage_corners {
+    foreach file [corner_libraries $stage_corner] {
+      read_liberty -corner $stage_corner $file
+    }
+  }
 }
 
 # Technology, cells and macro views
@@ -74,8 +110,39 @@ if {[file extension $input] eq ".v"} {
   read_db $input
 }
 
-# The level's constraints carry the on-chip variation and the SRAMs' margin
-read_sdc $::env(SDC)
+# The level's constraints carry the on-chip variation and the SRAMs' margin. With several
+# modes each gets its own scene at every corner; commands then work in the first mode.
+# Behind a tree the clocks are propagated in every mode.
+proc read_constraints {} {
+  set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  if {[llength $::stage_modes] == 1} {
+    read_sdc $::env(SDC)
+    if {$tree} {
+      set_propagated_clock [all_clocks]
+    }
+    return
+  }
+  foreach mode $::stage_modes {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::env(SDC)
+  }
+  unset ::env(SIGNOFF_MODE)
+  set scenes [lmap scene [get_scenes] {get_name $scene}]
+  foreach mode [lrange $::stage_modes 1 end] {
+    foreach stage_corner $::stage_corners {
+      if {"${mode}_$stage_corner" ni $scenes} {
+        define_scene ${mode}_$stage_corner -mode $mode -liberty [corner_libraries $stage_corner]
+      }
+    }
+  }
+  foreach mode [lreverse $::stage_modes] {
+    set_mode $mode
+    if {$tree} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+}
+read_constraints
 
 source $platform_dir/setRC.tcl
 if {[file extension $input] ne ".v"} {
@@ -126,4 +193,76 @@ proc check_constraints {} {
 proc write_stage {} {
   write_db $::output
   write_def $::output_stem.def
+}
+
+# Figures of a stage from the clock tree on: slack in each scene, the tree at each corner,
+# area and the share of hold buffers. Writes them to REPORT_DIR/STAGE.summary and the worst
+# paths to STAGE.timing.rpt.
+proc stage_summary {clock_figures} {
+  set core [$::block getCoreArea]
+  set used 0.0
+  set cells 0
+  set cell_area 0.0
+  set hold_area 0.0
+  set slvt 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set used [expr {$used + $area}]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + $area}]
+    }
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set lines [list \
+    [format "utilization_pct %.1f" [expr {100.0 * $used / ([to_um [$core dx]] * [to_um [$core dy]])}]] \
+    "cells $cells" \
+    [format "cell_area_um2 %.1f" $cell_area] \
+    [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]] \
+    [format "hold_buffer_area_pct %.2f" [expr {100.0 * $hold_area / $cell_area}]]]
+
+  set timing_report $::report_dir/$::stage.timing.rpt
+  set scenes [lmap scene [get_scenes] {get_name $scene}]
+  report_checks -scenes [lindex $scenes 0] -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+    -digits 1 > $timing_report
+  foreach scene $scenes {
+    set object [sta::find_scene $scene]
+    if {$scene eq [lindex $scenes 0]} {
+      lappend lines [format "setup_wns_ps %.1f" [expr {min(0.0, [sta::worst_slack_scene $object max]) * 1e12}]]
+      lappend lines [format "setup_tns_ps %.1f" [expr {[sta::total_negative_slack_scene_cmd $object max] * 1e12}]]
+      lappend lines [format "setup_worst_slack_ps %.1f" [expr {[sta::worst_slack_scene $object max] * 1e12}]]
+    }
+    if {$scene ne [lindex $scenes 0]} {
+      lappend lines [format "setup_worst_slack_%s_ps %.1f" $scene [expr {[sta::worst_slack_scene $object max] * 1e12}]]
+    }
+    lappend lines [format "hold_worst_slack_%s_ps %.1f" $scene [expr {[sta::worst_slack_scene $object min] * 1e12}]]
+    set file [open $timing_report a]
+    puts $file "\nHold, scene $scene"
+    close $file
+    report_checks -scenes $scene -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 \
+      >> $timing_report
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+
+  dict for {corner values} $clock_figures {
+    lassign $values skew insertion
+    lappend lines [format "clock_skew_%s_ps %.1f" $corner $skew]
+    lappend lines [format "clock_insertion_%s_ps %.1f" $corner $insertion]
+  }
+  lappend lines "runtime_s [expr {[clock seconds] - $::stage_start}]"
+
+  set file [open $::report_dir/$::stage.summary w]
+  puts $file [join $lines \n]
+  close $file
+  puts "$::stage: [join $lines {, }]"
 }

@@ -4,9 +4,9 @@
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# Outline: the width is five feed pitches of the top's M7 straps, the
+# Outline: the width is six feed pitches of the top's M7 straps, the
 # height follows from the area at 52%
-set core_width 51.840
+set core_width 62.208
 set utilization 0.52
 
 # Row keep-out around SRAMs: room for the pin escapes on M4 and the hold buffers at the pins

@@ -13,7 +13,7 @@ set halo_y 0.54
 set feed_pitch_m7 10.368
 
 # Outline 1.6 wide to 1 high. The columns beside the adaptation partition carry the clock
-# trunk and the north-south nets; their width puts beam 2 at 21 feed pitches.
+# trunk and the north-south nets; their width puts beam 2 at 23 feed pitches.
 set aspect 1.6
 set column_width 7.344
 set south_strip 6.48
@@ -42,8 +42,8 @@ proc top_outline {} {
 }
 
 # Beams 0 and 1 west of the adaptation partition, 2 and 3 east of it, all R0 on the south
-# strip. The adaptation partition meets the beams' north edges, and the reference delay sits
-# below it with its pins turned to the middle.
+# strip. The adaptation partition stands at the north end of the partitions' band, and the
+# reference delay sits below it with its pins turned to the middle.
 proc place_macros {} {
   lassign [master_size fde_beam] beam_width beam_height
   lassign [master_size fde_adapt] adapt_width adapt_height
@@ -59,16 +59,17 @@ proc place_macros {} {
     }
     place_macro -macro_name [$beam getName] -location [list $x $::south_strip] -orientation R0 -exact
   }
-  set adapt_y [expr {$::south_strip + $beam_height - $adapt_height}]
+  lassign [master_size fakeram_256x64] sram_width sram_height
+  set middle [expr {max($beam_height, $adapt_height + $sram_height + 2 * $::halo_y)}]
+  set adapt_y [snap_up [expr {$::south_strip + $middle - $adapt_height}] $::row_height]
   place_macro -macro_name [$adapt getName] -location [list $adapt_x $adapt_y] -orientation R0 -exact
 
   # The columns keep their rows for the clock trunk and the repeaters of north-south nets
-  set top [expr {$::south_strip + $beam_height}]
+  set top [expr {$::south_strip + $middle}]
   foreach x [list [expr {2 * $beam_width}] [expr {$adapt_x + $adapt_width}]] {
     create_blockage -region [list $x $::south_strip [expr {$x + $::column_width}] $top] -soft
   }
 
-  lassign [master_size fakeram_256x64] sram_width sram_height
   set reference [macros_matching *u_refdelay*]
   stack_macros $adapt_x east $::south_strip [lrange $reference 0 0]
   stack_macros [expr {$adapt_x + $adapt_width - $sram_width}] west $::south_strip [lrange $reference 1 1]

@@ -48,8 +48,11 @@ if {[llength $blocks] == 0} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  # Partitions: the M7 straps land on their M6 supply pins at every crossing
-  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $blocks
+  # Partitions: the M7 straps land on their M6 supply pins at every crossing. The top's M5 and
+  # M6 straps stop a row keep-out short of them, so that the wires to the partitions' pins
+  # do not meet a strap's end at the edge.
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $blocks \
+    -halo [list $halo_x $halo_y $halo_x $halo_y]
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo [list $halo_x $halo_y $halo_x $halo_y]

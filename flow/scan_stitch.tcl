@@ -252,7 +252,8 @@ foreach {clock count} $scan_chains {
       [$flop findITerm SI] connect $previous
       set previous [[$flop findITerm QN] getNet]
       if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+        regsub -all {[^A-Za-z0-9_]} "[$flop getName]_scan" _ scan_net_name
+        set previous [odb::dbNet_create $block $scan_net_name]
         [$flop findITerm QN] connect $previous
       }
       puts $chain_file "  [$flop getName]"
@@ -262,10 +263,13 @@ foreach {clock count} $scan_chains {
     # The output port gets its own buffer in place of the tie
     set port [$block findBTerm $scan_out]
     set tied [$port getNet]
-    set port_net [odb::dbNet_create $block "${scan_out}_net"]
+    # Names without brackets, which the extracted parasitics would read as a
+    # bus bit and lose
+    regsub -all {\[|\]} $scan_out _ plain_name
+    set port_net [odb::dbNet_create $block "${plain_name}net"]
     $port connect $port_net
     remove_unread $tied
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "${scan_out}_buffer"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "${plain_name}buffer"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
     set pin_box [[lindex [$port getBPins] 0] getBBox]
@@ -302,9 +306,11 @@ while {[llength [$enable_net getITerms]] > 12} {
       incr sum_x $x
       incr sum_y $y
     }
+    # A written netlist declares nets and cells in one name space, so the
+    # buffer and its output net take different names
     set name "scan_en_tree_${level}_$index"
     set buffer [odb::dbInst_create $block $enable_buffer $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $branch
