@@ -1,5 +1,5 @@
 # Synthesis, layout, views and sign-off of every level; targets are STAGE-LEVEL, LEVEL, lint, sim, early,
-# signoff, check-floorplan and ci
+# signoff, scan-shift, xreset, xreset-netlist, check-floorplan and ci
 
 include tools/tools.mk
 
@@ -11,7 +11,7 @@ BUILD := build
 VIEWS := $(BUILD)/views
 PARTITIONS := fde_beam fde_adapt
 LEVELS := $(PARTITIONS) fde_top
-STAGES := floorplan pdn place_global place_detail cts route final
+STAGES := floorplan pdn place_global place_detail cts route eco final
 
 # Stages source each other's procedures and the scan scripts, so each depends on all of them
 FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl))
@@ -81,7 +81,8 @@ after_place_global := pdn
 after_place_detail := place_global
 after_cts := place_detail
 after_route := cts
-after_final := route
+after_eco := route
+after_final := eco
 stage_input = $(if $(after_$(2)),$(BUILD)/$(1)/$(after_$(2)).odb,$(BUILD)/$(1)/synth/$(1).v)
 
 $(foreach l,$(LEVELS),$(foreach s,$(STAGES),$(eval $(call layout_stage,$(l),$(s),$(call stage_input,$(l),$(s))))))
@@ -146,6 +147,105 @@ sim:
 	done < $(BUILD)/sim/runs.txt; \
 	exit $$status
 
+# Simulation into LOG with its verdict lines shown, in a recipe that sets and returns status:
+# $(call sim_verdict,LOG,COMMAND)
+sim_verdict = echo "== $(basename $(notdir $(1)))"; \
+  $(2) > $(1) 2>&1 || status=1; \
+  grep -i -E '^(FAIL|xreset: [0-9]|scan shift:)|error' $(1) | head -30
+
+FINAL_DATABASES := $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb)
+SRAM_MODELS := $(filter tb/models/fakeram%,$(MODELS))
+$(foreach l,$(LEVELS),$(eval NETLIST_$(l) := $(BUILD)/$(l)/final.v))
+$(foreach l,$(LEVELS),$(eval SCAN_LIST_$(l) := $(BUILD)/$(l)/reports/scan_chains.txt))
+
+# The kit's cell models, and each netlist without its fill and tap cells, into DIR:
+# $(call netlist_inputs,DIR)
+netlist_inputs = mkdir -p $(1) && { python3 tests/netlist/prepare.py cells $(1)/cells.v \
+  $(foreach l,$(LEVELS),&& python3 tests/netlist/prepare.py netlist $(NETLIST_$(l)) $(1)/$(l).v); } > /dev/null
+
+# Scan shift through every chain of the assembled final netlists, each partition's chains
+# through the top's scan ports
+SCAN_DIR := $(BUILD)/scan
+
+scan-shift: $(FINAL_DATABASES)
+	@$(call netlist_inputs,$(SCAN_DIR))
+	@python3 tests/scan/scan_chains.py $(SCAN_DIR)/scan_chains.sv \
+	  $(foreach l,fde_top fde_beam fde_adapt,$(SCAN_LIST_$(l)) $(NETLIST_$(l)))
+	@status=0; \
+	$(call sim_verdict,$(SCAN_DIR)/scan_shift.log,$(call sim_netlist_run,scan_tb,$(SCAN_DIR)/scan_chains.sv \
+	  tests/scan/scan_tb.sv $(foreach l,$(LEVELS),$(SCAN_DIR)/$(l).v) $(SCAN_DIR)/cells.v $(SRAM_MODELS),,x)); \
+	exit $$status
+
+# The scan shift must fail on a beam chain list with two flops swapped, and on a beam netlist
+# with one flop's scan input rewired
+SCAN_FAULTS := $(SCAN_DIR)/faults
+
+scan-shift-faults: $(FINAL_DATABASES)
+	@mkdir -p $(SCAN_FAULTS)
+	@python3 tests/scan/faults.py swap $(SCAN_LIST_fde_beam) $(SCAN_FAULTS)/swapped.txt
+	@python3 tests/scan/faults.py rewire $(SCAN_LIST_fde_beam) $(NETLIST_fde_beam) $(SCAN_FAULTS)/rewired.v
+	@status=0; \
+	for fault in swap:SCAN_LIST_fde_beam=$(SCAN_FAULTS)/swapped.txt rewire:NETLIST_fde_beam=$(SCAN_FAULTS)/rewired.v; do \
+	  name=$${fault%%:*}; \
+	  if $(MAKE) --no-print-directory $(addprefix -o ,$(FINAL_DATABASES)) scan-shift \
+	      SCAN_DIR=$(SCAN_FAULTS)/$$name $${fault#*:} > $(SCAN_FAULTS)/$$name.log 2>&1; then \
+	    echo "FAIL fault $$name: the scan shift passed"; status=1; \
+	  else \
+	    echo "fault $$name caught: $$(grep -E '^scan shift: [0-9]+ passed' $(SCAN_FAULTS)/$$name/scan_shift.log)"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Four-state run from an unknown state through both resets at their minimum lengths: the RTL,
+# and with the final netlists
+XRESET_DIR := $(BUILD)/xreset
+XRESET_SOURCE := rtl
+XRESET_RTL := $(patsubst rtl/%,$(XRESET_SOURCE)/%,$(RTL))
+XRESET_BENCH := tb/fde_tb_ahb.sv tests/xreset/xreset_tb.sv
+
+xreset:
+	@mkdir -p $(XRESET_DIR)
+	@status=0; \
+	$(call sim_verdict,$(XRESET_DIR)/rtl.log,$(call sim_run,xreset_tb,$(XRESET_RTL) $(MODELS) $(XRESET_BENCH),)); \
+	exit $$status
+
+# Each partition's netlist in the RTL top, then every level's netlist from unknown, all-ones
+# and random flops; the memories start unknown in every run
+xreset_netlist = $(call sim_verdict,$(XRESET_DIR)/$(1).log,$(call sim_netlist_run,xreset_tb,$(2) \
+  $(XRESET_DIR)/cells.v $(SRAM_MODELS) $(XRESET_BENCH),,$(3)))
+
+xreset-netlist: $(FINAL_DATABASES)
+	@$(call netlist_inputs,$(XRESET_DIR))
+	@status=0; \
+	$(call xreset_netlist,beam_netlist,$(filter-out rtl/fde_beam.sv,$(RTL)) $(XRESET_DIR)/fde_beam.v,x); \
+	$(call xreset_netlist,adapt_netlist,$(filter-out rtl/fde_adapt.sv,$(RTL)) $(XRESET_DIR)/fde_adapt.v,x); \
+	$(call xreset_netlist,netlist,rtl/fde_pkg.sv $(foreach l,$(LEVELS),$(XRESET_DIR)/$(l).v),x); \
+	$(call xreset_netlist,netlist_ones,rtl/fde_pkg.sv $(foreach l,$(LEVELS),$(XRESET_DIR)/$(l).v),1); \
+	$(call xreset_netlist,netlist_random,rtl/fde_pkg.sv $(foreach l,$(LEVELS),$(XRESET_DIR)/$(l).v),random:1); \
+	exit $$status
+
+# The reset run must fail on each patch of tests/cases/xreset_*.patch, applied to a copy of rtl/
+XRESET_FAULTS := $(XRESET_DIR)/faults
+
+xreset-faults:
+	@status=0; \
+	for patch in tests/cases/xreset_*.patch; do \
+	  name=$$(basename $$patch .patch); \
+	  rm -rf $(XRESET_FAULTS)/$$name; \
+	  mkdir -p $(XRESET_FAULTS)/$$name; \
+	  cp -r rtl $(XRESET_FAULTS)/$$name/; \
+	  patch -s -p1 -d $(XRESET_FAULTS)/$$name < $$patch || exit 1; \
+	  if $(MAKE) --no-print-directory xreset XRESET_DIR=$(XRESET_FAULTS)/$$name \
+	      XRESET_SOURCE=$(XRESET_FAULTS)/$$name/rtl > $(XRESET_FAULTS)/$$name.log 2>&1; then \
+	    echo "FAIL $$name: the reset run passed"; status=1; \
+	  else \
+	    echo "$$name caught: $$(grep -E '^xreset: .*unknown' $(XRESET_FAULTS)/$$name/rtl.log)"; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: scan-shift scan-shift-faults xreset xreset-netlist xreset-faults
+
 # Each level's constraints held to its limits before layout, on the global
 # placement where there is one and else on the synthesized netlist
 early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v)
@@ -158,8 +258,9 @@ early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v)
 	exit $$status
 
 # Every level to GDS, then sign-off of each, partitions first since the top
-# needs their verdicts
+# needs their verdicts, then the scan shift and reset simulations
 SIGNOFF_SCRIPTS :=
+SIGNOFF_CHECKS := scan-shift xreset xreset-netlist
 
 signoff: $(LEVELS)
 	status=0; \
@@ -168,6 +269,9 @@ signoff: $(LEVELS)
 	done; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $$script || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
@@ -191,6 +295,49 @@ check-floorplan: $(foreach l,$(CHECK_LEVELS),check-floorplan-$(l))
 check-floorplan-faults: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(CHECK_STAGE).odb)
 	ROUTER='$(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)' UNMATCHED_SDC="$(call pnr_unmatched_sdc,)" \
 	  BUILD=$(BUILD) STAGE=$(CHECK_STAGE) tests/faults/run.sh
+
+# Flat timing of every level's final netlist and parasitics, each level alone beside it, and
+# the sample clock over both levels, held to the specification's limits:
+# $(call flat_run,SCOPE,LAYOUT_DIR,OUT_DIR)
+FLAT := $(BUILD)/flat
+flat_run = mkdir -p $(3) && SCOPE=$(1) LAYOUT=$(2) OUT=$(3) BLOCK_VIEWS=$(VIEWS) \
+  $(call pnr_run,checks/flat_timing.tcl,$(3)/$(1).log) > /dev/null
+
+flat-timing: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb) $(TOP_VIEWS)
+	@for scope in $(LEVELS) flat; do \
+	  $(call flat_run,$$scope,$(BUILD),$(FLAT)) || { tail -3 $(FLAT)/$$scope.log; exit 1; }; \
+	done
+	@python3 checks/flat_limits.py $(FLAT)
+
+# The check must fail on a missing SPEF, on one that annotates nothing (its header alone) and
+# on a limit that the clean figures miss
+FLAT_FAULTS := $(FLAT)/faults
+
+flat-timing-fault: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb)
+	@rm -rf $(FLAT_FAULTS)
+	@$(call flat_run,flat,$(BUILD),$(FLAT_FAULTS)/clean) || { tail -3 $(FLAT_FAULTS)/clean/flat.log; exit 1; }
+	@status=0; \
+	for fault in missing empty; do \
+	  for level in $(LEVELS); do \
+	    mkdir -p $(FLAT_FAULTS)/$$fault/$$level; \
+	    ln -s $(abspath $(BUILD))/$$level/final.v $(abspath $(BUILD))/$$level/final.spef $(FLAT_FAULTS)/$$fault/$$level; \
+	  done; \
+	  rm $(FLAT_FAULTS)/$$fault/fde_adapt/final.spef; \
+	  [ $$fault = empty ] && sed '/^\*NAME_MAP/,$$d' $(BUILD)/fde_adapt/final.spef > $(FLAT_FAULTS)/$$fault/fde_adapt/final.spef; \
+	  if $(call flat_run,flat,$(FLAT_FAULTS)/$$fault,$(FLAT_FAULTS)/$$fault); then \
+	    echo "FAIL fault $$fault: the check passed"; status=1; \
+	  else \
+	    echo "fault $$fault caught: $$(grep -h 'FLAT FAIL' $(FLAT_FAULTS)/$$fault/flat.log)"; \
+	  fi; \
+	done; \
+	if python3 checks/flat_limits.py $(FLAT_FAULTS)/clean --limit clock_skew_ps=1 > $(FLAT_FAULTS)/limit.log; then \
+	  echo "FAIL fault limit: the check passed"; status=1; \
+	else \
+	  echo "fault limit caught: $$(grep -m1 '^FAIL' $(FLAT_FAULTS)/limit.log)"; \
+	fi; \
+	exit $$status
+
+.PHONY: flat-timing flat-timing-fault
 
 # CI: the sign-off command's lock, design, bench and mutants checks (CI_MUTANTS=0 leaves the
 # mutants out), the layout of every level through detailed placement, the proof of the

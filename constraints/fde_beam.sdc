@@ -40,11 +40,11 @@ if {$mode eq "func"} {
 source /opt/signoff/sdc.tcl
 set clock_at [at_mean_arrival clk]
 
-# Every port is registered just inside the block, so the top takes 800 ps of
+# Every port is registered just inside the block, so the top takes 750 ps of
 # an input's cycle and 750 ps of an output's
 set inputs [get_ports {rst_n frm_* bin_* wt_* sp_rd sp_addr*}]
 set outputs [get_ports {bout_* sp_data* sts_*}]
-set_input_delay {*}$clock_at -max 800 $inputs
+set_input_delay {*}$clock_at -max 750 $inputs
 set_input_delay {*}$clock_at -min 0 $inputs
 set_output_delay {*}$clock_at -max 750 $outputs
 set_output_delay {*}$clock_at -min 0 $outputs
@@ -57,7 +57,7 @@ if {$mode eq "shift"} {
   set scan_output_budget 4000
 } else {
   set scan_inputs [get_ports scan_in*]
-  set scan_input_budget 800
+  set scan_input_budget 750
   set scan_output_budget 750
 }
 set_input_delay {*}$clock_at -max $scan_input_budget $scan_inputs

@@ -657,20 +657,26 @@ at the slow corner with 5% derate:
      - 130
      - 165
    * - partition's share of the 1,000 ps cycle
-     - 200
+     - 250
      - 250
    * - left for the port register's offset from the mean and its wire
-     - 70
+     - 120
      - 85
 
-So the top gets 800 ps of an input's cycle and 750 ps of an output's, for
+So the top gets 750 ps of an input's cycle and 750 ps of an output's, for
 every functional port of ``fde_beam`` and ``fde_adapt``. The minimum delay is
 0 in both directions: an input may change right at the mean arrival, and an
 output must not change before it. Where a port register is clocked later than
 the mean, hold buffers go on the side that is late.
 
-On the top's side, a top register that feeds a partition input has 800 ps
-less its own clock-to-output (about 100 ps), so about 700 ps of wire and
+The input share was 200 ps at first. On the routed partitions the input
+paths then closed setup at SS and hold at FF within 3.5 ps of each other, and
+sign-off's extraction left two of them 1.2 ps short of hold with no setup
+slack for a hold buffer (see the run records), so the partition's share was
+raised to 250 ps.
+
+On the top's side, a top register that feeds a partition input has 750 ps
+less its own clock-to-output (about 100 ps), so about 650 ps of wire and
 repeaters. A partition output that feeds a top register leaves 750 ps less
 that register's setup and uncertainty. A net that ran from one partition
 straight into another would have about 550 ps, but every such exchange passes
@@ -686,7 +692,7 @@ pins on the south edge above their own port registers in the south strip,
 and adaptation pins on the north edge below the north channel. One budget
 therefore holds in all four places. The outer beams, ``u_beam0`` and
 ``u_beam3``, have the longest routes to the adaptation partition, and the
-top's 700 ps must cover those. The inner two see shorter routes, which only
+top's 650 ps must cover those. The inner two see shorter routes, which only
 matter for hold.
 
 .. list-table::
@@ -699,12 +705,12 @@ matter for hold.
      - Mode
    * - ``fde_beam``, ``fde_adapt``
      - all but the scan ports
-     - 800 / 0
+     - 750 / 0
      - 750 / 0
      - func, shift
    * - ``fde_beam``, ``fde_adapt``
      - ``scan_in``, ``scan_out``
-     - 800 / 0
+     - 750 / 0
      - 750 / 0
      - func
    * - ``fde_beam``, ``fde_adapt``

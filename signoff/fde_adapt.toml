@@ -26,7 +26,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.75]
 output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -1,0 +1,82 @@
+# ECO on the routed database: hold ends left within the margin after the last extraction
+
+set stage_corners {slow fast}
+set stage_modes {func shift}
+set clock_tree_built 1
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/clock_report.tcl
+
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set_wire_rc -clock -layer M5
+
+# The router's extraction and sign-off's read the same rules but not the same SPEF, and
+# the port registers close hold to a few ps: sign-off found 1.2 ps short at FF where the
+# route stage saw 0.4 ps to spare. Every end under this margin gets a cell in front of it.
+set hold_margin 3.0
+set setup_floor 40.0
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_constraints
+
+proc worst_hold {} {
+  set worst 1e9
+  foreach scene [get_scenes] {
+    set worst [expr {min($worst, [sta::worst_slack_scene $scene min] * 1e12)}]
+  }
+  return $worst
+}
+set hold_before [worst_hold]
+
+# Ends short of the margin, each once, with the cell its setup slack allows
+set short_ends {}
+foreach scene [get_scenes] {
+  foreach path [find_timing_paths -scenes $scene -path_delay min -slack_max $hold_margin -group_path_count 100] {
+    set pin [get_full_name [get_property $path endpoint]]
+    set setup_slack [get_property [get_pins $pin] slack_max]
+    if {$pin in [dict keys $short_ends] || $setup_slack < $setup_floor} {
+      continue
+    }
+    dict set short_ends $pin [expr {$setup_slack > 70 ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+  }
+}
+
+# Unchanged cells stay where they are; only the new ones are legalized
+set old_cells [[ord::get_db_block] getInsts]
+foreach inst $old_cells {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+global_route -start_incremental
+set index 0
+dict for {pin cell} $short_ends {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name eco_hold_$index \
+    -net_name eco_hold_net_$index
+  incr index
+}
+detailed_placement
+foreach inst $old_cells {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $report_dir/$stage.drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+check_supplies
+write_stage
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_constraints
+set hold_after [worst_hold]
+set log [open $report_dir/$stage.eco.rpt w]
+puts $log [format "cells_added %d" $index]
+puts $log [format "hold_worst_before_ps %.1f" $hold_before]
+puts $log [format "hold_worst_after_ps %.1f" $hold_after]
+dict for {pin cell} $short_ends {
+  puts $log "  $cell before $pin"
+}
+close $log
+puts "$stage: $index cells added; worst hold $hold_before ps before, $hold_after ps after"
+stage_summary [report_clock_tree $report_dir/$stage.clock.rpt]
