@@ -14,7 +14,13 @@ PNR_THREADS := 8
 pnr_run = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(2) $(1)
 
 # Four-state simulation: $(call sim_run,TOP,FILES,PLUSARGS)
-sim_run = $(SIM) sim --top $(1) $(2) $(3)
+SIM_THREADS := 4
+SIM_OPTIONS = --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps
+sim_run = $(SIM) sim $(SIM_OPTIONS) --top $(1) $(2) $(3)
+
+# The same with netlists in the kit's cell models, their specify blocks left out. START gives the
+# flops' state at time 0: x, 0, 1 or random:SEED. $(call sim_netlist_run,TOP,FILES,PLUSARGS,START)
+sim_netlist_run = $(SIM) sim $(SIM_OPTIONS) -nospecify $(if $(filter-out x,$(4)),-initreg $(4)) --top $(1) $(2) $(3)
 
 # Equivalence of a netlist with the RTL: $(call equiv_run,JOB,LOG)
 equiv_run = $(EQUIV) --config $(1) --log $(2)
