@@ -71,6 +71,7 @@ CH_ADDR = 0x030
 
 WRITE = 1
 READ = 2
+EARLY = 3
 
 
 def quantize(value):
@@ -134,6 +135,8 @@ class Scenario:
     phase_shift: int = 0
     pre_valids: int = 0
     base_block: int = 0
+    restart: int = 0
+    tones: dict = field(default_factory=dict)
 
 
 # Stimulus
@@ -144,6 +147,8 @@ def stimulus(scn):
     beams = []
     for beam in range(4):
         data = sc.make_input("qam16", rng, scn.entries)
+        for first, samples in scn.tones.get(beam, []):
+            data[:, first:first + samples.shape[1]] = samples
         for entry in scn.marks.get(beam, []):
             data[:, entry] = MARK
         phase = np.full(scn.entries, scn.phases[beam])
@@ -361,8 +366,10 @@ def simulate(scn, stims):
         return table
 
     timed_seen = False
-    for e in scn.events:
-        if e.kind != WRITE:
+    for index, e in enumerate(scn.events):
+        if e.kind == EARLY and index and scn.events[index - 1].kind != EARLY:
+            raise ValueError("%s: a write after INIT_DONE follows another event" % scn.name)
+        if e.kind not in (WRITE, EARLY):
             continue
         timed_seen |= e.at != 0
         when = e.at + FRAME_OF_EDGE0 + WRITE_DELAY if e.at else 0
@@ -430,6 +437,15 @@ def simulate(scn, stims):
             if cap.run and cap.start - WRITE_MARGIN < when < cap.done + WRITE_MARGIN:
                 raise ValueError("%s: STEP write at frame cycle %d during the update "
                                  "of block %d" % (scn.name, when, cap.block))
+
+    # A timed table write during an update of its own beam may land before or
+    # after the read of its word, so it must not fall into one
+    for when, beam, k, words in channel_writes:
+        for cap in captures:
+            if (when and cap.run and cap.beam == beam
+                    and cap.start - WRITE_MARGIN < when < cap.done + WRITE_MARGIN):
+                raise ValueError("%s: estimate write of beam %d at frame cycle %d during "
+                                 "its update of block %d" % (scn.name, beam, when, cap.block))
 
     # Beams block by block, with each update's weights from its block on
     beams = [fm.Beam(config) for _ in range(4)]
@@ -557,6 +573,7 @@ def write_scenario(scn, root, with_model=True):
     param[15] = scn.phase_shift & 0xFFFFFFFF
     param[16] = scn.pre_valids
     param[17] = scn.base_block
+    param[18] = scn.restart
     for beam in range(4):
         for k, (re, im) in enumerate(beam_taps(beam)):
             param[20 + 6 * beam + 2 * k] = re & 0xFFFFFFFF
@@ -668,16 +685,48 @@ def scenario_workload():
                     base_block=30)
 
 
-def scenario_align(align, seed):
+def update_edge(scn, block, cycle):
+    """Edge at which the update of a captured block is at its cycle u."""
+    for cap in capture_plan(scn, block + 2):
+        if cap.block == block:
+            return cap.start + cycle - FRAME_OF_EDGE0
+    raise ValueError("%s: block %d is not captured" % (scn.name, block))
+
+
+def scenario_align(align, seed, restart=False):
     end = block_edge(34, 0)
+    scn = Scenario("align%d" % align, end=end, seed=seed, entries=end // 4 + 64,
+                   align=align, delay=aligned_delay(align, 3), step=8192,
+                   marks={b: [100] for b in range(4)},
+                   adapt_beams=0xF, converge_db=6 if align else 0, poll=256,
+                   update_max=8, base_block=4)
     events = [Event(WRITE, 0, STEP, 8192), Event(WRITE, 0, ALIGN, align),
-              Event(WRITE, block_edge(2), CTRL, 0xF),
-              updates_read(block_edge(33, 600))]
-    return Scenario("align%d" % align, end=end, seed=seed, entries=end // 4 + 64,
-                    align=align, delay=aligned_delay(align, 3), step=8192,
-                    marks={b: [100] for b in range(4)}, events=events,
-                    adapt_beams=0xF, converge_db=6 if align else 0, poll=256,
-                    update_max=8, base_block=4)
+              Event(WRITE, block_edge(2), CTRL, 0xF)]
+    if restart:
+        # The first access after INIT_DONE is a CH_ADDR write, which stores
+        # CH_DATA0 to CH_DATA3 at their reset value of zero as beam 2's
+        # estimates of bins 5 + 64j. Beam 2 has the first update.
+        events.insert(0, Event(EARLY, 0, CH_ADDR, (2 << 6) | 5))
+
+        # While that update reads the table, eight CH_ADDR writes of new
+        # estimates of beam 3 follow back to back over the read window, so
+        # that those which meet a read wait for the free cycle. Beam 3's
+        # update of block 6 uses them. One field holds Q = -2^15, whose
+        # conjugate saturates to the largest coefficient.
+        changed = (0x3000_0800, 0x4800_F800, 0x2000_8000, 0x7FFF_C000)
+        for j, word in enumerate(changed):
+            events.append(Event(WRITE, 0, CH_DATA0 + 4 * j, word))
+        for n in range(8):
+            at = update_edge(scn, 4, PKG["UPDATE_CHAN_FIRST"] - WRITE_DELAY + 4 + 16 * n)
+            events.append(Event(WRITE, at, CH_ADDR, (3 << 6) | (8 * n + 3)))
+
+        # rst_n falls 200 cycles into beam 2's second update (block 12),
+        # after beam 3's new weights have reached its outputs, and the run
+        # then starts again from the top
+        scn.restart = update_edge(scn, 12, 200)
+    events.append(updates_read(block_edge(33, 600)))
+    scn.events = events
+    return scn
 
 
 def scenario_stream():
@@ -737,6 +786,24 @@ def scenario_lpbk():
     return scn
 
 
+def tone_burst(scn, beam, block, bins, amplitude):
+    """Input entries of a beam that carry tones from one block before a
+    block to one block after it. Each tone starts the block's transform
+    window at -90 degrees, so that its bin of the captured spectrum has I
+    near zero and Q far below the most negative working value."""
+    first_slot = SLOTS * (block - 1) - fm.OLD_SAMPLES
+    last_slot = SLOTS * (block + 2)
+    phase = scn.phases[beam]
+    slot0 = (framer_cycle(scn.in_base + phase) + 3) // 4
+    slots = np.arange(first_slot, last_slot)
+    origin = SLOTS * block - fm.OLD_SAMPLES
+    value = np.zeros(len(slots), complex)
+    for k in bins:
+        value += amplitude * np.exp(1j * (2 * np.pi * k * (slots - origin) / fm.POINTS
+                                          - np.pi / 2))
+    return first_slot - slot0, fm.from_complex(value, fm.SAMPLE_W)
+
+
 def scenario_step():
     end = block_edge(34, 0)
     scn = Scenario("step", end=end, seed=41, entries=end // 4 + 64, align=40,
@@ -758,6 +825,15 @@ def scenario_step():
                                     (word >> (96 - 32 * j)) & 0xFFFFFFFF))
             events.append(Event(WRITE, 0, CH_ADDR, (beam << 6) | k))
     events.append(Event(WRITE, idle_edge(scn, block_edge(24)), STEP, 0xFFFF))
+
+    # Beam 0's block 24 is a burst of tones in bins of odd points, whose top
+    # digit is 1 or 3. They differ modulo 16, so no stage before the last
+    # saturates, and the captured spectrum then holds Q = -2^15 in their
+    # fields, whose conjugate saturates to the largest coefficient. The
+    # update of that block runs at the largest step.
+    scn.tones = {0: [tone_burst(scn, 0, 24, (66, 69, 75, 78, 193, 200, 204, 215),
+                                2600)]}
+
     events.append(updates_read(block_edge(33, 600)))
     scn.events = events
     return scn
@@ -766,7 +842,7 @@ def scenario_step():
 SCENARIOS = {
     "pass": scenario_pass,
     "workload": scenario_workload,
-    "align0": lambda: scenario_align(0, 2),
+    "align0": lambda: scenario_align(0, 2, restart=True),
     "align300": lambda: scenario_align(300, 3),
     "align511": lambda: scenario_align(511, 4),
     "stream": scenario_stream,

@@ -46,6 +46,7 @@ module fde_tb;
   localparam int P_PHASE_SHIFT = 15;
   localparam int P_PRE_VALIDS = 16;
   localparam int P_BASE_BLOCK = 17;
+  localparam int P_RESTART = 18;
   localparam int P_TAPS = 20;
   localparam int PARAMS = 64;
 
@@ -489,8 +490,18 @@ module fde_tb;
     end
   endtask
 
-  // Register events of the scenario, then polling until the end edge
-  task automatic run_events();
+  // Writes issued as soon as INIT_DONE reads 1, before the first output
+  task automatic run_early_events();
+    for (int e = 0; e < event_total; e++) begin
+      if (event_word[e][127:120] == 8'd3) begin
+        u_ahb.write(event_word[e][75:64], event_word[e][63:32]);
+      end
+    end
+  endtask
+
+  // Register events of the scenario, then polling until the last edge. A
+  // pass cut short by a reset ends at that edge and skips the later events.
+  task automatic run_events(input longint last_edge);
     logic [7:0] kind;
     longint at;
     logic [11:0] addr;
@@ -498,13 +509,21 @@ module fde_tb;
     logic [31:0] mask;
     longint target;
     longint finish;
-    finish = t0 + longint'(param[P_END]);
+    bit cut;
+    finish = t0 + last_edge;
+    cut = last_edge < longint'(param[P_END]);
     for (int e = 0; e < event_total; e++) begin
       kind = event_word[e][127:120];
       at = longint'(event_word[e][119:96]);
       addr = event_word[e][75:64];
       data = event_word[e][63:32];
       mask = event_word[e][31:0];
+      if (kind == 8'd3) begin
+        continue;
+      end
+      if (cut && (at >= last_edge || now + 256 >= finish)) begin
+        break;
+      end
       if (at != 0) begin
         target = t0 + at;
         if (now > target + 256) begin
@@ -669,19 +688,13 @@ module fde_tb;
   // Scenario runs: workload, adaptation at several ALIGN values, stream and
   // loop-back errors, step extremes
 
-  task automatic run_scenario(input string name);
-    logic [31:0] frame_first;
-    logic [31:0] frame_last;
-    longint frame_first_edge;
-    real frame_error;
-    int latency;
-    load_vectors(name);
-    poll_interval = int'(param[P_POLL]);
+  // From the release of rst_n to the streams: initialization, the writes
+  // right after INIT_DONE, and the first output
+  task automatic start_pass();
     for (int b = 0; b < 4; b++) begin
       update_count[b] = 0;
     end
     last_updates = '0;
-    power_up();
 
     // Valids during initialization are ignored
     if (param[P_PRE_VALIDS] != 0) begin
@@ -701,16 +714,55 @@ module fde_tb;
         if (init_errors == 0) begin
           $error("no ERROR response to register reads during initialization");
         end
+        run_early_events();
       end
       begin
         wait_t0();
         start_streams();
       end
     join
+    last_poll = now;
+  endtask
+
+  task automatic run_scenario(input string name);
+    logic [31:0] frame_first;
+    logic [31:0] frame_last;
+    longint frame_first_edge;
+    real frame_error;
+    int latency;
+    real asserted;
+    longint first_release;
+    load_vectors(name);
+    poll_interval = int'(param[P_POLL]);
+    power_up();
+
+    // rst_n alone at its minimum length part way into the run, with the
+    // outputs checked up to it; the whole run then starts again, and
+    // everything after the reset must match the model from power-up
+    if (param[P_RESTART] != 0) begin
+      start_pass();
+      run_events(longint'(param[P_RESTART]));
+      assert_resets(1'b1, 1'b0, asserted);
+      u_source.stop();
+      first_release = release_edge;
+      wait_until_ns(asserted + RST_MIN_NS);
+
+      // The second release is an odd number of clk cycles after the first.
+      // hclk is exactly two clk cycles, so the frame then meets the
+      // register crossing in the other clk parity, and register writes land
+      // in the other cycle of the half-rate table reads.
+      @(negedge clk);
+      if ((now + 2 - first_release) % 2 == 0) begin
+        @(negedge clk);
+      end
+      release_rst();
+    end
+
+    start_pass();
     u_ahb.read(FRAME, frame_first);
     frame_first_edge = now;
     last_poll = now;
-    run_events();
+    run_events(longint'(param[P_END]));
     u_ahb.read(FRAME, frame_last);
 
     // Throughput and latency
