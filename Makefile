@@ -309,8 +309,8 @@ flat-timing: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb) $(TOP_VIEWS)
 	done
 	@python3 checks/flat_limits.py $(FLAT)
 
-# The check must fail on a missing SPEF, on one that annotates nothing (its header alone) and
-# on a limit that the clean figures miss
+# The check must fail on a missing SPEF, on one that annotates next to nothing (its first net
+# alone, since the reader wants one) and on a limit that the clean figures miss
 FLAT_FAULTS := $(FLAT)/faults
 
 flat-timing-fault: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb)
@@ -323,7 +323,8 @@ flat-timing-fault: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb)
 	    ln -s $(abspath $(BUILD))/$$level/final.v $(abspath $(BUILD))/$$level/final.spef $(FLAT_FAULTS)/$$fault/$$level; \
 	  done; \
 	  rm $(FLAT_FAULTS)/$$fault/fde_adapt/final.spef; \
-	  [ $$fault = empty ] && sed '/^\*NAME_MAP/,$$d' $(BUILD)/fde_adapt/final.spef > $(FLAT_FAULTS)/$$fault/fde_adapt/final.spef; \
+	  [ $$fault = empty ] && awk '/^\*D_NET/ && ++nets > 1 {exit} {print}' $(BUILD)/fde_adapt/final.spef \
+	    > $(FLAT_FAULTS)/$$fault/fde_adapt/final.spef; \
 	  if $(call flat_run,flat,$(FLAT_FAULTS)/$$fault,$(FLAT_FAULTS)/$$fault); then \
 	    echo "FAIL fault $$fault: the check passed"; status=1; \
 	  else \
