@@ -258,17 +258,14 @@ early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v)
 	exit $$status
 
 # Every level to GDS, then sign-off of each, partitions first since the top
-# needs their verdicts, then the scan shift and reset simulations
-SIGNOFF_SCRIPTS :=
-SIGNOFF_CHECKS := scan-shift xreset xreset-netlist
+# needs their verdicts, then the project's own checks: flat timing, scan shift, four-state
+# reset and the floorplan rules
+SIGNOFF_CHECKS := flat-timing scan-shift xreset xreset-netlist check-floorplan
 
 signoff: $(LEVELS)
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml || status=1; \
-	done; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-	  $$script || status=1; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \

@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second set of cases was raised later against
 the plan and the requirements. Each row gives the failing case, its severity,
 the fix taken (or the reason for none) and the test or run that covers it.
-The status column says whether that test or run exists and passes at the
+The last section gives the state of each covering test or run at the
 commit named in the README.
 
 First review
@@ -267,3 +267,79 @@ specification alone.
      - medium
      - Only a change of a beam's bit invalidates its captures.
      - bench adaptation runs with ``CTRL`` rewrites
+
+State of the covering tests and runs
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Test or run
+     - State
+   * - DR-01
+     - bench runs ``align0``, ``align300``, ``align511``
+     - pass, outputs bit-exact to the model
+   * - DR-02
+     - ``make xreset`` and ``make xreset-netlist``; sign-off gatesim
+     - pass (RTL and final netlists from X, all ones and random state)
+   * - DR-03
+     - ``FIGURE block_cycles`` of the workload
+     - 768, pass
+   * - DR-04
+     - ``FIGURE update_blocks``; ``step`` run with table writes during updates
+     - 8, pass
+   * - DR-05
+     - bench runs ``ahb`` and ``reset``
+     - pass
+   * - DR-06
+     - ``signoff run --early`` on every level in CI; sdc and constrained
+       checks of the partitions' whole runs in both modes
+     - pass
+   * - DR-07
+     - ``step`` run at 1 and 65535; step table of the model
+     - pass
+   * - DR-08
+     - bench run ``lpbk``
+     - pass
+   * - DR-09
+     - ``runs/synthesis-cell-counts.rst``
+     - done; ``COEF_W`` set to 16
+   * - DR-10
+     - sign-off power and IR of each level
+     - power runs; the beam's IR drop is over its share (open, see the
+       README)
+   * - DR-11
+     - ``make check-floorplan``
+     - pass: partitions at 53%, plain channels 7.3 um
+   * - DR-12
+     - sign-off IR of each partition fed at its M6 pins
+     - open, as DR-10
+   * - DR-13
+     - ``make flat-timing`` clock report
+     - pass: skew 37.1 ps at SS and 27.2 ps at FF over both levels
+   * - DR-14
+     - model run of 10,000 updates; bench bit-exact to the model
+     - pass
+   * - DR-15
+     - sign-off slack and port skew of the top
+     - flat timing passes; the top's whole sign-off run is listed in the
+       README
+   * - DR-16, DR-17, DR-23
+     - bench run ``reset_sweep``
+     - pass
+   * - DR-18
+     - bench run ``stream``
+     - pass
+   * - DR-19, DR-20, DR-26
+     - bench runs ``lpbk`` and the adaptation runs
+     - pass
+   * - DR-21
+     - four-state reset runs; bench outputs from reset
+     - pass
+   * - DR-22, DR-24
+     - model runs
+     - done
+   * - DR-25
+     - integration notes
+     - written

@@ -621,12 +621,12 @@ most of it, because its wires are long and the partition's are not.
 Budgets count from the mean clock arrival at the partition's registers, as
 sign-off measures them. The plan put every flop and SRAM clock pin of both
 levels near 540 ps after the top's ``clk`` pin, with 280 ps to each partition
-clock pin and 260 ps inside. The built trees are shorter: the top reaches the
-partition clock pins at 157 to 165 ps at SS (93 to 100 ps at FF), and a
-partition's own tree adds about 165 ps, so every register of both levels
-arrives near 305 ps at SS and 186 ps at FF. The partition SDC states 160 ps
-as the source latency of ``clk``. Since a budget counts from the registers, the insertion delay drops
-out of it, and what is left for the budget to cover is the offset of a port
+clock pin and 260 ps inside. The built trees are shorter. In the flat timing of
+the routed block the top's tree reaches the first cell inside each partition
+at 122 to 170 ps at SS (74 to 105 ps at FF), and the registers of both levels
+arrive between 299 and 324 ps at SS and between 185 and 194 ps at FF. The
+partition SDC states 160 ps as the source latency of ``clk``. Since a budget
+counts from the registers, the insertion delay drops out of it, and what is left for the budget to cover is the offset of a port
 register from the mean and the wire between the pin and that register.
 
 The partition's share was sized from the first synthesis of both partitions,
@@ -978,14 +978,14 @@ for each 40 um square of those buffers, and so on until the port drives at most 
      - Chains
      - Longest chain
    * - beam
-     - 2,205
+     - 2,572
      - 8 on ``clk``
-     - 276
+     - 322
    * - adaptation
-     - 3,141
+     - 3,718
      - 8 on ``clk``
-     - 393
+     - 465
    * - top
-     - 1,915
+     - 1,922
      - 3 on ``clk``, 1 on ``hclk``
-     - 595
+     - 597

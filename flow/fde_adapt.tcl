@@ -51,7 +51,7 @@ proc place_ports {} {
 }
 
 # Power as in the beam
-set strap_pitch_m5 5.4
+set strap_pitch_m5 1.8
 set strap_pitch_m6 5.4
 
 # Scan chains by clock, as many as the RTL declares

@@ -39,8 +39,11 @@ proc place_ports {} {
 }
 
 # Power: M5 and M6 straps, supply pins on M6. The top lands its M7 straps on every M6 strap
-# at its feed pitch, which holds the drop along M6 within the partition's share.
-set strap_pitch_m5 5.4
+# at its feed pitch, which holds the drop along M6 within the partition's share. The M5
+# pitch is set by the SRAMs, which draw most of the power through their M4 pins. At 5.4 um a
+# working bank met only two or three straps of each net and dropped 6.5 mV, against 5.25 mV
+# for the partition's share.
+set strap_pitch_m5 1.8
 set strap_pitch_m6 5.4
 
 # Scan chains by clock, as many as the RTL declares

@@ -207,8 +207,13 @@ if {[llength $blocks] == 0} {
   set tap_area_per_um [expr {(2 + $width / 50.0) * $tap_area / $row_height}]
   set height [expr {($cell_area + $macro_area) / ($utilization * $width - $tap_area_per_um)}]
   set height [snap_up $height $row_height]
+
+  # Rows stop two rows short of the north and south edges. The M5 pins there reach 0.24 um
+  # into the die and every strap under a pin ends short of it, so the two rails nearest the
+  # edge had vias only where a strap happened to miss the pins.
+  set pin_margin [expr {2 * $row_height}]
   initialize_floorplan -die_area [list 0 0 $width $height] \
-    -core_area [list 0 0 $width $height] -site $site
+    -core_area [list 0 $pin_margin $width [expr {$height - $pin_margin}]] -site $site
 } else {
   lassign [top_outline] die core
   initialize_floorplan -die_area $die -core_area $core -site $site

@@ -1,0 +1,88 @@
+Runs
+====
+
+Every run that decided something, in order. Slack figures are the worst at
+the named corner with extracted parasitics from routing on, and with the
+global router's estimate before; "flow" figures come from the flow's own
+reports and "sign-off" figures from ``signoff run``. Overflow counts global
+routing tracks over capacity. Area is standard-cell area without SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - first synthesis
+     - ``c499c73``
+     - all
+     - synthesis, ``COEF_W`` 14
+     - -66 (synthesis path report)
+     -
+     -
+     -
+     -
+     - see ``synthesis-cell-counts.rst``
+   * - first placement
+     - ``741b294``
+     - beam / adapt / top
+     - detailed placement, ideal clocks, SS
+     - 0 / 0 / 0 (worst +26 / +25 / +122)
+     - 0
+     -
+     - a 107% spot on 0.3% of the beam
+     -
+     -
+   * - first full pass
+     - ``10a48ac``
+     - beam / adapt / top
+     - routed GDS
+     - +1.6 / +3.4 / +116.6 (sign-off, func SS)
+     - 0
+     - +3.0 / +2.3 / +6.0 (sign-off, FF)
+     - 1 to 3 edges
+     - 0 router markers
+     -
+   * - beam sign-off, first and second
+     - ``10a48ac`` and after
+     - beam
+     - whole ``signoff run``
+     - +2.2 (sign-off)
+     - 0
+     - -1.16 at FF (sign-off)
+     -
+     - 0
+     - 2,908
+   * - ECO and budgets
+     - ``78fa35b``
+     - beam / adapt / top
+     - routed GDS (flow)
+     - +10.1 / +20.2 / +73.2
+     - 0
+     - +8.0 / +6.4 / +9.0 at FF
+     - 1 to 9 tracks on 1 to 8 edges
+     - 0 router markers
+     - 2,939 / 3,657 / 1,351
+   * - flat timing
+     - ``48eb597``
+     - assembled block
+     - routed, both levels flat
+     - +27.4 (func SS)
+     - 0
+     - +7.5 (func FF)
+     -
+     -
+     -
+
+The records of single runs are in this folder: ``synthesis-cell-counts.rst``
+(the first synthesis and the choice of ``COEF_W``) and
+``beam-signoff-first.rst`` (the first whole sign-off of the beam, its netlist
+naming fault and the input-port hold miss). ``fde_top-placed.png`` is the top
+after its first placement and ``LEVEL-final.png`` each level as routed.
