@@ -260,7 +260,16 @@ early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v)
 # Every level to GDS, then sign-off of each, partitions first since the top
 # needs their verdicts, then the project's own checks: flat timing, scan shift, four-state
 # reset and the floorplan rules
-SIGNOFF_CHECKS := flat-timing scan-shift xreset xreset-netlist check-floorplan
+SIGNOFF_CHECKS := flat-timing level-limits scan-shift xreset xreset-netlist check-floorplan
+
+# SLVT share and hold-buffer share of each routed level, and the check shown failing once
+level-limits: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb)
+	python3 checks/level_limits.py $(BUILD)
+
+level-limits-fault: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb)
+	tests/faults/level_limits.sh $(BUILD)
+
+.PHONY: level-limits level-limits-fault
 
 signoff: $(LEVELS)
 	status=0; \
@@ -348,7 +357,7 @@ CI_JOBS := 4
 CI_MUTANTS := 1
 CI_PARTS := ci-signoff ci-layout ci-equiv ci-early ci-floorplan
 comma := ,
-ci_checks := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+ci_checks := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 ci_top := VIEWS=$(CI_VIEWS) $(addprefix -o ,$(subst $(VIEWS)/,$(CI_VIEWS)/,$(TOP_VIEWS)))
 
 ci:

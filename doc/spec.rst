@@ -14,6 +14,12 @@ The block is built as four hardened beam partitions (``fde_beam``, instances
 ``u_adapt``) and the top (``fde_top``). The reference model in ``model/`` is
 bit-exact to the RTL and is the definition wherever this text is terse.
 
+The RTL is frozen at the commit that the README names. From then on an RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded in runs/. The outline that the partitions' 52% utilization leads to
+is 362.88 by 226.8 um (see Floorplan), and the south pin order for the beam
+router is written in the integration notes.
+
 Levels and memories
 -------------------
 
@@ -800,10 +806,10 @@ Beam partition
      - 2,414 um2
    * - SRAMs (5 x 128x64 at 361.2 um2, 8 x 64x28 at 87.8 um2)
      - 2,508 um2
-   * - width (five feed pitches of the top's M7 straps, see below)
-     - 51.84 um
-   * - height at 52%
-     - 183.06 um (678 rows)
+   * - width (six feed pitches of the top's M7 straps, see below)
+     - 62.208 um
+   * - height at 52%, with two rows kept free at the north and south edges
+     - 165.78 um (614 rows)
    * - utilization at the floorplan
      - 51.9%
 
@@ -812,7 +818,7 @@ south-east corner, above the stream pins. The weight memory is at the north-west
 the capture memory at the north-east corner, below the adaptation-side pins. The eight
 working banks stand in two columns of four at mid-height, set 0 on the west edge and set 1 on
 the east edge, with the engine between them. Between the 128x64 columns the rows are
-51.84 - 2 x 16.72 - 2 x 1.08 = 16.24 um wide, and 20.42 um between the banks.
+62.208 - 2 x 16.72 - 2 x 1.08 = 26.61 um wide.
 
 Pins: ``bin_*`` over the west half and ``bout_*`` over the east half of the south edge.
 On the north edge ``wt_*`` over the weight memory, ``sp_*`` over the capture memory, and
@@ -832,8 +838,8 @@ Adaptation partition
      - 3,968 um2
    * - width
      - 99.36 um
-   * - height at 52%
-     - 135.27 um (501 rows)
+   * - height at 52%, with two rows kept free at the north and south edges
+     - 145.53 um (539 rows)
    * - utilization at the floorplan
      - 51.9%
 
@@ -854,7 +860,7 @@ Top
 
 .. code-block:: text
 
-    x:  0      51.84   103.68  111.024       210.384 217.728  269.568   321.408
+    x:  0      62.208  124.416 131.76        231.12  238.464  300.672   362.88
         +-------------------------------------------------------------+
         |              north channel (AHB, registers, pipes)          |
         +--------+--------+---+---------------+---+--------+---------+
@@ -870,21 +876,24 @@ The widths come from three conditions:
 
 - The beams stand at multiples of the M7 feed pitch P = 10.368 um (24 x 0.432 um), so that
   the top's M7 straps cross all four at the same places and one power run serves all four.
-  The beam width is 5P = 51.84 um, and beam 2 starts at 21P = 217.728 um.
+  The beam width is 6P = 62.208 um, and beam 2 starts at 23P = 238.464 um. At 5P the beam
+  grew to 199 um at ``COEF_W`` 16 and left no north channel, so the width went to 6P.
 - The two 256x64 reference memories (42 um high) fit below the adaptation partition, so its
-  height is at most 183.06 - 42 - 1.08 = 139.98 um. At its area of 13,423 um2 (6,980 um2 at
-  52%) that needs a width of at least 95.9 um. Its west column needs a height of 127.1 um,
-  so the width is at most 105.6 um.
+  height is at most 165.78 - 42 - 1.08 = 122.7 um below the beams' top edge, or it rises into
+  the north channel, as it does (145.53 um high, its north edge 1.08 um below the channel's
+  buses).
 - The adaptation partition and its two columns fill 11 feed pitches (114.048 um) between
   beam 1 and beam 2. A width of 99.36 um (230 x 0.432 um) lies inside that range and leaves
   columns of (114.048 - 99.36) / 2 = 7.344 um, under the 12 um limit. They carry the clock
   trunk and the repeaters of the north-south nets. A soft placement blockage keeps other
   logic out of them.
 
-That gives a width of 4 x 51.84 + 99.36 + 2 x 7.344 = 321.408 um, and a height of
-321.408 / 1.6 = 200.88 um (744 rows). The south strip is 6.48 um (24 rows), enough for the
+That gives a width of 4 x 62.208 + 99.36 + 2 x 7.344 = 362.88 um, and a height of
+362.88 / 1.6 = 226.8 um (840 rows). The south strip is 6.48 um (24 rows), enough for the
 stream port registers and framers at about 20% density. The north channel is what remains,
-200.88 - 6.48 - 183.06 = 11.34 um. It carries the horizontal buses between the adaptation
+226.8 - 6.48 - 165.78 = 54.54 um above the beams. That is far more than its buses need, and
+it is area that a narrower beam would save: the beam width is tied to the M7 feed pitch, and
+a width of 5.5 pitches would need M7 straps at half the pitch. It carries the horizontal buses between the adaptation
 partition and the beams (on each side about 210 wires for ``wt_*``, ``sp_*`` and the frame
 strobes), against 236 M4 and 177 M6 tracks. A trial global route of the placed top uses 23%
 of M4 and 21% of M6. The floorplan refuses a north channel under 10 um, and then the widths
