@@ -923,10 +923,15 @@ Power grid
      - 0.54 um
      - rails on the cell rows
    * - M5
-     - all
+     - partitions
+     - 0.12 um
+     - 1.8 um
+     - vertical straps over rows and SRAMs (M4 SRAM pins joined here)
+   * - M5
+     - top
      - 0.12 um
      - 5.4 um
-     - vertical straps over rows and SRAMs (M4 SRAM pins joined here)
+     - vertical straps in the top's own rows
    * - M6
      - all
      - 0.288 um
@@ -959,7 +964,15 @@ The drop along an M6 strap between two feed points is the partition's main share
 0.288 um wide has about 1.3 ohm/um and carries a band of 5.4 um by P. At an assumed 80 mW
 for a beam (its 13 SRAMs draw 36 mW in the kit's Liberty) the band draws 0.69 mA, which gives
 0.69 mA x 1.3 ohm/um x 10.368 um / 8 = 1.2 mV, 0.17% of 0.7 V, against the partition's
-0.75%. This is a hand estimate; the sign-off power run replaces it.
+0.75%. This was the hand estimate. The sign-off power run of the routed beam, with each
+SRAM at its Liberty power (a 64x28 working bank draws about 2.84 mW at the workload, not the
+0.8 mW of the requirements' estimate), measured 0.93% on VDD at a working bank and 3.49% on
+VSS in the top row with M5 straps at 5.4 um. A bank 14.63 um wide then met only two or three
+straps of each net, and the rails nearest the north and south edges had vias only where a
+strap missed the M5 edge pins. The partitions' M5 straps now run at 1.8 um, and their rows
+stop two rows short of the north and south edges, so both partitions measure 0.52% on each
+net, all of it at the working banks. These figures rest on the SRAMs' typical-only Liberty
+and are estimates.
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um,
 since the default arrays break the kit's via spacing rules above M6.
