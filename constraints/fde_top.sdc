@@ -104,11 +104,11 @@ if {$mode eq "shift"} {
   set_input_delay {*}$hclk_at -add_delay -max 3000 [get_ports scan_en]
   set_input_delay {*}$hclk_at -add_delay -min 0 [get_ports scan_en]
 
-  # The enable is budgeted against each chain's own clock. Its delay against
-  # the other clock is no path: without these the crossing bound of one
-  # sample period below would apply to a 3 ns input delay.
-  set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
-  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+  # The enable is budgeted against each chain's own clock. Against the other
+  # clock it keeps a bound, but of one shift period: the crossing bound of one
+  # sample period below would not hold a 3 ns input delay.
+  set_max_delay -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk] 10000
+  set_max_delay -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk] 10000
 }
 
 # rst_n and hresetn are asynchronous and reach only the reset synchronizers.

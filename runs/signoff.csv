@@ -31,3 +31,20 @@ fde_beam,setup_slack_ns,0.01402
 fde_beam,synth_cells,19030
 fde_beam,timed_endpoints,14331
 fde_beam,wire_length_um,127628
+fde_top,bench_block_cycles,768
+fde_top,bench_latency_cycles,1561
+fde_top,bench_output_interval_cycles,4
+fde_top,bench_update_blocks,8
+fde_top,cell_area_um2,1336.23
+fde_top,core_area_um2,82301.2
+fde_top,die_area_um2,82301.2
+fde_top,excepted_endpoints,6112
+fde_top,exceptions,10
+fde_top,hold_slack_ns,0.009451
+fde_top,max_delays_ns,1
+fde_top,period_ns,1
+fde_top,power_mw,242.612
+fde_top,setup_slack_ns,0.137854
+fde_top,synth_cells,6119
+fde_top,timed_endpoints,11864
+fde_top,wire_length_um,143580
