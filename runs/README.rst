@@ -80,9 +80,30 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      -
      -
+   * - sign-off of every level
+     - ``ee7c71f`` and ``0119dfb``
+     - beam / adapt / top
+     - whole ``signoff run``
+     - +14.0 / +10.5 / +137.9 (sign-off, func SS)
+     - 0
+     - +6.6 / +4.3 / +9.5 (sign-off, FF)
+     - 1 to 9 tracks on 1 to 8 edges
+     - 0
+     - 2,924 / 3,683 / 1,337
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst``
 (the first synthesis and the choice of ``COEF_W``) and
 ``beam-signoff-first.rst`` (the first whole sign-off of the beam, its netlist
-naming fault and the input-port hold miss). ``fde_top-placed.png`` is the top
+naming fault and the input-port hold miss). The partitions' whole runs gave
+SIGNOFF PASS (27 checks each). The top's whole run passed 28 checks and
+failed ``constrained`` in ``shift``::
+
+    fail crossings/shift: clk to hclk: no bound on the paths to
+    u_ahb.address[0]$_DFFE_PP_/SE ... hclk to clk: no bound on the paths to
+    adapt_frm_block$_SDFF_PP0_/SE ... and 1791 more
+
+Its SDC had cut ``scan_en``'s cross-clock pairs with false paths, which
+remove a crossing's bound. They now have a maximum delay of one shift
+period, and on the rebuilt top the sdc, constrained, exceptions, slack,
+clocks and electrical checks pass; the whole run is still to be repeated. ``fde_top-placed.png`` is the top
 after its first placement and ``LEVEL-final.png`` each level as routed.
