@@ -40,7 +40,7 @@ module fde_adapt_send
     if (rounded > (DATA_W+1)'((1 <<< (COEF_W - 1)) - 1)) begin
       return COEF_W'((1 <<< (COEF_W - 1)) - 1);
     end
-    return rounded[COEF_W-1:0];
+    return COEF_W'(rounded);
   endfunction
 
   always_ff @(posedge clk) begin
