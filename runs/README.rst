@@ -107,3 +107,9 @@ remove a crossing's bound. They now have a maximum delay of one shift
 period, and on the rebuilt top the sdc, constrained, exceptions, slack,
 clocks and electrical checks pass; the whole run is still to be repeated. ``fde_top-placed.png`` is the top
 after its first placement and ``LEVEL-final.png`` each level as routed.
+
+RTL changes after the freeze: ``4bc8cce`` size-casts the rounded weight in
+``fde_adapt_send`` because ``make lint`` reported an out-of-range part-select
+in the branch for ``COEF_W`` below 14. At ``COEF_W`` 16 that branch is never
+taken, so the synthesized logic and the signed-off layouts are unchanged;
+the twelve bench runs pass on the new RTL.
