@@ -95,3 +95,15 @@ max = 8
 [[goal]]
 figure = "bench_output_interval_cycles"
 max = 4
+
+# Outline, set at RTL freeze: partitions at 52% utilization, channels of at
+# most 12 um, 1.6 times as wide as high
+[[goal]]
+figure = "die_area_um2"
+max = 72000
+
+[[goal]]
+figure = "outline_aspect"
+value = "width_um / height_um"
+min = 1.59
+max = 1.61
