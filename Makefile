@@ -11,10 +11,15 @@ BUILD := build
 VIEWS := $(BUILD)/views
 PARTITIONS := fde_beam fde_adapt
 LEVELS := $(PARTITIONS) fde_top
+
+include flow/feeds.mk
 STAGES := floorplan pdn place_global place_detail cts route eco final
 
 # Stages source each other's procedures and the scan scripts, so each depends on all of them
-FLOW_SCRIPTS := $(sort $(wildcard flow/*.tcl))
+# and on its own level's settings. Views, pictures, hand-off and feed-site scripts read
+# finished databases only.
+FLOW_SCRIPTS := $(filter-out flow/fde_%.tcl flow/abstract.tcl flow/picture.tcl flow/handoff%.tcl flow/feed_sites.tcl,\
+  $(sort $(wildcard flow/*.tcl)))
 
 RTL_PACKAGES := rtl/fde_pkg.sv $(filter-out rtl/fde_pkg.sv,$(wildcard rtl/*_pkg.sv))
 RTL := $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -63,7 +68,7 @@ $(eval $(call synth_level,fde_top,$(foreach p,$(PARTITIONS),$(wildcard $(VIEWS)/
 # beside it); flow/common.tcl and flow/LEVEL.tcl hold the shared and the
 # level's settings.
 define layout_stage
-$(BUILD)/$(1)/$(2).stamp: $(3) $(BUILD)/$(1)/synth/$(1).sdc $(FLOW_SCRIPTS) $(if $(filter fde_top,$(1)),$(TOP_VIEWS)) FORCE
+$(BUILD)/$(1)/$(2).stamp: $(3) $(BUILD)/$(1)/synth/$(1).sdc $(FLOW_SCRIPTS) flow/$(1).tcl $(if $(filter fde_top,$(1)),$(TOP_VIEWS)) FORCE
 	$$(call stamp,$(2) $(1) $(3))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
@@ -273,6 +278,7 @@ level-limits-fault: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb)
 
 signoff: $(LEVELS)
 	status=0; \
+	$(MAKE) --no-print-directory feed-sites-check || status=1; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml || status=1; \
 	done; \
@@ -417,3 +423,6 @@ ci-floorplan:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) views sim)
+
+# Hand-off views of the block
+include flow/handoff.mk

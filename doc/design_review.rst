@@ -268,6 +268,57 @@ specification alone.
      - Only a change of a beam's bit invalidates its captures.
      - bench adaptation runs with ``CTRL`` rewrites
 
+Floorplan and power grid
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-27
+     - Fed only where the top's M7 straps land on its M6 straps, a beam's
+       edge column of working banks (four 64x28 at the Liberty's 2.84 mW,
+       0.041 mA/um2) lay 8.1 um from the nearest VSS feed. An M6 strap fed
+       from one end drops about 9.4 mV (1.3%) there, which with the measured
+       0.52% is 1.9% against the 0.75% share. The adaptation partition's
+       banks reach about 1.1%.
+     - high
+     - M7 pairs every 5.4 um (half the feed pitch) over the whole block and
+       partition M6 straps at 2.7 um, derived under Power grid in the
+       specification (about 0.63%). Each partition's drop analysis is fed
+       only at the via sites, which ``flow/feed_sites.tcl`` reads from the
+       routed top.
+     - sign-off ir of each partition with its feed sites
+   * - DR-28
+     - A bump array feeding the kit's M8 and M9 alone at 242.6 mW spreads to
+       1.75% at about 62 um per net, 1.4% to 2.4% in all at 40 um once the
+       M7 segment, the M6-M7 vias and the M8 run at a bank column are added,
+       and about 15% at a C4 pitch of 150 um.
+     - high
+     - The top is fed over its M9 supply pins, the usual block-level
+       assumption: the chip's grid delivers the supply to every M9 strap and
+       keeps its own drop budget. Stated in the specification and the
+       integration notes.
+     - sign-off ir of the top; integration notes
+   * - DR-29
+     - The 54.54 um north channel was 24% of the die at about 7% cell
+       density, because the beam width was tied to a feed pitch of
+       10.368 um. The outline carried about 12,000 um2 that no partition or
+       logic needed.
+     - high
+     - Feed pitch 10.8 um, beam five pitches (54.0 um) wide, north channel
+       sized from its buses (11.88 um), outline 334.8 x 209.52 um
+       (70,147 um2, aspect 1.598), derived under Floorplan in the
+       specification. The channel check judges every gap along a partition
+       edge, the north channel included.
+     - sign-off goals ``die_area_um2`` and ``outline_aspect``;
+       ``make check-floorplan``
+
 State of the covering tests and runs
 ------------------------------------
 

@@ -803,22 +803,22 @@ Beam partition
    * - Item
      - Value
    * - cells after the scan swap, with taps
-     - 2,414 um2
+     - 2,844 um2
    * - SRAMs (5 x 128x64 at 361.2 um2, 8 x 64x28 at 87.8 um2)
      - 2,508 um2
-   * - width (six feed pitches of the top's M7 straps, see below)
-     - 62.208 um
+   * - width (five feed pitches of the top's M7 straps, see below)
+     - 54.0 um
    * - height at 52%, with two rows kept free at the north and south edges
-     - 165.78 um (614 rows)
+     - 191.16 um (708 rows)
    * - utilization at the floorplan
-     - 51.9%
+     - 52.1%
 
 The input ring (two 128x64) is stacked at the south-west corner and the output memory at the
 south-east corner, above the stream pins. The weight memory is at the north-west corner and
 the capture memory at the north-east corner, below the adaptation-side pins. The eight
 working banks stand in two columns of four at mid-height, set 0 on the west edge and set 1 on
 the east edge, with the engine between them. Between the 128x64 columns the rows are
-62.208 - 2 x 16.72 - 2 x 1.08 = 26.61 um wide.
+54.0 - 2 x 16.72 - 2 x 1.08 = 18.40 um wide, and between the bank columns 22.58 um.
 
 Pins: ``bin_*`` over the west half and ``bout_*`` over the east half of the south edge.
 On the north edge ``wt_*`` over the weight memory, ``sp_*`` over the capture memory, and
@@ -833,23 +833,23 @@ Adaptation partition
    * - Item
      - Value
    * - cells after the scan swap, with taps
-     - 3,012 um2
+     - 3,542 um2
    * - SRAMs (8 x 64x28, 4 x 256x34 at 375.1 um2, 256x128 at 1,404.5 um2, 128x64)
      - 3,968 um2
-   * - width
-     - 99.36 um
+   * - width (243 x 0.432 um, see below)
+     - 104.976 um
    * - height at 52%, with two rows kept free at the north and south edges
-     - 145.53 um (539 rows)
+     - 137.70 um (510 rows)
    * - utilization at the floorplan
-     - 51.9%
+     - 52.4%
 
-Its SRAMs are 321.6 um high in all, more than two edge columns of 135 um can hold, so the
-small ones move to the middle. The channel-estimate memory
-(84 um high) and tap set 0 fill the west edge (84 + 1.08 + 42 = 127.1 um), tap sets 1 to 3
-the east edge (3 x 42 + 2 x 1.08 = 128.2 um). The working banks stand in two facing columns
-in the middle, 16.2 um apart so that the rows between them are 14 um long, with the engine
-between them. The error memory sits below the banks at the middle of the south edge, next to
-the ``err_*`` pins.
+Its SRAMs are 321.6 um high in all, more than two edge columns of 136 um can hold, so the
+small ones move to the middle. The channel-estimate memory (84 um high) and tap set 0 fill
+the west edge (84 + 1.08 + 42 = 127.1 um), tap sets 1 to 3 the east edge
+(3 x 42 + 2 x 1.08 = 128.2 um). The working banks stand in two facing columns in the middle,
+16.2 um apart so that the rows between them are 14 um long, with the engine between them.
+The error memory sits below the banks at the middle of the south edge, next to the
+``err_*`` pins.
 
 Pins: the beam side (``sp_*``, ``wt_*``), the channel-estimate writes ``ch_*``,
 ``cfg_step``, ``frm_block``, ``sts_*``, the scan ports and ``clk`` (middle) on the north
@@ -860,44 +860,54 @@ Top
 
 .. code-block:: text
 
-    x:  0      62.208  124.416 131.76        231.12  238.464  300.672   362.88
-        +-------------------------------------------------------------+
+    x:  0       54.0    108.0 114.912        219.888 226.8   280.8    334.8
+        +-------------------------------------------------------------+  209.52
         |              north channel (AHB, registers, pipes)          |
-        +--------+--------+---+---------------+---+--------+---------+
+        +--------+--------+---+---------------+---+--------+---------+  197.64
         |        |        |   |    u_adapt    |   |        |         |
         | beam 0 | beam 1 |   |               |   | beam 2 | beam 3  |
-        |        |        |   +---------------+   |        |         |
+        |        |        |   +---------------+   |        |         |   59.94
         |        |        |   | ref. | top | ref|  |        |         |
-        +--------+--------+---+---------------+---+--------+---------+
+        +--------+--------+---+---------------+---+--------+---------+    6.48
         |              south strip (stream port registers)            |
-        +-------------------------------------------------------------+
+        +-------------------------------------------------------------+    0
 
-The widths come from three conditions:
+The outline follows from the partitions at 52%, channels of at most 12 um and a north channel
+sized to its buses:
 
-- The beams stand at multiples of the M7 feed pitch P = 10.368 um (24 x 0.432 um), so that
-  the top's M7 straps cross all four at the same places and one power run serves all four.
-  The beam width is 6P = 62.208 um, and beam 2 starts at 23P = 238.464 um. At 5P the beam
-  grew to 199 um at ``COEF_W`` 16 and left no north channel, so the width went to 6P.
-- The two 256x64 reference memories (42 um high) fit below the adaptation partition, so its
-  height is at most 165.78 - 42 - 1.08 = 122.7 um below the beams' top edge, or it rises into
-  the north channel, as it does (145.53 um high, its north edge 1.08 um below the channel's
-  buses).
-- The adaptation partition and its two columns fill 11 feed pitches (114.048 um) between
-  beam 1 and beam 2. A width of 99.36 um (230 x 0.432 um) lies inside that range and leaves
-  columns of (114.048 - 99.36) / 2 = 7.344 um, under the 12 um limit. They carry the clock
-  trunk and the repeaters of the north-south nets. A soft placement blockage keeps other
-  logic out of them.
+- The beams stand at multiples of the feed pitch P = 10.8 um (25 x 0.432 um), so that the
+  top's M7 pairs cross all four at the same places and one power run serves all four. The
+  beam is 5P = 54.0 um wide. Beam 2 starts at 21P = 226.8 um and beam 3 at 26P = 280.8 um.
+- The adaptation partition and its two columns fill 11 feed pitches (118.8 um) between
+  beam 1 and beam 2. At 104.976 um (243 x 0.432 um) it leaves columns of
+  (118.8 - 104.976) / 2 = 6.912 um, which carry the clock trunk and the repeaters of the
+  north-south nets. A soft placement blockage keeps other logic out of them.
+- The two 256x64 reference memories (42 um high) stand on the south strip below the
+  adaptation partition, at its west and east ends with their pins turned to the middle. The
+  partition stands at the north end of the band, so the gap between them is
+  191.16 - 137.70 - 42 = 11.46 um (59.94 - 48.48 um), rounded to rows. The space between
+  the two memories holds the reference delay's control, the loop-back framer and the error
+  path.
+- The south strip is 6.48 um (24 rows), enough for the stream port registers and framers at
+  about 20% density.
+- The north channel carries the buses between the adaptation partition and the beams on M4
+  and M6. Its busiest cut lies beside the adaptation partition. There each beam's outputs
+  on its north edge (``sp_data`` and ``sts_init_done``, 65 wires) run on wires of their own
+  to the return multiplexer, and the inputs of both beams on that side (84 wires: ``wt_*``,
+  ``sp_rd``, ``sp_addr``, ``frm_*``, ``rst_n`` and ``scan_en``) can share one bus up to each
+  beam's own pipe registers. That is 84 + 2 x 65 = 214 wires. At half of the M4 and M6
+  tracks (20.83 and 15.63 a um), since the channel's own cells, pins and straps take the
+  rest, they need 214 / 18.23 = 11.74 um, or 11.88 um in whole rows.
 
-That gives a width of 4 x 62.208 + 99.36 + 2 x 7.344 = 362.88 um, and a height of
-362.88 / 1.6 = 226.8 um (840 rows). The south strip is 6.48 um (24 rows), enough for the
-stream port registers and framers at about 20% density. The north channel is what remains,
-226.8 - 6.48 - 165.78 = 54.54 um above the beams. That is far more than its buses need, and
-it is area that a narrower beam would save: the beam width is tied to the M7 feed pitch, and
-a width of 5.5 pitches would need M7 straps at half the pitch. It carries the horizontal buses between the adaptation
-partition and the beams (on each side about 210 wires for ``wt_*``, ``sp_*`` and the frame
-strobes), against 236 M4 and 177 M6 tracks. A trial global route of the placed top uses 23%
-of M4 and 21% of M6. The floorplan refuses a north channel under 10 um, and then the widths
-are derived again. Beams 0 and 1, and 2 and 3, abut.
+That gives 4 x 54.0 + 118.8 = 334.8 um by 6.48 + 191.16 + 11.88 = 209.52 um (776 rows),
+70,147 um2 with an aspect of 1.598, inside the outline goals (at most 72,000 um2, aspect 1.59
+to 1.61). The beams can grow by about 2.5% in height before the area goal is passed, so the
+partitions are held at 52%. The floorplan script derives the north channel in this way and
+refuses an outline outside the aspect range. A trial global route of the placed top
+(``build/fde_top/logs/place_detail.log``) uses 21% of M4 and 19% of M6 over the whole die,
+with no edge over its capacity; its tightest spot, at 98% of what detailed routing can fill,
+lies in the north channel above the adaptation partition's west pins. Beams 0 and 1, and 2
+and 3, abut.
 
 Pins: each beam's ``bin<b>_*`` and ``bout<b>_*`` stand directly below the beam's own
 ``bin_*`` and ``bout_*`` pins, in the same order (west to east: beam 0, beam 1, loop-back,
@@ -933,15 +943,20 @@ Power grid
      - 5.4 um
      - vertical straps in the top's own rows
    * - M6
-     - all
+     - partitions
+     - 0.288 um
+     - 2.7 um
+     - horizontal straps, the partitions' supply pins
+   * - M6
+     - top
      - 0.288 um
      - 5.4 um
-     - horizontal straps, the partitions' supply pins
+     - horizontal straps in the top's own rows
    * - M7
      - top
      - 0.544 um
-     - 10.368 um
-     - vertical straps over the whole block, landing on every M6 strap they cross
+     - 5.4 um
+     - vertical pairs over the whole block, landing on every M6 strap they cross
    * - M8
      - top
      - 1.6 um
@@ -950,29 +965,48 @@ Power grid
    * - M9
      - top
      - 1.6 um
-     - 20.736 um
+     - 21.6 um
      - mesh, the top's supply pins
 
-M6 and M8 are both horizontal, so a partition's M6 straps are fed only where M7 crosses them.
-In each feed pitch VDD lies at P/4 and VSS at 3P/4 from the west edge of a beam (2.592 um and
-7.776 um, then every 10.368 um), clear of the partition edges. These crossings are the
-partition's feed points for its own drop analysis; for the adaptation partition, at
-x = 111.024 um, they fall at 5.616 um (VDD) and 0.432 um (VSS) from its west edge, then every
-10.368 um.
+M6 and M8 are both horizontal, so a partition's M6 straps are fed only where M7 crosses them,
+and those via sites are the partition's feed points in its own drop analysis. Each M7 pair
+(VDD and VSS, 0.536 um apart) is centred in its half feed pitch. From a beam's west edge VDD
+lies at 2.16 um and VSS at 3.24 um, then every 5.4 um. For the adaptation partition, at
+x = 114.912 um, they fall at 0.648 um (VDD) and 1.728 um (VSS) from its west edge. The sites
+are read from the routed top by ``flow/feed_sites.tcl``, which writes them into the
+partitions' sign-off files and checks that all four beams see the same sites.
 
-The drop along an M6 strap between two feed points is the partition's main share. A strap
-0.288 um wide has about 1.3 ohm/um and carries a band of 5.4 um by P. At an assumed 80 mW
-for a beam (its 13 SRAMs draw 36 mW in the kit's Liberty) the band draws 0.69 mA, which gives
-0.69 mA x 1.3 ohm/um x 10.368 um / 8 = 1.2 mV, 0.17% of 0.7 V, against the partition's
-0.75%. This was the hand estimate. The sign-off power run of the routed beam, with each
-SRAM at its Liberty power (a 64x28 working bank draws about 2.84 mW at the workload, not the
-0.8 mW of the requirements' estimate), measured 0.93% on VDD at a working bank and 3.49% on
-VSS in the top row with M5 straps at 5.4 um. A bank 14.63 um wide then met only two or three
-straps of each net, and the rails nearest the north and south edges had vias only where a
-strap missed the M5 edge pins. The partitions' M5 straps now run at 1.8 um, and their rows
-stop two rows short of the north and south edges, so both partitions measure 0.52% on each
-net, all of it at the working banks. These figures rest on the SRAMs' typical-only Liberty
-and are estimates.
+The drop along an M6 strap between two feed points is the part of the partition's share that
+the feed points decide. A strap 0.288 um wide has about 1.3 ohm/um and carries a band as high
+as its pitch. A column of four working banks draws about 0.041 mA/um2 (2.84 mW each at the
+Liberty's figures). Fed from both ends over a span *f*, a strap of pitch *p* drops
+J p R f^2 / 8, and fed from one end over a length *d*, J p R d^2 / 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Between feed points
+     - Edge to first feed point
+   * - M6 at 5.4 um, one M7 strap of each net every 10.8 um (edge up to 8.1 um)
+     - 4.2 mV
+     - 9.4 mV (1.3%)
+   * - M6 at 2.7 um, M7 pairs every 5.4 um (edge up to 3.24 um)
+     - 0.5 mV
+     - 0.8 mV (0.11%)
+
+The first grid would break the partition's 0.75% share at beam 0's west edge on its own. On
+the second, the drop along M6 adds about 0.1% to the 0.52% that the routed partitions
+measured through their M5 straps and the SRAMs' M4 pins, for about 0.63%. The M6 straps run
+at 2.7 um over the whole partition, which takes about a quarter of its M6 tracks.
+
+The top is fed over its M9 supply pins. This is the block-level assumption: the chip's grid
+above delivers the supply to every M9 strap, and its own drop belongs to the chip's budget,
+not to this block's. A bump array feeding the kit's M8 and M9 alone would hold the top's
+1.75% share only near a 40 um micro-bump pitch for each net (about 1.4% to 2.4% with the M7
+segment, the M6-M7 vias and the M8 run at a bank column), and not at a flip-chip C4 pitch of
+150 um, where spreading alone reaches about 15% at the block's 242.6 mW. The integration
+notes state this as a requirement on the chip's grid.
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um,
 since the default arrays break the kit's via spacing rules above M6.

@@ -5,7 +5,7 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 
 # Outline: the width fits the top's middle column, the height follows from the area at 52%
-set core_width 99.360
+set core_width 104.976
 set utilization 0.52
 
 # Row keep-out around SRAMs, as in the beam
@@ -52,7 +52,7 @@ proc place_ports {} {
 
 # Power as in the beam
 set strap_pitch_m5 1.8
-set strap_pitch_m6 5.4
+set strap_pitch_m6 2.7
 
 # Scan chains by clock, as many as the RTL declares
 set scan_chains {clk 8}

@@ -4,9 +4,9 @@
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# Outline: the width is six feed pitches of the top's M7 straps, the
+# Outline: the width is five feed pitches of the top's M7 straps, the
 # height follows from the area at 52%
-set core_width 62.208
+set core_width 54.0
 set utilization 0.52
 
 # Row keep-out around SRAMs: room for the pin escapes on M4 and the hold buffers at the pins
@@ -38,13 +38,13 @@ proc place_ports {} {
   place_edge_pins north 0.55 0.98 {sp_rd sp_addr* sp_data*}
 }
 
-# Power: M5 and M6 straps, supply pins on M6. The top lands its M7 straps on every M6 strap
-# at its feed pitch, which holds the drop along M6 within the partition's share. The M5
-# pitch is set by the SRAMs, which draw most of the power through their M4 pins. At 5.4 um a
-# working bank met only two or three straps of each net and dropped 6.5 mV, against 5.25 mV
-# for the partition's share.
+# Power: M5 and M6 straps, supply pins on M6. The partition is fed only where the top's M7
+# pairs land on its M6 straps, every 5.4 um, so the drop along M6 between two such sites
+# counts against the partition's share. The M5 pitch is set by the SRAMs, which draw most
+# of the power through their M4 pins. At 5.4 um a working bank met only two or three straps
+# of each net and dropped 6.5 mV, against 5.25 mV for the partition's share.
 set strap_pitch_m5 1.8
-set strap_pitch_m6 5.4
+set strap_pitch_m6 2.7
 
 # Scan chains by clock, as many as the RTL declares
 set scan_chains {clk 8}

@@ -8,35 +8,79 @@ set blocks {fde_beam fde_adapt}
 set halo_x 1.08
 set halo_y 0.54
 
-# M7 straps land on the partitions' M6 straps at this pitch. The beams stand at multiples of
-# it, so all four see their feed points at the same places.
-set feed_pitch_m7 10.368
+# M7 pairs land on the partitions' M6 straps every half feed pitch. The beams stand at
+# multiples of the feed pitch, so all four see their feed points at the same places.
+set feed_pitch_m7 10.8
 
-# Outline 1.6 wide to 1 high. The columns beside the adaptation partition carry the clock
-# trunk and the north-south nets; their width puts beam 2 at 23 feed pitches.
-set aspect 1.6
-set column_width 7.344
+# The adaptation partition and its two columns span this many feed pitches between beam 1
+# and beam 2. The columns carry the clock trunk and the north-south nets.
+set middle_pitches 11
 set south_strip 6.48
-set least_north_channel 10.0
+
+# The north channel carries the buses between the adaptation partition and the beams on
+# M4 and M6, at half of their tracks, since the channel's own cells, pins and straps take
+# the rest. Its busiest cut is beside the adaptation partition. Every beam's outputs cross
+# it on wires of their own to the return multiplexer, while the inputs of both beams on that
+# side are one shared bus up to the beams' own pipe registers above them. The outline must
+# then come out 1.59 to 1.61 times as wide as high.
+set bus_track_share 0.5
+set aspect_range {1.59 1.61}
 
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
   return [list [to_um [$master getWidth]] [to_um [$master getHeight]]]
 }
 
+proc column_width {} {
+  lassign [master_size fde_adapt] adapt_width
+  return [expr {($::middle_pitches * $::feed_pitch_m7 - $adapt_width) / 2.0}]
+}
+
+# Wires across the north channel's busiest cut from the signal pins on the north edges of two
+# beams: all but the clock and the scan chains, whose ports stand straight above them
+proc north_bus_wires {} {
+  set master [[ord::get_db] findMaster fde_beam]
+  set half [expr {[$master getHeight] / 2}]
+  set wires 0
+  foreach mterm [$master getMTerms] {
+    set name [$mterm getName]
+    if {[$mterm getSigType] in {POWER GROUND} || $name eq "clk" || [string match scan_in* $name] || [string match scan_out* $name]} {
+      continue
+    }
+    if {[[$mterm getBBox] yMin] > $half} {
+      incr wires [expr {[$mterm getIoType] eq "OUTPUT" ? 2 : 1}]
+    }
+  }
+  return $wires
+}
+
+proc tracks_per_um {layer} {
+  set pitch [[[ord::get_db] getTech] findLayer $layer]
+  return [expr {1.0 / [to_um [$pitch getPitch]]}]
+}
+
 proc top_outline {} {
   lassign [master_size fde_beam] beam_width beam_height
   lassign [master_size fde_adapt] adapt_width adapt_height
   lassign [master_size fakeram_256x64] sram_width sram_height
-  set width [expr {4 * $beam_width + $adapt_width + 2 * $::column_width}]
-  set middle [expr {max($beam_height, $adapt_height + $sram_height + 2 * $::halo_y)}]
-  set height [snap_up [expr {$width / $::aspect}] $::row_height]
-  set north [expr {$height - $::south_strip - $middle}]
-  if {$north < $::least_north_channel} {
-    error [format "north channel of %.2f um is below %.1f um at a %.1f outline" $north $::least_north_channel $::aspect]
+  set column [column_width]
+  if {$column < 2 * $::halo_x || $column > 12.0} {
+    error [format "columns of %.3f um beside the adaptation partition" $column]
   }
-  puts [format "top outline %.3f x %.3f um, partitions %.3f um high, north channel %.2f um" \
-    $width $height $middle $north]
+  set width [expr {4 * $beam_width + $adapt_width + 2 * $column}]
+  set middle [expr {max($beam_height, $adapt_height + $sram_height + 2 * $::halo_y)}]
+
+  set wires [north_bus_wires]
+  set tracks [expr {$::bus_track_share * ([tracks_per_um M4] + [tracks_per_um M6])}]
+  set north [snap_up [expr {$wires / $tracks}] $::row_height]
+  set height [expr {$::south_strip + $middle + $north}]
+  set aspect [expr {$width / $height}]
+  lassign $::aspect_range least most
+  if {$aspect < $least || $aspect > $most} {
+    error [format "outline %.3f x %.3f um has an aspect of %.3f" $width $height $aspect]
+  }
+  puts [format "top outline %.3f x %.3f um (%.0f um2, aspect %.3f), partitions %.3f um high, columns %.3f um, north channel %.2f um for %d wires" \
+    $width $height [expr {$width * $height}] $aspect $middle $column $north $wires]
   set box [list 0 0 $width $height]
   return [list $box $box]
 }
@@ -49,8 +93,9 @@ proc place_macros {} {
   lassign [master_size fde_adapt] adapt_width adapt_height
   set beams [macros_of fde_beam]
   set adapt [lindex [macros_of fde_adapt] 0]
-  set adapt_x [expr {2 * $beam_width + $::column_width}]
-  set east_x [expr {$adapt_x + $adapt_width + $::column_width}]
+  set column [column_width]
+  set adapt_x [expr {2 * $beam_width + $column}]
+  set east_x [expr {$adapt_x + $adapt_width + $column}]
   set beam_x [list 0.0 $beam_width $east_x [expr {$east_x + $beam_width}]]
   foreach beam $beams x $beam_x {
     set pitches [expr {$x / $::feed_pitch_m7}]
@@ -67,12 +112,29 @@ proc place_macros {} {
   # The columns keep their rows for the clock trunk and the repeaters of north-south nets
   set top [expr {$::south_strip + $middle}]
   foreach x [list [expr {2 * $beam_width}] [expr {$adapt_x + $adapt_width}]] {
-    create_blockage -region [list $x $::south_strip [expr {$x + $::column_width}] $top] -soft
+    create_blockage -region [list $x $::south_strip [expr {$x + $column}] $top] -soft
   }
 
   set reference [macros_matching *u_refdelay*]
   stack_macros $adapt_x east $::south_strip [lrange $reference 0 0]
   stack_macros [expr {$adapt_x + $adapt_width - $sram_width}] west $::south_strip [lrange $reference 1 1]
+}
+
+# The space below the adaptation partition is no plain channel. Its depth is the beams'
+# height less the partition's, and it holds the reference memories and the top's reference
+# delay, loop-back and error logic. Beams 1 and 2 face each other across it between the
+# memories' tops and the partition.
+proc below_adapt {} {
+  lassign [master_size fde_beam] beam_width beam_height
+  lassign [master_size fde_adapt] adapt_width adapt_height
+  set row 0.27
+  return [expr {ceil(($::south_strip + $beam_height - $adapt_height) / $row - 1e-9) * $row}]
+}
+
+set sized_channels {
+  {u_adapt south {[below_adapt]} die}
+  {u_beam1 east {$::middle_pitches * $::feed_pitch_m7} u_beam2}
+  {u_beam2 west {$::middle_pitches * $::feed_pitch_m7} u_beam1}
 }
 
 # Centres of a partition's westmost and eastmost pins

@@ -23,19 +23,23 @@ if {[llength $blocks] == 0} {
   add_pdn_connect -grid sram -layers {M4 M5}
 } else {
   # Followpin rails, M5 and M6 straps in the top's own rows, as in the partitions
-  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-  # M7 straps over the whole block, VDD a quarter and VSS three quarters into each feed pitch,
-  # clear of the partitions' edges
+  # M7 pairs over the whole block, one every half feed pitch, VDD first and each pair centred
+  # in its half pitch, so that the partitions' edges at multiples of the feed pitch stay
+  # clear. Fed only at these crossings, a partition's M6 strap runs at most 3.24 um from an
+  # edge to its first feed point. The offset places the first strap's centre.
   set m7_width 0.544
-  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$feed_pitch_m7 / 2 - $m7_width}] \
-    -pitch $feed_pitch_m7 -offset [expr {$feed_pitch_m7 / 4 - $m7_width / 2}]
+  set m7_spacing 0.536
+  set m7_pitch [expr {$feed_pitch_m7 / 2}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+    -offset [expr {($m7_pitch - $m7_width - $m7_spacing) / 2}] -starts_with POWER
 
-  # M8 and M9 mesh, fed from the bumps
+  # M8 and M9 mesh; the chip's grid feeds the M9 straps
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$feed_pitch_m7 - 1.6}] \
     -pitch [expr {2 * $feed_pitch_m7}] -offset 2.0

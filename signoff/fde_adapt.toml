@@ -1,5 +1,6 @@
 # Sign-off of the adaptation partition
-include = "signoff/fde_adapt.limits.toml"
+# Feed points of the drop analysis: the via sites where the top lands its M7 pairs
+include = ["signoff/fde_adapt.limits.toml", "signoff/fde_adapt.feeds.toml"]
 design = "designs/fde_adapt.json"
 
 [files]

@@ -1,5 +1,6 @@
 # Sign-off of the beam partition, one layout for all four places
-include = "signoff/fde_beam.limits.toml"
+# Feed points of the drop analysis: the via sites where the top lands its M7 pairs
+include = ["signoff/fde_beam.limits.toml", "signoff/fde_beam.feeds.toml"]
 design = "designs/fde_beam.json"
 
 [files]
