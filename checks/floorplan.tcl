@@ -41,9 +41,6 @@ if {$level ni [concat $partitions fde_top]} {
 set blocks {}
 source [file join $flow_dir $level.tcl]
 set required {signal_layers clock_layers halo_x halo_y scan_chains}
-if {$level eq "fde_top"} {
-  lappend required column_width
-}
 foreach name $required {
   if {![info exists $name]} {
     puts "FAIL settings: [file join $flow_dir $level.tcl] sets no $name"
@@ -511,6 +508,69 @@ judge pin_sides {
   note pin_sides [join [lmap {side count} $counts {format "%d %s" $count $side}] ", "]
 }
 
+# Gaps in front of one edge of a partition: {LOW HIGH DISTANCE FACING} in um for each stretch
+# of the edge that faces one object, the nearest of the macros whose span overlaps it, or the
+# die edge where none does. Touching macros give a gap of 0.
+proc edge_gaps {inst side macros} {
+  lassign [rect [$inst getBBox]] x0 y0 x1 y1
+  lassign $::die dx0 dy0 dx1 dy1
+  switch $side {
+    north { set low $x0; set high $x1; set die_distance [expr {$dy1 - $y1}] }
+    south { set low $x0; set high $x1; set die_distance [expr {$y0 - $dy0}] }
+    east { set low $y0; set high $y1; set die_distance [expr {$dx1 - $x1}] }
+    west { set low $y0; set high $y1; set die_distance [expr {$x0 - $dx0}] }
+  }
+
+  # Macros in front of the edge, with their span along it
+  set fronts {}
+  set cuts [list $low $high]
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    lassign [rect [$other getBBox]] ox0 oy0 ox1 oy1
+    switch $side {
+      north { set from $ox0; set to $ox1; set distance [expr {$oy0 - $y1}] }
+      south { set from $ox0; set to $ox1; set distance [expr {$y0 - $oy1}] }
+      east { set from $oy0; set to $oy1; set distance [expr {$ox0 - $x1}] }
+      west { set from $oy0; set to $oy1; set distance [expr {$x0 - $ox1}] }
+    }
+    if {$distance < 0 || $from >= $high || $to <= $low} {
+      continue
+    }
+    set from [expr {max($from, $low)}]
+    set to [expr {min($to, $high)}]
+    lappend fronts [list $from $to $distance [plain_name [$other getName]]]
+    lappend cuts $from $to
+  }
+
+  # Nearest object over each piece between cuts, pieces facing the same object merged
+  set gaps {}
+  set cuts [lsort -integer -unique $cuts]
+  for {set i 1} {$i < [llength $cuts]} {incr i} {
+    set from [lindex $cuts [expr {$i - 1}]]
+    set to [lindex $cuts $i]
+    set nearest [list $die_distance die]
+    foreach front $fronts {
+      lassign $front front_from front_to distance name
+      if {$front_from <= $from && $front_to >= $to && $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $name]
+      }
+    }
+    lassign $nearest distance name
+    set last [lindex $gaps end]
+    if {$last ne "" && [lindex $last 3] eq $name && [lindex $last 2] == $distance && [lindex $last 1] == $from} {
+      lset gaps end 1 $to
+    } else {
+      lappend gaps [list $from $to $distance $name]
+    }
+  }
+  return [lmap gap $gaps {
+    lassign $gap from to distance name
+    list [to_um $from] [to_um $to] [to_um $distance] $name
+  }]
+}
+
 proc first_number {name} {
   if {![regexp {(\d+)} [plain_name $name] -> number]} {
     error "no index in $name"
@@ -593,55 +653,82 @@ if {$level eq "fde_top"} {
     }
   }
 
-  # Plain channels: the space between two partitions side by side, which holds only the
-  # clock trunk and repeaters, at most 12 um. The north channel and the south strip hold the
-  # top's own logic and are not plain channels; their depths are only reported.
+  # Channels: every gap along each partition edge, to the nearest partition or SRAM in front of
+  # it or else to the die edge, at most 12 um. Where the specification sizes a gap from the
+  # top's own logic in it, the level's settings list it in sized_channels as
+  # {INSTANCE SIDE LIMIT ?FACING?}, FACING being an instance pattern or "die", and that limit
+  # holds instead. An entry that matches no gap fails, so a stale one cannot hide a change.
   set channel_limit 12.0
   judge channels {
-    if {$column_width > $channel_limit} {
-      fault channels "the flow sets columns of $column_width um"
+    if {[llength $partition_insts] == 0} {
+      error "no partitions placed"
     }
-    set widest 0.0
-    set edges {}
-    foreach inst $partition_insts {
-      set name [plain_name [$inst getName]]
-      lassign [rect [$inst getBBox]] x0 y0 x1 y1
-      lassign $die dx0 dy0 dx1 dy1
-      dict set edges $name [format "%.2f/%.2f" [to_um [expr {$dy1 - $y1}]] [to_um [expr {$y0 - $dy0}]]]
+    set sized {}
+    if {[info exists sized_channels]} {
+      set sized $sized_channels
+    }
 
-      # Nearest partition to the east and to the north
-      set gaps {}
-      foreach other $partition_insts {
-        if {$other eq $inst} {
-          continue
-        }
-        lassign [rect [$other getBBox]] ox0 oy0 ox1 oy1
-        if {$oy0 < $y1 && $y0 < $oy1 && $ox0 >= $x1} {
-          lappend gaps [list east [expr {$ox0 - $x1}] $other]
-        }
-        if {$ox0 < $x1 && $x0 < $ox1 && $oy0 >= $y1} {
-          lappend gaps [list north [expr {$oy0 - $y1}] $other]
-        }
+    # A limit may be an expression on the masters, such as a call of a procedure of the settings
+    set sized_limits {}
+    foreach entry $sized {
+      if {[llength $entry] ni {3 4} || [lindex $entry 1] ni {north south east west}
+          || [catch {uplevel #0 [list expr [lindex $entry 2]]} value] || ![string is double -strict $value]} {
+        error "sized_channels entry '$entry' is not {INSTANCE SIDE LIMIT ?FACING?}"
       }
-      foreach side {east north} {
-        set nearest ""
-        foreach gap $gaps {
-          if {[lindex $gap 0] eq $side && ($nearest eq "" || [lindex $gap 1] < [lindex $nearest 1])} {
-            set nearest $gap
-          }
-        }
-        if {$nearest eq ""} {
-          continue
-        }
-        set gap [to_um [lindex $nearest 1]]
-        set widest [expr {max($widest, $gap)}]
-        if {$gap > $channel_limit} {
-          fault channels [format "%.3f um between %s and %s" $gap $name [plain_name [[lindex $nearest 2] getName]]]
+      lappend sized_limits $value
+    }
+    set used [lrepeat [llength $sized] 0]
+
+    set gaps {}
+    foreach inst $partition_insts {
+      foreach side {north south east west} {
+        foreach gap [edge_gaps $inst $side [concat $srams $partition_insts]] {
+          lappend gaps [concat [list [plain_name [$inst getName]] $side] $gap]
         }
       }
     }
-    note channels [format "widest %.3f um; north and south of each partition: %s" $widest \
-      [join [lmap {name depths} $edges {format "%s %s" $name $depths}] ", "]]
+
+    set widest {}
+    set exempt {}
+    foreach gap $gaps {
+      lassign $gap name side low high distance facing
+      set limit $channel_limit
+      set listed 0
+      set index 0
+      foreach entry $sized entry_limit $sized_limits {
+        lassign $entry pattern entry_side - entry_facing
+        if {$entry_facing eq ""} {
+          set entry_facing *
+        }
+        if {[string match $pattern $name] && $side eq $entry_side && [string match $entry_facing $facing]} {
+          set limit $entry_limit
+          set listed 1
+          lset used $index 1
+          break
+        }
+        incr index
+      }
+      set span [format "%s %.3f to %.3f um" [expr {$side in {north south} ? "x" : "y"}] $low $high]
+      set text [format "%s %s: %.3f um to %s (%s)" $name $side $distance \
+        [expr {$facing eq "die" ? "the die edge" : $facing}] $span]
+      if {$distance > $limit} {
+        fault channels [format "%s, over %g um" $text $limit]
+      } elseif {$listed} {
+        lappend exempt [format "%s %s to %s %.3f of %.3f um" $name $side $facing $distance $limit]
+      } elseif {$widest eq "" || $distance > [lindex $widest 0]} {
+        set widest [list $distance $text]
+      }
+    }
+    foreach entry $sized flag $used {
+      if {!$flag} {
+        fault channels "sized_channels entry '$entry' matches no gap"
+      }
+    }
+    note channels [format "%d gaps along %d partitions, widest plain one %s" [llength $gaps] \
+      [llength $partition_insts] [expr {$widest eq "" ? "none" : [lindex $widest 1]}]]
+    if {[llength $exempt] > 0} {
+      note channels "sized: [join $exempt {, }]"
+    }
   }
 }
 

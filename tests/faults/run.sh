@@ -3,6 +3,7 @@
 # fail on the named rule, which passes on the clean copy. The two SDC faults run global
 # placement on a damaged copy of the constraints instead, which must stop the flow.
 # ROUTER and UNMATCHED_SDC are command lines from the Makefile; BUILD and STAGE as there.
+# FAULTS names the faults to run (all when empty) and FLOW_DIR the settings (flow/).
 set -u
 
 faults=tests/faults
@@ -17,9 +18,19 @@ check() {
   LEVEL=$level IN=$database CHAINS=$chains FLOW_DIR=$flow $ROUTER -log "$log.log" checks/floorplan.tcl > "$log" 2>&1
 }
 
-# Rules that pass on each clean level
-for level in fde_beam fde_adapt fde_top; do
-  check $level "$BUILD/$level/$STAGE.odb" "$BUILD/$level/reports/scan_chains.txt" flow "$scratch/clean_$level.txt"
+settings=${FLOW_DIR:-flow}
+selected=${FAULTS:-}
+chosen() {
+  [ -z "$selected" ] || [[ " $selected " == *" $1 "* ]]
+}
+
+# Rules that pass on each clean level that a chosen fault damages
+levels=$(while read -r name level rule; do
+  case $name in ''|'#'*) continue ;; esac
+  chosen $name && echo $level
+done < $faults/faults.txt | sort -u)
+for level in $levels; do
+  check $level "$BUILD/$level/$STAGE.odb" "$BUILD/$level/reports/scan_chains.txt" $settings "$scratch/clean_$level.txt"
 done
 
 report() {
@@ -34,6 +45,7 @@ report() {
 
 while read -r name level rule; do
   case $name in ''|'#'*) continue ;; esac
+  chosen $name || continue
   dir=$scratch/$name
   mkdir -p "$dir"
 
@@ -76,7 +88,7 @@ while read -r name level rule; do
     report $name MISSED "the fault script failed, see $dir/fault.log"
     continue
   fi
-  flow=flow
+  flow=$settings
   [ -d "$dir/flow" ] && flow=$dir/flow
   check $level "$dir/damaged.odb" "$dir/scan_chains.txt" $flow "$dir/check.txt"
   status=$?
