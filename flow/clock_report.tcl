@@ -100,3 +100,86 @@ proc report_clock_tree {file_name} {
   close $out
   return $figures
 }
+
+# The tree builder meets each partition's latest register with the top's flops, so on the
+# average a partition's registers come out early, by up to 50 ps on a beam. Clock buffers
+# ahead of each partition's pin move the middle of its registers' range, as its timing views
+# give it, toward the mean of the top's own flops, as long as a buffer brings the worse of
+# SS and FF nearer.
+proc mean_flop_arrival {scene} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set master [[[$::block findInst [get_full_name [$pin instance]]] getMaster] getName]
+    if {$master ni $::srams && $master ni $::blocks} {
+      lassign [clock_arrival $pin $scene] early late
+      lappend arrivals [expr {($early + $late) / 2.0}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+proc partition_middle {pin corner} {
+  lassign [clock_arrival $pin $corner] early late
+  set inst [$::block findInst [get_full_name [$pin instance]]]
+  set slew [get_property $pin [dict get {slow slew_max fast slew_min} $corner]]
+  lassign [block_insertion [[$inst getMaster] getName] $corner $slew] inside_min inside_max
+  return [expr {($early + $late + $inside_min + $inside_max) / 2.0}]
+}
+
+# Worst offset of a partition's registers from the top's flops over SS and FF, with its sign
+proc partition_offset {pin targets} {
+  set worst 0.0
+  dict for {corner target} $targets {
+    set offset [expr {[partition_middle $pin $corner] - $target}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+# The last buffer of a chain out again, its load back on the net that fed it
+proc undo_buffer {buffer load} {
+  set feed [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  $load disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $load connect $feed
+}
+
+proc balance_partition_clocks {estimate buffer} {
+  set targets [dict create slow [mean_flop_arrival slow] fast [mean_flop_arrival fast]]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [$::block findInst [get_full_name [$pin instance]]]
+    if {[[$inst getMaster] getName] ni $::blocks} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set box [[$inst findITerm clk] getBBox]
+    set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set before [partition_offset $pin $targets]
+    set offset $before
+    set added 0
+    while {$offset < 0 && $added < 12} {
+      set buffer_inst [insert_buffer -buffer_cell $buffer -load_pins [list $name] \
+        -location [list $x [expr {$y + 1.0}]] -buffer_name clkbuf_balance -net_name clknet_balance]
+      if {$estimate ne "none"} {
+        estimate_parasitics -$estimate
+      }
+      set next [partition_offset $pin $targets]
+      if {abs($next) >= abs($offset)} {
+        undo_buffer [$::block findInst [get_full_name $buffer_inst]] [$inst findITerm clk]
+        if {$estimate ne "none"} {
+          estimate_parasitics -$estimate
+        }
+        break
+      }
+      set offset $next
+      incr added
+    }
+    puts [format "%s: registers %.1f ps off the top's flops, now %.1f ps after %d buffers" \
+      $name $before $offset $added]
+  }
+}

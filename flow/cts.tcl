@@ -114,6 +114,11 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Partitions' registers onto the top's flops, on the placement's estimate
+if {[llength $blocks] > 0} {
+  balance_partition_clocks placement [lindex $clock_buffers 0]
+}
+
 # Setup with room for the routes, then hold at both corners with a margin for flat timing
 # at the top, where a partition's hold reads a few ps worse than alone
 repair_timing -setup -setup_margin 10

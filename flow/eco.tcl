@@ -12,7 +12,11 @@ set_wire_rc -clock -layer M5
 # The router's extraction and sign-off's read the same rules but not the same SPEF, and
 # the port registers close hold to a few ps: sign-off found 1.2 ps short at FF where the
 # route stage saw 0.4 ps to spare. Every end under this margin gets a cell in front of it.
+# A level's settings may set a wider one.
 set hold_margin 3.0
+if {[info exists eco_hold_margin]} {
+  set hold_margin $eco_hold_margin
+}
 set setup_floor 40.0
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing

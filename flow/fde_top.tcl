@@ -195,6 +195,12 @@ proc place_ports {} {
   spread_pins north [expr {$middle + 6.0}] [expr {$middle + 11.0}] [concat {scan_en scan_mode} $own_chains]
 }
 
+# Port budgets count from the block's mean clock arrival, over the partitions' registers too,
+# and the top's own timing sees only its flops. With the partitions balanced to within about
+# 12 ps at FF (flow/clock_report.tcl), flat timing put that mean 10.5 ps before the top flops'
+# mean, and the input ports' hold with it. The ECO keeps that much on top of its own margin.
+set eco_hold_margin 14.0
+
 # Scan chains by clock, as many as the RTL declares
 set scan_chains {clk 3 hclk 1}
 

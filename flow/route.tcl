@@ -40,6 +40,20 @@ detailed_route -output_drc $report_dir/$stage.drc.rpt -bottom_routing_layer M2 \
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 read_constraints
 
+# The partitions' clocks once more, on the extracted tree: from the placement's estimate to
+# the routes the top's flops moved about 10 ps later and the partitions' pins about 8 ps
+# earlier. The new buffers' nets are timed without wires until they are routed.
+if {[llength $blocks] > 0} {
+  global_route -start_incremental
+  balance_partition_clocks none BUFx12f_ASAP7_75t_L
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/$stage.drc.rpt -bottom_routing_layer M2 \
+    -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  read_constraints
+}
+
 # Setup and hold once more on extracted wires, each round routed again. The port registers'
 # hold buffers can leave setup a ps or two short, since their sizes come in coarse steps.
 repair_routed_timing -setup_margin 2 -hold_margin 5 -hold_args -hold_missed_only \
