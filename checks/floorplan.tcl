@@ -653,6 +653,24 @@ if {$level eq "fde_top"} {
     }
   }
 
+  # Outline goals of the specification: at most 72,000 um2, 1.59 to 1.61 times as wide as high.
+  # Sign-off's goal for the aspect names figures that its runs do not measure, so this rule
+  # stands in for it.
+  judge outline {
+    set die [$block getDieArea]
+    set width [to_um [$die dx]]
+    set height [to_um [$die dy]]
+    set area [expr {$width * $height}]
+    set aspect [expr {$width / $height}]
+    if {$area > 72000.0} {
+      fault outline [format "die area %.0f um2, over 72,000 um2" $area]
+    }
+    if {$aspect < 1.59 || $aspect > 1.61} {
+      fault outline [format "aspect %.4f, outside 1.59 to 1.61" $aspect]
+    }
+    note outline [format "%.3f x %.3f um, %.0f um2, aspect %.4f" $width $height $area $aspect]
+  }
+
   # Channels: every gap along each partition edge, to the nearest partition or SRAM in front of
   # it or else to the die edge, at most 12 um. Where the specification sizes a gap from the
   # top's own logic in it, the level's settings list it in sized_channels as
