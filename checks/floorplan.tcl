@@ -657,18 +657,18 @@ if {$level eq "fde_top"} {
   # Sign-off's goal for the aspect names figures that its runs do not measure, so this rule
   # stands in for it.
   judge outline {
-    set die [$block getDieArea]
-    set width [to_um [$die dx]]
-    set height [to_um [$die dy]]
-    set area [expr {$width * $height}]
-    set aspect [expr {$width / $height}]
-    if {$area > 72000.0} {
-      fault outline [format "die area %.0f um2, over 72,000 um2" $area]
+    set outline_die [$block getDieArea]
+    set outline_width [to_um [$outline_die dx]]
+    set outline_height [to_um [$outline_die dy]]
+    set outline_area [expr {$outline_width * $outline_height}]
+    set outline_aspect [expr {$outline_width / $outline_height}]
+    if {$outline_area > 72000.0} {
+      fault outline [format "die area %.0f um2, over 72,000 um2" $outline_area]
     }
-    if {$aspect < 1.59 || $aspect > 1.61} {
-      fault outline [format "aspect %.4f, outside 1.59 to 1.61" $aspect]
+    if {$outline_aspect < 1.59 || $outline_aspect > 1.61} {
+      fault outline [format "aspect %.4f, outside 1.59 to 1.61" $outline_aspect]
     }
-    note outline [format "%.3f x %.3f um, %.0f um2, aspect %.4f" $width $height $area $aspect]
+    note outline [format "%.3f x %.3f um, %.0f um2, aspect %.4f" $outline_width $outline_height $outline_area $outline_aspect]
   }
 
   # Channels: every gap along each partition edge, to the nearest partition or SRAM in front of
