@@ -1,90 +1,292 @@
-Integration notes
-=================
+Kadina-FDE integration notes
+============================
 
-These notes are for the chip team that places Kadina-FDE four times on the
-die. The interface page gives the behaviour at the ports and registers, and
-the specification the schedules and budgets.
+Kadina-FDE is a four-beam frequency-domain pre-equalizer for the modulator of a satellite
+gateway. It takes four 16-bit I/Q streams at 250 MS/s from the beam router, filters each by
+overlap-save with per-bin complex weights, and returns them at the same rate and a fixed
+latency. The weights adapt by block LMS from a loop-back capture of the transmit chain. The
+block runs on one 1.0 GHz sample clock (``clk``) and has an AHB-Lite register port on an
+asynchronous 500 MHz fabric clock (``hclk``). The chip places it four times, for 16 beams.
+
+Inside, the block holds four hardened beam partitions (``fde_beam``, instances ``u_beam0`` to
+``u_beam3``), one adaptation partition (``fde_adapt``, ``u_adapt``) and the top's own logic
+(``fde_top``), with 68 SRAMs. The chip sees only ``fde_top``. Its signal routing stops at M7,
+and M8 and M9 carry the supply. What is seen at the ports and registers is specified in
+Kadina-FDE interface, and the schedules and budgets are derived in the Kadina-FDE
+specification. The figures on this page that depend on the layout are generated from the build
+and collected at the end, in Figures of the build.
 
 Views
 -----
 
-``make fde_top`` builds every level and leaves the hand-off views under
-``build/``. None of them is committed, since they are rebuilt from the
-checkout.
+``make handoff`` writes the hand-off views under ``build/handoff/`` from the final databases
+of every level, and ``build/handoff/MANIFEST.txt`` lists each file with its SHA-256 and the
+commit it was built from (marked ``dirty`` if the tree had uncommitted changes). The views are
+built from a clean checkout with ``make handoff``, which builds every level first if needed.
+None of them is committed. The commit of the release, and the sign-off run that it rests on,
+are given in the README (Status) and in ``runs/`` (the run table and ``runs/signoff.csv``), so
+the views handed over must come from that commit.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 70
 
-   * - View
-     - File
-   * - GDS of the block, partitions merged
-     - ``build/fde_top/final.gds``
-   * - netlist and parasitics of each level
-     - ``build/LEVEL/final.v``, ``build/LEVEL/final.spef``
-   * - LEF and Liberty (slow, typical, fast) of each partition
-     - ``build/views/LEVEL/LEVEL.lef``, ``LEVEL.lib``, ``LEVEL_typical.lib``,
-       ``LEVEL_fast.lib``
-   * - SDC of each level, modes ``func`` and ``shift``
-     - ``constraints/LEVEL.sdc`` (the mode is the variable ``SIGNOFF_MODE``)
-   * - reference model
-     - ``model/``
+   * - File
+     - Contents
+   * - ``gds/fde_top.gds``
+     - the block with the partitions merged in, a copy of ``build/fde_top/final.gds``
+   * - ``lef/fde_top.lef``
+     - abstract of ``fde_top`` (below)
+   * - ``lib/fde_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of ``fde_top`` in mode ``func`` at each corner
+   * - ``netlist/LEVEL.v``
+     - final netlist of ``fde_beam``, ``fde_adapt`` and ``fde_top``
+   * - ``spef/LEVEL_CORNER.spef``
+     - parasitics of each level at ``slow``, ``typical`` and ``fast``
+   * - ``sdc/LEVEL_MODE.sdc``
+     - constraints of each level in ``func`` and ``shift``, as the timer reads them
+   * - ``partitions/fde_beam/``, ``partitions/fde_adapt/``
+     - LEF and Liberty (slow, typical, fast) of each partition, as the top's layout and sign-off
+       used them
 
-The top has no LEF or Liberty of its own yet. The outline is 362.88 by
-226.8 um (1.6:1), with M8 and M9 carrying the supply mesh.
+The LEF abstract is written by ``flow/handoff_abstract.tcl``. It holds the signal pins on M5
+along the north and south edges, the supply pins on M9 (vertical straps over the full height)
+and supply shapes on M1, M2, M6 and M8 at the east and west edges, as listed under Supply
+pins in Figures of the build. Every layer in use is
+covered by an obstruction over the whole block, with a slot open to the edge around each
+signal pin that keeps 96 nm to the pin on each side. M9 carries nothing but the supply pins and
+has no obstruction, so the chip's grid can drop its vias onto every strap. The script refuses
+to write the abstract if an M9 strap of the grid is not a pin.
 
-South pin order
----------------
+Each corner's Liberty is written in its own session by ``flow/handoff_liberty.tcl``, from that
+corner's parasitics and from the level's SDC with every ``set_driving_cell`` removed. The
+drivers of the SDC would otherwise count into every arc of the model, on top of the chip's own
+drivers. The model covers mode ``func``. For scan shift the chip uses the netlists, parasitics
+and ``sdc/*_shift.sdc``.
 
-The wide interfaces sit on the south edge, west to east, in the order of the
-adjacent beam router. Within each group the bits run from bit 0 in the west.
-The figures were read from the routed top at the commit named in the README.
+The kit has one extraction rule set for ASAP7, so ``flow/handoff_spef.tcl`` extracts every
+corner with the same rules. The three SPEF files of a level therefore carry the same
+parasitics, and they differ only in the last digit of a few values. They do not model RC
+variation between corners, and a chip flow that wants corner RC must scale them itself. The
+SDC files are the committed constraints after the timer has read them on the slow parasitics
+(``flow/handoff_sdc.tcl``), so the port delays counted from the mean clock arrival appear as
+plain numbers with their reference pins.
+
+Three targets check the views:
+
+- ``make handoff-check`` compares the LEF with the final DEF, the pins of each Liberty and the
+  LEF's signal pins with the final netlist, and every copied file with its original.
+- ``make handoff-check-fault`` shows that this check fails on a LEF with one pin moved by
+  144 nm, on a Liberty with one pin's direction flipped, and on a missing Liberty.
+- ``make handoff-readback`` reads the LEF and each Liberty back alone, with a wrapper that
+  instantiates the block.
+
+The SRAMs of the kit have a typical timing view only, which sign-off derates by 10% each way.
+Every view whose timing passes through an SRAM rests on that model, so the slow and fast
+Liberty of the top and of the partitions are estimates on those arcs, and so are the power and
+IR figures. Nothing else in the views rests on an estimate.
+
+Pins
+----
+
+Every wide interface is on the south edge, directly below the partition that uses it, in the
+order of the adjacent beam router. From west to east these are beam 0 (``bin0_*`` then
+``bout0_*``), beam 1, the loop-back (``lpbk_*``), beam 2 and beam 3. Within a bus bit 0 is
+furthest west, and each bus starts with its valid. The pins sit on M5 tracks, so the step
+between neighbours alternates between two track multiples. The beam router must use the x of
+each pin as listed in Figures of the build (Outline and pins), where the compact table gives
+each group's span and mean pitch and the full listing gives every pin.
+
+The north edge carries ``clk`` at the middle with ``rst_n`` beside it, the AHB-Lite port,
+``hclk`` and ``hresetn`` to the west of those, the top's own scan ports, ``scan_en`` and
+``scan_mode`` to the east, and each partition's scan ports straight above that partition.
+
+Clocks
+------
+
+``clk`` (1.0 GHz) and ``hclk`` (500 MHz) are asynchronous to each other. The block contains
+the whole tree of both clocks. The top's tree drives each partition's clock port, and each
+partition has its own tree behind it. The clock report of the final run (Figures of the build,
+Sample clock) gives the arrival at every partition clock port and at every SRAM clock pin,
+with the skew and the insertion delay over every flop and SRAM clock pin of both levels at SS
+and FF. It is measured in flat timing with the extracted parasitics of all levels, by
+``checks/flat_timing.tcl`` through ``make flat-timing``. The specification's limits are a skew
+of at most 100 ps and an insertion delay of at most 595 ps.
+
+The chip drives ``clk`` and ``hclk`` at the block's pins and sees the block's registers one
+insertion delay later. The port budgets count from that mean arrival at the port registers,
+which is listed per level and clock in the port-register table of Figures of the build
+(Budgets and the final run against them). The beam router's registers on the south streams
+must therefore be clocked to match that arrival within what the router's own budget allows.
+
+Budgets
+-------
+
+A port budget is the part of the cycle that lies outside the block, counted from the mean
+clock arrival at the registers behind the ports. An input budget of 0 to 0.35 ns means that
+the chip may take up to 350 ps after that arrival to deliver the data, and that the data must
+not change before it. An output budget of 0 to 0.35 ns means that the chip needs 350 ps of the
+cycle from the pin to its own register, and that it can rely on the output not changing before
+the arrival. Every port of the block is registered just inside it. The top's budgets by mode,
+with the driver and load that sign-off models at each port, are listed in Figures of the build
+(Budgets and the final run against them). The stream, loop-back and AHB-Lite ports keep their
+functional budgets while scan shifts, and ``ahb_*`` count against ``hclk``.
+
+``rst_n`` and ``hresetn`` are asynchronous. They reach only the reset synchronizers, and their
+delay inside the block is bounded to 1 ns so that an assertion reaches every synchronizer
+within one sample clock cycle. The chip must drive every input at least as strongly as the
+modelled driver and load every output with no more than the modelled load, or time the ports
+again with the Liberty.
+
+Each partition's budgets give the top most of every cycle on every functional port, since the
+top's wires are long, and the scan ports a wider share while scan shifts. The partition
+constraints assume a source latency at the partition's clock port, given with the budgets.
+Because the budgets count from the mean arrival at the registers, that latency drops out of
+the budget, and it only places the partition's registers in time during its own sign-off.
+One beam budget holds in all four places, since the beams are identical placements with the
+same surroundings. Figures of the build lists each configuration entry with its file, and
+the worst slack of the final run across each partition boundary, both flat through each
+instance and for each partition alone under its budgets.
+
+Resets
+------
+
+``rst_n`` resets the sample domain and ``hresetn`` the fabric domain. Both are active low and
+asserted asynchronously, and each is released synchronously inside its domain. ``rst_n`` also
+enters the fabric domain, through one more synchronizer. The partitions and the top leave the
+sample-domain reset together, at the third rising edge of ``clk`` after ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 10 38 38
 
-   * - Group
-     - Pins, west to east
-     - x of the first and last pin (um)
-   * - beam 0
-     - ``bin0_valid``, ``bin0_i[0:15]``, ``bin0_q[0:15]``, ``bout0_valid``,
-       ``bout0_i[0:15]``, ``bout0_q[0:15]``
-     - 1.260 to 60.972
-   * - beam 1
-     - the same for beam 1
-     - 63.468 to 123.180
-   * - loop-back
-     - ``lpbk_valid``, ``lpbk_i[0:15]``, ``lpbk_q[0:15]``, ``lpbk_sel[0:1]``
-     - 165.420 to 197.436
-   * - beam 2
-     - the same as beam 0 for beam 2
-     - 239.724 to 299.436
-   * - beam 3
-     - the same as beam 0 for beam 3
-     - 301.932 to 361.644
+   * - Reset
+     - Minimum low time
+     - Effect
+     - Other domain
+   * - ``rst_n`` alone
+     - 40 ns
+     - Every sample-domain register, the frame and every partition are reset. After the
+       release the partitions initialize their memories for about 300 cycles, and the first
+       block period starts when they are done. No output valid is driven while ``rst_n`` is
+       low, and the first two block periods after it carry zeros.
+     - An AHB access that is pending when ``rst_n`` falls ends with ERROR and has no effect.
+       An access counts as pending if it has not completed by the third rising edge of
+       ``hclk`` after ``rst_n`` falls. Every access but ``ID`` gets ERROR until
+       ``INIT_DONE``.
+   * - ``hresetn`` alone
+     - 20 ns
+     - The AHB slave and its side of the register crossing are reset. The slave takes its
+       first address phase on the third rising edge of ``hclk`` after ``hresetn`` rises and
+       answers an earlier one with ERROR.
+     - Streams and adaptation go on. A write in flight takes effect or not, and which of the
+       two happens is free. Sample-domain registers keep their values.
+   * - both
+     - 40 ns
+     - Everything.
+     -
 
-AHB-Lite, ``clk``, ``hclk``, the resets and the scan ports are on the north
-edge.
-
-Clocks and resets
------------------
-
-``clk`` (1.0 GHz) and ``hclk`` (500 MHz) are asynchronous to each other. The
-block's own tree reaches its registers about 305 ps after the ``clk`` pin at
-SS and 186 ps at FF; the port budgets count from that mean arrival, so the
-router's registers should be clocked to match it within the skew that the
-router's own budget allows.
-
-``rst_n`` must be held low for at least 40 ns and ``hresetn`` for 20 ns. Hold
-``rst_n`` low whenever ``clk`` is stopped: every register except ``ID`` is in
-the sample domain, so an AHB access to it waits for ``clk``.
+An access whose acknowledge is already crossing back when ``rst_n`` falls ends with OKAY or
+ERROR, and which one is free. A write among such accesses is undone by the reset either way.
+The 40 ns of ``rst_n`` cover the fabric-side synchronizers and the return of the crossing's
+request into ``clk``. If the chip stops ``clk``, it must hold ``rst_n`` low for as long as the
+clock is stopped, because every register but ``ID`` lives in the sample domain and an access to
+one waits for ``clk``. The synchronizers that bring ``INIT_DONE`` and ``rst_n`` into ``hclk``
+have no reset, so ``hresetn`` alone does not make sample-domain accesses fail. After ``rst_n``
+every stream input is unlocked, and valids that come before initialization is done are
+ignored.
 
 Scan
 ----
 
-There are 44 chains (``scan_in[43:0]``, ``scan_out[43:0]``): 8 in each beam
-partition (bits 8 *b* to 8 *b* + 7), 8 in the adaptation partition (bits 32
-to 39), three on ``clk`` in the top (40 to 42) and one on ``hclk`` (43). Each
-chain holds at most 1,200 flops. The scan flops have only an inverted output,
-so a chain inverts at every flop; ``build/LEVEL/reports/scan_chains.txt``
-lists each chain's flops in order. In shift mode ``scan_mode`` is held at 1
-and both clocks run at 10 ns.
+The block has 44 muxed-D scan chains, ``scan_in[43:0]`` to ``scan_out[43:0]``. Bits 8 *b* to
+8 *b* + 7 are the eight chains of beam *b*, bits 32 to 39 the eight of the adaptation
+partition, bits 40 to 42 the top's own chains on ``clk``, and bit 43 the top's chain on
+``hclk``. A partition's chains run straight through the top's scan ports. No chain mixes the
+two clocks, none ends on the first stage of a synchronizer, and none holds more than 1,200
+flops. The length of each chain is given in Figures of the build (Scan chains).
+
+The scan flops (``SDFHx1``) have only an inverted output, so every flop inverts the shifted
+data, and a chain with an odd number of flops delivers the inverse of what entered it. The
+table in Figures of the build marks the chains whose output is inverted.
+``build/LEVEL/reports/scan_chains.txt`` lists the flops of every chain in chain order.
+
+For shifting, ``scan_mode`` is held at 1 and ``scan_en`` at 1, ``rst_n`` and ``hresetn`` stay
+high, and both ``clk`` and ``hclk`` run at 10 ns. ``scan_in``, ``scan_out`` and ``scan_en``
+then have 3 ns of the cycle outside the block. Because the shift mode does not hold
+``scan_en`` constant, its analysis at 10 ns also covers the capture cycle with ``scan_en`` at 0.
+In functional use ``scan_en`` and ``scan_mode`` must be 0. The SRAM wrappers hold every chip
+enable off while ``scan_en`` is 1, so shifting never writes a memory. ``scan_mode`` is read by
+no logic in the block and is kept for the chip's test controller, since every reset below the
+synchronizers is synchronous and the chains control it. ``make scan-shift`` simulates a shift
+through every chain of the assembled final netlists.
+
+Power and supply
+----------------
+
+Power is estimated on the testbench's workload run (``+test=workload``, all four beams active
+and adapting) at the typical corner, with each partition at the power of its own run. It is an
+estimate, because the SRAM models give typical figures only and the activity comes from a run
+without cell delays. The figures for each level and their breakdown are in Figures of the build
+(Power and IR drop).
+
+The block's static IR drop budget is 2.5% per rail, shared as 1.75% for the top and 0.75% for
+each partition. Each partition is analysed with its supply fed only at the via sites where the
+top's M7 pairs land on the partition's M6 straps. ``flow/feed_sites.tcl`` reads these sites
+from the routed top, checks that all four beams see the same sites, and writes them into
+``signoff/fde_beam.feeds.toml`` and ``signoff/fde_adapt.feeds.toml``. The top is analysed with
+ideal supplies on every one of its M9 supply pins.
+
+This places a requirement on the chip's grid. It must deliver the supply to every M9 strap of
+the block, VDD and VSS alike, and keep its own drop down to those straps within the chip's
+budget, which is separate from the block's 2.5%. The specification (Floorplan, Power grid)
+estimates that bumps
+feeding M8 and M9 of the kit directly would hold the top's 1.75% only near a 40 um
+micro-bump pitch for each net, and not at a 150 um flip-chip pitch. At a C4 pitch the chip
+needs a grid above M9 that spreads the current to every strap.
+
+Reference model
+---------------
+
+``model/`` holds a bit-exact Python model of the datapath (Python 3 and numpy). It follows the
+integer arithmetic of the specification and takes ``COEF_W``, ``STEP_FRAC`` and
+``GRAD_SCALE`` from ``rtl/fde_pkg.sv``, so the model and the RTL share their constants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Command
+     - What it does
+   * - ``python3 model/test_model.py``
+     - checks the model against floating point, linear convolution and a point-by-point
+       transform, in a few seconds (``--long`` adds 10,000 updates with loop-back noise)
+   * - ``python3 model/scenarios.py [NAME ...]``
+     - writes the testbench vectors ``tb/vectors/NAME/`` for ``pass``, ``workload``,
+       ``align0``, ``align300``, ``align511``, ``stream``, ``lpbk`` and ``step``
+   * - ``python3 model/gen_vectors.py SCENARIO --out DIR``
+     - writes engine, beam, update, framer and closed-loop cases as hex files with a
+       ``scenario.txt`` that describes them
+
+The vector folders hold the pin-level stimulus (``in0.hex`` to ``in3.hex``, register and
+loop-back events, parameters) and the expected output of every beam (``exp0.hex`` to
+``exp3.hex``), as described in ``tb/README.rst``. The top-level testbench compares every output
+sample bit-exact against these files in the runs ``+test=workload``, ``align0``, ``align300``,
+``align511``, ``stream``, ``lpbk`` and ``step``. The runs ``+test=reset`` and
+``+test=reset_random`` compare their first pass with the model's ``pass`` scenario and every
+later pass with the first. ``+test=ahb`` and ``+test=reset_sweep`` check registers and reset
+behaviour and use no model output.
+
+Figures of the build
+--------------------
+
+The tables below are written by ``doc/integration_figures.py`` from a build folder, reading
+the final DEF of the top, the flat timing reports in ``build/flat/``, the sign-off reports in
+``build/signoff/LEVEL/report.json``, the chain lists, and the configurations and constraints in
+``signoff/`` and ``constraints/``. It is run from the repository as
+``python3 doc/integration_figures.py [BUILD]`` after ``make signoff`` and ``make flat-timing``,
+and it refuses to write anything when an input is missing, a line cannot be read, or the top's
+DEF is not the one that its sign-off report judged. The fragment names the commit that it was
+generated from.
+
+.. include:: integration_figures.rst

@@ -49,6 +49,42 @@ Levels and memories
      - 9,000
      - 2 x 256x64 reference delay
 
+The planned counts were estimates. At ``COEF_W`` 16 the levels come to the following logic
+cells (taps and fill left out). Placed counts include the scan flops, the scan-enable tree
+and placement repair; final counts add the clock tree and hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Placed
+     - Final
+   * - ``fde_beam``
+     - 21,000
+     - 19,043
+     - 19,628
+     - 20,525
+   * - ``fde_adapt``
+     - 23,000
+     - 22,895
+     - 23,667
+     - 25,016
+   * - ``fde_top`` (own logic)
+     - 9,000
+     - 6,128
+     - 7,278
+     - 8,883
+   * - block, four beams
+     - 116,000
+     - 105,195
+     - 109,457
+     - 114,003
+
+The block as placed is 5.6% below the plan, and the top's own logic a fifth below. No logic
+is added to reach a size.
+
 Every SRAM is single-port with a registered read: an access with ``ce`` high
 at edge *t* reads the old word at *t* and shows it on ``rdata`` until the next
 access. A write does not pass its data to ``rdata``. The wrappers

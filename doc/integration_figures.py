@@ -1,0 +1,891 @@
+#!/usr/bin/env python3
+"""Figures of the integration notes, read from a build of this checkout."""
+
+import argparse
+import hashlib
+import json
+import os
+import pathlib
+import re
+import subprocess
+import sys
+import tempfile
+import tomllib
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+LEVELS = ["fde_beam", "fde_adapt", "fde_top"]
+PARTITIONS = {"fde_beam": ["u_beam0", "u_beam1", "u_beam2", "u_beam3"], "fde_adapt": ["u_adapt"]}
+INSTANCES = [instance for instances in PARTITIONS.values() for instance in instances]
+SCENES = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
+CORNER_NAMES = {"slow": "SS", "fast": "FF"}
+
+
+class InputError(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        return path.read_text()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+
+
+def relative(path):
+    absolute = pathlib.Path(os.path.abspath(path))
+    try:
+        return str(absolute.relative_to(ROOT))
+    except ValueError:
+        return str(absolute)
+
+
+# Source tree
+
+def source_commit():
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, check=True,
+                                capture_output=True, text=True).stdout.strip()
+        status = subprocess.run(["git", "status", "--porcelain"], cwd=ROOT, check=True,
+                                capture_output=True, text=True).stdout
+    except (OSError, subprocess.CalledProcessError) as error:
+        raise InputError(f"cannot read the commit: {error}")
+    if not commit:
+        raise InputError("git rev-parse gave no commit")
+    return commit + (" with uncommitted changes" if status.strip() else "")
+
+
+def read_toml(path):
+    try:
+        return tomllib.loads(read_text(path))
+    except tomllib.TOMLDecodeError as error:
+        raise InputError(f"{path}: {error}")
+
+
+# Port entries of a sign-off configuration and of the files it includes, in the order read
+def port_entries(path):
+    config = read_toml(path)
+    included = config.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    entries = []
+    for name in included:
+        entries += port_entries(ROOT / name)
+    for entry in config.get("timing", {}).get("port", []):
+        if "name" not in entry:
+            raise InputError(f"{path}: a [[timing.port]] entry has no name")
+        entries.append((relative(path), entry))
+    return entries
+
+
+def source_latency(path):
+    text = read_text(path)
+    found = re.findall(r"^\s*set_clock_latency\s+-source\s+([-\d.]+)\s+\[get_clocks\s+(\w+)\]", text, re.M)
+    if not found:
+        raise InputError(f"{path}: no set_clock_latency -source")
+    return [(clock, float(value)) for value, clock in found]
+
+
+# Layout
+
+def parse_def(path):
+    die = None
+    units = None
+    declared = None
+    pins = {}
+    statement = []
+    in_pins = False
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if not in_pins:
+                if words[0] == "UNITS":
+                    units = int(words[3])
+                elif words[0] == "DIEAREA":
+                    die = [int(words[i]) for i in (2, 3, 6, 7)]
+                elif words[0] == "PINS":
+                    declared = int(words[1])
+                    in_pins = True
+                continue
+            if words[:2] == ["END", "PINS"]:
+                break
+            statement += words
+            if words[-1] == ";":
+                name, pin = parse_pin(statement, path, number)
+                pins[name] = pin
+                statement = []
+        else:
+            raise InputError(f"{path}: no complete PINS section")
+    if units is None or die is None:
+        raise InputError(f"{path}: no UNITS or DIEAREA ahead of the pins")
+    if statement:
+        raise InputError(f"{path}: unfinished pin statement at END PINS")
+    if len(pins) != declared:
+        raise InputError(f"{path}: PINS {declared} declared, {len(pins)} read")
+    scale = 1.0 / units
+    die = [value * scale for value in die]
+    for pin in pins.values():
+        pin["boxes"] = [(layer, [value * scale for value in box]) for layer, box in pin["boxes"]]
+    return die, pins
+
+
+def parse_pin(words, path, number):
+    if words[0] != "-" or len(words) < 3:
+        raise InputError(f"{path}:{number}: pin statement does not begin with '- NAME'")
+    name = words[1]
+    pin = {"direction": None, "use": None, "special": False, "boxes": []}
+    ports = [[]]
+    placements = [None]
+    index = 2
+    while index < len(words) and words[index] != ";":
+        if words[index] != "+":
+            raise InputError(f"{path}:{number}: pin {name}: '{words[index]}' where '+' was expected")
+        keyword = words[index + 1]
+        if keyword == "NET":
+            index += 3
+        elif keyword == "SPECIAL":
+            pin["special"] = True
+            index += 2
+        elif keyword == "DIRECTION":
+            pin["direction"] = words[index + 2]
+            index += 3
+        elif keyword == "USE":
+            pin["use"] = words[index + 2]
+            index += 3
+        elif keyword == "PORT":
+            if ports[-1] or placements[-1]:
+                ports.append([])
+                placements.append(None)
+            index += 2
+        elif keyword == "LAYER":
+            layer = words[index + 2]
+            corners = words[index + 3:index + 11]
+            if len(corners) < 8 or corners[0] != "(" or corners[3] != ")" or corners[4] != "(" or corners[7] != ")":
+                raise InputError(f"{path}:{number}: pin {name}: LAYER {layer} without two points")
+            box = [int(corners[1]), int(corners[2]), int(corners[5]), int(corners[6])]
+            ports[-1].append((layer, box))
+            index += 11
+        elif keyword in ("FIXED", "PLACED", "COVER"):
+            point = words[index + 2:index + 6]
+            if len(point) < 4 or point[0] != "(" or point[3] != ")":
+                raise InputError(f"{path}:{number}: pin {name}: {keyword} without a point")
+            orientation = words[index + 6]
+            if orientation != "N":
+                raise InputError(f"{path}:{number}: pin {name}: orientation {orientation} is not handled")
+            placements[-1] = (int(point[1]), int(point[2]))
+            index += 7
+        else:
+            raise InputError(f"{path}:{number}: pin {name}: unknown keyword {keyword}")
+    for boxes, placement in zip(ports, placements):
+        if boxes and placement is None:
+            raise InputError(f"{path}:{number}: pin {name} has a port without a placement")
+        for layer, box in boxes:
+            x, y = placement
+            pin["boxes"].append((layer, [box[0] + x, box[1] + y, box[2] + x, box[3] + y]))
+    if not pin["boxes"]:
+        raise InputError(f"{path}:{number}: pin {name} has no shape")
+    return name, pin
+
+
+def file_digest(path):
+    digest = hashlib.sha256()
+    try:
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                digest.update(block)
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    return digest.hexdigest()
+
+
+# Signal pins on the two edges, each as (name, x, direction, layer, width, height)
+def edge_pins(die, pins):
+    south = []
+    north = []
+    for name, pin in pins.items():
+        if pin["special"] or pin["use"] in ("POWER", "GROUND"):
+            continue
+        if len(pin["boxes"]) != 1:
+            raise InputError(f"signal pin {name} has {len(pin['boxes'])} shapes")
+        layer, (left, bottom, right, top) = pin["boxes"][0]
+        row = (name, (left + right) / 2, pin["direction"], layer, right - left, top - bottom)
+        if bottom <= die[1] + 1e-6:
+            south.append(row)
+        elif top >= die[3] - 1e-6:
+            north.append(row)
+        else:
+            raise InputError(f"signal pin {name} is on neither the south nor the north edge")
+    south.sort(key=lambda row: row[1])
+    north.sort(key=lambda row: row[1])
+    return south, north
+
+
+def bus_of(name):
+    match = re.fullmatch(r"(.+?)(?:\[(\d+)\])?", name)
+    return match.group(1), None if match.group(2) is None else int(match.group(2))
+
+
+def south_group(name):
+    match = re.match(r"(bin|bout)(\d)_", name)
+    if match:
+        return f"beam {match.group(2)} {'input' if match.group(1) == 'bin' else 'output'}"
+    if name.startswith("lpbk_"):
+        return "loop-back"
+    raise InputError(f"south pin {name} belongs to no stream group")
+
+
+# Consecutive pins that share a key, west to east; a key seen in two runs is an error
+def runs_of(rows, key):
+    runs = []
+    for row in rows:
+        if runs and runs[-1][0] == key(row[0]):
+            runs[-1][1].append(row)
+        else:
+            runs.append((key(row[0]), [row]))
+    keys = [name for name, _ in runs]
+    for name in keys:
+        if keys.count(name) > 1 and key is south_group:
+            raise InputError(f"the pins of {name} are not contiguous on the south edge")
+    return runs
+
+
+# Buses of a run written west to east, bit ranges in the order the bits appear
+def bus_list(rows):
+    parts = []
+    for bus, members in runs_of(rows, lambda name: bus_of(name)[0]):
+        bits = [bus_of(row[0])[1] for row in members]
+        if bits[0] is None:
+            parts.append(f"``{bus}``")
+        else:
+            parts.append(f"``{bus}[{bits[0]}:{bits[-1]}]``")
+    return ", ".join(parts)
+
+
+def supply_pins(pins):
+    supplies = {}
+    for name, pin in pins.items():
+        if pin["use"] not in ("POWER", "GROUND"):
+            continue
+        layers = {}
+        for layer, box in pin["boxes"]:
+            layers.setdefault(layer, []).append(box)
+        supplies[name] = layers
+    if not supplies:
+        raise InputError("the DEF has no supply pins")
+    return supplies
+
+
+# Reports of the flat timing
+
+def read_figures(path):
+    figures = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split()
+        if len(words) != 2:
+            raise InputError(f"{path}:{number}: not 'name value': {line!r}")
+        try:
+            figures[words[0]] = float(words[1])
+        except ValueError:
+            raise InputError(f"{path}:{number}: {words[1]!r} is no number")
+    if not figures:
+        raise InputError(f"{path}: no figures")
+    return figures
+
+
+def need(figures, name, source):
+    if name not in figures:
+        raise InputError(f"{source}: no figure {name}")
+    return figures[name]
+
+
+GROUP_ROW = re.compile(r"(.+?)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)(?:\s+([-\d.]+))?")
+SKEW_ROW = re.compile(r"skew ([-\d.]+) ps \((\S+) at ([-\d.]+), (\S+) at ([-\d.]+)\), insertion ([-\d.]+) ps, (\d+) sinks")
+PORT_ROW = re.compile(r"(\S+/clk)\s+(\S+)\s+(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)")
+SRAM_ROW = re.compile(r"(\S+)\s+([-\d.]+)\s+([-\d.]+)")
+
+
+def parse_clock_report(path):
+    lines = read_text(path).splitlines()
+    report = {"ports": [], "srams": [], "sinks": {}, "skew": {}}
+    section = None
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        where = f"{path}:{number}"
+        if not text:
+            section = None
+            continue
+        if text.startswith("Partition clock ports"):
+            section = "ports"
+        elif text.startswith("SRAM clock pins"):
+            section = "srams"
+        elif text.startswith("Sinks at "):
+            corner = text.split()[2]
+            if corner not in ("SS", "FF"):
+                raise InputError(f"{where}: unknown corner {corner}")
+            section = ("sinks", corner)
+            report["sinks"][corner] = []
+        elif text.startswith(("port ", "pin ", "group ")):
+            continue
+        elif section == "ports":
+            match = PORT_ROW.fullmatch(text)
+            if not match:
+                raise InputError(f"{where}: cannot read the partition clock port row {text!r}")
+            values = [float(value) for value in match.groups()[3:]]
+            report["ports"].append({"port": match.group(1), "driver": match.group(2), "inside": match.group(3),
+                                    "driver_ss": values[0], "driver_ff": values[1],
+                                    "inside_ss": values[2], "inside_ff": values[3]})
+        elif section == "srams":
+            match = SRAM_ROW.fullmatch(text)
+            if not match:
+                raise InputError(f"{where}: cannot read the SRAM clock pin row {text!r}")
+            report["srams"].append((match.group(1), float(match.group(2)), float(match.group(3))))
+        elif isinstance(section, tuple):
+            corner = section[1]
+            skew = SKEW_ROW.fullmatch(text)
+            group = GROUP_ROW.fullmatch(text)
+            if skew:
+                report["skew"][corner] = {"skew": float(skew.group(1)), "early": skew.group(2),
+                                          "early_ps": float(skew.group(3)), "late": skew.group(4),
+                                          "late_ps": float(skew.group(5)), "insertion": float(skew.group(6)),
+                                          "sinks": int(skew.group(7))}
+                section = None
+            elif group:
+                report["sinks"][corner].append({
+                    "group": group.group(1), "count": int(group.group(2)), "min": float(group.group(3)),
+                    "mean": float(group.group(4)), "max": float(group.group(5)),
+                    "offset": None if group.group(6) is None else float(group.group(6))})
+            else:
+                raise InputError(f"{where}: cannot read the sink row {text!r}")
+        elif number <= 2:
+            continue
+        else:
+            raise InputError(f"{where}: line outside any table: {text!r}")
+    if not report["ports"] or not report["srams"]:
+        raise InputError(f"{path}: no partition clock ports or no SRAM clock pins")
+    for corner in ("SS", "FF"):
+        if not report["sinks"].get(corner) or corner not in report["skew"]:
+            raise InputError(f"{path}: no sink table or no skew line at {corner}")
+    return report
+
+
+# Sign-off reports
+
+def read_report(path):
+    try:
+        report = json.loads(read_text(path))
+    except json.JSONDecodeError as error:
+        raise InputError(f"{path}: {error}")
+    for key in ("verdict", "figures", "checks", "inputs"):
+        if key not in report:
+            raise InputError(f"{path}: no '{key}'")
+    return report
+
+
+def check_items(report, check, path):
+    if check not in report["checks"]:
+        raise InputError(f"{path}: no check '{check}'")
+    return {item["name"]: item for item in report["checks"][check].get("items", [])}
+
+
+SLACK_TEXT = re.compile(r"([-\d.e]+) ns \(at least [-\d.]+\), (.+) to (.+)")
+DROP_TEXT = re.compile(r"([-\d.e]+) % \(at most ([-\d.]+)\), ([-\d.]+) mV at (\S+) \(([-\d.]+), ([-\d.]+)\)")
+SKEW_TEXT = re.compile(r"([-\d.e]+) ns \(at most ([-\d.]+)\), (\S+) at ([-\d.]+), mean ([-\d.]+); (\d+) of (\d+) port registers over")
+FEED_NOTE = re.compile(r"(VDD|VSS) (?:at the (\d+) points of power\.sources|over its (\d+) pin shapes on (\w+))")
+COUNTED_NOTE = re.compile(r"each (\w+) counts with the ([-\d.]+) mW of its own run")
+
+
+def slack_item(items, name, path):
+    if name not in items:
+        raise InputError(f"{path}: no slack item {name}")
+    match = SLACK_TEXT.fullmatch(items[name]["text"])
+    if not match:
+        raise InputError(f"{path}: cannot read slack item {name}: {items[name]['text']!r}")
+    return float(match.group(1)) * 1000, match.group(2), match.group(3)
+
+
+CHAIN_HEADER = re.compile(r"chain scan_in\[(\d+)\] scan_out\[(\d+)\] (\w+) (\d+)")
+
+
+def read_chains(path):
+    chains = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip():
+            continue
+        header = CHAIN_HEADER.fullmatch(line)
+        if header:
+            chains.append({"in": int(header.group(1)), "out": int(header.group(2)), "clock": header.group(3),
+                           "length": int(header.group(4)), "flops": 0})
+        elif line.startswith("  ") and chains:
+            chains[-1]["flops"] += 1
+        else:
+            raise InputError(f"{path}:{number}: not a chain line: {line!r}")
+    if not chains:
+        raise InputError(f"{path}: no chains")
+    for chain in chains:
+        if chain["flops"] != chain["length"]:
+            raise InputError(f"{path}: chain scan_in[{chain['in']}] gives {chain['length']} flops and lists "
+                             f"{chain['flops']}")
+    return chains
+
+
+def scan_section(build):
+    lines = heading("Scan chains")
+    chains = {level: read_chains(build / level / "reports" / "scan_chains.txt") for level in LEVELS}
+    base = {"fde_beam": [8 * index for index in range(4)], "fde_adapt": [32], "fde_top": [0]}
+    ports = []
+    rows = []
+    for level in LEVELS:
+        for chain in chains[level]:
+            top_ports = [offset + chain["in"] for offset in base[level]]
+            if any(offset + chain["out"] != port for offset, port in zip(base[level], top_ports)):
+                raise InputError(f"{level}: chain scan_in[{chain['in']}] ends at another bit")
+            ports += top_ports
+            rows.append([code(level), chain["in"], ", ".join(str(port) for port in top_ports), code(chain["clock"]),
+                         chain["length"], "inverted" if chain["length"] % 2 else "true"])
+    if sorted(ports) != list(range(len(ports))):
+        raise InputError("the chains do not cover the top's scan ports once each")
+    lines.append(f"The block has {len(ports)} chains (``scan_in[{len(ports) - 1}:0]`` to "
+                 f"``scan_out[{len(ports) - 1}:0]``), listed flop by flop in "
+                 f"``{relative(build)}/LEVEL/reports/scan_chains.txt``. A partition's chain *i* reaches the top's "
+                 "scan ports at the bits given. Every scan flop inverts, so the data at ``scan_out`` is the "
+                 "inverse of what entered ``scan_in`` when the chain length is odd.")
+    lines.append("")
+    lines += list_table(["Level", "Chain", "Top's scan bits", "Clock", "Flops", "At scan_out"], rows,
+                        [12, 7, 16, 8, 8, 10])
+    return lines
+
+
+# reStructuredText
+
+def list_table(header, rows, widths=None):
+    lines = [".. list-table::", "   :header-rows: 1"]
+    if widths:
+        lines.append("   :widths: " + " ".join(str(width) for width in widths))
+    lines.append("")
+    for row in [header] + rows:
+        for index, value in enumerate(row):
+            lines.append(("   * - " if index == 0 else "     - ") + str(value) if str(value) else
+                         ("   * -" if index == 0 else "     -"))
+    lines.append("")
+    return lines
+
+
+def heading(text):
+    return [text, "~" * len(text), ""]
+
+
+def ps(value):
+    return f"{value:.1f}"
+
+
+def um(value):
+    return f"{value:.3f}"
+
+
+def code(text):
+    return f"``{text}``"
+
+
+def budget_range(entry, key):
+    if key not in entry:
+        return ""
+    low, high = entry[key]
+    return f"{low:g} to {high:g}"
+
+
+def budget_rows(entries):
+    rows = []
+    for source, entry in entries:
+        names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+        modes = ", ".join(entry.get("modes", ["all"]))
+        rows.append([", ".join(code(name) for name in names), modes, budget_range(entry, "input_ns"),
+                     budget_range(entry, "output_ns"), code(entry["driver"]) if "driver" in entry else "",
+                     f"{entry['load_ff']:g}" if "load_ff" in entry else "", code(source)])
+    return rows
+
+
+# Sections of the fragment
+
+def outline_section(die, south, north, supplies, def_path):
+    lines = heading("Outline and pins")
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    lines.append(f"The die of ``fde_top`` is {width:.3f} by {height:.3f} um ({width * height:,.0f} um2, aspect "
+                 f"{width / height:.3f}), from the DIEAREA of ``{def_path}``. Pin positions are the x of each "
+                 f"pin's centre from the west edge of the die.")
+    lines.append("")
+    shapes = sorted({(row[3], round(row[4], 3), round(row[5], 3)) for row in south + north})
+    lines.append("Every signal pin is a " + " or ".join(f"{w:.3f} by {h:.3f} um rectangle on {layer}"
+                                                         for layer, w, h in shapes)
+                 + f", on the edge itself. The south edge holds {len(south)} pins and the north edge "
+                   f"{len(north)}.")
+    lines.append("")
+
+    lines += ["South edge, west to east. Within a bus the bits run in the order given, so ``[0:15]`` puts bit 0 "
+              "furthest west. Pitch is the mean step from the first pin to the last, and the steps between "
+              "neighbours vary because every pin sits on an M5 track.", ""]
+    rows = []
+    for group, members in runs_of(south, south_group):
+        xs = [row[1] for row in members]
+        steps = [b - a for a, b in zip(xs, xs[1:])]
+        pitch = (xs[-1] - xs[0]) / (len(xs) - 1) if len(xs) > 1 else 0.0
+        step_text = f"{min(steps):.3f} to {max(steps):.3f}" if steps else ""
+        rows.append([group, bus_list(members), len(members), um(xs[0]), um(xs[-1]), um(pitch), step_text])
+    lines += list_table(["Group", "Pins, west to east", "Count", "First x (um)", "Last x (um)", "Pitch (um)",
+                         "Steps (um)"], rows, [10, 40, 6, 9, 9, 8, 12])
+
+    lines += ["North edge, west to east:", ""]
+    rows = []
+    for _, members in runs_of(north, lambda name: bus_of(name)[0]):
+        xs = [row[1] for row in members]
+        rows.append([bus_list(members), len(members), members[0][2].lower(), um(xs[0]), um(xs[-1])])
+    lines += list_table(["Pins", "Count", "Direction", "First x (um)", "Last x (um)"], rows, [40, 8, 10, 10, 10])
+
+    lines += ["Supply pins:", ""]
+    rows = []
+    for net in sorted(supplies):
+        for layer in sorted(supplies[net]):
+            boxes = supplies[net][layer]
+            centres = sorted((box[0] + box[2]) / 2 for box in boxes)
+            widths = sorted({round(box[2] - box[0], 3) for box in boxes})
+            if layer == "M9":
+                steps = sorted({round(b - a, 3) for a, b in zip(centres, centres[1:])})
+                where = (f"vertical straps {', '.join(f'{w:.3f}' for w in widths)} um wide, x {centres[0]:.3f} to "
+                         f"{centres[-1]:.3f} um, pitch {', '.join(f'{s:.3f}' for s in steps)} um")
+            else:
+                places = {}
+                for box in boxes:
+                    west = box[0] <= die[0] + 1e-6
+                    east = box[2] >= die[2] - 1e-6
+                    place = ("across the die" if west and east else "at the west edge" if west
+                             else "at the east edge" if east else "inside the die")
+                    places[place] = places.get(place, 0) + 1
+                where = ", ".join(f"{count} {place}" for place, count in places.items())
+            rows.append([code(net), layer, len(boxes), where])
+    lines += list_table(["Net", "Layer", "Shapes", "Where"], rows, [8, 8, 8, 60])
+
+    lines += ["Every south pin, west to east:", "",
+              ".. csv-table::", "   :header: Order, Pin, Direction, x (um)", "   :widths: 8, 20, 12, 12", ""]
+    for order, row in enumerate(south):
+        lines.append(f"   {order}, {row[0]}, {row[2].lower()}, {row[1]:.3f}")
+    lines.append("")
+    return lines
+
+
+def clock_section(clock, flat, clock_path):
+    lines = heading("Sample clock")
+    lines.append(f"Arrival of ``clk`` in the flat timing of the final run, in ps after the edge at the ``clk`` "
+                 f"pin, as the mean of early and late, with the extracted parasitics of both levels. The report "
+                 f"is ``{clock_path}``, written by ``checks/flat_timing.tcl`` through ``make flat-timing``.")
+    lines.append("")
+    rows = [[code(port["port"]), code(port["driver"]), ps(port["driver_ss"]), ps(port["driver_ff"]),
+             code(port["inside"]), ps(port["inside_ss"]), ps(port["inside_ff"])] for port in clock["ports"]]
+    lines += list_table(["Partition clock port", "Top's driver", "SS", "FF", "First cell inside", "SS", "FF"],
+                        rows, [12, 20, 7, 7, 22, 7, 7])
+
+    for corner in ("SS", "FF"):
+        skew = clock["skew"][corner]
+        lines.append(f"At {corner} the sinks of both levels spread over {ps(skew['skew'])} ps, from "
+                     f"{code(skew['early'])} at {ps(skew['early_ps'])} ps to {code(skew['late'])} at "
+                     f"{ps(skew['late_ps'])} ps, and the largest insertion delay is {ps(skew['insertion'])} ps "
+                     f"over {skew['sinks']:,} flop and SRAM clock pins.")
+        lines.append("")
+    rows = []
+    for corner in ("slow", "fast"):
+        rows.append([CORNER_NAMES[corner], ps(need(flat, f"clock_skew_ps_{corner}", "flat.figures")),
+                     "100", ps(need(flat, f"clock_insertion_ps_{corner}", "flat.figures")), "595"])
+    lines += list_table(["Corner", "Skew (ps)", "Limit", "Insertion (ps)", "Limit"], rows)
+
+    lines += ["Sink groups, in ps. The own-tree columns give the mean arrival at a partition's sinks less "
+              "the arrival at its first clock cell inside, which is the insertion delay of the partition's "
+              "own tree.", ""]
+    ss = {row["group"]: row for row in clock["sinks"]["SS"]}
+    ff = {row["group"]: row for row in clock["sinks"]["FF"]}
+    if set(ss) != set(ff):
+        raise InputError(f"{clock_path}: the sink groups at SS and FF differ")
+    rows = []
+    for group in ss:
+        cells = [group, ss[group]["count"]]
+        for row in (ss[group], ff[group]):
+            cells += [f"{ps(row['min'])} / {ps(row['mean'])} / {ps(row['max'])}",
+                      ps(row["offset"]) if row["offset"] is not None else ""]
+        rows.append(cells)
+    lines += list_table(["Group", "Sinks", "SS min / mean / max", "SS own tree", "FF min / mean / max",
+                         "FF own tree"],
+                        rows, [14, 7, 20, 8, 20, 8])
+
+    lines += ["SRAM clock pins, earliest and latest in each partition:", ""]
+    rows = []
+    owners = {}
+    for pin, ss_value, ff_value in clock["srams"]:
+        owner = pin.split("/", 1)[0]
+        if owner not in INSTANCES:
+            owner = "top"
+        owners.setdefault(owner, []).append((pin, ss_value, ff_value))
+    for owner, members in owners.items():
+        early = min(members, key=lambda row: row[1])
+        late = max(members, key=lambda row: row[1])
+        inside = (lambda pin: pin.split("/", 1)[1]) if owner != "top" else (lambda pin: pin)
+        rows.append([code(owner) if owner != "top" else "top", len(members),
+                     f"{ps(early[1])} ({code(inside(early[0]))})",
+                     f"{ps(late[1])} ({code(inside(late[0]))})",
+                     f"{ps(min(row[2] for row in members))} to {ps(max(row[2] for row in members))}"])
+    lines += list_table(["Level", "SRAMs", "Earliest at SS (ps)", "Latest at SS (ps)", "Range at FF (ps)"],
+                        rows, [10, 6, 30, 30, 14])
+    return lines
+
+
+def budget_section(top_entries, partition_entries, latencies, flat, alone, reports, report_paths):
+    lines = heading("Budgets and the final run against them")
+    lines.append("Port budgets are the delay outside the block or partition, in ns, counted from the mean clock "
+                 "arrival at the registers behind the ports, as minimum to maximum. An entry without modes "
+                 "holds in every mode, and where two entries match a port in one mode the first listed binds.")
+    lines.append("")
+    lines += ["The top, as the chip sees it:", ""]
+    header = ["Ports", "Modes", "Input (ns)", "Output (ns)", "Driver", "Load (fF)", "From"]
+    widths = [22, 9, 10, 10, 18, 7, 24]
+    lines += list_table(header, budget_rows(top_entries), widths)
+    for level in PARTITIONS:
+        clocks = ", ".join(f"{ps(value)} ps on ``{clock}``" for clock, value in latencies[level])
+        lines += [f"``{level}``, with a source latency of {clocks} assumed at its clock port "
+                  f"(``constraints/{level}.sdc``):", ""]
+        lines += list_table(header, budget_rows(partition_entries[level]), widths)
+
+    lines += ["Worst slack in ps across each partition boundary in mode ``func``, from the flat timing: "
+              "through the pins of each instance with both levels flat, and each partition alone under its "
+              "own budgets.", ""]
+    rows = []
+    for master, instances in PARTITIONS.items():
+        for instance in instances + [master]:
+            cells = [code(instance) if instance != master else f"``{master}`` alone"]
+            for check, scene, direction in (("setup", "func_slow", "in"), ("setup", "func_slow", "out"),
+                                            ("hold", "func_slow", "in"), ("hold", "func_slow", "out"),
+                                            ("hold", "func_fast", "in"), ("hold", "func_fast", "out")):
+                if instance == master:
+                    value = need(alone[master], f"port_{direction}_{check}_ps_{scene}", f"{master}.figures")
+                else:
+                    value = need(flat, f"{instance}_{direction}_{check}_ps_{scene}", "flat.figures")
+                cells.append(f"{value:.2f}")
+            rows.append(cells)
+    lines += list_table(["Boundary", "Setup SS in", "Setup SS out", "Hold SS in", "Hold SS out", "Hold FF in",
+                         "Hold FF out"], rows, [16, 10, 10, 10, 10, 10, 10])
+
+    lines += ["In mode ``shift`` the same boundaries keep setup slack at SS of:", ""]
+    rows = []
+    for master, instances in PARTITIONS.items():
+        for instance in instances + [master]:
+            if instance == master:
+                values = [need(alone[master], f"port_{d}_setup_ps_shift_slow", f"{master}.figures")
+                          for d in ("in", "out")]
+                name = f"``{master}`` alone"
+            else:
+                values = [need(flat, f"{instance}_{d}_setup_ps_shift_slow", "flat.figures") for d in ("in", "out")]
+                name = code(instance)
+            rows.append([name, f"{values[0]:.2f}", f"{values[1]:.2f}"])
+    lines += list_table(["Boundary", "Input (ps)", "Output (ps)"], rows)
+
+    lines += ["Port paths of the top in sign-off (``build/signoff/fde_top/report.json``). Setup and hold "
+              "include the top's input paths together with its internal paths, while the output items cover "
+              "the output ports alone.", ""]
+    items = check_items(reports["fde_top"], "slack", report_paths["fde_top"])
+    rows = []
+    for kind in ("setup", "hold", "output_setup", "output_hold"):
+        for mode, corner in (("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")):
+            slack, start, end = slack_item(items, f"{kind}/{mode}/{corner}", report_paths["fde_top"])
+            rows.append([kind.replace("_", " "), mode, corner, f"{slack:.1f}", f"{code(start)} to {code(end)}"])
+    lines += list_table(["Check", "Mode", "Corner", "Slack (ps)", "Worst path"], rows, [12, 7, 7, 9, 60])
+
+    lines += ["Spread of the port registers' clock arrival about the mean, in mode ``func`` at SS, "
+              "from each level's sign-off:", ""]
+    rows = []
+    for level in LEVELS:
+        items = check_items(reports[level], "clocks", report_paths[level])
+        for name in sorted(items):
+            if not re.fullmatch(r"port_skew/func/SS/\w+", name):
+                continue
+            match = SKEW_TEXT.fullmatch(items[name]["text"])
+            if not match:
+                raise InputError(f"{report_paths[level]}: cannot read {name}: {items[name]['text']!r}")
+            rows.append([code(level), code(name.rsplit("/", 1)[1]), match.group(7),
+                         f"{float(match.group(5)) * 1000:.1f}", f"{float(match.group(1)) * 1000:.1f}",
+                         f"{float(match.group(2)) * 1000:.0f}"])
+    if not rows:
+        raise InputError("no port_skew items in the sign-off reports")
+    lines += list_table(["Level", "Clock", "Port registers", "Mean arrival (ps)", "Largest offset (ps)",
+                         "Limit (ps)"], rows)
+    return lines
+
+
+def power_section(reports, report_paths):
+    lines = heading("Power and IR drop")
+    lines.append("Power is that of the testbench's workload run (``+test=workload``) at the typical corner in "
+                 "mode ``func``. It is an estimate, because the SRAM models give typical figures only and the "
+                 "activity comes from a run without cell delays, so glitch power is left out.")
+    lines.append("")
+    parts = [("power_mw", "Total"), ("internal_power_mw", "Internal"), ("switching_power_mw", "Switching"),
+             ("leakage_power_mw", "Leakage"), ("clock_power_mw", "Clock"), ("sequential_power_mw", "Sequential"),
+             ("combinational_power_mw", "Combinational"), ("macro_power_mw", "Macros")]
+    rows = []
+    for level in LEVELS:
+        figures = reports[level]["figures"]
+        rows.append([code(level)] + [f"{need(figures, name, report_paths[level]):.2f}" for name, _ in parts])
+    lines += list_table(["Level (mW)"] + [label for _, label in parts], rows)
+
+    notes = " ".join(reports["fde_top"]["checks"].get("power", {}).get("notes", []))
+    counted = COUNTED_NOTE.findall(notes)
+    if {name for name, _ in counted} != set(PARTITIONS):
+        raise InputError(f"{report_paths['fde_top']}: the power notes do not say how each partition counts")
+    own = reports["fde_top"]["figures"]["power_mw"] - sum(
+        float(value) * len(PARTITIONS[name]) for name, value in counted)
+    lines.append("The top's total is the whole block: under ``Macros`` it counts each of the four beam "
+                 "partitions with the power of its own run and the adaptation partition likewise ("
+                 + ", ".join(f"``{name}`` {float(value):.2f} mW" for name, value in counted)
+                 + f"). That leaves {own:.2f} mW for the top's "
+                   f"own logic, its clock tree and the reference-delay SRAMs.")
+    lines.append("")
+
+    lines += ["Static IR drop of each rail, against each level's share of the block's 2.5%:", ""]
+    rows = []
+    for level in LEVELS:
+        items = check_items(reports[level], "ir", report_paths[level])
+        notes = " ".join(reports[level]["checks"]["ir"].get("notes", []))
+        feeds = {match[0]: match for match in FEED_NOTE.findall(notes)}
+        for rail in ("VDD", "VSS"):
+            name = f"drop/{rail}"
+            if name not in items:
+                raise InputError(f"{report_paths[level]}: no IR item {name}")
+            match = DROP_TEXT.fullmatch(items[name]["text"])
+            if not match or rail not in feeds:
+                raise InputError(f"{report_paths[level]}: cannot read {name} or its supply note")
+            feed = feeds[rail]
+            fed = (f"{feed[1]} via sites on M6" if feed[1] else f"{feed[2]} pin shapes on {feed[3]}")
+            rows.append([code(level), code(rail), f"{float(match.group(1)):.3f}", match.group(3), match.group(2),
+                         f"{code(match.group(4))} ({match.group(5)}, {match.group(6)})", fed])
+        figures = reports[level]["figures"]
+        need(figures, "ir_drop_pct", report_paths[level])
+        need(figures, "ir_drop_mv", report_paths[level])
+    lines += list_table(["Level", "Rail", "Drop (%)", "Drop (mV)", "Share (%)", "Worst at (um)", "Fed at"],
+                        rows, [10, 6, 8, 8, 8, 34, 20])
+    return lines
+
+
+def timing_section(reports, report_paths, flat):
+    lines = heading("Timing summary")
+    lines.append("Worst slack in ps of each level's sign-off, with the partitions alone under their budgets "
+                 "and the top on the partitions' timing views, and of the flat timing of the whole block.")
+    lines.append("")
+    rows = []
+    scenes = [("setup", "func", "SS"), ("hold", "func", "SS"), ("hold", "func", "FF"), ("setup", "shift", "SS"),
+              ("hold", "shift", "SS"), ("hold", "shift", "FF")]
+    for level in LEVELS:
+        figures = reports[level]["figures"]
+        cells = [code(level), reports[level]["verdict"]]
+        for check, mode, corner in scenes:
+            cells.append(f"{need(figures, f'{check}_slack_{mode}_{corner}_ns', report_paths[level]) * 1000:.1f}")
+        rows.append(cells)
+    cells = ["flat", ""]
+    for check, mode, corner in scenes:
+        scene = f"{mode}_{'slow' if corner == 'SS' else 'fast'}"
+        cells.append(f"{need(flat, f'{check}_slack_ps_{scene}', 'flat.figures'):.1f}")
+    rows.append(cells)
+    lines += list_table(["Level", "Verdict", "Setup func SS", "Hold func SS", "Hold func FF", "Setup shift SS",
+                         "Hold shift SS", "Hold shift FF"], rows)
+    failing = [(scene + " hold", need(flat, f"hold_failing_endpoints_{scene}", "flat.figures"),
+                need(flat, f"hold_tns_ps_{scene}", "flat.figures")) for scene in SCENES]
+    failing += [(scene + " setup", need(flat, f"setup_failing_endpoints_{scene}", "flat.figures"),
+                 need(flat, f"setup_tns_ps_{scene}", "flat.figures")) for scene in SCENES]
+    misses = [f"{scene} ({count:.0f} {'endpoint' if count == 1 else 'endpoints'}, total {tns:.1f} ps)"
+              for scene, count, tns in failing if count]
+    if misses:
+        lines.append("Flat timing misses in " + ", ".join(misses) + ". The failing endpoints are listed in "
+                     "``build/flat/flat.timing.rpt``.")
+    else:
+        lines.append("Flat timing has no failing endpoint in any scene.")
+    lines.append("")
+    return lines
+
+
+def generate(build, commit):
+    def_path = build / "fde_top" / "final.def"
+    clock_path = build / "flat" / "flat.clock.rpt"
+    report_paths = {level: build / "signoff" / level / "report.json" for level in LEVELS}
+    reports = {level: read_report(path) for level, path in report_paths.items()}
+
+    digest = file_digest(def_path)
+    judged = reports["fde_top"]["inputs"].get(relative(def_path)) or reports["fde_top"]["inputs"].get(
+        "build/fde_top/final.def")
+    if judged is None:
+        raise InputError(f"{report_paths['fde_top']}: no digest of the final DEF among its inputs")
+    matched = judged == digest
+
+    die, pins = parse_def(def_path)
+    south, north = edge_pins(die, pins)
+    supplies = supply_pins(pins)
+    clock = parse_clock_report(clock_path)
+    flat = read_figures(build / "flat" / "flat.figures")
+    alone = {level: read_figures(build / "flat" / f"{level}.figures") for level in PARTITIONS}
+
+    top_entries = port_entries(ROOT / "signoff" / "fde_top.toml")
+    partition_entries = {level: port_entries(ROOT / "signoff" / f"{level}.toml") for level in PARTITIONS}
+    latencies = {level: source_latency(ROOT / "constraints" / f"{level}.sdc") for level in PARTITIONS}
+    for name, entries in [("fde_top", top_entries)] + list(partition_entries.items()):
+        if not entries:
+            raise InputError(f"signoff/{name}.toml: no [[timing.port]] entry")
+
+    lines = [f".. Generated by doc/integration_figures.py from the build of commit {commit}; do not edit.", ""]
+    lines.append(f"These figures come from ``{relative(build)}`` at commit {commit}. The final DEF of the top "
+                 + ("is the layout that the top's sign-off report judged."
+                    if matched else "is NOT the layout that the top's sign-off report judged, so the sign-off "
+                                    "figures below belong to an earlier layout."))
+    lines.append("")
+    lines += outline_section(die, south, north, supplies, relative(def_path))
+    lines += clock_section(clock, flat, relative(clock_path))
+    lines += budget_section(top_entries, partition_entries, latencies, flat, alone, reports, report_paths)
+    lines += scan_section(build)
+    lines += power_section(reports, report_paths)
+    lines += timing_section(reports, report_paths, flat)
+    while lines and not lines[-1]:
+        lines.pop()
+    return "\n".join(lines) + "\n", matched
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the figures of doc/integration.rst from a build.")
+    parser.add_argument("build", nargs="?", default="build", type=pathlib.Path, help="build folder (default build)")
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "doc" / "integration_figures.rst")
+    parser.add_argument("--allow-unmatched", action="store_true",
+                        help="write the figures even when the top's DEF is not the one sign-off judged")
+    args = parser.parse_args()
+    build = args.build if args.build.is_absolute() else (pathlib.Path.cwd() / args.build)
+
+    try:
+        text, matched = generate(build, source_commit())
+        if not matched and not args.allow_unmatched:
+            raise InputError(f"{relative(build / 'fde_top' / 'final.def')} differs from the DEF that "
+                             f"build/signoff/fde_top/report.json judged (--allow-unmatched writes it anyway)")
+    except InputError as error:
+        print(f"integration_figures: {error}", file=sys.stderr)
+        return 1
+    except (KeyError, ValueError, IndexError, TypeError) as error:
+        print(f"integration_figures: an input has an unexpected form ({type(error).__name__}: {error})",
+              file=sys.stderr)
+        return 1
+
+    # Written beside the target and renamed, so a failed run never leaves half a file
+    args.out.parent.mkdir(parents=True, exist_ok=True)
+    handle, temporary = tempfile.mkstemp(dir=args.out.parent, prefix=args.out.name + ".")
+    with os.fdopen(handle, "w") as file:
+        file.write(text)
+    os.chmod(temporary, 0o644)
+    os.replace(temporary, args.out)
+    print(f"integration_figures: wrote {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
