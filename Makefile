@@ -426,3 +426,14 @@ clean:
 
 # Hand-off views of the block
 include flow/handoff.mk
+
+# Layout picture of each level as routed, drawn by OpenROAD from the final DEF
+PICTURE = QT_QPA_PLATFORM=offscreen IN=$(1) OUT=$(2) BLOCK_VIEWS=$(VIEWS) \
+  openroad -exit -no_init -no_splash flow/picture.tcl > $(3) 2>&1
+
+pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb)
+	for level in $(LEVELS); do \
+	  $(call PICTURE,$(BUILD)/$$level/final.def,$(BUILD)/$$level/final.png,$(BUILD)/$$level/logs/picture.log) || exit 1; \
+	done
+
+.PHONY: pictures

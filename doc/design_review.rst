@@ -5,8 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second set of cases was raised later against
 the plan and the requirements. Each row gives the failing case, its severity,
 the fix taken (or the reason for none) and the test or run that covers it.
-The last section gives the state of each covering test or run at the
-commit named in the README.
+The last section gives the state of each covering test or run on the
+build that the README names.
 
 First review
 ------------
@@ -345,7 +345,7 @@ State of the covering tests and runs
      - pass
    * - DR-06
      - ``signoff run --early`` on every level in CI; sdc and constrained
-       checks of the partitions' whole runs in both modes
+       checks of every level's whole run in both modes
      - pass
    * - DR-07
      - ``step`` run at 1 and 65535; step table of the model
@@ -358,24 +358,25 @@ State of the covering tests and runs
      - done; ``COEF_W`` set to 16
    * - DR-10
      - sign-off power and IR of each level
-     - power runs; the beam's IR drop is over its share (open, see the
-       README)
+     - pass: 0.488% beam, 0.460% adaptation (fed at their via sites),
+       0.421% top, worst rail each
    * - DR-11
      - ``make check-floorplan``
-     - pass: partitions at 53%, plain channels 7.3 um
+     - pass: partitions at 53.5% and 53.7% placed, columns 6.912 um, north
+       channel 11.88 um
    * - DR-12
-     - sign-off IR of each partition fed at its M6 pins
-     - open, as DR-10
+     - sign-off IR of each partition fed at the via sites of the top's M7
+       pairs
+     - pass, as DR-10
    * - DR-13
      - ``make flat-timing`` clock report
-     - pass: skew 37.1 ps at SS and 27.2 ps at FF over both levels
+     - pass: skew 35.2 ps at SS and 30.5 ps at FF over both levels
    * - DR-14
      - model run of 10,000 updates; bench bit-exact to the model
      - pass
    * - DR-15
-     - sign-off slack and port skew of the top
-     - flat timing passes; the top's whole sign-off run is listed in the
-       README
+     - sign-off slack and port skew of the top; ``make flat-timing``
+     - pass (top setup +103.7 ps, hold +12.7 ps; flat hold +5.4 ps at FF)
    * - DR-16, DR-17, DR-23
      - bench run ``reset_sweep``
      - pass
@@ -394,3 +395,14 @@ State of the covering tests and runs
    * - DR-25
      - integration notes
      - written
+   * - DR-27
+     - sign-off ir of each partition with ``power.sources`` at its via sites
+     - pass, as DR-10
+   * - DR-28
+     - sign-off ir of the top fed over its M9 pins; integration notes
+     - pass (0.421%); the requirement on the chip's grid is stated
+   * - DR-29
+     - sign-off goals; ``make check-floorplan``
+     - ``die_area_um2`` passes (70,147 um2); ``outline_aspect`` is open in
+       sign-off, since the goal names figures that no check measures, and
+       the floorplan check's outline rule passes (aspect 1.598)

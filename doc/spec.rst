@@ -75,14 +75,15 @@ and placement repair; final counts add the clock tree and hold repair.
      - 9,000
      - 6,128
      - 7,278
-     - 8,883
+     - 8,788
    * - block, four beams
      - 116,000
      - 105,195
      - 109,457
-     - 114,003
+     - 115,904
 
-The block as placed is 5.6% below the plan, and the top's own logic a fifth below. No logic
+The block as placed is 5.6% below the plan, the top's own logic a fifth below, and the
+final block within 0.1% of it. No logic
 is added to reach a size.
 
 Every SRAM is single-port with a registered read: an access with ``ce`` high
@@ -997,12 +998,12 @@ Power grid
      - top
      - 1.6 um
      - 10.8 um
-     - mesh
+     - mesh, supply pins of the top
    * - M9
      - top
      - 1.6 um
      - 21.6 um
-     - mesh, the top's supply pins
+     - mesh, supply pins of the top, where the chip's grid lands
 
 M6 and M8 are both horizontal, so a partition's M6 straps are fed only where M7 crosses them,
 and those via sites are the partition's feed points in its own drop analysis. Each M7 pair

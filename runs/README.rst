@@ -90,23 +90,120 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      - 1 to 9 tracks on 1 to 8 edges
      - 0
      - 2,924 / 3,683 / 1,337
+   * - channel rule on the old outline
+     - ``7da8403``
+     - top
+     - detailed placement of the first full pass
+     -
+     -
+     -
+     -
+     -
+     - fails ten gaps, north channel 54.54 um (``closure.rst``)
+   * - new outline, first floorplan
+     - ``e9524a7`` (working tree)
+     - top
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     - refused: north channel 16.47 um from 298 wires, aspect 1.564
+   * - new outline
+     - ``e9524a7``
+     - beam / adapt / top
+     - detailed placement (flow, SS)
+     - 0 (worst +37 / +60 / +84)
+     - 0
+     -
+     - none over capacity
+     -
+     - 2,844 / 3,542 / 1,199 at the floorplan, scan flops counted
+   * - partitions' sign-off, feed sites
+     - ``e9524a7``
+     - beam / adapt
+     - whole ``signoff run``
+     - +18.5 / +23.2 (sign-off, func SS)
+     - 0
+     - +6.0 / +5.3 (sign-off, FF)
+     -
+     - 0
+     - 2,934 / 3,667
+   * - top's sign-off, new outline
+     - ``e9524a7``
+     - top
+     - whole ``signoff run``, 28 passed, goals failed
+     - +103.3
+     - 0
+     - +6.0 (FF)
+     -
+     - 0
+     - 1,334
+   * - flat timing, new outline
+     - ``e9524a7``
+     - assembled block
+     - routed, both levels flat
+     - +25.9
+     - 0
+     - -17.35 (FF), skew 73.4 / 61.4 ps
+     -
+     -
+     -
+   * - clock balance after the tree
+     - working tree
+     - assembled block
+     - flat timing
+     - +25.9
+     - 0
+     - -8.27 (FF), skew 44.2 / 41.4 ps
+     -
+     -
+     -
+   * - clock balance after global route
+     - working tree
+     - assembled block
+     - flat timing
+     - +25.9
+     - 0
+     - +7.45 (FF), skew 61.9 / 32.0 ps; not kept
+     -
+     -
+     -
+   * - clock balance on the extracted routes
+     - working tree
+     - assembled block
+     - flat timing
+     - +25.9
+     - 0
+     - -1.78 (FF), skew 35.2 / 30.5 ps
+     -
+     -
+     -
+   * - top's ECO hold margin 14 ps
+     - ``3a545fb``
+     - assembled block / top
+     - flat timing; whole ``signoff run`` of the top
+     - +25.9 flat, +103.7 top (sign-off)
+     - 0
+     - +5.37 flat, +12.7 top (FF)
+     -
+     - 0
+     - 1,329 top
 
-The records of single runs are in this folder: ``synthesis-cell-counts.rst``
-(the first synthesis and the choice of ``COEF_W``) and
-``beam-signoff-first.rst`` (the first whole sign-off of the beam, its netlist
-naming fault and the input-port hold miss). The partitions' whole runs gave
-SIGNOFF PASS (27 checks each). The top's whole run passed 28 checks and
-failed ``constrained`` in ``shift``::
+The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
+synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
+of the beam, its netlist naming fault and the input-port hold miss), ``closure.rst`` (the new
+outline, the IR drop at the feed points, the clock balance between the levels and the
+sign-off runs on the new outline) and ``release-1.0.rst`` (the clean runs at the release
+commit). ``signoff-LEVEL.txt`` are excerpts of each level's sign-off run with its five worst
+setup and hold paths, written by ``excerpt.py``; ``signoff.csv`` holds the figures that
+sign-off recorded. ``fde_top-placed.png`` is the top after its first placement on the new
+outline and ``LEVEL-final.png`` each level as routed.
 
-    fail crossings/shift: clk to hclk: no bound on the paths to
-    u_ahb.address[0]$_DFFE_PP_/SE ... hclk to clk: no bound on the paths to
-    adapt_frm_block$_SDFF_PP0_/SE ... and 1791 more
-
-Its SDC had cut ``scan_en``'s cross-clock pairs with false paths, which
-remove a crossing's bound. They now have a maximum delay of one shift
-period, and on the rebuilt top the sdc, constrained, exceptions, slack,
-clocks and electrical checks pass; the whole run is still to be repeated. ``fde_top-placed.png`` is the top
-after its first placement and ``LEVEL-final.png`` each level as routed.
+Before the new outline the top's whole run on the first full pass passed 28 checks and
+failed ``constrained`` in ``shift``, since false paths had cut ``scan_en``'s cross-clock pairs
+and removed their bound; they now have a maximum delay of one shift period.
 
 RTL changes after the freeze: ``4bc8cce`` size-casts the rounded weight in
 ``fde_adapt_send`` because ``make lint`` reported an out-of-range part-select
