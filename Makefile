@@ -45,9 +45,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Synthesis at the slow corner; the top takes the partitions' views once they exist
+# Synthesis at the slow corner; the top waits for the partitions' views and reads their timing
 define synth_level
-$(BUILD)/$(1)/synth.stamp: $(RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $(if $(filter fde_top,$(1)),$(wildcard $(VIEWS)/*/*.lib)) FORCE
+$(BUILD)/$(1)/synth.stamp: $(RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $(if $(filter fde_top,$(1)),$(TOP_VIEWS)) FORCE
 	$$(call stamp,$$(call synth_run,$(1),$(BUILD)/$(1)/synth,$(2)))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.stamp
@@ -62,7 +62,7 @@ synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 endef
 
 $(foreach l,$(PARTITIONS),$(eval $(call synth_level,$(l),)))
-$(eval $(call synth_level,fde_top,$(foreach p,$(PARTITIONS),$(wildcard $(VIEWS)/$(p)/$(p).lib))))
+$(eval $(call synth_level,fde_top,$(foreach p,$(PARTITIONS),$(VIEWS)/$(p)/$(p).lib)))
 
 # Layout stages: flow/STAGE.tcl reads IN and writes OUT (.odb, with a .def
 # beside it); flow/common.tcl and flow/LEVEL.tcl hold the shared and the
