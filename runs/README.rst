@@ -190,6 +190,36 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      - 0
      - 1,329 top
+   * - clean ``make signoff``, release 1.0
+     - ``b5d373f`` (``v1.0``)
+     - beam / adapt / top
+     - every level from RTL, sign-off and own checks, 1,969 s
+     - +18.5 / +23.2 / +103.7 (sign-off, SS); +25.9 flat
+     - 0
+     - +6.0 / +5.3 / +12.7 (sign-off, FF); +5.4 flat
+     -
+     - 0
+     - PASS / PASS / OPEN (goals)
+   * - ``signoff run --release``
+     - ``b5d373f``
+     - beam / adapt / top
+     - release bars
+     -
+     -
+     -
+     -
+     -
+     - PASS / PASS / FAIL (goals, open item)
+   * - clean ``make handoff``; ``.ci/run``
+     - ``b5d373f``
+     - block
+     - views in 271 s; CI in 781 s, 5 of 5 parts
+     -
+     -
+     -
+     -
+     -
+     - views equal to those of ``make signoff`` but the GDS dates
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
