@@ -355,7 +355,7 @@ flat-timing-fault: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb)
 # CI: the sign-off command's lock, design, bench and mutants checks (CI_MUTANTS=0 leaves the
 # mutants out), the layout of every level through detailed placement, the proof of the
 # beam's placed netlist against the RTL, each level's constraints held to its limits, and
-# the floorplan and scan rules. In CI the top is placed on views written from the
+# the floorplan and scan rules with each rule shown failing once. In CI the top is placed on views written from the
 # partitions' placement, which serve its floorplan, pins and chains but not its timing.
 CI_DIR := $(BUILD)/ci
 CI_VIEWS := $(CI_DIR)/views
@@ -418,6 +418,7 @@ ci-early: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(CHECK_STAGE).odb) $(BUILD)/f
 
 ci-floorplan:
 	$(MAKE) -k $(ci_top) check-floorplan
+	$(MAKE) $(ci_top) check-floorplan-faults
 
 .PHONY: check-floorplan check-floorplan-faults ci $(CI_PARTS)
 

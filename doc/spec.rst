@@ -16,9 +16,10 @@ bit-exact to the RTL and is the definition wherever this text is terse.
 
 The RTL is frozen at the commit that the README names. From then on an RTL
 change needs a reason from a report, a review or a failing test, and is
-recorded in runs/. The outline that the partitions' 52% utilization leads to
-is 362.88 by 226.8 um (see Floorplan), and the south pin order for the beam
-router is written in the integration notes.
+recorded in runs/. The outline set at the freeze is at most 72,000 um2 and 1.59 to 1.61
+times as wide as high. With the partitions at 52% and channels of at most 12 um it comes to
+334.8 by 209.52 um (see Floorplan), and the south pin order for the beam router is written
+in the integration notes.
 
 Levels and memories
 -------------------
@@ -785,12 +786,11 @@ The block is laid out in one row: beams 0 and 1, the adaptation partition, beams
 Every wide stream enters and leaves on the south edge, straight below the beam that uses it,
 and the fabric port, the clocks and the scan ports enter on the north edge. The partitions
 are sized from their measured cell and SRAM areas at 52% utilization, and the top outline is
-1.6 times as wide as it is high. This page derives those sizes. The layout scripts are in
+about 1.6 times as wide as it is high. This page derives those sizes. The layout scripts are in
 ``flow/``, with one settings file for each level (``flow/fde_beam.tcl``,
 ``flow/fde_adapt.tcl``, ``flow/fde_top.tcl``).
 
-The figures below come from the current synthesized netlists. They are set again at RTL
-freeze, when the outline is fixed.
+The figures below come from the synthesized netlists of the release.
 
 Grid
 ~~~~
@@ -1035,7 +1035,10 @@ J p R f^2 / 8, and fed from one end over a length *d*, J p R d^2 / 2:
 The first grid would break the partition's 0.75% share at beam 0's west edge on its own. On
 the second, the drop along M6 adds about 0.1% to the 0.52% that the routed partitions
 measured through their M5 straps and the SRAMs' M4 pins, for about 0.63%. The M6 straps run
-at 2.7 um over the whole partition, which takes about a quarter of its M6 tracks.
+at 2.7 um over the whole partition, which takes about a quarter of its M6 tracks. Fed only at
+the via sites, the routed partitions measure 0.488% (beam) and 0.460% (adaptation partition)
+on their worse rail, and the top 0.421% (``runs/release-1.0.rst``). The denser M6 grid
+lowered the drop at the banks as well, so the estimate above is pessimistic.
 
 The top is fed over its M9 supply pins. This is the block-level assumption: the chip's grid
 above delivers the supply to every M9 strap, and its own drop belongs to the chip's budget,
