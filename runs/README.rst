@@ -220,6 +220,16 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      -
      - views equal to those of ``make signoff`` but the GDS dates
+   * - ``.ci/run`` with the floorplan faults
+     - ``390c67d``
+     - block
+     - clean checkout, empty ``HOME``, 753 s
+     -
+     -
+     -
+     -
+     -
+     - 5 of 5 parts, 20 of 20 faults shown
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off

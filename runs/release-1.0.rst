@@ -87,6 +87,8 @@ included, took 781 s (13 minutes) and passed all five parts:
     PASS ci-early in 202 s
     PASS ci-floorplan in 3 s
 
-CI runs the floorplan rules but not their fault suite. ``make check-floorplan-faults`` ran
+CI ran the floorplan rules but not their fault suite. ``make check-floorplan-faults`` ran
 outside CI on the release build and showed all 20 faults, the outline and both channel
-faults among them.
+faults among them. From ``390c67d`` on, CI runs that suite too: on a clean checkout
+``.ci/run`` then took 753 s (12.5 minutes), with ``ci-floorplan`` at 39 s and 20 faults of 20
+shown.
