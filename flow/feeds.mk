@@ -33,3 +33,18 @@ feed-sites-check: $(FEED_TOP)
 	exit $$status
 
 .PHONY: feed-sites feed-sites-check
+
+# The check must fail on a committed file with one site moved
+feed-sites-check-fault: $(FEED_TOP)
+	@rm -rf $(FEED_CHECK_DIR)/fault
+	@mkdir -p $(FEED_CHECK_DIR)/fault/committed
+	@cp $(call FEED_FILES,$(FEED_DIR)) $(FEED_CHECK_DIR)/fault/committed/
+	@sed -i '0,/\["M6", /s/\["M6", \([0-9]*\)\./["M6", 1\1./' $(FEED_CHECK_DIR)/fault/committed/fde_beam.feeds.toml
+	@if $(MAKE) --no-print-directory $(addprefix -o ,$(FEED_TOP)) feed-sites-check FEED_DIR=$(FEED_CHECK_DIR)/fault/committed \
+	    FEED_CHECK_DIR=$(FEED_CHECK_DIR)/fault > $(FEED_CHECK_DIR)/fault.log 2>&1; then \
+	  echo "FAIL fault moved site: the check passed"; exit 1; \
+	else \
+	  echo "fault moved site caught: $$(grep -m1 '^FAIL' $(FEED_CHECK_DIR)/fault.log)"; \
+	fi
+
+.PHONY: feed-sites-check-fault
