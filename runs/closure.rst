@@ -26,6 +26,11 @@ north pins, 298 wires, which gave 16.47 um and an aspect of 1.564. The inputs of
 on one side can share one bus up to each beam's pipe registers, and only the outputs need
 wires of their own, which is what the Floorplan section of the specification now derives.
 
+The beam at its new aspect was judged at placement before routing (``fde_beam-placed.png``).
+The engine fills the middle between the bank columns, the ring and output logic gathers above
+the stream pins and the weight and capture logic below the north pins, and the worst path
+after global route keeps 36 ps at SS. The routed beam then met timing with no router marker.
+
 .. list-table::
    :header-rows: 1
 
@@ -41,6 +46,10 @@ wires of their own, which is what the Floorplan section of the specification now
    * - worst slack after placement (flow, SS): beam / adapt / top
      - +26 / +25 / +122
      - +37 / +60 / +84
+   * - global route of the placed beam
+     - a 107% spot on 0.3% of the beam
+     - 9 edges over the adjusted capacity by one track each, all with free tracks; tightest
+       spot 108% on 0.9% of the beam, at the west bank column
    * - global route of the placed top
      - 1 to 3 edges over
      - no edge over capacity, tightest spot 98% (north channel)
