@@ -238,7 +238,8 @@ outline, the IR drop at the feed points, the clock balance between the levels an
 sign-off runs on the new outline) and ``release-1.0.rst`` (the clean runs at the release
 commit). ``signoff-LEVEL.txt`` are excerpts of each level's sign-off run with its five worst
 setup and hold paths, written by ``excerpt.py``; ``signoff.csv`` holds the figures that
-sign-off recorded. ``fde_top-placed.png`` is the top after its first placement on the new
+sign-off recorded. ``fde_top-placed.png`` and ``fde_beam-placed.png`` are the top and the beam
+after their first placement on the new
 outline and ``LEVEL-final.png`` each level as routed.
 
 Before the new outline the top's whole run on the first full pass passed 28 checks and
