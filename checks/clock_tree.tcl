@@ -1,7 +1,8 @@
-# Sample clock in flat timing, mode func, at SS and FF: the arrival at each partition clock
-# port and SRAM clock pin, and the skew and insertion over every flop and SRAM clock pin of
-# both levels. Arrivals are midway between early and late, from the edge at the clk port,
-# as the flow's own clock report takes them.
+# Clocks in flat timing, mode func, at every loaded corner. The sample clock: the arrival at
+# each partition clock port and SRAM clock pin, and the skew and insertion over every flop and
+# SRAM clock pin of both levels. The fabric clock: skew and insertion over its flops. Arrivals
+# are midway between early and late, from the edge at the clock's port, as the flow's own
+# clock report takes them.
 
 source [file join $repo_dir flow clock_report.tcl]
 
@@ -70,7 +71,7 @@ proc report_flat_clock {file_name} {
   puts $out "Sample clock arrival in flat timing, mode func, ps from the edge at the clk port"
   puts $out "(mean of early and late, extracted parasitics of both levels)"
 
-  set header [join [lmap scene $scenes {format %8s [dict get {slow SS fast FF} [string range $scene 5 end]]}] ""]
+  set header [join [lmap scene $scenes {format %8s [dict get {slow SS typical TT fast FF} [string range $scene 5 end]]}] ""]
   puts $out "\nPartition clock ports: the top's driver and the first clock cell inside"
   puts $out [format "%-12s %-34s %-30s %s  %s" port "top driver" "first cell inside" $header $header]
   foreach {instance driver load} $ports {
@@ -110,7 +111,7 @@ proc report_flat_clock {file_name} {
       dict lappend groups "$level [expr {$kind eq "sram" ? "SRAMs" : "flops"}]" $at
       lappend all [list $at $name]
     }
-    puts $out "\nSinks at [dict get {slow SS fast FF} $corner]"
+    puts $out "\nSinks at [dict get {slow SS typical TT fast FF} $corner]"
     puts $out [format "%-16s %6s %8s %8s %8s %10s" group count min mean max "mean - port"]
     foreach group [lsort [dict keys $groups]] {
       set values [dict get $groups $group]
@@ -132,6 +133,69 @@ proc report_flat_clock {file_name} {
     figure clock_skew_ps_$corner $skew
     figure clock_insertion_ps_$corner $latest
     figure clock_sinks_$corner [llength $all]
+  }
+  close $out
+}
+
+# Rising-edge arrival of the fabric clock at a pin, early and late, in ps
+proc fabric_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(hclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return {}
+  }
+  return [list $early $late]
+}
+
+# The fabric clock over every flop that it clocks, at each corner. The specification gives
+# no skew or insertion limit for it, so the figures are reported and not judged.
+proc report_fabric_clock {file_name} {
+  set_mode func
+  set sinks {}
+  foreach pin [all_registers -rise_clock hclk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_clock_gate] || [get_property $cell is_memory]} {
+      continue
+    }
+    lappend sinks $pin
+  }
+  if {[llength $sinks] == 0} {
+    fail "the fabric clock reaches no flop"
+  }
+
+  set out [open $file_name w]
+  puts $out "Fabric clock arrival in flat timing, mode func, ps from the edge at the hclk port"
+  puts $out "(mean of early and late, extracted parasitics of both levels)"
+  foreach corner $::corners {
+    set scene func_$corner
+    set groups {}
+    set all {}
+    foreach pin $sinks {
+      set name [get_full_name $pin]
+      set found [fabric_arrival $pin $scene]
+      if {$found eq ""} {
+        fail "no arrival of hclk at $name in $scene"
+      }
+      set at [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
+      dict lappend groups [sink_level $name] $at
+      lappend all [list $at $name]
+    }
+    puts $out "\nFlops at [dict get {slow SS typical TT fast FF} $corner]"
+    puts $out [format "%-16s %6s %8s %8s %8s" level count min mean max]
+    foreach group [lsort [dict keys $groups]] {
+      set values [dict get $groups $group]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts $out [format "%-16s %6d %8.1f %8.1f %8.1f" $group [llength $values] \
+        [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+    }
+    set all [lsort -real -index 0 $all]
+    lassign [lindex $all 0] earliest earliest_pin
+    lassign [lindex $all end] latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    puts $out [format "skew %.1f ps (%s at %.1f, %s at %.1f), insertion %.1f ps, %d flops" \
+      $skew $earliest_pin $earliest $latest_pin $latest $latest [llength $all]]
+    figure hclk_skew_ps_$corner $skew
+    figure hclk_insertion_ps_$corner $latest
+    figure hclk_sinks_$corner [llength $all]
   }
   close $out
 }

@@ -5,7 +5,7 @@ import argparse
 import pathlib
 import sys
 
-SCENES = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
+SCENES = ["func_slow", "func_typical", "func_fast", "shift_slow", "shift_fast"]
 LEVELS = ["fde_top", "fde_beam", "fde_adapt"]
 PARTITIONS = {"fde_beam": ["u_beam0", "u_beam1", "u_beam2", "u_beam3"], "fde_adapt": ["u_adapt"]}
 
@@ -22,6 +22,17 @@ LIMITS = {
     "clock_insertion_ps_slow": ("<=", 595.0),
     "clock_insertion_ps_fast": ("<=", 595.0),
 }
+
+# Figures that the specification sets no limit for, reported for comparison with the hand-off
+# views: timing at TT, and the fabric clock's tree. A missing one fails all the same.
+REPORTED = [
+    "setup_slack_ps_func_typical",
+    "hold_slack_ps_func_typical",
+    "hclk_skew_ps_slow",
+    "hclk_skew_ps_fast",
+    "hclk_insertion_ps_slow",
+    "hclk_insertion_ps_fast",
+]
 
 
 def read_figures(path):
@@ -142,17 +153,28 @@ def main():
 
     # Sample clock: the flat report's figures
     lines.append("")
-    for corner in ("slow", "fast"):
+    for corner in ("slow", "typical", "fast"):
         ports = " ".join(f"{instance} {flat[f'clock_port_{instance}_ps_{corner}']:.1f}"
                          for instances in PARTITIONS.values() for instance in instances
                          if f"clock_port_{instance}_ps_{corner}" in flat)
         lines.append(f"Sample clock at {corner}: skew {cell(flat, f'clock_skew_ps_{corner}').strip()} ps,"
                      f" insertion {cell(flat, f'clock_insertion_ps_{corner}').strip()} ps; partition clock ports {ports}")
 
+    for corner in ("slow", "typical", "fast"):
+        lines.append(f"Fabric clock at {corner}: skew {cell(flat, f'hclk_skew_ps_{corner}').strip()} ps,"
+                     f" insertion {cell(flat, f'hclk_insertion_ps_{corner}').strip()} ps,"
+                     f" {flat.get(f'hclk_sinks_{corner}', 0):.0f} flops")
+
     # Verdict
     lines.append("")
     passed = 0
     failed = 0
+    for name in REPORTED:
+        if name not in flat:
+            lines.append(f"FAIL {name}: no figure")
+            failed += 1
+        else:
+            lines.append(f"REPORTED {name}: {flat[name]:.2f} (no limit in the specification)")
     for name, (relation, limit) in limits.items():
         if name not in flat:
             lines.append(f"FAIL {name}: no figure")

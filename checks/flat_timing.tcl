@@ -1,6 +1,7 @@
 # Timing of the assembled block with every level's netlist and extracted parasitics (SCOPE
 # flat), or of one level alone as its own layout run times it (SCOPE fde_beam, fde_adapt or
-# fde_top), in modes func and shift at SS and FF. Writes OUT/SCOPE.figures and its reports.
+# fde_top), in mode func at SS, TT and FF and in mode shift at SS and FF. Writes
+# OUT/SCOPE.figures and its reports.
 
 set scope flat
 if {[info exists ::env(SCOPE)]} {
@@ -39,13 +40,10 @@ if {$scope eq "flat"} {
   fail "no such scope"
 }
 set modes {func shift}
-set corners {slow fast}
-set scenes {}
-foreach mode $modes {
-  foreach corner $corners {
-    lappend scenes ${mode}_$corner
-  }
-}
+set corners {slow typical fast}
+set shift_corners {slow fast}
+set scenes [concat [lmap corner $corners {string cat func_ $corner}] \
+  [lmap corner $shift_corners {string cat shift_ $corner}]]
 
 # Figures for the limits script, one "name value" line each
 set figures {}
@@ -72,7 +70,7 @@ set lib_dir $platform_dir/lib/NLDM
 set srams {fakeram7_64x28 fakeram7_128x64 fakeram7_256x34 fakeram_256x128 fakeram_256x64}
 
 proc corner_libraries {corner} {
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   set files {}
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -87,7 +85,7 @@ proc corner_libraries {corner} {
     lappend files $::lib_dir/$sram.lib
   }
   if {$::scope eq "fde_top"} {
-    set suffix [dict get {slow "" fast _fast} $corner]
+    set suffix [dict get {slow "" typical _typical fast _fast} $corner]
     foreach block $::partitions {
       lappend files [file join $::views_dir $block $block$suffix.lib]
     }
@@ -100,7 +98,7 @@ proc corner_libraries {corner} {
   return $files
 }
 
-# Scenes func_slow and func_fast come from the corners, shift_slow and shift_fast are added
+# Scenes func_CORNER come from the corners, shift_slow and shift_fast are added
 define_corners {*}[lmap corner $corners {string cat func_ $corner}]
 foreach corner $corners {
   foreach file [corner_libraries $corner] {
@@ -155,7 +153,7 @@ if {$scope in {flat fde_top}} {
 
 set_mode func
 set_mode shift
-foreach corner $corners {
+foreach corner $shift_corners {
   define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
 }
 set have [lmap scene [get_scenes] {get_name $scene}]
@@ -383,10 +381,12 @@ dict for {key value} $worst_paths {
     -group_path_count 1 -fields {slew cap fanout} -digits 1 >> $boundary_report
 }
 
-# The sample clock at every partition clock port and SRAM clock pin, flat over both levels
+# The sample clock at every partition clock port and SRAM clock pin, flat over both levels,
+# and the fabric clock at its flops
 if {$scope eq "flat"} {
   source [file join $check_dir clock_tree.tcl]
   report_flat_clock [file join $out_dir $scope.clock.rpt]
+  report_fabric_clock [file join $out_dir $scope.hclk.rpt]
 }
 
 set file [open [file join $out_dir $scope.figures] w]

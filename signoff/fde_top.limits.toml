@@ -104,6 +104,6 @@ max = 72000
 
 [[goal]]
 figure = "outline_aspect"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 1.59
 max = 1.61
