@@ -42,6 +42,7 @@ fde_top,excepted_endpoints,6112
 fde_top,exceptions,10
 fde_top,hold_slack_ns,0.012744
 fde_top,max_delays_ns,11
+fde_top,outline_aspect,1.59794
 fde_top,period_ns,1
 fde_top,power_mw,243.526
 fde_top,setup_slack_ns,0.103677
