@@ -46,10 +46,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Packages first, fde_pkg ahead of those that import it
-set rtl [lsort [glob rtl/*.sv]]
+# Packages first, fde_pkg ahead of those that import it. RTL_DIR names another copy of the
+# sources, such as one with a functional change applied.
+set rtl_dir rtl
+if {[info exists ::env(RTL_DIR)]} {
+  set rtl_dir $::env(RTL_DIR)
+}
+set rtl [lsort [glob $rtl_dir/*.sv]]
 set packages [lsearch -all -inline $rtl *_pkg.sv]
-set packages [concat rtl/fde_pkg.sv [lsearch -all -inline -not $packages rtl/fde_pkg.sv]]
+set packages [concat $rtl_dir/fde_pkg.sv [lsearch -all -inline -not $packages $rtl_dir/fde_pkg.sv]]
 set rtl [concat $packages [lsearch -all -inline -not $rtl *_pkg.sv]]
 
 # The partitions are black boxes at the top

@@ -5,9 +5,10 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
-# Synthesis of one level: $(call synth_run,LEVEL,OUT_DIR,BLOCK_LIBS)
+# Synthesis of one level, from RTL_DIR when given: $(call synth_run,LEVEL,OUT_DIR,BLOCK_LIBS,RTL_DIR)
 SYNTH_VT := LVT RVT
-synth_run = SYNTH_VT='$(SYNTH_VT)' $(if $(strip $(3)),BLOCK_LIBS='$(strip $(3))') $(SYNTH) tools/synth.tcl $(1) $(2)
+synth_run = SYNTH_VT='$(SYNTH_VT)' $(if $(strip $(3)),BLOCK_LIBS='$(strip $(3))') $(if $(strip $(4)),RTL_DIR='$(strip $(4))') \
+  $(SYNTH) tools/synth.tcl $(1) $(2)
 
 # One layout stage: $(call pnr_run,SCRIPT,LOG)
 PNR_THREADS := 8
