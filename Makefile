@@ -12,6 +12,15 @@ VIEWS := $(BUILD)/views
 PARTITIONS := fde_beam fde_adapt
 LEVELS := $(PARTITIONS) fde_top
 
+# The release's top is release 1.0.1's routed top changed by a functional ECO
+# (eco/eco.mk); the checks and views read each level's final layout from final_dir, and
+# those that read every level at once from the links in RELEASE
+ECO := $(BUILD)/fde_top-eco
+RELEASE := $(BUILD)/release
+final_dir = $(if $(filter fde_top,$(1)),$(ECO),$(BUILD)/$(1))
+RELEASE_LAYOUTS := $(foreach l,$(LEVELS),$(call final_dir,$(l))/final.odb) $(RELEASE)/levels.stamp
+SIGNOFF_CONFIGS := fde_beam fde_adapt fde_top-eco
+
 include flow/feeds.mk
 STAGES := floorplan pdn place_global place_detail cts route eco final
 
@@ -114,6 +123,8 @@ endef
 
 $(foreach l,$(LEVELS),$(eval $(call gds_level,$(l))))
 
+include eco/eco.mk
+
 # Partition views for the top: flow/abstract.tcl writes OUT as LEF and the
 # timing model beside it, in one session for each corner
 define views_level
@@ -158,10 +169,10 @@ sim_verdict = echo "== $(basename $(notdir $(1)))"; \
   $(2) > $(1) 2>&1 || status=1; \
   grep -i -E '^(FAIL|xreset: [0-9]|scan shift:)|error' $(1) | head -30
 
-FINAL_DATABASES := $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb)
+FINAL_DATABASES := $(foreach l,$(LEVELS),$(call final_dir,$(l))/final.odb)
 SRAM_MODELS := $(filter tb/models/fakeram%,$(MODELS))
-$(foreach l,$(LEVELS),$(eval NETLIST_$(l) := $(BUILD)/$(l)/final.v))
-$(foreach l,$(LEVELS),$(eval SCAN_LIST_$(l) := $(BUILD)/$(l)/reports/scan_chains.txt))
+$(foreach l,$(LEVELS),$(eval NETLIST_$(l) := $(call final_dir,$(l))/final.v))
+$(foreach l,$(LEVELS),$(eval SCAN_LIST_$(l) := $(call final_dir,$(l))/reports/scan_chains.txt))
 
 # The kit's cell models, and each netlist without its fill and tap cells, into DIR:
 # $(call netlist_inputs,DIR)
@@ -204,11 +215,11 @@ scan-shift-faults: $(FINAL_DATABASES)
 # Four-state run from an unknown state through both resets at their minimum lengths: the RTL,
 # and with the final netlists
 XRESET_DIR := $(BUILD)/xreset
-XRESET_SOURCE := rtl
-XRESET_RTL := $(patsubst rtl/%,$(XRESET_SOURCE)/%,$(RTL))
+XRESET_SOURCE := $(ECO_SRC)/rtl
+XRESET_RTL = $$(ls $(XRESET_SOURCE)/*_pkg.sv) $$(ls $(XRESET_SOURCE)/*.sv | grep -v _pkg.sv)
 XRESET_BENCH := tb/fde_tb_ahb.sv tests/xreset/xreset_tb.sv
 
-xreset:
+xreset: $(ECO)/design.json
 	@mkdir -p $(XRESET_DIR)
 	@status=0; \
 	$(call sim_verdict,$(XRESET_DIR)/rtl.log,$(call sim_run,xreset_tb,$(XRESET_RTL) $(MODELS) $(XRESET_BENCH),)); \
@@ -219,11 +230,11 @@ xreset:
 xreset_netlist = $(call sim_verdict,$(XRESET_DIR)/$(1).log,$(call sim_netlist_run,xreset_tb,$(2) \
   $(XRESET_DIR)/cells.v $(SRAM_MODELS) $(XRESET_BENCH),,$(3)))
 
-xreset-netlist: $(FINAL_DATABASES)
+xreset-netlist: $(FINAL_DATABASES) $(ECO)/design.json
 	@$(call netlist_inputs,$(XRESET_DIR))
 	@status=0; \
-	$(call xreset_netlist,beam_netlist,$(filter-out rtl/fde_beam.sv,$(RTL)) $(XRESET_DIR)/fde_beam.v,x); \
-	$(call xreset_netlist,adapt_netlist,$(filter-out rtl/fde_adapt.sv,$(RTL)) $(XRESET_DIR)/fde_adapt.v,x); \
+	$(call xreset_netlist,beam_netlist,$$(echo $(XRESET_RTL) | tr ' ' '\n' | grep -v '/fde_beam.sv$$$$') $(XRESET_DIR)/fde_beam.v,x); \
+	$(call xreset_netlist,adapt_netlist,$$(echo $(XRESET_RTL) | tr ' ' '\n' | grep -v '/fde_adapt.sv$$$$') $(XRESET_DIR)/fde_adapt.v,x); \
 	$(call xreset_netlist,netlist,rtl/fde_pkg.sv $(foreach l,$(LEVELS),$(XRESET_DIR)/$(l).v),x); \
 	$(call xreset_netlist,netlist_ones,rtl/fde_pkg.sv $(foreach l,$(LEVELS),$(XRESET_DIR)/$(l).v),1); \
 	$(call xreset_netlist,netlist_random,rtl/fde_pkg.sv $(foreach l,$(LEVELS),$(XRESET_DIR)/$(l).v),random:1); \
@@ -268,19 +279,20 @@ early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v)
 SIGNOFF_CHECKS := flat-timing level-limits scan-shift xreset xreset-netlist check-floorplan handoff-check handoff-readback
 
 # SLVT share and hold-buffer share of each routed level, and the check shown failing once
-level-limits: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb)
-	python3 checks/level_limits.py $(BUILD)
+level-limits: $(RELEASE_LAYOUTS)
+	python3 checks/level_limits.py $(RELEASE)
 
-level-limits-fault: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb)
-	tests/faults/level_limits.sh $(BUILD)
+level-limits-fault: $(RELEASE_LAYOUTS)
+	tests/faults/level_limits.sh $(RELEASE)
 
 .PHONY: level-limits level-limits-fault
 
-signoff: $(LEVELS)
+signoff: $(PARTITIONS) fde_top-eco $(RELEASE_LAYOUTS)
 	status=0; \
 	$(MAKE) --no-print-directory feed-sites-check || status=1; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || status=1; \
+	$(MAKE) --no-print-directory eco-frozen-check || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml || status=1; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
@@ -315,9 +327,9 @@ FLAT := $(BUILD)/flat
 flat_run = mkdir -p $(3) && SCOPE=$(1) LAYOUT=$(2) OUT=$(3) BLOCK_VIEWS=$(VIEWS) \
   $(call pnr_run,checks/flat_timing.tcl,$(3)/$(1).log) > /dev/null
 
-flat-timing: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb) $(TOP_VIEWS)
+flat-timing: $(RELEASE_LAYOUTS) $(TOP_VIEWS)
 	@for scope in $(LEVELS) flat; do \
-	  $(call flat_run,$$scope,$(BUILD),$(FLAT)) || { tail -3 $(FLAT)/$$scope.log; exit 1; }; \
+	  $(call flat_run,$$scope,$(RELEASE),$(FLAT)) || { tail -3 $(FLAT)/$$scope.log; exit 1; }; \
 	done
 	@python3 checks/flat_limits.py $(FLAT)
 
@@ -325,17 +337,17 @@ flat-timing: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb) $(TOP_VIEWS)
 # alone, since the reader wants one) and on a limit that the clean figures miss
 FLAT_FAULTS := $(FLAT)/faults
 
-flat-timing-fault: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb)
+flat-timing-fault: $(RELEASE_LAYOUTS)
 	@rm -rf $(FLAT_FAULTS)
-	@$(call flat_run,flat,$(BUILD),$(FLAT_FAULTS)/clean) || { tail -3 $(FLAT_FAULTS)/clean/flat.log; exit 1; }
+	@$(call flat_run,flat,$(RELEASE),$(FLAT_FAULTS)/clean) || { tail -3 $(FLAT_FAULTS)/clean/flat.log; exit 1; }
 	@status=0; \
 	for fault in missing empty; do \
 	  for level in $(LEVELS); do \
 	    mkdir -p $(FLAT_FAULTS)/$$fault/$$level; \
-	    ln -s $(abspath $(BUILD))/$$level/final.v $(abspath $(BUILD))/$$level/final.spef $(FLAT_FAULTS)/$$fault/$$level; \
+	    ln -s $(abspath $(RELEASE))/$$level/final.v $(abspath $(RELEASE))/$$level/final.spef $(FLAT_FAULTS)/$$fault/$$level; \
 	  done; \
 	  rm $(FLAT_FAULTS)/$$fault/fde_adapt/final.spef; \
-	  [ $$fault = empty ] && awk '/^\*D_NET/ && ++nets > 1 {exit} {print}' $(BUILD)/fde_adapt/final.spef \
+	  [ $$fault = empty ] && awk '/^\*D_NET/ && ++nets > 1 {exit} {print}' $(RELEASE)/fde_adapt/final.spef \
 	    > $(FLAT_FAULTS)/$$fault/fde_adapt/final.spef; \
 	  if $(call flat_run,flat,$(FLAT_FAULTS)/$$fault,$(FLAT_FAULTS)/$$fault); then \
 	    echo "FAIL fault $$fault: the check passed"; status=1; \
@@ -382,8 +394,8 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-signoff:
-	signoff run signoff/fde_top.toml --only $(ci_checks) --out $(CI_DIR)/signoff/fde_top -j $(CI_JOBS)
+ci-signoff: $(ECO)/design.json
+	signoff run signoff/fde_top-eco.toml --only $(ci_checks) --out $(CI_DIR)/signoff/fde_top-eco -j $(CI_JOBS)
 
 # Layout, failing also on an SDC line that matches nothing (grep exits 1 when it finds none)
 ci-layout:
@@ -407,12 +419,12 @@ ci-equiv: $(BUILD)/fde_beam/$(CHECK_STAGE).odb
 
 # The partitions on their placement, the top on its netlist, since the top's sign-off
 # configuration reads the partitions' final views
-ci-early: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(CHECK_STAGE).odb) $(BUILD)/fde_top/synth/fde_top.v
+ci-early: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(CHECK_STAGE).odb) $(ECO)/synth/fde_top.v
 	status=0; \
-	for level in $(LEVELS); do \
-	  design=$(BUILD)/$$level/$(CHECK_STAGE).def; \
-	  [ $$level = fde_top ] && design=$(BUILD)/$$level/synth/$$level.v; \
-	  signoff run signoff/$$level.toml --early $$design --out $(CI_DIR)/signoff/$$level.early -j $(CI_JOBS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  design=$(BUILD)/$$config/$(CHECK_STAGE).def; \
+	  [ $$config = fde_top-eco ] && design=$(ECO)/synth/fde_top.v; \
+	  signoff run signoff/$$config.toml --early $$design --out $(CI_DIR)/signoff/$$config.early -j $(CI_JOBS) || status=1; \
 	done; \
 	exit $$status
 
@@ -423,7 +435,7 @@ ci-floorplan:
 .PHONY: check-floorplan check-floorplan-faults ci $(CI_PARTS)
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS) views sim)
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) views sim) $(ECO) $(RELEASE)
 
 # Hand-off views of the block
 include flow/handoff.mk
@@ -432,9 +444,9 @@ include flow/handoff.mk
 PICTURE = QT_QPA_PLATFORM=offscreen IN=$(1) OUT=$(2) BLOCK_VIEWS=$(VIEWS) \
   openroad -exit -no_init -no_splash flow/picture.tcl > $(3) 2>&1
 
-pictures: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.odb)
+pictures: $(RELEASE_LAYOUTS)
 	for level in $(LEVELS); do \
-	  $(call PICTURE,$(BUILD)/$$level/final.def,$(BUILD)/$$level/final.png,$(BUILD)/$$level/logs/picture.log) || exit 1; \
+	  $(call PICTURE,$(RELEASE)/$$level/final.def,$(RELEASE)/$$level/final.png,$(RELEASE)/$$level/logs/picture.log) || exit 1; \
 	done
 
 .PHONY: pictures

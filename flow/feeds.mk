@@ -1,7 +1,7 @@
 # Feed points of the partitions' drop analysis, taken from the routed top: feed-sites writes
 # them to FEED_DIR, and feed-sites-check fails where the committed files differ from the top
 
-FEED_TOP := $(BUILD)/fde_top/final.odb
+FEED_TOP := $(call final_dir,fde_top)/final.odb
 FEED_DIR := signoff
 FEED_CHECK_DIR := $(BUILD)/feeds
 FEED_FILES = $(foreach p,$(PARTITIONS),$(1)/$(p).feeds.toml)

@@ -19,10 +19,10 @@ HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST
 HANDOFF_MANIFEST := $(HANDOFF)/MANIFEST.txt
 
 # A session of the router on one level's final database: $(call handoff_run,LEVEL,SCRIPT,OUT,LOG,VARIABLES)
-handoff_run = LEVEL=$(1) IN=$(BUILD)/$(1)/final.odb OUT=$(3) SDC=$(BUILD)/$(1)/synth/$(1).sdc \
+handoff_run = LEVEL=$(1) IN=$(call final_dir,$(1))/final.odb OUT=$(3) SDC=$(BUILD)/$(1)/synth/$(1).sdc \
   BLOCK_VIEWS=$(VIEWS) THREADS=$(PNR_THREADS) $(5) $(call pnr_run,$(2),$(HANDOFF_WORK)/logs/$(4).log) > /dev/null
 
-level_inputs = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/synth/$(1).sdc flow/common.tcl flow/$(1).tcl \
+level_inputs = $(call final_dir,$(1))/final.odb $(BUILD)/$(1)/synth/$(1).sdc flow/common.tcl flow/$(1).tcl \
   $(if $(filter fde_top,$(1)),$(TOP_VIEWS))
 
 .PHONY: handoff handoff-check handoff-check-fault handoff-readback
@@ -30,7 +30,7 @@ level_inputs = $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/synth/$(1).sdc flow/common.
 handoff: $(HANDOFF_MANIFEST)
 
 # Copies of the signed-off files
-$(HANDOFF_GDS): $(BUILD)/fde_top/final.gds
+$(HANDOFF_GDS): $(call final_dir,fde_top)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -39,7 +39,7 @@ $(HANDOFF)/partitions/%: $(VIEWS)/%
 	cp $< $@
 
 # Abstract of the top
-$(HANDOFF_LEF): $(BUILD)/fde_top/final.odb flow/handoff_abstract.tcl
+$(HANDOFF_LEF): $(call final_dir,fde_top)/final.odb flow/handoff_abstract.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
 	$(call handoff_run,fde_top,flow/handoff_abstract.tcl,$@,abstract)
 
@@ -47,9 +47,9 @@ $(HANDOFF_LEF): $(BUILD)/fde_top/final.odb flow/handoff_abstract.tcl
 # at the slow corner on its parasitics. The sessions write into the work folder, whose reports/
 # stays out of the hand-off.
 define handoff_level
-$(HANDOFF)/netlist/$(1).v: $(BUILD)/$(1)/final.odb
+$(HANDOFF)/netlist/$(1).v: $(call final_dir,$(1))/final.odb
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final.v $$@
+	cp $(call final_dir,$(1))/final.v $$@
 
 $(HANDOFF)/spef/$(1)_%.spef: $(call level_inputs,$(1)) flow/handoff_spef.tcl
 	@mkdir -p $(HANDOFF_WORK)/logs
@@ -85,21 +85,21 @@ $(HANDOFF_MANIFEST): $(HANDOFF_FILES) FORCE
 
 # LEF against the final DEF, the Liberty of each corner and the LEF's signal pins against the
 # final netlist, and every copy against its original: $(call handoff_match,LEF,TYPICAL_LIB,OPTIONS)
-handoff_match = python3 checks/views_match.py --lef $(1) --def $(BUILD)/fde_top/final.def \
+handoff_match = python3 checks/views_match.py --lef $(1) --def $(call final_dir,fde_top)/final.def \
   --netlist $(HANDOFF)/netlist/fde_top.v --lib slow=$(HANDOFF)/lib/fde_top_slow.lib --lib typical=$(2) \
   --lib fast=$(HANDOFF)/lib/fde_top_fast.lib $(3)
-handoff_copies = --same $(HANDOFF_GDS)=$(BUILD)/fde_top/final.gds \
-  $(foreach l,$(LEVELS),--same $(HANDOFF)/netlist/$(l).v=$(BUILD)/$(l)/final.v) \
+handoff_copies = --same $(HANDOFF_GDS)=$(call final_dir,fde_top)/final.gds \
+  $(foreach l,$(LEVELS),--same $(HANDOFF)/netlist/$(l).v=$(call final_dir,$(l))/final.v) \
   $(foreach f,$(TOP_VIEWS),--same $(subst $(VIEWS)/,$(HANDOFF)/partitions/,$(f))=$(f))
 
-handoff-check: $(HANDOFF_FILES) $(BUILD)/fde_top/final.odb
+handoff-check: $(HANDOFF_FILES) $(call final_dir,fde_top)/final.odb
 	@$(call handoff_match,$(HANDOFF_LEF),$(HANDOFF)/lib/fde_top_typical.lib,$(handoff_copies))
 
 # The check must fail on a LEF with one pin moved by 144 nm, on a Liberty with one pin's
 # direction flipped, and on a missing Liberty
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 
-handoff-check-fault: $(HANDOFF_FILES) $(BUILD)/fde_top/final.odb
+handoff-check-fault: $(HANDOFF_FILES) $(call final_dir,fde_top)/final.odb
 	@mkdir -p $(HANDOFF_FAULTS)
 	@awk '/^  PIN / && !pin { pin = $$2 } pin && !moved && $$1 == "RECT" { $$2 += 0.144; $$4 += 0.144; moved = 1 } \
 	  { print }' $(HANDOFF_LEF) > $(HANDOFF_FAULTS)/moved.lef
