@@ -163,8 +163,8 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x46441001
-     - [31:16] 0x4644, [15:8] ``COEF_W``, [7:0] revision 1
+     - 0x46441002
+     - [31:16] 0x4644, [15:8] ``COEF_W``, [7:0] revision 2
    * - 0x004
      - ``CTRL``
      - RW
@@ -210,6 +210,13 @@ Register map
      -
      - [7:6] beam, [5:0] *k*; the write stores ``CH_DATA0`` to ``CH_DATA3``
        as one table word
+   * - 0x040 to 0x04C
+     - ``ERR_ENERGY0`` to ``ERR_ENERGY3``
+     - RO
+     - 0
+     - [31:0] error energy of beam *b*'s latest valid window for
+       ``ERR_ENERGYb``, scaled and saturated as the specification gives
+       (Adaptation, Error energy)
 
 Unused bits read as zero and are ignored on write. Writing ``CH_ADDR`` while
 an update reads the channel-estimate table is allowed: the table write waits
@@ -226,6 +233,41 @@ beam. A loop-back that has not locked makes every window not valid.
 
 ``STATUS`` bits are set by the hardware and cleared by writing 1. When a
 clear and a new event meet in one cycle, the bit stays set.
+
+Error energy
+------------
+
+``ERR_ENERGYb`` lets software see how far the adaptation of beam *b* has
+converged. It is loaded at the last sample of each of the beam's capture
+windows, with the energy of that window's 192 error samples, if and only if
+the window is valid at that sample. The validity is the one that decides
+whether the update runs or ``SKIP`` is set: no ``ALIGN`` write and no
+change of the beam's ``ADAPT_EN`` bit came after the capture started, and no
+loop-back slot of the window was missing, off its phase or unlocked.
+The load does not depend on ``ADAPT_EN`` itself. In every other case the
+register keeps its value:
+
+- A capture cancelled by an ``ALIGN`` write before its window opens, and a
+  window dropped because another was open, stream no error samples and load
+  nothing.
+- An ``ALIGN`` write, a change of the beam's ``ADAPT_EN`` bit or a bad
+  loop-back slot during the window makes it not valid, so it loads nothing.
+  Where the beam is enabled, the update is skipped and ``SKIP`` is set as
+  usual.
+- A beam whose ``ADAPT_EN`` bit is 0 goes on loading its register from each
+  valid window, so software can read the residual error of a beam before it
+  enables adaptation.
+
+A read that the sample domain serves in the cycle that loads the register
+returns the previous value, and a read served in any later cycle returns the
+new one (the specification gives the cycle under Timing). A read always
+returns the whole 32-bit value of one window. A write to ``ERR_ENERGY0`` to
+``ERR_ENERGY3`` gets ERROR like any write to a read-only register.
+
+``rst_n`` clears the four registers and the window in progress, so a window
+cut by the reset loads nothing, and the first load after the reset comes from
+the first valid window that starts after it. ``hresetn`` alone leaves the
+registers unchanged.
 
 Resets
 ------

@@ -410,6 +410,34 @@ run, and an update whose bit is clear is not run and sets the beam's
 weights even if the enable is cleared meanwhile. ``STEP`` is taken at the
 start of the update.
 
+Error energy. The top sums the energy of each window's error block,
+
+  *S* = sum over the window's 192 samples of (*e*\ :sub:`I`\ :sup:`2` + *e*\ :sub:`Q`\ :sup:`2`),
+
+exactly, and at the window's last sample loads ``ERR_ENERGYb`` of the
+window's beam with
+
+  *V* = min(floor(*S* / 64), 2\ :sup:`32` - 1)
+
+if the window is valid then (see Kadina-FDE interface, Error energy, for the
+load rule). A square of a 16-bit value is at most 2\ :sup:`30` (from
+-32,768), so a sample adds at most 2\ :sup:`31` and
+*S* < 192 x 2\ :sup:`31` < 2\ :sup:`39`. The accumulator is 39 bits wide and
+never wraps.
+
+A shift of 7 would fit every *S* into 32 bits without saturation. We shift by
+6 instead, which doubles the resolution at the converged end. One LSB of *V*
+is then a mean sample energy of 64 / 192 = 1/3 LSB\ :sup:`2`. At the
+residual error of -60.5 dB that the workload reaches with a -12 dBFS input
+(see Step range), the mean sample energy is 8,192\ :sup:`2` x 10\ :sup:`-6.05`,
+about 60, and *V* is about 180, so a change of a tenth of a dB still moves
+*V* by about four. *V* saturates when *S* reaches 2\ :sup:`38`, that is when
+the mean sample energy exceeds (2\ :sup:`32` - 1) x 64 / 192, about
+1.43e9. That needs an error of about 26,755 (0.82 of full scale) on both I
+and Q for the whole window. An error of twice a -12 dBFS signal has a mean
+sample energy of about 2.7e8, so only inputs far above the specified level
+can saturate *V*. The saturation is explicit, and *V* never wraps.
+
 Initialization. After the sample-domain reset every partition runs an
 initialization sequence, and the frame timer starts only when all of them
 have reported done. Each beam writes zeros into its ring and output
@@ -596,6 +624,9 @@ delay is 2,042 cycles.
      - *W* + 766
    * - ``lpbk_sel`` register and pins name the next beam
      - *W* + 765
+   * - ``ERR_ENERGY`` of the window's beam written at the end of the cycle,
+       if the window is valid
+     - *W* + 769
    * - next window's first slot (``lpbk`` pins from *W* + 1,531)
      - *W* + 1,536
 
@@ -613,6 +644,17 @@ window slot whose loop-back sample was missing, whose slot dropped an
 off-phase valid, or that came while the loop-back framer was unlocked.
 ``SKIP`` is set two cycles after the last slot of a window that is enabled
 but not valid.
+
+The top also carries the valid bit without the enable beside each error
+sample, and its value with ``err_last`` decides the ``ERR_ENERGY`` load. The
+energy logic (``fde_err_energy``) shares one 16 by 16 squarer between I and
+Q of a sample, so that each square fits one cycle. The operand register
+holds I at *W* + 4 *i* + 2 and Q at *W* + 4 *i* + 3, the square register
+holds each square one cycle later, and the accumulator adds it at the end of
+that cycle. The sum of sample 191 is complete at *W* + 769, where it is
+shifted, saturated and loaded. A register read selects the word among the four
+inside ``fde_err_energy`` and ORs it into the register file's read data, so
+only one 32-bit word reaches the read mux.
 
 After an ``ALIGN`` write. The write cancels every capture in flight. The
 window timing follows the new value two cycles after the ``ALIGN`` register
