@@ -689,7 +689,7 @@ def budget_section(top_entries, partition_entries, latencies, flat, alone, repor
             rows.append([name, f"{values[0]:.2f}", f"{values[1]:.2f}"])
     lines += list_table(["Boundary", "Input (ps)", "Output (ps)"], rows)
 
-    lines += ["Port paths of the top in sign-off (``build/signoff/fde_top/report.json``). Setup and hold "
+    lines += [f"Port paths of the top in sign-off (``{relative(report_paths['fde_top'])}``). Setup and hold "
               "include the top's input paths together with its internal paths, while the output items cover "
               "the output ports alone.", ""]
     items = check_items(reports["fde_top"], "slack", report_paths["fde_top"])
@@ -816,9 +816,15 @@ def generate(build, commit):
     report_paths = {level: build / "signoff" / level / "report.json" for level in LEVELS}
     reports = {level: read_report(path) for level, path in report_paths.items()}
 
+    # The top's sign-off configuration, by the name in its report, gives the DEF that it judged
+    top_config_path = ROOT / "signoff" / f"{reports['fde_top'].get('name', 'fde_top')}.toml"
+    try:
+        top_config = tomllib.loads(top_config_path.read_text())
+        judged_def = top_config["files"]["def"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        raise InputError(f"{top_config_path}: no files.def ({error})") from error
     digest = file_digest(def_path)
-    judged = reports["fde_top"]["inputs"].get(relative(def_path)) or reports["fde_top"]["inputs"].get(
-        "build/fde_top/final.def")
+    judged = reports["fde_top"]["inputs"].get(judged_def)
     if judged is None:
         raise InputError(f"{report_paths['fde_top']}: no digest of the final DEF among its inputs")
     matched = judged == digest
@@ -830,7 +836,7 @@ def generate(build, commit):
     flat = read_figures(build / "flat" / "flat.figures")
     alone = {level: read_figures(build / "flat" / f"{level}.figures") for level in PARTITIONS}
 
-    top_entries = port_entries(ROOT / "signoff" / "fde_top.toml")
+    top_entries = port_entries(top_config_path)
     partition_entries = {level: port_entries(ROOT / "signoff" / f"{level}.toml") for level in PARTITIONS}
     latencies = {level: source_latency(ROOT / "constraints" / f"{level}.sdc") for level in PARTITIONS}
     for name, entries in [("fde_top", top_entries)] + list(partition_entries.items()):
@@ -867,7 +873,7 @@ def main():
         text, matched = generate(build, source_commit())
         if not matched and not args.allow_unmatched:
             raise InputError(f"{relative(build / 'fde_top' / 'final.def')} differs from the DEF that "
-                             f"build/signoff/fde_top/report.json judged (--allow-unmatched writes it anyway)")
+                             f"the top's sign-off report judged (--allow-unmatched writes it anyway)")
     except InputError as error:
         print(f"integration_figures: {error}", file=sys.stderr)
         return 1

@@ -81,7 +81,7 @@ $(ECO)/final.gds: $(ECO)/gds.stamp
 fde_top-eco: $(ECO)/final.gds
 
 # The release's layouts side by side, one folder a level, for the checks that read them all
-$(RELEASE)/levels.stamp:
+$(RELEASE)/levels.stamp: eco/eco.mk
 	@mkdir -p $(RELEASE)/signoff
 	ln -sfn ../fde_beam $(RELEASE)/fde_beam
 	ln -sfn ../fde_adapt $(RELEASE)/fde_adapt
@@ -89,6 +89,7 @@ $(RELEASE)/levels.stamp:
 	ln -sfn ../../signoff/fde_beam $(RELEASE)/signoff/fde_beam
 	ln -sfn ../../signoff/fde_adapt $(RELEASE)/signoff/fde_adapt
 	ln -sfn ../../signoff/fde_top-eco $(RELEASE)/signoff/fde_top
+	ln -sfn ../flat $(RELEASE)/flat
 	touch $@
 
 # The frozen table of the top's sign-off lists the start cells that the ECO removed. It is
