@@ -276,7 +276,8 @@ early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v)
 # Every level to GDS, then sign-off of each, partitions first since the top
 # needs their verdicts, then the project's own checks: flat timing, level limits, scan shift,
 # four-state reset, the floorplan rules, and the hand-off views against the final layout
-SIGNOFF_CHECKS := flat-timing level-limits scan-shift xreset xreset-netlist check-floorplan handoff-check handoff-readback
+SIGNOFF_CHECKS := flat-timing level-limits scan-shift xreset xreset-netlist check-floorplan check-floorplan-fde_top-eco \
+  handoff-check handoff-readback
 
 # SLVT share and hold-buffer share of each routed level, and the check shown failing once
 level-limits: $(RELEASE_LAYOUTS)

@@ -71,8 +71,10 @@ def level_drops(run_dir, level):
         items = report["checks"]["ir"]["items"]
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise Unjudged(f"no drop figures in {report_path}: {error!r}") from error
-    if report.get("name") != level:
-        raise Unjudged(f"{report_path} is the run of {report.get('name')!r}")
+    # A variant of the level (fde_top-eco, the release's top after its ECO) stands for it
+    name = report.get("name") or ""
+    if name != level and not name.startswith(f"{level}-"):
+        raise Unjudged(f"{report_path} is the run of {name!r}")
     texts = {item.get("name"): item.get("text", "") for item in items if isinstance(item, dict)}
 
     drops = {}

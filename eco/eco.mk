@@ -121,3 +121,10 @@ eco-frozen-check-fault: $(ECO)/eco.odb
 	fi
 
 .PHONY: eco-frozen-check-fault
+
+# The floorplan and scan rules on the release's top as routed, which has the new chain
+check-floorplan-fde_top-eco: $(ECO)/final.odb
+	LEVEL=fde_top IN=$< $(call pnr_run,checks/floorplan.tcl,$(ECO)/logs/check_floorplan.log) \
+	  | grep -v -E '^(read |generated-by)'
+
+.PHONY: check-floorplan-fde_top-eco

@@ -685,10 +685,11 @@ dict for {pin cell} $short_ends {
   puts $log "  $cell before $pin"
 }
 
+# Start cells placed again, the partitions and SRAMs fixed as the floorplan left them
 foreach name $locked_cells {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus [expr {[[$inst getMaster] isBlock] ? "FIRM" : "PLACED"}]
   }
 }
 check_supplies
