@@ -49,3 +49,21 @@ fde_top,setup_slack_ns,0.103677
 fde_top,synth_cells,6121
 fde_top,timed_endpoints,11864
 fde_top,wire_length_um,130912
+fde_top-eco,bench_block_cycles,768
+fde_top-eco,bench_latency_cycles,1561
+fde_top-eco,bench_output_interval_cycles,4
+fde_top-eco,bench_update_blocks,8
+fde_top-eco,cell_area_um2,1549.34
+fde_top-eco,core_area_um2,70147.3
+fde_top-eco,die_area_um2,70147.3
+fde_top-eco,excepted_endpoints,6781
+fde_top-eco,exceptions,10
+fde_top-eco,hold_slack_ns,0.011375
+fde_top-eco,max_delays_ns,11
+fde_top-eco,outline_aspect,1.59794
+fde_top-eco,period_ns,1
+fde_top-eco,power_mw,244.084
+fde_top-eco,setup_slack_ns,0.069732
+fde_top-eco,synth_cells,7262
+fde_top-eco,timed_endpoints,12979
+fde_top-eco,wire_length_um,152543
