@@ -55,7 +55,7 @@ $(ECO)/cones.tcl: $(ECO)/synth/fde_top.v $(START)/synth/fde_top.v eco/cones.py
 	  $(addprefix --lib ,$(ECO_LIBS)) --out $@ --report $(ECO)/cones.txt
 
 # The ECO stage on the routed start, then the flow's final stage and the GDS
-$(ECO)/eco.stamp: $(START)/final.odb $(START)/reports/scan_chains.txt $(ECO)/cones.tcl eco/top_eco.tcl \
+$(ECO)/eco.stamp: $(START)/final.odb $(ECO)/cones.tcl eco/top_eco.tcl \
     $(START)/synth/fde_top.sdc $(FLOW_SCRIPTS) flow/fde_top.tcl $(TOP_VIEWS) FORCE
 	$(call stamp,eco fde_top)
 
