@@ -128,3 +128,24 @@ check-floorplan-fde_top-eco: $(ECO)/final.odb
 	  | grep -v -E '^(read |generated-by)'
 
 .PHONY: check-floorplan-fde_top-eco
+
+# The 1.1 testbench on the 1.1 RTL in Verilator, run by run, as make sim runs the start's
+ECO_DESIGN_FILES = $$(python3 -c 'import json; d = json.load(open("$(ECO)/design.json")); \
+  print(" ".join(d["files"]))') $(ECO_SRC)/tb/models/*.sv \
+  $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["bench"]["files"]))')
+
+eco-sim: $(ECO)/design.json
+	@mkdir -p $(ECO)/sim
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --Mdir $(ECO)/sim/obj --top-module fde_tb \
+	  $(ECO_DESIGN_FILES) > $(ECO)/sim/build.log
+	status=0; \
+	python3 -c 'import json; print("\n".join(json.load(open("$(ECO)/design.json"))["bench"]["plusargs"]))' > $(ECO)/sim/runs.txt; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | cut -d' ' -f1-3 | tr -d '+' | tr ' =/' ',=_'); \
+	  $(ECO)/sim/obj/Vfde_tb $$args +period_ns=1 > "$(ECO)/sim/$$name.log" 2>&1; \
+	  if grep -qx 'BENCH PASS' "$(ECO)/sim/$$name.log" && ! grep -q 'BENCH FAIL' "$(ECO)/sim/$$name.log"; then \
+	    echo "pass $${args%% +vectors=*}"; else echo "FAIL $${args%% +vectors=*}"; status=1; fi; \
+	done < $(ECO)/sim/runs.txt; \
+	exit $$status
+
+.PHONY: eco-sim
