@@ -305,8 +305,9 @@ def need(figures, name, source):
 
 GROUP_ROW = re.compile(r"(.+?)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)(?:\s+([-\d.]+))?")
 SKEW_ROW = re.compile(r"skew ([-\d.]+) ps \((\S+) at ([-\d.]+), (\S+) at ([-\d.]+)\), insertion ([-\d.]+) ps, (\d+) sinks")
-PORT_ROW = re.compile(r"(\S+/clk)\s+(\S+)\s+(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)")
-SRAM_ROW = re.compile(r"(\S+)\s+([-\d.]+)\s+([-\d.]+)")
+PORT_ROW = re.compile(r"(\S+/clk)\s+(\S+)\s+(\S+)((?:\s+[-\d.]+)+)")
+SRAM_ROW = re.compile(r"(\S+)((?:\s+[-\d.]+)+)")
+CLOCK_CORNERS = ("SS", "TT", "FF")
 
 
 def parse_clock_report(path):
@@ -321,29 +322,41 @@ def parse_clock_report(path):
             continue
         if text.startswith("Partition clock ports"):
             section = "ports"
+            corners = None
         elif text.startswith("SRAM clock pins"):
             section = "srams"
         elif text.startswith("Sinks at "):
             corner = text.split()[2]
-            if corner not in ("SS", "FF"):
+            if corner not in CLOCK_CORNERS:
                 raise InputError(f"{where}: unknown corner {corner}")
             section = ("sinks", corner)
             report["sinks"][corner] = []
         elif text.startswith(("port ", "pin ", "group ")):
+            # The header names the corners of each column group, SS and FF at least
+            corners = [word for word in text.split() if word in CLOCK_CORNERS]
+            if text.startswith("port "):
+                corners = corners[:len(corners) // 2]
+            if "SS" not in corners or "FF" not in corners:
+                if not text.startswith("group "):
+                    raise InputError(f"{where}: the header names no SS and FF columns")
             continue
         elif section == "ports":
             match = PORT_ROW.fullmatch(text)
-            if not match:
+            values = [float(value) for value in match.group(4).split()] if match else []
+            if not match or not corners or len(values) != 2 * len(corners):
                 raise InputError(f"{where}: cannot read the partition clock port row {text!r}")
-            values = [float(value) for value in match.groups()[3:]]
+            driver = dict(zip(corners, values[:len(corners)]))
+            inside = dict(zip(corners, values[len(corners):]))
             report["ports"].append({"port": match.group(1), "driver": match.group(2), "inside": match.group(3),
-                                    "driver_ss": values[0], "driver_ff": values[1],
-                                    "inside_ss": values[2], "inside_ff": values[3]})
+                                    "driver_ss": driver["SS"], "driver_ff": driver["FF"],
+                                    "inside_ss": inside["SS"], "inside_ff": inside["FF"]})
         elif section == "srams":
             match = SRAM_ROW.fullmatch(text)
-            if not match:
+            values = [float(value) for value in match.group(2).split()] if match else []
+            if not match or not corners or len(values) != len(corners):
                 raise InputError(f"{where}: cannot read the SRAM clock pin row {text!r}")
-            report["srams"].append((match.group(1), float(match.group(2)), float(match.group(3))))
+            by_corner = dict(zip(corners, values))
+            report["srams"].append((match.group(1), by_corner["SS"], by_corner["FF"]))
         elif isinstance(section, tuple):
             corner = section[1]
             skew = SKEW_ROW.fullmatch(text)
@@ -863,6 +876,7 @@ def generate(build, commit):
 def main():
     parser = argparse.ArgumentParser(description="Write the figures of doc/integration.rst from a build.")
     parser.add_argument("build", nargs="?", default="build", type=pathlib.Path, help="build folder (default build)")
+    parser.add_argument("--build-commit", help="the commit that made the build folder, where another checkout made it")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "doc" / "integration_figures.rst")
     parser.add_argument("--allow-unmatched", action="store_true",
                         help="write the figures even when the top's DEF is not the one sign-off judged")
@@ -870,7 +884,11 @@ def main():
     build = args.build if args.build.is_absolute() else (pathlib.Path.cwd() / args.build)
 
     try:
-        text, matched = generate(build, source_commit())
+        commit = source_commit()
+        if args.build_commit:
+            # A build made by another checkout, such as a release's clean run: name both
+            commit = f"{args.build_commit} (read by this script at {commit})"
+        text, matched = generate(build, commit)
         if not matched and not args.allow_unmatched:
             raise InputError(f"{relative(build / 'fde_top' / 'final.def')} differs from the DEF that "
                              f"the top's sign-off report judged (--allow-unmatched writes it anyway)")
