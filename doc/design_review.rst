@@ -319,6 +319,62 @@ Floorplan and power grid
      - sign-off goals ``die_area_um2`` and ``outline_aspect``;
        ``make check-floorplan``
 
+Release 1.1: error energy readout
+---------------------------------
+
+The readout of release 1.1 changes the top after its layout was frozen, so
+its cases were worked through the same way before the change was laid out:
+the register read path, the north channel and the clock of the new flops, and
+the cases that software sees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-30
+     - Read through the register file's mux, the four energy registers add
+       128 bits to the read path, whose gates sit where the channel above
+       ``u_adapt`` is already half full (x = 120 to 165 um). Placed there by
+       the nearest-neighbour rule, the new logic overflowed global routing
+       by 49,134 tracks; kept in two fences it still left 33 router faults
+       at the channel's west corner, where the wires from below ``u_adapt``
+       turn in.
+     - high
+     - The read selects one word inside ``fde_err_energy`` and ORs it into
+       the read data. The squarer and accumulator are fenced below
+       ``u_adapt`` at its east end, the energy registers and the gates that
+       read only them in the empty east end of the channel, so one word and
+       the accumulator's value rise in the east column.
+     - ECO stage routed without a fault; sign-off ``routing`` and ``drc``
+   * - DR-31
+     - New flops hung in groups of 16 on buffers beside the nearest leaf of
+       the sample clock reached 501 ps at SS, a skew of 165 ps against the
+       specification's 100 ps.
+     - high
+     - A tree for each fence's flops, rooted two levels above the nearest
+       start flop, so that the new flops arrive with their neighbours.
+     - ``make flat-timing`` (skew and insertion)
+   * - DR-32
+     - ``err_run`` carries the beam's enable, so a load on it would never
+       measure a disabled beam, and a window made not valid mid-way would
+       still have loaded if judged at its first sample.
+     - medium
+     - The error stream carries the window's validity without the enable
+       (``err_ok``), judged at the last sample, as ``SKIP`` is.
+     - bench run ``energy``
+   * - DR-33
+     - A read that meets the load in the same cycle could return either
+       window's value.
+     - low
+     - The register loads at the end of *W* + 769; a read served in that
+       cycle returns the previous value, stated in the interface document.
+     - bench run ``energy`` (reads in the load cycle and the next)
+
 State of the covering tests and runs
 ------------------------------------
 
@@ -403,6 +459,15 @@ State of the covering tests and runs
      - pass (0.421%); the requirement on the chip's grid is stated
    * - DR-29
      - sign-off goals; ``make check-floorplan``
-     - ``die_area_um2`` passes (70,147 um2); ``outline_aspect`` is open in
-       sign-off, since the goal names figures that no check measures, and
-       the floorplan check's outline rule passes (aspect 1.598)
+     - pass: ``die_area_um2`` (70,147 um2) and ``outline_aspect`` (1.598,
+       from ``die_width_um`` / ``die_height_um``) in sign-off, and the
+       floorplan check's outline rule
+   * - DR-30
+     - ECO stage; sign-off ``routing`` and ``drc`` of the 1.1 top
+     - pass: routed without a fault; sign-off ``routing`` and ``drc`` pass
+   * - DR-31
+     - ``make flat-timing``
+     - pass: skew 38.9 ps at SS and 41.8 ps at FF, insertion 382.5 ps
+   * - DR-32, DR-33
+     - bench run ``energy``
+     - pass, every read bit-exact to the model

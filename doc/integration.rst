@@ -245,6 +245,35 @@ feeding M8 and M9 of the kit directly would hold the top's 1.75% only near a 40 
 micro-bump pitch for each net, and not at a 150 um flip-chip pitch. At a C4 pitch the chip
 needs a grid above M9 that spreads the current to every strap.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the per-beam error energy readout, ``ERR_ENERGY0`` to ``ERR_ENERGY3`` at 0x040
+to 0x04C (read-only), and the ``ID`` register reads 0x46441002 (revision 2). What software sees
+is described in Kadina-FDE interface (Register map, Error energy). The top was changed by a
+functional ECO on its routed database of release 1.0.1, so for chip integration:
+
+- The top's LEF is byte for byte that of release 1.0.1: outline, pins, pin order, supply pins
+  and obstructions are unchanged, and so are the partitions' LEF, Liberty and GDS.
+- The top's GDS, netlists, parasitics and timing models are new. The Liberty of 1.1 against
+  that of 1.0.1, arc by arc, is listed in ``runs/release-1.1.rst`` for each corner.
+- At the ports the changes are in the AHB-Lite inputs and in ``scan_out[41]``. The slow
+  model's setup requirement of ``ahb_haddr`` grew by up to 201 ps (to 593 ps, against the
+  1,100 ps that the 0.9 ns input budget leaves of the 2 ns period), of ``ahb_hwrite`` by 98 ps
+  and of ``ahb_hsize`` by 83 ps, since the slave's decode now also knows the new addresses.
+  ``scan_out[41]`` comes up to 166 ps later, as its chain now ends at the new registers.
+  The streams, the loop-back and ``ahb_hrdata`` moved by 9 ps at most.
+- Scan chain 41 is now 820 flops long (597 before), so a shift takes 884 cycles of ``clk``;
+  the chain list in Figures of the build gives the new order.
+
+Crosstalk is not computed for this block. It needs a static timing analyser with
+signal-integrity analysis (crosstalk delay and glitch from coupled parasitics), and none of the
+timers on this machine (OpenSTA, the router's own and the sign-off command's) computes it; the
+parasitics they read ground every coupling capacitance. The final run of release 1.1 leaves,
+in flat timing over both levels, +25.9 ps of setup slack at SS and +30.3 ps (SS) and +5.9 ps
+(FF) of hold slack to absorb it; each level alone in sign-off has at least +18.5 ps of setup
+at SS and +5.3 ps of hold at FF.
+
 Reference model
 ---------------
 

@@ -82,10 +82,23 @@ and placement repair; final counts add the clock tree and hold repair.
      - 105,195
      - 109,457
      - 115,904
+   * - ``fde_top`` of release 1.1
+     - 9,000
+     - 7,269
+     -
+     - 10,350
+   * - block of release 1.1
+     - 116,000
+     - 106,336
+     -
+     - 117,466
 
 The block as placed is 5.6% below the plan, the top's own logic a fifth below, and the
-final block within 0.1% of it. No logic
-is added to reach a size.
+final block within 0.1% of it. No logic is added to reach a size. The error energy readout
+of release 1.1 adds about 1,140 synthesized cells to the top (its squarer, 39-bit
+accumulator and four 32-bit registers), and the ECO that brings it into the routed top adds
+1,733 cells and removes 171, so the final block is 1.3% above the plan. The 1.1 top is not
+placed on its own, so it has no placed count.
 
 Every SRAM is single-port with a registered read: an access with ``ce`` high
 at edge *t* reads the old word at *t* and shows it on ``rdata`` until the next

@@ -230,17 +230,81 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      -
      - 5 of 5 parts, 20 of 20 faults shown
+   * - release 1.0.1: ``make signoff`` and ``--release``
+     - ``6810c92``
+     - block
+     - clean checkout, 2,028 s; SIGNOFF PASS on all three levels, also under ``--release``
+     - +18.5 / +23.2 / +103.7 (sign-off, func SS)
+     - 0
+     - +6.0 / +5.3 / +12.7 (sign-off, FF)
+     -
+     - 0
+     - layouts equal to release 1.0's
+   * - ECO of the top, tries 1 to 6
+     - before ``37e9a63``
+     - top
+     - ECO stage on the routed 1.0.1 top (``eco-1.1.rst``)
+     - try 6: +61.7 (flow, SS)
+     - 0
+     - try 6: +14.0 (flow, FF)
+     - try 1: 49,134 tracks; try 6: none that lacks a free track
+     - try 2: 9,115; try 3: 33; tries 4 to 6: 0
+     - 1,549.1 (1.1 top)
+   * - release 1.1 top, first whole sign-off
+     - ``2927865``
+     - top
+     - SIGNOFF PASS, 30 checks, frozen included; figures recorded
+     - +69.7 (sign-off, func SS)
+     - 0
+     - +11.4 (sign-off, FF)
+     -
+     - 0
+     - 1,549.3
+   * - release 1.1: ``make signoff``, ``make handoff`` and ``--release``
+     - ``4fe3182``
+     - block
+     - clean checkouts, 1,798 s and 316 s; SIGNOFF PASS on all three levels
+     - +18.5 / +23.2 / +69.7 (sign-off, func SS); +25.9 flat
+     - 0
+     - +6.0 / +5.3 / +11.4 (sign-off, FF); +5.9 flat
+     -
+     - 0
+     - partitions equal to 1.0.1's; top LEF equal
+   * - ``.ci/run`` for release 1.1, first
+     - ``f8d3145``
+     - block
+     - clean checkout, empty ``HOME``, 732 s
+     -
+     -
+     -
+     -
+     -
+     - 5 of 5 parts
+   * - ``.ci/run`` for release 1.1, with the frozen table and figures
+     - ``a534b07``
+     - block
+     - clean checkout, empty ``HOME``, 664 s
+     -
+     -
+     -
+     -
+     -
+     - 5 of 5 parts
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
 of the beam, its netlist naming fault and the input-port hold miss), ``closure.rst`` (the new
 outline, the IR drop at the feed points, the clock balance between the levels and the
-sign-off runs on the new outline) and ``release-1.0.rst`` (the clean runs at the release
-commit). ``signoff-LEVEL.txt`` are excerpts of each level's sign-off run with its five worst
-setup and hold paths, written by ``excerpt.py``; ``signoff.csv`` holds the figures that
+sign-off runs on the new outline), ``release-1.0.rst``, ``release-1.0.1.rst`` and
+``release-1.1.rst`` (the clean runs at each release commit) and ``eco-1.1.rst`` (the
+functional ECO of the top for release 1.1, its tries and its figures). ``signoff-LEVEL.txt`` are excerpts of each level's sign-off run with its five worst
+setup and hold paths, written by ``excerpt.py`` (the partitions' and ``fde_top-eco``'s from the
+clean run of release 1.1, ``fde_top``'s from that of release 1.0.1), and
+``release-1.1-liberty.txt`` sets the top's Liberty of both releases side by side; ``signoff.csv`` holds the figures that
 sign-off recorded. ``fde_top-placed.png`` and ``fde_beam-placed.png`` are the top and the beam
 after their first placement on the new
-outline and ``LEVEL-final.png`` each level as routed.
+outline, ``LEVEL-final.png`` each level as routed in release 1.0.1, and
+``fde_top-eco-final.png`` the top of release 1.1.
 
 Before the new outline the top's whole run on the first full pass passed 28 checks and
 failed ``constrained`` in ``shift``, since false paths had cut ``scan_en``'s cross-clock pairs
@@ -251,3 +315,9 @@ RTL changes after the freeze: ``4bc8cce`` size-casts the rounded weight in
 in the branch for ``COEF_W`` below 14. At ``COEF_W`` 16 that branch is never
 taken, so the synthesized logic and the signed-off layouts are unchanged;
 the twelve bench runs pass on the new RTL.
+
+Release 1.1 changes the RTL after the freeze for the per-beam error energy readout that
+software asked for (``runs/eco-1.1.rst``). The change is a patch of the top's own modules,
+``eco/rtl.patch``, applied to a copy; ``rtl/`` itself is unchanged since release 1.0. The
+two ``reset_random`` runs of the 1.1 bench are one run of two rounds (seeds 1 and 2), since
+sign-off takes at most twelve runs and the ``energy`` run took the twelfth place.
