@@ -313,7 +313,9 @@ The tables below are written by ``doc/integration_figures.py`` from a build fold
 the final DEF of the top, the flat timing reports in ``build/flat/``, the sign-off reports in
 ``build/signoff/LEVEL/report.json``, the chain lists, and the configurations and constraints in
 ``signoff/`` and ``constraints/``. It is run from the repository as
-``python3 doc/integration_figures.py [BUILD]`` after ``make signoff`` and ``make flat-timing``,
+``python3 doc/integration_figures.py build/release`` after ``make signoff``, which reads the
+release's top (``fde_top-eco``) through the release folder (``--build-commit`` names the
+commit of a build that another checkout made),
 and it refuses to write anything when an input is missing, a line cannot be read, or the top's
 DEF is not the one that its sign-off report judged. The fragment names the commit that it was
 generated from.
