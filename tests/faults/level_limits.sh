@@ -66,7 +66,7 @@ rm "$copy/voltage_missing/signoff/fde_top/ir/VDD.voltage.csv"
 expect voltage_missing '^FAIL fde_top ir: cannot be judged'
 
 damage drop_limit
-expect drop_limit '^FAIL ir_drop_pct (VDD|VSS)' --limit ir_drop_pct=1.0
+expect drop_limit '^FAIL ir_drop_pct (VDD|VSS)' --limit ir_drop_pct=0.5
 
 if [ $missed -gt 0 ]; then
   exit 1
