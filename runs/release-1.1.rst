@@ -54,7 +54,9 @@ is byte for byte that of the top whose sign-off figures ``runs/signoff.csv`` rec
 ``signoff run --release``
 -------------------------
 
-In the same build, one level at a time with its own ``--out`` (``build/release-LEVEL``):
+In the same build, one level at a time with its own ``--out`` (``build/release-LEVEL``). In
+the clean checkouts the ``lock`` check has no locked copies beside the checkout to compare and
+is not applicable; in the project's working checkout ``signoff lock`` passes (3 of 3 equal).
 
 .. list-table::
    :header-rows: 1
@@ -62,11 +64,11 @@ In the same build, one level at a time with its own ``--out`` (``build/release-L
    * - Level
      - Result
    * - ``fde_beam``
-     - REL_BEAM
+     - SIGNOFF PASS, 27 checks passed, 320 s
    * - ``fde_adapt``
-     - REL_ADAPT
+     - SIGNOFF PASS, 27 checks passed, 373 s
    * - ``fde_top-eco``
-     - REL_TOP
+     - SIGNOFF PASS, 30 checks passed, 672 s
 
 ``make handoff``
 ----------------
@@ -85,6 +87,33 @@ Against release 1.0.1's clean hand-off (``6810c92``):
   ``checks/lib_arcs.py``. At SS the AHB-Lite inputs' setup requirement grew by up to 201 ps
   (``ahb_haddr``), 98 ps (``ahb_hwrite``) and 83 ps (``ahb_hsize``), ``scan_out[41]`` comes up
   to 166 ps later, and the streams, the loop-back and ``ahb_hrdata`` moved by 9 ps at most.
+
+Faults
+------
+
+The project's checks were shown failing on their faults on the same layouts (the working
+build, whose final DEFs equal the clean run's), outside CI since they need routed layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Faults caught
+   * - ``make flat-timing-fault``
+     - 3 of 3: a missing SPEF, a SPEF with one net, a skew limit of 1 ps
+   * - ``make level-limits-fault``
+     - 5 of 5, after the drop-limit fault was given a limit below the measured drop (it had
+       1.0%, above the 0.915% that the via-site feeding gives, and no longer failed the check)
+   * - ``make scan-shift-faults``
+     - 2 of 2: two flops swapped in a chain list, one scan input rewired
+   * - ``make handoff-check-fault``
+     - 3 of 3: a moved pin, a flipped pin direction, a missing Liberty
+   * - ``make feed-sites-check-fault``
+     - 1 of 1: a moved feed site
+   * - ``make xreset-faults``
+     - 2 of 2
+   * - ``make eco-frozen-check-fault``
+     - 1 of 1: a removed cell dropped from the frozen table
 
 Partition sources
 -----------------
