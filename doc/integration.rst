@@ -256,7 +256,7 @@ functional ECO on its routed database of release 1.0.1, so for chip integration:
 - The top's LEF is byte for byte that of release 1.0.1: outline, pins, pin order, supply pins
   and obstructions are unchanged, and so are the partitions' LEF, Liberty and GDS.
 - The top's GDS, netlists, parasitics and timing models are new. The Liberty of 1.1 against
-  that of 1.0.1, arc by arc, is listed in ``runs/release-1.1.rst`` for each corner.
+  that of 1.0.1, arc by arc, is listed in ``runs/release-1.1-liberty.txt`` for each corner.
 - At the ports the changes are in the AHB-Lite inputs and in ``scan_out[41]``. The slow
   model's setup requirement of ``ahb_haddr`` grew by up to 201 ps (to 593 ps, against the
   1,100 ps that the 0.9 ns input budget leaves of the 2 ns period), of ``ahb_hwrite`` by 98 ps
