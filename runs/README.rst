@@ -290,6 +290,16 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      -
      - 5 of 5 parts
+   * - ``.ci/run`` with the release records
+     - ``5266b27``
+     - block
+     - clean checkout, empty ``HOME``, 593 s
+     -
+     -
+     -
+     -
+     -
+     - 5 of 5 parts
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
