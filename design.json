@@ -25,6 +25,7 @@
     "rtl/fde_clock_gate.sv",
     "rtl/fde_cmul.sv",
     "rtl/fde_error.sv",
+    "rtl/fde_err_energy.sv",
     "rtl/fde_frame.sv",
     "rtl/fde_framer.sv",
     "rtl/fde_handshake.sv",
@@ -92,8 +93,8 @@
       "+test=step",
       "+test=reset",
       "+test=reset_sweep",
-      "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=reset_random +seed=1 +rounds=2",
+      "+test=energy"
     ]
   },
   "spec": "doc/spec.rst",

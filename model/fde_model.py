@@ -298,6 +298,32 @@ def error_sample(reference16, loopback16):
     return sat(np.asarray(reference16) - np.asarray(loopback16), SAMPLE_W)
 
 
+# Error energy readout
+
+ENERGY_SHIFT = 6
+ENERGY_MAX = (1 << 32) - 1
+
+
+def error_energy(error16):
+    """Window sum S of e_I^2 + e_Q^2 and the register value min(S >> 6, 2^32 - 1)."""
+    error = np.asarray(error16, dtype=np.int64)
+    total = int((error * error).sum())
+    return total, min(total >> ENERGY_SHIFT, ENERGY_MAX)
+
+
+class ErrorEnergy:
+    """ERR_ENERGY0 to ERR_ENERGY3, each loaded at the end of a valid window."""
+
+    def __init__(self, beams=4):
+        self.value = [0] * beams
+
+    def window(self, beam, error16, valid):
+        """Close one window of a beam and return the beam's register."""
+        if valid:
+            self.value[beam] = error_energy(error16)[1]
+        return self.value[beam]
+
+
 def unity_taps():
     acc = complex_int(np.zeros(TAPS), np.zeros(TAPS))
     acc[0, 0] = ACC_ONE

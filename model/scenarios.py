@@ -9,6 +9,7 @@ places samples and events in time, using the frame constants of fde_pkg.
 """
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -66,12 +67,27 @@ STEP = 0x008
 ALIGN = 0x00C
 STATUS = 0x010
 UPDATES = 0x014
+FRAME = 0x018
 CH_DATA0 = 0x020
 CH_ADDR = 0x030
+ERR_ENERGY0 = 0x040
 
 WRITE = 1
 READ = 2
 EARLY = 3
+TIMED_READ = 4
+FABRIC_RESET = 5
+
+# ERR_ENERGY is written at the end of frame cycle W + 769, five cycles after
+# the last slot of window W (Kadina-FDE specification, Timing)
+ENERGY_LOAD = 5
+
+# Loop-back events: drop samples, inverted extra valid, phase move, and a
+# constant {I, Q} instead of the chain output for one window of samples
+LB_DROP = 1
+LB_EXTRA = 2
+LB_PHASE = 3
+LB_CONSTANT = 4
 
 
 def quantize(value):
@@ -219,6 +235,7 @@ def frame(valid, data, slot_count):
     missing = np.zeros(slot_count, dtype=bool)
     phase_event = np.zeros(slot_count, dtype=bool)
     relock_event = np.zeros(slot_count, dtype=bool)
+    unlocked = np.zeros(slot_count, dtype=bool)
     for slot in range(slot_count):
         taken = False
         for cycle in range(max(1, 4 * slot - 3), 4 * slot + 1):
@@ -233,7 +250,8 @@ def frame(valid, data, slot_count):
             relock_event[slot] |= framer.status_relock
         if not taken and framer.locked:
             missing[slot] = True
-    return slots, missing, phase_event, relock_event
+        unlocked[slot] = not framer.locked
+    return slots, missing, phase_event, relock_event, unlocked
 
 
 # Loop-back pin stream
@@ -242,16 +260,16 @@ def loopback_pins(scn, sample_count):
     """Per loop-back sample m: list of (edge, sample index, inverted)."""
     phase = 0
     pins = []
-    moves = sorted((e[1], e[2]) for e in scn.lb_events if e[0] == 3)
+    moves = sorted((e[1], e[2]) for e in scn.lb_events if e[0] == LB_PHASE)
     for m in range(sample_count):
         for start, new_phase in moves:
             if start <= m:
                 phase = new_phase
-        dropped = any(e[0] == 1 and e[1] <= m < e[1] + e[2] for e in scn.lb_events)
+        dropped = any(e[0] == LB_DROP and e[1] <= m < e[1] + e[2] for e in scn.lb_events)
         if not dropped:
             pins.append((scn.lb_base + 4 * m + phase, m, False))
         for e in scn.lb_events:
-            if e[0] == 2 and e[1] == m:
+            if e[0] == LB_EXTRA and e[1] == m:
                 pins.append((scn.lb_base + 4 * m + e[2], m, True))
     return pins
 
@@ -291,6 +309,14 @@ class Capture:
     applied: int
     run: bool = False
     skip: bool = False
+    valid: bool = False
+    energy_sum: int = 0
+    energy: int = 0
+
+    @property
+    def load(self):
+        """Frame cycle whose closing edge loads the beam's ERR_ENERGY."""
+        return self.close + ENERGY_LOAD
 
 
 def capture_plan(scn, block_count):
@@ -411,7 +437,9 @@ def simulate(scn, stims):
         if at < cycles:
             lb_valid[at] = True
             lb_index[:, at] = (-1 - m if inverted else m, 0)
-    lb_slots, lb_missing, lb_phase, lb_relock = frame(lb_valid, lb_index, slot_count)
+    lb_slots, lb_missing, lb_phase, lb_relock, lb_unlocked = frame(lb_valid, lb_index,
+                                                                   slot_count)
+    constants = [(e[1], e[2]) for e in scn.lb_events if e[0] == LB_CONSTANT]
     captures = capture_plan(scn, block_count)
     for cap in captures:
         capture_start = cap.block * BLOCK - 4
@@ -424,10 +452,13 @@ def simulate(scn, stims):
             if capture_start <= when <= cap.close:
                 valid = False
         slots = cap.slots
+        if slots[-1] >= slot_count:
+            valid = False
+        elif lb_missing[slots].any() or lb_phase[slots].any() or lb_unlocked[slots].any():
+            valid = False
+        cap.valid = valid
         if cap.done > end_cycle:
             continue
-        if lb_missing[slots].any() or lb_phase[slots].any():
-            valid = False
         enabled = (value_at(enables, cap.start) >> cap.beam) & 1
         cap.run = bool(enabled and valid)
         cap.skip = bool(enabled and not valid)
@@ -447,6 +478,25 @@ def simulate(scn, stims):
                 raise ValueError("%s: estimate write of beam %d at frame cycle %d during "
                                  "its update of block %d" % (scn.name, beam, when, cap.block))
 
+    # Error block of a window from the chain outputs of its beam
+    def window_error(cap, chain_out):
+        z = np.zeros((2, SLOTS), dtype=np.int64)
+        for i, slot in enumerate(cap.slots):
+            index = lb_slots[0, slot]
+            m = -1 - index if index < 0 else index
+            source = m - scn.delay
+            if lb_missing[slot]:
+                continue
+            held = [value for first, value in constants if first <= m < first + SLOTS]
+            if held:
+                z[:, i] = (signed16(held[-1] >> 16), signed16(held[-1]))
+            elif source >= 0:
+                z[:, i] = chain_out[:, source]
+            if index < 0:
+                z[:, i] = invert16(z[:, i])
+        d = inputs[cap.beam][0][:, cap.block * SLOTS:(cap.block + 1) * SLOTS]
+        return fm.error_sample(d, z)
+
     # Beams block by block, with each update's weights from its block on
     beams = [fm.Beam(config) for _ in range(4)]
     adaptation = fm.Adaptation(config)
@@ -460,16 +510,7 @@ def simulate(scn, stims):
             if np.abs(indices).max() - scn.delay >= OUTPUT_SLOT0 + block * SLOTS:
                 raise ValueError("%s: update of block %d applies before its window "
                                  "is filtered" % (scn.name, cap.block))
-            z = np.zeros((2, SLOTS), dtype=np.int64)
-            for i, index in enumerate(indices):
-                m = -1 - index if index < 0 else index
-                source = m - scn.delay
-                if source >= 0:
-                    z[:, i] = chained[cap.beam][:, source]
-                    if index < 0:
-                        z[:, i] = invert16(z[:, i])
-            d = inputs[cap.beam][0][:, cap.block * SLOTS:(cap.block + 1) * SLOTS]
-            error = fm.error_sample(d, z)
+            error = window_error(cap, chained[cap.beam])
             adaptation.channel[cap.beam] = channel_at(cap.beam, cap.start)
             weights = adaptation.update(cap.beam, error, spectra[(cap.beam, cap.block)],
                                         value_at(steps, cap.start))
@@ -483,8 +524,27 @@ def simulate(scn, stims):
             chain = chain_of(beam_taps(beam), 0)
             chained[beam] = chain.run(outputs[beam][:, :first + SLOTS])
 
-    return dict(inputs=inputs, outputs=outputs, captures=captures,
+    # ERR_ENERGY of every window that closes within the run, whatever ADAPT_EN
+    registers = fm.ErrorEnergy()
+    for beam in range(4):
+        chained[beam] = chain_of(beam_taps(beam), 0).run(outputs[beam])
+    windows = [c for c in captures if c.load < end_cycle]
+    for cap in windows:
+        error = window_error(cap, chained[cap.beam])
+        cap.energy_sum = fm.error_energy(error)[0]
+        cap.energy = registers.window(cap.beam, error, cap.valid)
+
+    return dict(inputs=inputs, outputs=outputs, captures=captures, windows=windows,
                 lb=(lb_missing, lb_phase, lb_relock), enables=enables)
+
+
+def energy_at(result, beam, when):
+    """ERR_ENERGY of a beam seen by a read answered in frame cycle when."""
+    value = 0
+    for cap in result["windows"]:
+        if cap.beam == beam and cap.valid and cap.load < when:
+            value = cap.energy
+    return value
 
 
 # Expected register values at read events
@@ -496,15 +556,19 @@ def expected_reads(scn, result):
         when = e.at + FRAME_OF_EDGE0 + WRITE_DELAY
         if e.kind == WRITE and e.addr == STATUS:
             clears.append((when, e.data))
-        if e.kind != READ or e.what not in ("status", "updates"):
+        if e.kind != READ or e.what not in ("status", "updates", "energy"):
             continue
         moments = []
         value = 0
-        if e.what == "status":
+        if e.what == "energy":
+            beam = (e.addr - ERR_ENERGY0) // 4
+            moments = [c.load for c in result["windows"] if c.beam == beam]
+            value = energy_at(result, beam, when)
+        elif e.what == "status":
             value = 1
             bits = []
             for beam in range(4):
-                missing, phase, relock = result["inputs"][beam][1:]
+                missing, phase, relock = result["inputs"][beam][1:4]
                 bits += [(4 + beam, missing), (8 + beam, phase), (12 + beam, relock)]
             lb_missing, lb_phase, lb_relock = result["lb"]
             bits += [(16, lb_missing), (17, lb_phase), (18, lb_relock)]
@@ -547,6 +611,10 @@ def write_scenario(scn, root, with_model=True):
             words = fm.pack(result["outputs"][beam][:, :outputs_count], 16)
             write_words(os.path.join(folder, "exp%d.hex" % beam), words, 32)
         summary(scn, result)
+        windows = result["windows"]
+        energy = [(int(c.valid) << 63) | (c.beam << 60)
+                  | ((c.close - FRAME_OF_EDGE0) << 32) | c.energy for c in windows]
+        write_words(os.path.join(folder, "energy.hex"), energy, 64)
     for beam in range(4):
         write_words(os.path.join(folder, "in%d.hex" % beam), input_words(stims[beam]), 40)
     events = [(e.kind << 120) | (e.at << 96) | (e.addr << 64)
@@ -555,7 +623,7 @@ def write_scenario(scn, root, with_model=True):
     lb_words = [(kind << 60) | (start << 32) | arg for kind, start, arg in scn.lb_events]
     write_words(os.path.join(folder, "lbev.hex"), lb_words, 64)
     param = [0] * 64
-    param[0] = 1
+    param[0] = 2
     param[1] = outputs_count
     param[2] = scn.entries
     param[3] = scn.in_base
@@ -574,6 +642,8 @@ def write_scenario(scn, root, with_model=True):
     param[16] = scn.pre_valids
     param[17] = scn.base_block
     param[18] = scn.restart
+    param[19] = len(windows) if with_model else 0
+    param[44] = ENERGY_LOAD
     for beam in range(4):
         for k, (re, im) in enumerate(beam_taps(beam)):
             param[20 + 6 * beam + 2 * k] = re & 0xFFFFFFFF
@@ -584,6 +654,7 @@ def write_scenario(scn, root, with_model=True):
 def write_words(path, words, bits):
     digits = (bits + 3) // 4
     with open(path, "w") as out:
+        out.write("// Generated by model/scenarios.py\n")
         for word in words:
             out.write("%0*x\n" % (digits, int(word) & ((1 << bits) - 1)))
 
@@ -596,6 +667,10 @@ def summary(scn, result):
         print("  beam %d block %3d %s, window closes at edge %6d, applied from block %d"
               % (cap.beam, cap.block, "run " if cap.run else "skip",
                  cap.close - FRAME_OF_EDGE0, cap.applied))
+    loads = [c for c in result["windows"] if c.valid]
+    print("  %d windows, %d load ERR_ENERGY, %d saturate"
+          % (len(result["windows"]), len(loads),
+             sum(c.energy_sum >> fm.ENERGY_SHIFT > fm.ENERGY_MAX for c in loads)))
 
 
 # Scenarios
@@ -623,6 +698,49 @@ def idle_edge(scn, target, step=16):
               if (scn.adapt_beams >> cap.beam) & 1):
         edge += step
     return edge
+
+
+# Cycles of one register access, and the spacing of reads in a row
+ACCESS_CYCLES = 18
+READ_SPACING = 24
+
+
+def energy_edge(scn, target, reads=4, step=16):
+    """First edge from target at which reads READ_SPACING apart are all
+    answered clear of every ERR_ENERGY load."""
+    captures = capture_plan(scn, (target + FRAME_OF_EDGE0) // BLOCK + 8)
+    edge = target
+    while any(abs(edge + READ_SPACING * k + FRAME_OF_EDGE0 + WRITE_DELAY - cap.load)
+              < WRITE_MARGIN + 8 for cap in captures for k in range(reads)):
+        edge += step
+    return edge
+
+
+def energy_reads(scn, target, beams=range(4)):
+    """Reads of ERR_ENERGY of the beams, checked against the model."""
+    edge = energy_edge(scn, target, len(beams))
+    return [Event(READ, edge + READ_SPACING * k, ERR_ENERGY0 + 4 * beam, what="energy")
+            for k, beam in enumerate(beams)]
+
+
+def add_timed(scn, events):
+    """Merge timed events into a scenario's list in time order. An untimed
+    event stays behind the event before it. Each added event must find the
+    accesses before it done and be done before the next timed one."""
+    groups = [[]]
+    for e in scn.events:
+        if e.at and e.kind != EARLY:
+            groups.append([])
+        groups[-1].append(e)
+    added = [[e] for e in events]
+    new = {id(group) for group in added}
+    head, timed = groups[0], sorted(groups[1:] + added, key=lambda group: group[0].at)
+    scn.events = head + [e for group in timed for e in group]
+    for before, after in zip([[Event(WRITE, 0, 0)] + head] + timed, timed):
+        if (id(before) in new or id(after) in new) and \
+                after[0].at < before[0].at + ACCESS_CYCLES * len(before):
+            raise ValueError("%s: event at edge %d starts before the accesses from "
+                             "edge %d are done" % (scn.name, after[0].at, before[0].at))
 
 
 def window_sample(scn, block, index):
@@ -678,11 +796,16 @@ def scenario_workload():
     events += channel_events(range(4))
     events += [Event(WRITE, block_edge(36), CTRL, 0xF),
                status_read(block_edge(61, 600))]
-    return Scenario("workload", end=end, seed=1, entries=end // 4 + 64,
-                    align=align, delay=aligned_delay(align, 3), step=8192,
-                    marks={b: [400] for b in range(4)}, events=events,
-                    adapt_beams=0xF, converge_db=6, poll=256, update_max=8,
-                    base_block=30)
+    scn = Scenario("workload", end=end, seed=1, entries=end // 4 + 64,
+                   align=align, delay=aligned_delay(align, 3), step=8192,
+                   marks={b: [400] for b in range(4)}, events=events,
+                   adapt_beams=0xF, converge_db=6, poll=256, update_max=8,
+                   base_block=30)
+
+    # Every ERR_ENERGY after each window's load
+    add_timed(scn, [e for block in range(31, 62, 2)
+                    for e in energy_reads(scn, block_edge(block, 450))])
+    return scn
 
 
 def update_edge(scn, block, cycle):
@@ -726,6 +849,8 @@ def scenario_align(align, seed, restart=False):
         scn.restart = update_edge(scn, 12, 200)
     events.append(updates_read(block_edge(33, 600)))
     scn.events = events
+    add_timed(scn, [e for block in (9, 15, 23, 31)
+                    for e in energy_reads(scn, block_edge(block, 300))])
     return scn
 
 
@@ -783,6 +908,11 @@ def scenario_lpbk():
                   Event(WRITE, clear_edge(scn, block_edge(19, 480)), ALIGN, align),
                   status_read(block_edge(35, 300)),
                   updates_read(block_edge(35, 400))]
+
+    # ERR_ENERGY keeps the value of the last valid window of a beam over the
+    # disturbed and cancelled windows
+    add_timed(scn, [e for block in range(9, 34, 2)
+                    for e in energy_reads(scn, block_edge(block, 560))])
     return scn
 
 
@@ -836,6 +966,125 @@ def scenario_step():
 
     events.append(updates_read(block_edge(33, 600)))
     scn.events = events
+    add_timed(scn, [e for block in (27, 29, 31)
+                    for e in energy_reads(scn, block_edge(block, 450))])
+    return scn
+
+
+def squares_block(total, rng):
+    """192 error samples whose I and Q squares add up to total exactly, all
+    of about the same size and of random sign."""
+    count = 2 * SLOTS
+    base = math.isqrt(total // count)
+    values = np.full(count, base, dtype=np.int64)
+    rest = total - count * base * base
+    bumped = min(rest // (2 * base + 1), count - 4)
+    values[:bumped] += 1
+    rest -= bumped * (2 * base + 1)
+    values[-4:] = four_squares(4 * base * base + rest)
+    values *= rng.choice([-1, 1], count)
+    block = values.reshape(2, SLOTS)
+    assert int((block * block).sum()) == total and np.abs(block).max() <= 32767
+    return block
+
+
+def four_squares(total):
+    """Four values of at most 32767 whose squares add up to total."""
+    for first in range(math.isqrt(total // 4), min(math.isqrt(total), 32767) + 1):
+        for second in range(first, 0, -1):
+            rest = total - first * first - second * second
+            if rest < 0:
+                continue
+            if rest > 2 * second * second:
+                break
+            for third in range(min(math.isqrt(rest), second), -1, -1):
+                fourth = math.isqrt(rest - third * third)
+                if third * third + fourth * fourth == rest:
+                    return [first, second, third, fourth]
+                if fourth > third:
+                    break
+    raise ValueError("no four squares for %d" % total)
+
+
+def constant_window(scn, block, value):
+    """Loop-back event that holds the chain output at value over a window."""
+    word = ((value[0] & 0xFFFF) << 16) | (value[1] & 0xFFFF)
+    return (LB_CONSTANT, window_sample(scn, block, 0), word)
+
+
+def block_input(scn, beam, block, samples):
+    """Input entries that carry the 192 samples of a block of a beam."""
+    slot0 = (framer_cycle(scn.in_base + scn.phases[beam]) + 3) // 4
+    return SLOTS * block - slot0, samples
+
+
+def scenario_energy():
+    align = 40
+    end = block_edge(74, 0)
+    scn = Scenario("energy", end=end, seed=51, entries=end // 4 + 64, align=align,
+                   delay=aligned_delay(align, 3), marks={b: [100] for b in range(4)})
+    plan = {cap.block: cap for cap in capture_plan(scn, 80)}
+    rng = np.random.default_rng(52)
+    events = []
+
+    # Every ERR_ENERGY before the first load and after each later one
+    for block in range(1, 74, 2):
+        events += energy_reads(scn, block_edge(block, 450))
+
+    # FRAME read across a block boundary and ERR_ENERGY across a load, one a
+    # boundary or window with the access starting two cycles later each time.
+    # The run does this twice, in both parities of clk against hclk, and the
+    # bench finds from FRAME in which cycle a read is answered.
+    for k in range(14):
+        events.append(Event(TIMED_READ, block_edge(4 + k, -26 + 2 * k), FRAME))
+    for k, block in enumerate(range(2, 42, 2)):
+        cap = plan[block]
+        events.append(Event(TIMED_READ, cap.close - FRAME_OF_EDGE0 - 26 + 2 * k,
+                            ERR_ENERGY0 + 4 * cap.beam))
+
+    # rst_n falls 400 cycles into the window of block 42
+    window = 4 * int(plan[42].slots[0]) + WINDOW_PHASE
+    scn.restart = window + 400 - FRAME_OF_EDGE0
+
+    # ALIGN written before the window of block 44 (beam 2) opens, and in the
+    # window of block 48 (beam 0), which also cancels block 50 (beam 1)
+    events.append(Event(WRITE, clear_edge(scn, block_edge(45, 384)), ALIGN, align))
+    events.append(Event(WRITE, clear_edge(scn, block_edge(50, 600)), ALIGN, align))
+
+    # One loop-back sample missing in the window of block 52 (beam 2)
+    scn.lb_events.append((LB_DROP, window_sample(scn, 52, 100), 1))
+
+    # Beam 3 enabled in the window of block 54, so that window loads nothing
+    # and the window of block 62 loads with an update behind it
+    events.append(Event(WRITE, clear_edge(scn, block_edge(56, 600)), CTRL, 0x8))
+
+    # Errors at full scale, the smallest sum that saturates, sums just under
+    # the bound and bit patterns with a remainder below the shift
+    full = np.full((2, SLOTS), 32767, dtype=np.int64)
+    cases = [(56, -full - 1, (0, 0)),
+             (58, full, (-32768, -32768)),
+             (60, squares_block(1 << 38, rng), (0, 0)),
+             (64, squares_block((1 << 38) - 65, rng), (0, 0)),
+             (66, squares_block(64 * 0xA5A5A5A5 + 63, rng), (0, 0)),
+             (68, squares_block(64 * 0x5A5A5A5A + 32, rng), (0, 0))]
+    for block, samples, held in cases:
+        beam = plan[block].beam
+        scn.tones.setdefault(beam, []).append(block_input(scn, beam, block, samples))
+        scn.lb_events.append(constant_window(scn, block, held))
+
+    # hresetn alone between reads
+    events.append(Event(FABRIC_RESET, block_edge(72, 300), 0))
+    events += energy_reads(scn, block_edge(72, 100))
+    events += energy_reads(scn, block_edge(72, 450))
+    events.append(updates_read(block_edge(73, 650)))
+
+    scn.events = [Event(WRITE, 0, ALIGN, align)]
+    add_timed(scn, events)
+    timed = [e for e in scn.events if e.at]
+    for e in timed:
+        if e.kind == TIMED_READ and any(other is not e and abs(other.at - e.at) < 100
+                                        for other in timed):
+            raise ValueError("energy: timed read at edge %d has an access near it" % e.at)
     return scn
 
 
@@ -848,6 +1097,7 @@ SCENARIOS = {
     "stream": scenario_stream,
     "lpbk": scenario_lpbk,
     "step": scenario_step,
+    "energy": scenario_energy,
 }
 
 

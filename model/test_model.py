@@ -331,6 +331,56 @@ class FramerTest(unittest.TestCase):
         self.assertEqual(slots[0, 12], 45)
 
 
+class EnergyTest(unittest.TestCase):
+
+    @staticmethod
+    def block_with_sum(total):
+        """192 error samples whose squares add up to total exactly."""
+        error = np.zeros((2, fm.NEW_SAMPLES), dtype=np.int64)
+        flat = error.reshape(-1)
+        for index in range(flat.size):
+            flat[index] = min(int(np.sqrt(total)), 32767)
+            while flat[index] ** 2 > total:
+                flat[index] -= 1
+            total -= int(flat[index]) ** 2
+        assert total == 0
+        return error
+
+    def test_shift_rounds_down(self):
+        for total in (0, 63, 64, 127, 64 * 1000 + 63):
+            block = self.block_with_sum(total)
+            self.assertEqual(fm.error_energy(block), (total, total >> 6))
+
+    def test_saturation_at_the_bound(self):
+        top = 1 << 38
+        self.assertEqual(fm.error_energy(self.block_with_sum(top - 65))[1], (1 << 32) - 2)
+        self.assertEqual(fm.error_energy(self.block_with_sum(top - 1))[1], (1 << 32) - 1)
+        self.assertEqual(fm.error_energy(self.block_with_sum(top))[1], (1 << 32) - 1)
+        self.assertEqual(fm.error_energy(self.block_with_sum(top + 64 * 5))[1], (1 << 32) - 1)
+
+    def test_full_scale_window(self):
+        block = np.full((2, fm.NEW_SAMPLES), -32768, dtype=np.int64)
+        total, value = fm.error_energy(block)
+        self.assertEqual(total, fm.NEW_SAMPLES << 31)
+        self.assertLess(total, 1 << 39)
+        self.assertEqual(value, (1 << 32) - 1)
+
+    def test_error_saturates_before_squaring(self):
+        reference = np.full((2, fm.NEW_SAMPLES), 32767, dtype=np.int64)
+        loopback = np.full((2, fm.NEW_SAMPLES), -32768, dtype=np.int64)
+        error = fm.error_sample(reference, loopback)
+        self.assertEqual(fm.error_energy(error)[0], 2 * fm.NEW_SAMPLES * 32767 ** 2)
+
+    def test_invalid_window_keeps_value(self):
+        registers = fm.ErrorEnergy()
+        first = self.block_with_sum(64 * 777)
+        second = self.block_with_sum(64 * 5)
+        self.assertEqual(registers.window(2, first, True), 777)
+        self.assertEqual(registers.window(2, second, False), 777)
+        self.assertEqual(registers.window(1, second, True), 5)
+        self.assertEqual(registers.value, [0, 5, 777, 0])
+
+
 class AdaptationTest(unittest.TestCase):
 
     def run_loop(self, step, blocks, response=None, noise_db=None, seed=12):

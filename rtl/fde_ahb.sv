@@ -33,7 +33,7 @@ module fde_ahb
   input  logic [32:0] hs_response
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h4644, 8'(COEF_W), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h4644, 8'(COEF_W), 8'h02};
 
   typedef enum logic [1:0] {
     IDLE,
@@ -59,8 +59,8 @@ module fde_ahb
   always_comb begin
     refused = (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0);
     case (ahb_haddr[11:2])
-      // ID, UPDATES and FRAME are read-only
-      10'd0, 10'd5, 10'd6: refused = refused || ahb_hwrite;
+      // ID, UPDATES, FRAME and ERR_ENERGY0 to ERR_ENERGY3 are read-only
+      10'd0, 10'd5, 10'd6, 10'd16, 10'd17, 10'd18, 10'd19: refused = refused || ahb_hwrite;
       // CTRL, STEP, ALIGN, STATUS, CH_DATA0 to CH_DATA3
       10'd1, 10'd2, 10'd3, 10'd4, 10'd8, 10'd9, 10'd10, 10'd11: ;
       // CH_ADDR is write-only

@@ -44,6 +44,7 @@ module fde_capture
   output logic               win_last,
   output logic [1:0]         win_beam,
   output logic               win_run,
+  output logic               win_ok,
 
   output logic [3:0]         skip,
   output logic [1:0]         lpbk_sel
@@ -137,6 +138,7 @@ module fde_capture
   assign win_last = win_slot && (index == 8'(NEW_SAMPLES - 1));
   assign window_valid = stream && beam_valid[win_beam] && window_ok && lpbk_clean;
   assign win_run = adapt_en[win_beam] && window_valid;
+  assign win_ok = window_valid;
   assign rd_first = start;
   assign rd_request = start || (slot && index[0] && (index != 8'(NEW_SAMPLES - 1)));
 

@@ -7,6 +7,7 @@ module fde_error (
   input  logic        win_last,
   input  logic [1:0]  win_beam,
   input  logic        win_run,
+  input  logic        win_ok,
 
   // Reference and loop-back samples of the slot
   input  logic [15:0] ref_i,
@@ -20,7 +21,10 @@ module fde_error (
   output logic [15:0] err_q,
   output logic        err_last,
   output logic [1:0]  err_beam,
-  output logic        err_run
+  output logic        err_run,
+
+  // Window valid so far, whatever the beam's enable
+  output logic        err_ok
 );
 
   function automatic logic [15:0] difference(input logic [15:0] d, input logic [15:0] z);
@@ -44,11 +48,13 @@ module fde_error (
       err_valid <= 1'b0;
       err_last <= 1'b0;
       err_run <= 1'b0;
+      err_ok <= 1'b0;
       err_beam <= '0;
     end else begin
       err_valid <= win_slot;
       err_last <= win_last;
       err_run <= win_slot && win_run;
+      err_ok <= win_slot && win_ok;
       if (win_slot) begin
         err_beam <= win_beam;
       end

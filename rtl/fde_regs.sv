@@ -24,6 +24,7 @@ module fde_regs
   input  logic [3:0]           skip,
   input  logic                 update_done,
   input  logic [1:0]           update_beam,
+  input  logic [31:0]          err_read_data,
 
   // Register values
   output logic [3:0]           adapt_en,
@@ -84,6 +85,7 @@ module fde_regs
       ADDR_CH_DATA3: access_rdata = ch_data[31:0];
       default: ;
     endcase
+    access_rdata = access_rdata | err_read_data;
     if (access_write) begin
       access_rdata = '0;
     end

@@ -141,6 +141,7 @@ module fde_top
   logic [3:0]                  skip;
   logic                        update_done_q;
   logic [1:0]                  update_beam_q;
+  logic [31:0]                 err_read_data;
 
   // Capture and error
   logic                        cap_slot;
@@ -157,6 +158,7 @@ module fde_top
   logic                        win_last;
   logic [1:0]                  win_beam;
   logic                        win_run;
+  logic                        win_ok;
   logic [15:0]                 ref_i;
   logic [15:0]                 ref_q;
   logic                        err_valid;
@@ -165,6 +167,7 @@ module fde_top
   logic                        err_last;
   logic [1:0]                  err_beam;
   logic                        err_run;
+  logic                        err_ok;
 
   // Beam partition ports
   logic [3:0]                  beam_bout_valid;
@@ -316,6 +319,7 @@ module fde_top
     .skip            (skip),
     .update_done     (update_done_q),
     .update_beam     (update_beam_q),
+    .err_read_data   (err_read_data),
     .adapt_en        (adapt_en),
     .adapt_en_change (adapt_en_change),
     .step            (step),
@@ -424,7 +428,7 @@ module fde_top
     .sts_relock  (lpbk_relock)
   );
 
-  // Capture scheduler, reference delay and error
+  // Capture scheduler, reference delay, error and error energy
   fde_capture u_capture (
     .clk             (clk),
     .rst_n           (core_rst_n),
@@ -451,6 +455,7 @@ module fde_top
     .win_last        (win_last),
     .win_beam        (win_beam),
     .win_run         (win_run),
+    .win_ok          (win_ok),
     .skip            (skip),
     .lpbk_sel        (lpbk_sel)
   );
@@ -482,6 +487,7 @@ module fde_top
     .win_last  (win_last),
     .win_beam  (win_beam),
     .win_run   (win_run),
+    .win_ok    (win_ok),
     .ref_i     (ref_i),
     .ref_q     (ref_q),
     .lpbk_i    (lpbk_framed_i),
@@ -491,7 +497,21 @@ module fde_top
     .err_q     (err_q),
     .err_last  (err_last),
     .err_beam  (err_beam),
-    .err_run   (err_run)
+    .err_run   (err_run),
+    .err_ok    (err_ok)
+  );
+
+  fde_err_energy u_err_energy (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .err_valid (err_valid),
+    .err_i     (err_i),
+    .err_q     (err_q),
+    .err_last  (err_last),
+    .err_ok    (err_ok),
+    .err_beam     (err_beam),
+    .read_address (access_request[41:32]),
+    .read_data    (err_read_data)
   );
 
   // Weight writes, adaptation to the beam named by wt_beam

@@ -16,8 +16,9 @@ module fde_tb;
   localparam logic [11:0] FRAME = 12'h018;
   localparam logic [11:0] CH_DATA0 = 12'h020;
   localparam logic [11:0] CH_ADDR = 12'h030;
+  localparam logic [11:0] ERR_ENERGY0 = 12'h040;
 
-  localparam logic [31:0] ID_VALUE = {16'h4644, 8'(COEF_W), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h4644, 8'(COEF_W), 8'h02};
   localparam logic [31:0] MARK_SAMPLE = {16'sd16000, -16'sd16000};
 
   localparam int OKAY = 0;
@@ -47,11 +48,18 @@ module fde_tb;
   localparam int P_PRE_VALIDS = 16;
   localparam int P_BASE_BLOCK = 17;
   localparam int P_RESTART = 18;
+  localparam int P_WINDOWS = 19;
   localparam int P_TAPS = 20;
+  localparam int P_ENERGY_LOAD = 44;
   localparam int PARAMS = 64;
 
   localparam int EVENT_MAX = 2048;
   localparam int UPDATE_MAX = 64;
+  localparam int WINDOW_MAX = 256;
+  localparam int RECORD_MAX = 128;
+
+  // Frame cycle of the cycle after edge 0, which loads the first output valid
+  localparam int FRAME_OF_EDGE0 = TOP_OUT_FIRST - 2 * BLOCK_CYCLES;
 
   //--------------------------------------------------------------------------
   // Clocks
@@ -217,6 +225,18 @@ module fde_tb;
   int          event_total = 0;
   bit          have_vectors = 1'b0;
 
+  // Windows of the scenario: [63] loads ERR_ENERGY, [61:60] beam, [59:32]
+  // edge of the last window slot, [31:0] register value after the window
+  logic [63:0] window_word [WINDOW_MAX];
+  int          window_total = 0;
+
+  // Reads whose answering cycle is worked out at the end of the run: the
+  // frame cycle in which the hclk edge took the address phase, and the data
+  int          record_total = 0;
+  logic [11:0] record_addr [RECORD_MAX];
+  longint      record_cycle [RECORD_MAX];
+  logic [31:0] record_data [RECORD_MAX];
+
   longint      release_edge = 0;
   longint      t0 = -1;
   int          init_errors = 0;
@@ -230,8 +250,8 @@ module fde_tb;
 
   // Register test values and addresses outside the map
   logic [31:0] value_list [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
-  logic [11:0] outside [8] = '{12'h01C, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h800,
-                               12'hFFC};
+  logic [11:0] outside [9] = '{12'h01C, 12'h034, 12'h038, 12'h03C, 12'h050, 12'h054, 12'h100,
+                               12'h800, 12'hFFC};
 
   // Figures
   int          figure_latency = 0;
@@ -283,8 +303,8 @@ module fde_tb;
       return;
     end
     $readmemh(path, param);
-    if (param[P_VERSION] != 1) begin
-      $error("%s: format %0d, the bench reads format 1", path, param[P_VERSION]);
+    if (param[P_VERSION] != 2) begin
+      $error("%s: format %0d, the bench reads format 2", path, param[P_VERSION]);
     end
     for (int b = 0; b < 4; b++) begin
       u_source.load(b, $sformatf("%s/in%0d.hex", vector_dir, b), int'(param[P_ENTRIES]));
@@ -306,6 +326,14 @@ module fde_tb;
     end
     if (event_total > 0) begin
       $readmemh({vector_dir, "/ahb.hex"}, event_word, 0, event_total - 1);
+    end
+    window_total = int'(param[P_WINDOWS]);
+    if (window_total > WINDOW_MAX) begin
+      $error("%s: %0d windows, more than %0d", path, window_total, WINDOW_MAX);
+      window_total = WINDOW_MAX;
+    end
+    if (window_total > 0) begin
+      $readmemh({vector_dir, "/energy.hex"}, window_word, 0, window_total - 1);
     end
     if (param[P_IN_BASE] < 2 || param[P_LB_BASE] < 2) begin
       $error("%s: streams must start at least 2 cycles after the first output", path);
@@ -465,6 +493,9 @@ module fde_tb;
     for (int j = 0; j < 4; j++) begin
       u_ahb.read_expect(CH_DATA0 + 12'(4 * j), 32'h0, '1, when);
     end
+    for (int b = 0; b < 4; b++) begin
+      u_ahb.read_expect(ERR_ENERGY0 + 12'(4 * b), 32'h0, '1, when);
+    end
   endtask
 
   task automatic poll_updates();
@@ -543,12 +574,145 @@ module fde_tb;
         8'd1: u_ahb.write(addr, data);
         8'd2: u_ahb.read_expect(addr, data, mask,
                                 $sformatf("register event %0d at cycle %0d", e, now - t0));
+        8'd4: recorded_read(addr);
+        8'd5: fabric_reset();
         default: $error("register event %0d has kind %0d", e, kind);
       endcase
     end
     while (now < finish) begin
       poll_if_due(finish);
       @(negedge clk);
+    end
+  endtask
+
+  // A read that notes the frame cycle in which hclk takes its address phase.
+  // The access and this thread wait for the same falling edge of hclk.
+  task automatic recorded_read(input logic [11:0] addr);
+    logic [31:0] data;
+    longint cycle;
+    fork
+      u_ahb.read(addr, data);
+      begin
+        @(negedge hclk);
+        @(posedge hclk);
+        cycle = now - t0 + FRAME_OF_EDGE0;
+      end
+    join
+    if (record_total < RECORD_MAX) begin
+      record_addr[record_total] = addr;
+      record_cycle[record_total] = cycle;
+      record_data[record_total] = data;
+      record_total++;
+    end else begin
+      $error("more than %0d recorded reads", RECORD_MAX);
+    end
+  endtask
+
+  // hresetn alone at its minimum length, with the bus idle
+  task automatic fabric_reset();
+    real asserted;
+    assert_resets(1'b0, 1'b1, asserted);
+    wait_until_ns(asserted + HRESET_MIN_NS - 0.3 * hclk_period);
+    @(negedge hclk);
+    #(0.15 * hclk_period);
+    hresetn = 1'b1;
+    u_ahb.cycles(4);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Error energy
+
+  // ERR_ENERGY of a beam as a read answered in a frame cycle sees it: the
+  // window's load is in the cycle its register value is first seen
+  function automatic logic [31:0] energy_at(input int beam, input longint cycle);
+    logic [31:0] value;
+    longint load;
+    value = '0;
+    for (int w = 0; w < window_total; w++) begin
+      load = longint'(window_word[w][59:32]) + FRAME_OF_EDGE0 + longint'(param[P_ENERGY_LOAD]);
+      if (window_word[w][63] && int'(window_word[w][61:60]) == beam && load < cycle) begin
+        value = window_word[w][31:0];
+      end
+    end
+    return value;
+  endfunction
+
+  // Cycles from the address phase of a read to the cycle that answers it,
+  // found from the FRAME reads across block boundaries: the one offset that
+  // gives every block count read. Reads of both clk parities pin it down.
+  function automatic int answer_offset();
+    int found;
+    int count;
+    bit fits;
+    found = -1;
+    count = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+      fits = 1'b1;
+      for (int r = 0; r < record_total; r++) begin
+        if (record_addr[r] == FRAME &&
+            16'((record_cycle[r] + offset) / BLOCK_CYCLES) != record_data[r][15:0]) begin
+          fits = 1'b0;
+        end
+      end
+      if (fits) begin
+        found = offset;
+        count++;
+      end
+    end
+    return (count == 1) ? found : -count;
+  endfunction
+
+  // Every recorded ERR_ENERGY read against the model, at the cycle that
+  // answered it. A read in the cycle of a load sees the value before it, one
+  // a cycle later the new one, and both must have been seen.
+  task automatic check_energy_reads();
+    int offset;
+    int beam;
+    int frames;
+    int in_load;
+    int after_load;
+    longint answer;
+    longint load;
+    logic [31:0] expected;
+    frames = 0;
+    for (int r = 0; r < record_total; r++) begin
+      frames += int'(record_addr[r] == FRAME);
+    end
+    if (frames == 0) begin
+      return;
+    end
+    offset = answer_offset();
+    if (offset < 0) begin
+      $error("FRAME reads fit %0d offsets from address phase to answer, not one", -offset);
+      return;
+    end
+    $display("reads are answered %0d cycles after the hclk edge of their address phase", offset);
+    in_load = 0;
+    after_load = 0;
+    for (int r = 0; r < record_total; r++) begin
+      if (record_addr[r] == FRAME) begin
+        continue;
+      end
+      beam = int'(record_addr[r] - ERR_ENERGY0) / 4;
+      answer = record_cycle[r] + longint'(offset);
+      expected = energy_at(beam, answer);
+      if (record_data[r] !== expected) begin
+        $error("ERR_ENERGY%0d read answered in frame cycle %0d is 0x%08h, the model gives 0x%08h",
+               beam, answer, record_data[r], expected);
+      end
+      for (int w = 0; w < window_total; w++) begin
+        load = longint'(window_word[w][59:32]) + FRAME_OF_EDGE0 + longint'(param[P_ENERGY_LOAD]);
+        if (window_word[w][63] && int'(window_word[w][61:60]) == beam &&
+            energy_at(beam, load) != energy_at(beam, load + 1)) begin
+          in_load += int'(answer == load);
+          after_load += int'(answer == load + 1);
+        end
+      end
+    end
+    $display("ERR_ENERGY reads: %0d answered in the cycle of a load, %0d in the cycle after",
+             in_load, after_load);
+    if (in_load == 0 || after_load == 0) begin
+      $error("no ERR_ENERGY read answered in the cycle of a load and in the cycle after");
     end
   endtask
 
@@ -792,6 +956,7 @@ module fde_tb;
     if (param[P_UPDATE_MAX] != 0) begin
       check_update_rate();
     end
+    check_energy_reads();
     if (name == "workload") begin
       $display("FIGURE block_cycles %0d", u_sink.longest_block);
       $display("FIGURE latency_cycles %0d", figure_latency);
@@ -920,6 +1085,15 @@ module fde_tb;
     u_ahb.expect_error(ID, 1'b1, 3'd2, 32'h0, "write to ID");
     u_ahb.expect_error(UPDATES, 1'b1, 3'd2, 32'hFFFF_FFFF, "write to UPDATES");
     u_ahb.expect_error(FRAME, 1'b1, 3'd2, 32'h0, "write to FRAME");
+    for (int b = 0; b < 4; b++) begin
+      u_ahb.expect_error(ERR_ENERGY0 + 12'(4 * b), 1'b1, 3'd2, 32'hFFFF_FFFF - b,
+                         "write to ERR_ENERGY");
+      u_ahb.expect_error(ERR_ENERGY0 + 12'(4 * b + 2), 1'b0, 3'd2, '0, "address not word-aligned");
+      u_ahb.expect_error(ERR_ENERGY0 + 12'(4 * b), 1'b0, 3'd1, '0, "size other than 32 bits");
+    end
+    for (int b = 0; b < 4; b++) begin
+      u_ahb.read_expect(ERR_ENERGY0 + 12'(4 * b), 32'h0, '1, "ERR_ENERGY after the ERROR cases");
+    end
     u_ahb.read_expect(ID, ID_VALUE, '1, "ID after the ERROR cases");
     u_ahb.read_expect(STEP, 32'h2468, '1, "STEP after the ERROR cases");
     u_ahb.read_expect(CTRL, 32'h5, '1, "CTRL after the ERROR cases");
@@ -1194,18 +1368,24 @@ module fde_tb;
 
   // Resets from a random state: random traffic, register accesses and
   // resets, then a clean pass that must equal the first
-  task automatic run_reset_random();
-    int resp;
-    logic [31:0] data;
-    bit traffic_on;
-    real asserted;
-    int kind;
+  task automatic run_reset_random(input int seed, input int rounds);
     load_vectors("pass");
     power_up();
     pass_after_reset(1'b0, "after power-up");
     wait_pass_end();
     u_sink.keep_reference();
+    for (int r = 0; r < rounds; r++) begin
+      void'($urandom(seed + r));
+      random_round($sformatf("after resets from a random state (seed %0d)", seed + r));
+    end
+  endtask
 
+  task automatic random_round(input string what);
+    int resp;
+    logic [31:0] data;
+    bit traffic_on;
+    real asserted;
+    int kind;
     traffic_on = 1'b1;
     u_source.free_run(5);
     fork
@@ -1247,9 +1427,9 @@ module fde_tb;
     if (resp != ERROR) begin
       $error("CTRL read in the first cycle after both resets got %s", u_ahb.resp_name(resp));
     end
-    pass_after_reset(1'b1, "after resets from a random state");
+    pass_after_reset(1'b1, what);
     wait_pass_end();
-    check_pass_compared("after resets from a random state");
+    check_pass_compared(what);
   endtask
 
   task automatic random_access();
@@ -1258,7 +1438,7 @@ module fde_tb;
     logic [11:0] addr;
     logic [31:0] value;
     int pick;
-    pick = $urandom_range(11);
+    pick = $urandom_range(12);
     value = $urandom;
     case (pick)
       0: addr = CTRL;
@@ -1270,6 +1450,7 @@ module fde_tb;
       7: addr = UPDATES;
       8: addr = FRAME;
       9: addr = 12'($urandom_range(4095));
+      10: addr = ERR_ENERGY0 + 12'(4 * $urandom_range(3));
       default: addr = ID;
     endcase
     u_ahb.access(addr, 1'($urandom_range(1)), ($urandom_range(9) == 0) ? 3'd1 : 3'd2, value,
@@ -1287,8 +1468,11 @@ module fde_tb;
 
   initial begin
     int seed;
+    int rounds;
     seed = 1;
+    rounds = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rounds=%d", rounds));
     void'($urandom(seed));
     for (int b = 0; b < 4; b++) begin
       update_count[b] = 0;
@@ -1299,13 +1483,13 @@ module fde_tb;
     $display("run %s, clk %.3f ns, hclk %.3f ns, seed %0d", test_name, clk_period, hclk_period,
              seed);
     case (test_name)
-      "workload", "align0", "align300", "align511", "stream", "lpbk", "step", "pass": begin
+      "workload", "align0", "align300", "align511", "stream", "lpbk", "step", "energy", "pass": begin
         run_scenario(test_name);
       end
       "ahb": run_ahb();
       "reset": run_reset();
       "reset_sweep": run_reset_sweep();
-      "reset_random": run_reset_random();
+      "reset_random": run_reset_random(seed, rounds);
       default: $error("unknown test %s", test_name);
     endcase
     $display("run %s ends at cycle %0d, %0d register accesses OKAY, %0d ERROR, longest wait %0d hclk cycles",

@@ -21,6 +21,7 @@ module fde_tb_txchain (
   localparam int ENTRIES = 16384;
   localparam int EVENTS = 16;
   localparam int TAPS = 3;
+  localparam int WINDOW = 192;
 
   // Chain settings
   int          tap_re [4][TAPS];
@@ -43,7 +44,8 @@ module fde_tb_txchain (
   // Loop-back disturbances: [63:60] kind, [59:32] sample, [31:0] argument.
   // Kind 1 drops the valids of samples m to m+arg-1, kind 2 adds an inverted
   // valid at cycle arg of sample m's window, kind 3 moves the valid to cycle
-  // arg of the window from sample m on.
+  // arg of the window from sample m on, kind 4 sends arg ({I, Q}) as samples
+  // m to m+191 instead of the chain output.
   logic [63:0] event_word [EVENTS];
   int          event_count = 0;
 
@@ -127,6 +129,8 @@ module fde_tb_txchain (
     int source;
     bit drop;
     bit extra;
+    bit held;
+    logic [31:0] held_sample;
     logic take;
     logic [31:0] sample;
     next = now + 1;
@@ -138,6 +142,8 @@ module fde_tb_txchain (
       cycle = int'(offset % 4);
       drop = 1'b0;
       extra = 1'b0;
+      held = 1'b0;
+      held_sample = '0;
       for (int e = 0; e < event_count; e++) begin
         if (event_word[e][63:60] == 4'd3 && int'(event_word[e][59:32]) <= m) begin
           phase = int'(event_word[e][31:0]);
@@ -152,11 +158,18 @@ module fde_tb_txchain (
             cycle == int'(event_word[e][31:0])) begin
           extra = 1'b1;
         end
+        if (event_word[e][63:60] == 4'd4 && m >= int'(event_word[e][59:32]) &&
+            m < int'(event_word[e][59:32]) + WINDOW) begin
+          held = 1'b1;
+          held_sample = event_word[e][31:0];
+        end
       end
       if (cycle == phase || extra) begin
         source = m - delay;
         sample = '0;
-        if (source >= 0) begin
+        if (held) begin
+          sample = held_sample;
+        end else if (source >= 0) begin
           if (source < count[sel]) begin
             sample = v[sel][source];
           end else begin
