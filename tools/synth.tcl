@@ -64,9 +64,12 @@ if {$level eq "fde_top"} {
   read_rtl -top $level $rtl
 }
 
-# Functional mode
+# Functional mode, with the speed grade's figures ahead of the level's constraints
+if {![info exists ::env(SDC_FILE)] || $::env(SDC_FILE) eq ""} {
+  error "no constraints given (SDC_FILE)"
+}
 set ::env(SIGNOFF_MODE) func
-read_sdc -read_dir /opt/signoff constraints/$level.sdc
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 synthesize -effort high -stages $out/stages
 

@@ -5,10 +5,11 @@ PNR := laypnr
 SIM := poppy
 EQUIV := eqcheck
 
-# Synthesis of one level, from RTL_DIR when given: $(call synth_run,LEVEL,OUT_DIR,BLOCK_LIBS,RTL_DIR)
+# Synthesis of one level against the constraints in SDC, from RTL_DIR when given:
+# $(call synth_run,LEVEL,OUT_DIR,BLOCK_LIBS,RTL_DIR,SDC)
 SYNTH_VT := LVT RVT
-synth_run = SYNTH_VT='$(SYNTH_VT)' $(if $(strip $(3)),BLOCK_LIBS='$(strip $(3))') $(if $(strip $(4)),RTL_DIR='$(strip $(4))') \
-  $(SYNTH) tools/synth.tcl $(1) $(2)
+synth_run = SYNTH_VT='$(SYNTH_VT)' SDC_FILE='$(strip $(5))' $(if $(strip $(3)),BLOCK_LIBS='$(strip $(3))') \
+  $(if $(strip $(4)),RTL_DIR='$(strip $(4))') $(SYNTH) tools/synth.tcl $(1) $(2)
 
 # One layout stage: $(call pnr_run,SCRIPT,LOG)
 PNR_THREADS := 8
