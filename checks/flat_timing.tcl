@@ -239,16 +239,24 @@ if {$partial > 0} {
   fail "$partial drivers have parasitics in part only"
 }
 
-# Constraints of each mode behind the built trees, as every level's final timing reads them
+# Constraints of each mode behind the built trees, as every level's final timing reads them,
 set clock_tree_built 1
-set sdc [file join $repo_dir constraints $top.sdc]
-if {![file readable $sdc]} {
-  fail "missing $sdc"
+# of the speed grade GRADE: its figures (constraints/grade_GRADE.sdc), then the level's own
+if {![info exists ::env(GRADE)]} {
+  fail "no speed grade given (GRADE)"
+}
+set sdc_files [list [file join $repo_dir constraints grade_$::env(GRADE).sdc] [file join $repo_dir constraints $top.sdc]]
+foreach sdc $sdc_files {
+  if {![file readable $sdc]} {
+    fail "missing $sdc"
+  }
 }
 foreach mode $modes {
   set ::env(SIGNOFF_MODE) $mode
-  if {[catch {read_sdc -mode $mode $sdc} message]} {
-    fail "cannot read $sdc in mode $mode: $message"
+  foreach sdc $sdc_files {
+    if {[catch {read_sdc -mode $mode $sdc} message]} {
+      fail "cannot read $sdc in mode $mode: $message"
+    }
   }
 }
 unset ::env(SIGNOFF_MODE)
