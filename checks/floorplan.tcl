@@ -107,7 +107,7 @@ if {[llength $cells] == 0} {
   exit 1
 }
 
-# Utilization: cells, taps and SRAMs over the core. The outline is derived for 52%, and
+# Utilization: cells, taps and SRAMs over the core. The outline was sized for 52%, and
 # 50 to 56% is accepted. The outline stays fixed between RTL freeze and each landing while
 # synthesis moves the area by a few percent, and placement repair adds about 0.7%. Below
 # 50% the partition wastes die area that the top's outline and channels pay for. Above 56%
@@ -118,8 +118,8 @@ set utilization_high 56.0
 
 if {$level in $partitions} {
   judge utilization {
-    if {![info exists utilization] || $utilization * 100.0 < $utilization_low || $utilization * 100.0 > $utilization_high} {
-      fault utilization "the flow sizes the outline for a utilization of [expr {[info exists utilization] ? $utilization : {none}}]"
+    if {![info exists sizing_utilization] || $sizing_utilization * 100.0 < $utilization_low || $sizing_utilization * 100.0 > $utilization_high} {
+      fault utilization "the outline was sized for a utilization of [expr {[info exists sizing_utilization] ? $sizing_utilization : {none}}]"
     }
     set used 0.0
     foreach inst [$block getInsts] {

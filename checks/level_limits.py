@@ -71,9 +71,9 @@ def level_drops(run_dir, level):
         items = report["checks"]["ir"]["items"]
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise Unjudged(f"no drop figures in {report_path}: {error!r}") from error
-    # A variant of the level (fde_top-eco, the release's top after its ECO) stands for it
+    # A speed grade's run of the level (fde_beam_1g1) stands for it
     name = report.get("name") or ""
-    if name != level and not name.startswith(f"{level}-"):
+    if name != level and not name.startswith(f"{level}_"):
         raise Unjudged(f"{report_path} is the run of {name!r}")
     texts = {item.get("name"): item.get("text", "") for item in items if isinstance(item, dict)}
 
@@ -91,11 +91,12 @@ def level_drops(run_dir, level):
         if abs(percent - reported_pct) > AGREEMENT_PCT:
             raise Unjudged(f"{rail}: the voltage file gives {percent:.4f}%, the report {reported_pct}%")
         drops[rail] = millivolts
-    return drops
+    return drops, name
 
 
-def level_limit(config_dir, level):
-    path = config_dir / f"{level}.limits.toml"
+# The limits of the configuration that the run was made with
+def level_limit(config_dir, name):
+    path = config_dir / f"{name}.limits.toml"
     try:
         return float(tomllib.loads(path.read_text())["limits"]["ir_drop_pct"])
     except (OSError, ValueError, KeyError, TypeError) as error:
@@ -145,8 +146,8 @@ def main():
     level_limits = {}
     for level in LEVELS:
         try:
-            drops[level] = level_drops(runs / level, level)
-            level_limits[level] = level_limit(args.config, level)
+            drops[level], name = level_drops(runs / level, level)
+            level_limits[level] = level_limit(args.config, name)
         except Unjudged as error:
             print(f"FAIL {level} ir: cannot be judged: {error}")
             failures += 1

@@ -71,12 +71,15 @@ close $file
 read_verilog $wrapper_file
 link_design fde_wrapper
 
-# Both clocks at their functional periods, and no external delay on any pin against the clocks
+# Both clocks at their functional periods (the sample clock's of the grade), and no external delay on any pin against the clocks
 # that the model times it by. The clocks stay ideal, so the timer takes each edge at the
 # model's registers and counts the clock tree arcs back to the pin, as the block's own budgets
 # do. Propagated from the pin without a chip tree, every input would miss hold by the insertion
 # (about 300 ps at the slow corner).
-create_clock -name clk -period 1000 [get_ports clk]
+if {![info exists ::env(CLK_PERIOD)]} {
+  error "no sample clock period given (CLK_PERIOD, ps)"
+}
+create_clock -name clk -period $::env(CLK_PERIOD) [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 dict for {name clocks} $pin_clocks {
   foreach clock [dict keys $clocks] {

@@ -5,11 +5,18 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
+# The speed grade's figures (constraints/grade_*.sdc) must be read first
+foreach name {clk_period crossing_bound partition_port_budget} {
+  if {![info exists ::$name]} {
+    error "$name is not set: read a speed grade's constraints (constraints/grade_*.sdc) before these"
+  }
+}
+
 # Sample clock
 if {$mode eq "shift"} {
   set period 10000
 } else {
-  set period 1000
+  set period $::clk_period
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -40,13 +47,13 @@ if {$mode eq "func"} {
 source /opt/signoff/sdc.tcl
 set clock_at [at_mean_arrival clk]
 
-# Every port is registered just inside the block, so the top takes 750 ps of
-# an input's cycle and 750 ps of an output's
+# Every port is registered just inside the block, so the top takes the grade's
+# partition budget of an input's cycle and of an output's
 set inputs [get_ports {rst_n frm_* cfg_* err_* ch_* sp_data*}]
 set outputs [get_ports {sp_rd sp_beam* sp_addr* wt_* sts_*}]
-set_input_delay {*}$clock_at -max 750 $inputs
+set_input_delay {*}$clock_at -max $::partition_port_budget $inputs
 set_input_delay {*}$clock_at -min 0 $inputs
-set_output_delay {*}$clock_at -max 750 $outputs
+set_output_delay {*}$clock_at -max $::partition_port_budget $outputs
 set_output_delay {*}$clock_at -min 0 $outputs
 
 # Scan chains, 4 ns of each cycle outside while they shift and the data budget
@@ -57,8 +64,8 @@ if {$mode eq "shift"} {
   set scan_output_budget 4000
 } else {
   set scan_inputs [get_ports scan_in*]
-  set scan_input_budget 750
-  set scan_output_budget 750
+  set scan_input_budget $::partition_port_budget
+  set scan_output_budget $::partition_port_budget
 }
 set_input_delay {*}$clock_at -max $scan_input_budget $scan_inputs
 set_input_delay {*}$clock_at -min 0 $scan_inputs

@@ -5,12 +5,19 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
+# The speed grade's figures (constraints/grade_*.sdc) must be read first
+foreach name {clk_period crossing_bound partition_port_budget} {
+  if {![info exists ::$name]} {
+    error "$name is not set: read a speed grade's constraints (constraints/grade_*.sdc) before these"
+  }
+}
+
 # Sample clock and fabric clock, both at 100 MHz while scan shifts
 if {$mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
   create_clock -name hclk -period 10000 [get_ports hclk]
 } else {
-  create_clock -name clk -period 1000 [get_ports clk]
+  create_clock -name clk -period $::clk_period [get_ports clk]
   create_clock -name hclk -period 2000 [get_ports hclk]
 }
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -112,17 +119,17 @@ if {$mode eq "shift"} {
 }
 
 # rst_n and hresetn are asynchronous and reach only the reset synchronizers.
-# Their delay is bounded to one sample clock period so that assertion reaches
+# Their delay is bounded to one sample clock period (the grade's crossing bound) so that assertion reaches
 # every synchronizer within a cycle; release is timed inside the synchronizers.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] 1000
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n hresetn}] $::crossing_bound
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Register writes and status cross between hclk and clk by a four-phase
 # handshake with held data and two-flop synchronizers. The held data and the
-# request are bounded to one sample clock period, well inside the two
+# request are bounded to one sample clock period (the grade's crossing bound), well inside the two
 # synchronizer cycles before the data is used; hold has no meaning between the
 # two unrelated clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 1000
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $::crossing_bound
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $::crossing_bound
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -43,7 +43,9 @@ set clock_skew 10
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_buffers -no_inverters -max_skew $clock_skew
 
-# Nets of the tree below a root net that drive registers, found through the tree's buffers
+# Nets of the tree below a root net that drive registers, found through the tree's buffers.
+# A net that drives only clock gates is no leaf: the root net feeds the gates, and an SRAM
+# hung there was clocked 110 ps before the registers.
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -55,10 +57,11 @@ proc leaf_nets {root} {
         continue
       }
       set inst [$iterm getInst]
-      set output [[$inst getFirstOutput] getNet]
-      if {[[$inst getMaster] getName] in $::clock_buffers && [$output getSigType] eq "CLOCK"} {
-        lappend pending $output
-      } else {
+      set master [[$inst getMaster] getName]
+      set output [$inst getFirstOutput]
+      if {$master in $::clock_buffers && $output ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        lappend pending [$output getNet]
+      } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
         set leaf 1
       }
     }
@@ -119,9 +122,9 @@ if {[llength $blocks] > 0} {
   balance_partition_clocks placement [lindex $clock_buffers 0]
 }
 
-# Setup with room for the routes, then hold at both corners with a margin for flat timing
+# Setup with room for the routes and for crosstalk, which no timer here computes, then hold at both corners with a margin for flat timing
 # at the top, where a partition's hold reads a few ps worse than alone
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10 -hold_missed_only
 detailed_placement
 check_placement -verbose

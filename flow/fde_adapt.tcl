@@ -4,9 +4,11 @@
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# Outline: the width fits the top's middle column, the height follows from the area at 52%
+# Outline: the width fits the top's middle column. The height was sized for 52% utilization
+# and is now fixed, since the top's outline and pins stay as they are.
 set core_width 104.976
-set utilization 0.52
+set die_height 137.70
+set sizing_utilization 0.52
 
 # Row keep-out around SRAMs, as in the beam
 set halo_x 1.08

@@ -4,10 +4,11 @@
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# Outline: the width is five feed pitches of the top's M7 straps, the
-# height follows from the area at 52%
+# Outline: the width is five feed pitches of the top's M7 straps. The height was sized for
+# 52% utilization and is now fixed, since the top's outline and pins stay as they are.
 set core_width 54.0
-set utilization 0.52
+set die_height 191.16
+set sizing_utilization 0.52
 
 # Row keep-out around SRAMs: room for the pin escapes on M4 and the hold buffers at the pins
 set halo_x 1.08

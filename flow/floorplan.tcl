@@ -203,10 +203,10 @@ lassign [design_area] cell_area macro_area
 if {[llength $blocks] == 0} {
   # Taps stand at both ends of each row and every 25 um in alternate rows
   set width [snap_up $core_width $site_width]
-  set tap_area [master_area [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]]
-  set tap_area_per_um [expr {(2 + $width / 50.0) * $tap_area / $row_height}]
-  set height [expr {($cell_area + $macro_area) / ($utilization * $width - $tap_area_per_um)}]
-  set height [snap_up $height $row_height]
+  set height [snap_up $die_height $row_height]
+  if {abs($height - $die_height) > 1e-6} {
+    error "partition height $die_height um is not a whole number of rows"
+  }
 
   # Rows stop two rows short of the north and south edges. The M5 pins there reach 0.24 um
   # into the die and every strap under a pin ends short of it, so the two rails nearest the
@@ -249,5 +249,8 @@ lassign [design_area] cell_area macro_area
 puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
   [to_um [$core dx]] [to_um [$core dy]] $cell_area $macro_area \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+if {[info exists sizing_utilization]} {
+  puts [format "floorplan: outline sized for %.0f%% utilization" [expr {100.0 * $sizing_utilization}]]
+}
 
 write_stage

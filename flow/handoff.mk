@@ -9,20 +9,22 @@ HANDOFF_MODES := func shift
 
 HANDOFF_GDS := $(HANDOFF)/gds/fde_top.gds
 HANDOFF_LEF := $(HANDOFF)/lef/fde_top.lef
-HANDOFF_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/lib/fde_top_$(c).lib)
+HANDOFF_LIBS := $(foreach g,$(GRADES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(g)/fde_top_$(c).lib))
 HANDOFF_NETLISTS := $(foreach l,$(LEVELS),$(HANDOFF)/netlist/$(l).v)
 HANDOFF_SPEFS := $(foreach l,$(LEVELS),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(l)_$(c).spef))
-HANDOFF_SDCS := $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(l)_$(m).sdc))
+HANDOFF_SDCS := $(foreach g,$(GRADES),$(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(g)/$(l)_$(m).sdc)))
 HANDOFF_PARTITIONS := $(subst $(VIEWS)/,$(HANDOFF)/partitions/,$(TOP_VIEWS))
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) \
   $(HANDOFF_SDCS) $(HANDOFF_PARTITIONS)
 HANDOFF_MANIFEST := $(HANDOFF)/MANIFEST.txt
 
-# A session of the router on one level's final database: $(call handoff_run,LEVEL,SCRIPT,OUT,LOG,VARIABLES)
-handoff_run = LEVEL=$(1) IN=$(call final_dir,$(1))/final.odb OUT=$(3) SDC=$(BUILD)/$(1)/synth/$(1).sdc \
+# A session of the router on one level's final database, with the constraints of the layout's
+# grade or of GRADE: $(call handoff_run,LEVEL,SCRIPT,OUT,LOG,VARIABLES,GRADE)
+handoff_run = LEVEL=$(1) IN=$(call final_dir,$(1))/final.odb OUT=$(3) \
+  SDC=$(call grade_sdc,$(1),$(if $(6),$(6),$(LAYOUT_GRADE))) \
   BLOCK_VIEWS=$(VIEWS) THREADS=$(PNR_THREADS) $(5) $(call pnr_run,$(2),$(HANDOFF_WORK)/logs/$(4).log) > /dev/null
 
-level_inputs = $(call final_dir,$(1))/final.odb $(BUILD)/$(1)/synth/$(1).sdc flow/common.tcl flow/$(1).tcl \
+level_inputs = $(call final_dir,$(1))/final.odb $(foreach g,$(GRADES),$(call grade_sdc,$(1),$(g))) flow/common.tcl flow/$(1).tcl \
   $(if $(filter fde_top,$(1)),$(TOP_VIEWS))
 
 .PHONY: handoff handoff-check handoff-check-fault handoff-readback
@@ -57,23 +59,33 @@ $(HANDOFF)/spef/$(1)_%.spef: $(call level_inputs,$(1)) flow/handoff_spef.tcl
 	@mkdir -p $$(@D)
 	mv $(HANDOFF_WORK)/$(1)_$$*.spef $$@
 
-$(HANDOFF)/sdc/$(1)_%.sdc: $(call level_inputs,$(1)) $(HANDOFF)/spef/$(1)_slow.spef flow/handoff_sdc.tcl
-	@mkdir -p $(HANDOFF_WORK)/logs
-	$$(call handoff_run,$(1),flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)_$$*.sdc,sdc_$(1)_$$*,\
-	  VIEW_CORNER=slow SIGNOFF_MODE=$$* SPEF=$(HANDOFF)/spef/$(1)_slow.spef)
-	@mkdir -p $$(@D)
-	mv $(HANDOFF_WORK)/$(1)_$$*.sdc $$@
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call handoff_level,$(l))))
 
-# Timing model of the top, one session a corner on that corner's parasitics
-$(HANDOFF)/lib/fde_top_%.lib: $(call level_inputs,fde_top) $(HANDOFF)/spef/fde_top_%.spef flow/handoff_liberty.tcl
+# Constraints of each level at each grade, in each mode
+define handoff_sdc
+$(HANDOFF)/sdc/$(2)/$(1)_%.sdc: $(call level_inputs,$(1)) $(HANDOFF)/spef/$(1)_slow.spef flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_WORK)/logs
-	$(call handoff_run,fde_top,flow/handoff_liberty.tcl,$(HANDOFF_WORK)/fde_top_$*.lib,liberty_$*,\
-	  VIEW_CORNER=$* SPEF=$(HANDOFF)/spef/fde_top_$*.spef)
-	@mkdir -p $(@D)
-	mv $(HANDOFF_WORK)/fde_top_$*.lib $@
+	$$(call handoff_run,$(1),flow/handoff_sdc.tcl,$(HANDOFF_WORK)/$(1)_$$*_$(2).sdc,sdc_$(1)_$$*_$(2),\
+	  VIEW_CORNER=slow SIGNOFF_MODE=$$* SPEF=$(HANDOFF)/spef/$(1)_slow.spef,$(2))
+	@mkdir -p $$(@D)
+	mv $(HANDOFF_WORK)/$(1)_$$*_$(2).sdc $$@
+endef
+
+$(foreach l,$(LEVELS),$(foreach g,$(GRADES),$(eval $(call handoff_sdc,$(l),$(g)))))
+
+# Timing model of the top at each grade, one session a corner on that corner's parasitics
+define handoff_liberty
+$(HANDOFF)/lib/$(1)/fde_top_%.lib: $(call level_inputs,fde_top) $(HANDOFF)/spef/fde_top_%.spef flow/handoff_liberty.tcl
+	@mkdir -p $(HANDOFF_WORK)/logs
+	$$(call handoff_run,fde_top,flow/handoff_liberty.tcl,$(HANDOFF_WORK)/fde_top_$$*_$(1).lib,liberty_$$*_$(1),\
+	  VIEW_CORNER=$$* SPEF=$(HANDOFF)/spef/fde_top_$$*.spef,$(1))
+	@mkdir -p $$(@D)
+	mv $(HANDOFF_WORK)/fde_top_$$*_$(1).lib $$@
+endef
+
+$(foreach g,$(GRADES),$(eval $(call handoff_liberty,$(g))))
 
 # Every file with its digest, and the commit it was built from
 $(HANDOFF_MANIFEST): $(HANDOFF_FILES) FORCE
@@ -83,17 +95,21 @@ $(HANDOFF_MANIFEST): $(HANDOFF_FILES) FORCE
 	@mv $@.new $@
 	@echo "$@: $$(grep -c -v '^#' $@) files, $$(sed -n 2p $@ | cut -c3-)"
 
-# LEF against the final DEF, the Liberty of each corner and the LEF's signal pins against the
-# final netlist, and every copy against its original: $(call handoff_match,LEF,TYPICAL_LIB,OPTIONS)
+# LEF against the final DEF, the Liberty of each corner at a grade and the LEF's signal pins
+# against the final netlist, and every copy against its original:
+# $(call handoff_match,LEF,TYPICAL_LIB,OPTIONS,GRADE)
 handoff_match = python3 checks/views_match.py --lef $(1) --def $(call final_dir,fde_top)/final.def \
-  --netlist $(HANDOFF)/netlist/fde_top.v --lib slow=$(HANDOFF)/lib/fde_top_slow.lib --lib typical=$(2) \
-  --lib fast=$(HANDOFF)/lib/fde_top_fast.lib $(3)
+  --netlist $(HANDOFF)/netlist/fde_top.v --lib slow=$(HANDOFF)/lib/$(4)/fde_top_slow.lib --lib typical=$(2) \
+  --lib fast=$(HANDOFF)/lib/$(4)/fde_top_fast.lib $(3)
 handoff_copies = --same $(HANDOFF_GDS)=$(call final_dir,fde_top)/final.gds \
   $(foreach l,$(LEVELS),--same $(HANDOFF)/netlist/$(l).v=$(call final_dir,$(l))/final.v) \
   $(foreach f,$(TOP_VIEWS),--same $(subst $(VIEWS)/,$(HANDOFF)/partitions/,$(f))=$(f))
 
 handoff-check: $(HANDOFF_FILES) $(call final_dir,fde_top)/final.odb
-	@$(call handoff_match,$(HANDOFF_LEF),$(HANDOFF)/lib/fde_top_typical.lib,$(handoff_copies))
+	@status=0; \
+	$(foreach g,$(GRADES),echo "== grade $(g)"; \
+	  $(call handoff_match,$(HANDOFF_LEF),$(HANDOFF)/lib/$(g)/fde_top_typical.lib,$(handoff_copies),$(g)) || status=1;) \
+	exit $$status
 
 # The check must fail on a LEF with one pin moved by 144 nm, on a Liberty with one pin's
 # direction flipped, and on a missing Liberty
@@ -103,16 +119,16 @@ handoff-check-fault: $(HANDOFF_FILES) $(call final_dir,fde_top)/final.odb
 	@mkdir -p $(HANDOFF_FAULTS)
 	@awk '/^  PIN / && !pin { pin = $$2 } pin && !moved && $$1 == "RECT" { $$2 += 0.144; $$4 += 0.144; moved = 1 } \
 	  { print }' $(HANDOFF_LEF) > $(HANDOFF_FAULTS)/moved.lef
-	@sed '0,/direction : input;/s//direction : output;/' $(HANDOFF)/lib/fde_top_typical.lib > $(HANDOFF_FAULTS)/flipped.lib
+	@sed '0,/direction : input;/s//direction : output;/' $(HANDOFF)/lib/$(LAYOUT_GRADE)/fde_top_typical.lib > $(HANDOFF_FAULTS)/flipped.lib
 	@status=0; \
 	for fault in moved flipped missing; do \
-	  lef=$(HANDOFF_LEF); typical=$(HANDOFF)/lib/fde_top_typical.lib; \
+	  lef=$(HANDOFF_LEF); typical=$(HANDOFF)/lib/$(LAYOUT_GRADE)/fde_top_typical.lib; \
 	  case $$fault in \
 	    moved) lef=$(HANDOFF_FAULTS)/moved.lef ;; \
 	    flipped) typical=$(HANDOFF_FAULTS)/flipped.lib ;; \
 	    missing) typical=$(HANDOFF_FAULTS)/missing.lib ;; \
 	  esac; \
-	  if $(call handoff_match,$$lef,$$typical,) > $(HANDOFF_FAULTS)/$$fault.log; then \
+	  if $(call handoff_match,$$lef,$$typical,,$(LAYOUT_GRADE)) > $(HANDOFF_FAULTS)/$$fault.log; then \
 	    echo "FAIL fault $$fault: the check passed"; status=1; \
 	  else \
 	    echo "fault $$fault caught: $$(grep -m1 '^FAIL' $(HANDOFF_FAULTS)/$$fault.log)"; \
@@ -120,13 +136,20 @@ handoff-check-fault: $(HANDOFF_FILES) $(call final_dir,fde_top)/final.odb
 	done; \
 	exit $$status
 
-# The top's LEF and each corner's Liberty read alone, with a wrapper that instantiates the top
+# The top's LEF and each corner's Liberty of each grade read alone, with a wrapper that
+# instantiates the top
+grade_period_1g0 := 1000
+grade_period_1g1 := 909
+
 handoff-readback: $(HANDOFF_LEF) $(HANDOFF_LIBS)
 	@mkdir -p $(HANDOFF_WORK)/readback
-	@for corner in $(HANDOFF_CORNERS); do \
-	  LEF=$(HANDOFF_LEF) LIB=$(HANDOFF)/lib/fde_top_$$corner.lib VIEW_CORNER=$$corner \
-	    WRAPPER=$(HANDOFF_WORK)/readback/fde_wrapper_$$corner.v \
-	    $(call pnr_run,checks/read_views.tcl,$(HANDOFF_WORK)/readback/$$corner.log) > /dev/null \
-	    || { tail -3 $(HANDOFF_WORK)/readback/$$corner.log; exit 1; }; \
-	  grep '^read-back' $(HANDOFF_WORK)/readback/$$corner.log; \
+	@for grade in $(GRADES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    period=$$( [ $$grade = 1g0 ] && echo $(grade_period_1g0) || echo $(grade_period_1g1) ); \
+	    LEF=$(HANDOFF_LEF) LIB=$(HANDOFF)/lib/$$grade/fde_top_$$corner.lib VIEW_CORNER=$$corner CLK_PERIOD=$$period \
+	      WRAPPER=$(HANDOFF_WORK)/readback/fde_wrapper_$${grade}_$$corner.v \
+	      $(call pnr_run,checks/read_views.tcl,$(HANDOFF_WORK)/readback/$${grade}_$$corner.log) > /dev/null \
+	      || { tail -3 $(HANDOFF_WORK)/readback/$${grade}_$$corner.log; exit 1; }; \
+	    echo "$$grade $$(grep '^read-back' $(HANDOFF_WORK)/readback/$${grade}_$$corner.log)"; \
+	  done; \
 	done

@@ -20,7 +20,7 @@ read_constraints
 
 # Setup and hold on the global routes; moved and new cells are routed again at the end
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 12 -hold_missed_only
 detailed_placement
 global_route -end_incremental
@@ -56,7 +56,7 @@ if {[llength $blocks] > 0} {
 
 # Setup and hold once more on extracted wires, each round routed again. The port registers'
 # hold buffers can leave setup a ps or two short, since their sizes come in coarse steps.
-repair_routed_timing -setup_margin 2 -hold_margin 5 -hold_args -hold_missed_only \
+repair_routed_timing -setup_margin 10 -hold_margin 5 -hold_args -hold_missed_only \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -route_args [list -output_drc $report_dir/$stage.drc.rpt]
 
@@ -67,7 +67,7 @@ repair_routed_timing -setup_margin 2 -hold_margin 5 -hold_args -hold_missed_only
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 read_constraints
 global_route -start_incremental
-repair_timing -setup -setup_margin 2
+repair_timing -setup -setup_margin 10
 set short_ends {}
 foreach scene [get_scenes] {
   foreach path [find_timing_paths -scenes $scene -path_delay min -slack_max 0 -group_path_count 20] {

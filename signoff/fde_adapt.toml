@@ -10,13 +10,13 @@ gds = "build/fde_adapt/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fde_adapt.sdc"]
+sdc = ["constraints/grade_1g0.sdc", "constraints/fde_adapt.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fde_adapt.sdc"]
+sdc = ["constraints/grade_1g0.sdc", "constraints/fde_adapt.sdc"]
 
-# Port budgets, derived in the specification's section on budgets
+# Port budgets of the 1.0 GHz grade, derived in the specification's section on budgets
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]

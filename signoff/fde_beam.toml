@@ -10,13 +10,13 @@ gds = "build/fde_beam/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fde_beam.sdc"]
+sdc = ["constraints/grade_1g0.sdc", "constraints/fde_beam.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fde_beam.sdc"]
+sdc = ["constraints/grade_1g0.sdc", "constraints/fde_beam.sdc"]
 
-# Port budgets, derived in the specification's section on budgets
+# Port budgets of the 1.0 GHz grade, derived in the specification's section on budgets
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]

@@ -1,7 +1,13 @@
-# Sign-off of the top, with the partitions as hardened blocks
+# Sign-off of the top, with the partitions as hardened blocks, speed grade 1.0 GHz
 include = "signoff/fde_top.limits.toml"
 design = "design.json"
 patience = 3
+
+# The 1.1 top's ports, pins, pin order and outline (flow/outline_def.py wrote the start from
+# release 1.1's routed top)
+[frozen]
+start = "signoff/fde_top-1.1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [files]
 synth = "build/fde_top/synth/fde_top.v"
@@ -10,11 +16,11 @@ gds = "build/fde_top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fde_top.sdc"]
+sdc = ["constraints/grade_1g0.sdc", "constraints/fde_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fde_top.sdc"]
+sdc = ["constraints/grade_1g0.sdc", "constraints/fde_top.sdc"]
 
 # Ports that the specification gives no limit
 [[timing.port]]

@@ -1,22 +1,26 @@
-# Sign-off of release 1.1's top: release 1.0.1's routed top with the error-energy readout
-# added by a functional ECO, with the same limits and the start frozen
-include = ["signoff/fde_top.limits.toml", "signoff/fde_top-eco.frozen.toml"]
-name = "fde_top-eco"
-design = "build/fde_top-eco/design.json"
+# Sign-off of the top, with the partitions as hardened blocks, speed grade 1.1 GHz (the same layouts as the 1.0 GHz grade's)
+include = "signoff/fde_top_1g1.limits.toml"
+design = "design.json"
 patience = 3
 
+# The 1.1 top's ports, pins, pin order and outline (flow/outline_def.py wrote the start from
+# release 1.1's routed top)
+[frozen]
+start = "signoff/fde_top-1.1.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [files]
-synth = "build/fde_top-eco/synth/fde_top.v"
-def = "build/fde_top-eco/final.def"
-gds = "build/fde_top-eco/final.gds"
+synth = "build/fde_top/synth/fde_top.v"
+def = "build/fde_top/final.def"
+gds = "build/fde_top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fde_top.sdc"]
+sdc = ["constraints/grade_1g1.sdc", "constraints/fde_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fde_top.sdc"]
+sdc = ["constraints/grade_1g1.sdc", "constraints/fde_top.sdc"]
 
 # Ports that the specification gives no limit
 [[timing.port]]
@@ -88,17 +92,19 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# Hardened partitions, with the views of their own layouts
+# Hardened partitions, with the views of their own layouts and their sign-off at this grade
 [[macro]]
 name = "fde_beam"
 lef = "build/views/fde_beam/fde_beam.lef"
 gds = "build/fde_beam/final.gds"
+report = "build/signoff/fde_beam_1g1/report.json"
 lib = { slow = "build/views/fde_beam/fde_beam.lib", typical = "build/views/fde_beam/fde_beam_typical.lib", fast = "build/views/fde_beam/fde_beam_fast.lib" }
 
 [[macro]]
 name = "fde_adapt"
 lef = "build/views/fde_adapt/fde_adapt.lef"
 gds = "build/fde_adapt/final.gds"
+report = "build/signoff/fde_adapt_1g1/report.json"
 lib = { slow = "build/views/fde_adapt/fde_adapt.lib", typical = "build/views/fde_adapt/fde_adapt_typical.lib", fast = "build/views/fde_adapt/fde_adapt_fast.lib" }
 
 # Scan is added after the floorplan

@@ -1,0 +1,62 @@
+# Sign-off of the adaptation partition, speed grade 1.1 GHz (the same layout as the 1.0 GHz grade's)
+# Feed points of the drop analysis: the via sites where the top lands its M7 pairs
+include = ["signoff/fde_adapt_1g1.limits.toml", "signoff/fde_adapt.feeds.toml"]
+design = "designs/fde_adapt.json"
+
+[files]
+synth = "build/fde_adapt/synth/fde_adapt.v"
+def = "build/fde_adapt/final.def"
+gds = "build/fde_adapt/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_1g1.sdc", "constraints/fde_adapt.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_1g1.sdc", "constraints/fde_adapt.sdc"]
+
+# Port budgets of the 1.1 GHz grade, derived in the specification's section on budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.659]
+output_ns = [0.0, 0.659]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Kit SRAMs, with the project's models
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Scan is added after the floorplan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
