@@ -325,7 +325,9 @@ Release 1.1: error energy readout
 The readout of release 1.1 changes the top after its layout was frozen, so
 its cases were worked through the same way before the change was laid out:
 the register read path, the north channel and the clock of the new flops, and
-the cases that software sees.
+the cases that software sees. These rows were numbered DR-30 to DR-33 in
+release 1.1, and became DR-35 to DR-38 when the speed grade's review took
+DR-30 to DR-34.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +338,7 @@ the cases that software sees.
      - Severity
      - Fix or reason
      - Covered by
-   * - DR-30
+   * - DR-35
      - Read through the register file's mux, the four energy registers add
        128 bits to the read path, whose gates sit where the channel above
        ``u_adapt`` is already half full (x = 120 to 165 um). Placed there by
@@ -351,7 +353,7 @@ the cases that software sees.
        read only them in the empty east end of the channel, so one word and
        the accumulator's value rise in the east column.
      - ECO stage routed without a fault; sign-off ``routing`` and ``drc``
-   * - DR-31
+   * - DR-36
      - New flops hung in groups of 16 on buffers beside the nearest leaf of
        the sample clock reached 501 ps at SS, a skew of 165 ps against the
        specification's 100 ps.
@@ -359,7 +361,7 @@ the cases that software sees.
      - A tree for each fence's flops, rooted two levels above the nearest
        start flop, so that the new flops arrive with their neighbours.
      - ``make flat-timing`` (skew and insertion)
-   * - DR-32
+   * - DR-37
      - ``err_run`` carries the beam's enable, so a load on it would never
        measure a disabled beam, and a window made not valid mid-way would
        still have loaded if judged at its first sample.
@@ -367,13 +369,90 @@ the cases that software sees.
      - The error stream carries the window's validity without the enable
        (``err_ok``), judged at the last sample, as ``SKIP`` is.
      - bench run ``energy``
-   * - DR-33
+   * - DR-38
      - A read that meets the load in the same cycle could return either
        window's value.
      - low
      - The register loads at the end of *W* + 769; a read served in that
        cycle returns the previous value, stated in the interface document.
      - bench run ``energy`` (reads in the load cycle and the next)
+
+Release 2.0: speed grade 1.1 GHz
+--------------------------------
+
+The plan for the 1.1 GHz grade was reviewed the same way before any change:
+where the time must come from, what an added register would move, and what
+the testbench cannot see at the new clock ratio.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-30
+     - The plan took the time from the partitions' port budgets, but every
+       flat path across a partition boundary had more than 280 ps at 1.0 ns.
+       The flat worst (+25.9 ps) lies inside a partition and becomes about
+       -65 ps at 0.909 ns, and the top's squarer (``u_err_energy.operand`` to
+       ``square``, +69.7 ps alone) about -21 ps. Splitting the budgets again
+       recovers nothing.
+     - high
+     - The work list is every flat endpoint under +91 ps at 1.0 ns plus a
+       crosstalk margin of 10 ps (``runs/timing-1g1-start.rst``). Means in
+       order: SLVT, sizing, restructuring, retiming, useful skew. The budget
+       split follows the period and stays bookkeeping.
+     - timing of release 1.1's layouts at 0.909 ns, flat and by class; each
+       level placed at 0.909 ns; ``make flat-timing`` at both grades
+   * - DR-31
+     - A register added in the transform engine moves ``BEAM_OUT_LOCAL``, so
+       the first output, the capture windows and the error pairing move. The
+       locked vectors fix the first output and the energy load cycle, and the
+       router's delay matching would change.
+     - high
+     - The port timing of release 1.1 holds cycle for cycle. A register is
+       added only where the schedule absorbs it and no port-visible cycle
+       moves.
+     - the locked testbench, every run, on the RTL and in sign-off's bench
+       and gatesim at both grades
+   * - DR-32
+     - The plan counted 176 spare cycles in an update, but the built update
+       ends by cycle 1,430 of 1,536 (106 spare), and each register in the
+       shared engine costs 12 of them. A fourth multiplier stage lands the
+       second product of the last forward stage on the next butterfly's
+       first.
+     - medium
+     - Budgets are counted against 64 spare cycles a block (beam) and 106 an
+       update (adaptation), each engine register in both partitions.
+       Multiplier stages come in pairs or with a holding stage.
+     - workload figures ``block_cycles`` and ``update_blocks``; the
+       specification's Speed grades section
+   * - DR-33
+     - The outline is full (334.8 x 209.52 um), and the floorplan script
+       derived a partition's height from its area at 52%, so a register stage
+       over the multipliers' products would either break the outline or raise
+       utilization.
+     - medium
+     - Partition outlines are fixed at release 1.1's. Footprint-neutral means
+       first, and utilization is reported against the 52% that sized the
+       outlines.
+     - sign-off ``frozen`` (ports, pins, pin order, outline) against the 1.1
+       top; ``make check-floorplan`` on each placed level
+   * - DR-34
+     - The locked testbench runs ``hclk`` at twice the ``clk`` period with a
+       fixed phase, so neither grade's real ratio (0.909 or 1.0 ns against
+       2.0 ns, with a drifting phase) is simulated, and the top's constraints
+       bounded the crossings and resets at a literal 1,000 ps.
+     - medium
+     - A unit test of the crossing and the AHB-Lite slave at both ratios with
+       a drifting phase and a reset in each cycle of a transfer; the fixed
+       ratio of the top-level testbench is listed as a weakness; each grade's
+       constraints write their own bounds.
+     - ``make crossing`` and ``make crossing-faults``; ``signoff run --early``
+       and the whole run's exceptions check at both grades
 
 State of the covering tests and runs
 ------------------------------------
@@ -462,12 +541,12 @@ State of the covering tests and runs
      - pass: ``die_area_um2`` (70,147 um2) and ``outline_aspect`` (1.598,
        from ``die_width_um`` / ``die_height_um``) in sign-off, and the
        floorplan check's outline rule
-   * - DR-30
+   * - DR-35
      - ECO stage; sign-off ``routing`` and ``drc`` of the 1.1 top
      - pass: routed without a fault; sign-off ``routing`` and ``drc`` pass
-   * - DR-31
+   * - DR-36
      - ``make flat-timing``
      - pass: skew 38.9 ps at SS and 41.8 ps at FF, insertion 382.5 ps
-   * - DR-32, DR-33
+   * - DR-37, DR-38
      - bench run ``energy``
      - pass, every read bit-exact to the model

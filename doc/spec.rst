@@ -2,12 +2,14 @@ Kadina-FDE specification
 ========================
 
 Kadina-FDE is the four-beam frequency-domain pre-equalizer of a satellite
-gateway modulator. It filters four 16-bit I/Q streams at 250 MS/s by
-overlap-save with per-bin complex weights, and adapts those weights by
-constrained frequency-domain block LMS from a loop-back capture of the
-transmit chain. It runs on one 1.0 GHz sample clock (``clk``), with an
-AHB-Lite register port on a 500 MHz fabric clock (``hclk``). The chip carries
-four of these blocks for 16 beams.
+gateway modulator. It filters four 16-bit I/Q streams at a quarter of the
+sample clock by overlap-save with per-bin complex weights, and adapts those
+weights by constrained frequency-domain block LMS from a loop-back capture of
+the transmit chain. It runs on one sample clock (``clk``), with an AHB-Lite
+register port on a 500 MHz fabric clock (``hclk``). The sample clock is
+1.0 GHz (250 MS/s a beam), or 1.1 GHz (275 MS/s) in the faster speed grade,
+with the same function cycle for cycle and the same layouts (see Speed
+grades). The chip carries four of these blocks for 16 beams.
 
 The block is built as four hardened beam partitions (``fde_beam``, instances
 ``u_beam0`` to ``u_beam3``), one adaptation partition (``fde_adapt``,
@@ -496,7 +498,7 @@ Clocks, resets and modes
      - Domain
    * - sample clock
      - ``clk``
-     - 1.0 ns
+     - 1.0 ns, or 0.909 ns in the 1.1 GHz grade
      - datapath of every partition and the top
    * - fabric clock
      - ``hclk``
@@ -517,7 +519,8 @@ from the top.
 
 Minimum reset lengths: ``rst_n`` low for 40 ns (covers the fabric-side
 synchronizers and the request returning low into ``clk``), ``hresetn`` low
-for 20 ns.
+for 20 ns. They hold at both speed grades, since ``hclk`` does not change
+and the part of ``rst_n`` that waits for ``clk`` only gets shorter at 0.909 ns.
 
 Register crossings. Every register but ``ID`` lives in the sample domain.
 An AHB access to one crosses from ``hclk`` to ``clk`` by a four-phase request
@@ -531,6 +534,151 @@ slave answers ERROR at once while the sample domain is in reset or
 initializing. Each side of the handshake returns to idle on its own reset.
 The fabric side also returns to idle on the synchronized ``rst_n``, and an
 access that is pending then ends with an ERROR response and has no effect.
+
+Speed grades
+------------
+
+Release 2.0 adds a 1.1 GHz speed grade to the 1.0 GHz of the earlier releases. Both grades
+run the function of release 1.1 cycle for cycle, from one set of layouts that is signed off
+at both. The block is a drop-in for the chip at either grade: the outline, the pins and their
+order are the same, and every port behaves in the same cycle of ``clk``. Only the length of
+that cycle changes. Kadina-FDE interface (Timing at each speed grade) gives the figures that
+the chip sees in nanoseconds at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - ``clk`` period in ``func``
+     - 1.0 ns
+     - 0.909 ns
+   * - beam sample rate, one sample every four cycles
+     - 250 MS/s
+     - 275 MS/s
+   * - ``hclk`` period, asynchronous to ``clk``
+     - 2.0 ns
+     - 2.0 ns
+   * - both clocks in ``shift``
+     - 10 ns
+     - 10 ns
+   * - setup uncertainty on ``clk`` and on ``hclk``
+     - 30 ps, 60 ps
+     - 30 ps, 60 ps
+   * - hold uncertainty
+     - 10 ps
+     - 10 ps
+   * - corners
+     - setup at SS with 5% OCV, hold at SS and FF
+     - setup at SS with 5% OCV, hold at SS and FF
+   * - stream ports: delay outside the block, share left to the block
+     - 350 ps, 650 ps
+     - 350 ps, 559 ps
+   * - loop-back ports: outside, block
+     - 500 ps, 500 ps
+     - 500 ps, 409 ps
+   * - AHB-Lite ports against ``hclk``: outside, block
+     - 900 ps, 1,100 ps
+     - 900 ps, 1,100 ps
+   * - functional partition ports: the partition's share, the top's share
+     - 250 ps, 750 ps
+     - 250 ps, 659 ps
+   * - maximum delay of the ``clk``/``hclk`` crossings and of the assertion of ``rst_n`` and
+       ``hresetn``
+     - 1,000 ps
+     - 909 ps
+   * - skew of ``clk`` over every flop and SRAM clock pin of both levels, insertion delay
+     - 100 ps, 595 ps
+     - 100 ps, 595 ps
+   * - SLVT cells, hold buffers
+     - at most 25% of cells, under 10% of cell area
+     - at most 25% of cells, under 10% of cell area
+   * - plain channels, outline
+     - at most 12 um, at most 72,000 um2 at an aspect of 1.59 to 1.61
+     - at most 12 um, at most 72,000 um2 at an aspect of 1.59 to 1.61
+   * - static IR drop a rail (partition share, top share)
+     - 2.5% (0.75%, 1.75%)
+     - 2.5% (0.75%, 1.75%)
+   * - SRAM power estimate of the requirements (64x28)
+     - 1.5 mW (0.8 mW)
+     - 1.65 mW (0.88 mW)
+   * - block, output interval, latency from ``bin`` to ``bout`` pins
+     - 768 cycles, 4 cycles, 1,558 to 1,561 cycles (at most 1,600)
+     - 768 cycles, 4 cycles, 1,558 to 1,561 cycles (at most 1,600)
+   * - weight update of each beam
+     - every 8 blocks (6,144 cycles)
+     - every 8 blocks (6,144 cycles)
+
+The delays outside the block stay the same in picoseconds, so the block keeps 91 ps less of
+each stream and loop-back cycle at 1.1 GHz. The SRAM power estimate scales with the clock. As
+at 1.0 GHz, no SRAM power is added on top of the Liberty's, whose figure is the higher one
+(Design review, DR-10).
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition keeps 250 ps of every functional port's cycle at both grades, and the top takes
+the rest: 750 ps at 1.0 GHz and 659 ps at 1.1 GHz. The partition's share is made of cell
+delays, setup and uncertainty, and none of these shrink with the period (see Port budgets), so
+the 91 ps come out of the top's share. One budget serves all four beam instances, since they
+are one layout, and the adaptation partition has the same budget. The scan ports keep their
+shift budgets of 4 ns, which do not depend on the grade.
+
+Spare cycles
+~~~~~~~~~~~~
+
+Because no port may move by a cycle, a path that misses 0.909 ns can get an extra register
+only where the schedules absorb it. In the shared transform engine each added register costs
+one drain cycle in every stage (a stage then takes 73 cycles at full rate and 137 at half
+rate), and both partitions run their stages back to back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Schedule
+     - Stages
+     - Spare cycles
+     - Cost of one engine register
+   * - beam, one block period of 768 cycles
+     - 8: the last inverse stage of the previous block, four forward, three inverse
+     - 64 (local cycles 704 to 767)
+     - 8
+   * - adaptation, one update in the 1,536 cycles between two capture windows
+     - 12: four on the error, four on the gradient, four on the taps
+     - 106 (an update ends at most 1,430 cycles after ``err_last`` reaches the partition,
+       ``UPDATE_END_MAX``)
+     - 12
+
+So at most eight engine registers fit either schedule. Two more rules apply:
+
+- A register in the multiplier moves the second product of a half-rate butterfly out of the
+  multiplier's free cycle and onto the first product of the next butterfly. Multiplier
+  registers are therefore added in pairs, or with a holding register that restores the free
+  cycle.
+- No cycle seen at the ports may move: the latency, the capture windows, the cycle that loads
+  ``ERR_ENERGY`` (*W* + 769) and the block in which a weight set lands in the beam. The
+  testbench checks each of them.
+
+In the RTL the output streamer's first read follows the engine. ``BEAM_OUT_LOCAL`` is
+``XFORM_OUT_LATENCY`` + 7 (``fde_beam_out`` checks this at elaboration), and
+``TOP_OUT_FIRST``, ``TOP_WINDOW_FIRST`` and ``LATENCY_CYCLES`` follow from it. A register that
+lengthens ``XFORM_OUT_LATENCY`` would therefore move the latency and the windows, unless the
+beam starts its last inverse stage as many cycles before the block strobe, in its spare cycles,
+so that the results reach the output memory in the same local cycles as now. The weight send
+is also timed from ``XFORM_OUT_LATENCY`` and from the beam's busy window, so the block in which
+each weight set lands must be checked again.
+
+Constraints
+~~~~~~~~~~~
+
+Three figures follow the grade, and each grade's constraints file sets them: the period of
+``clk`` in ``func``, the crossing bound and the top's share of a partition port.
+``constraints/grade_1g0.sdc`` carries the 1.0 GHz grade and ``constraints/grade_1g1.sdc`` the
+1.1 GHz grade. The levels' own constraints (``constraints/fde_beam.sdc``, ``fde_adapt.sdc`` and
+``fde_top.sdc``) hold everything else, the same at both grades, and stop with an error unless a
+grade's file was read first. Every level is laid out once, against the 1.1 GHz constraints,
+and sign-off runs that layout at each grade with a configuration of its own.
 
 Scan
 ----
@@ -546,6 +694,7 @@ Timing
 ------
 
 All times here are in cycles of ``clk`` and count from the frame timer.
+They are the same at both speed grades.
 Frame cycle *f* (0 to 767) of global block *g* is the cycle in which the
 frame timer holds *f*, and *f* = 0 of *g* = 0 is the cycle after the top has
 seen every partition's ``sts_init_done``. That is two cycles after the last of
@@ -692,15 +841,21 @@ the beam's ``sp_data`` register at *A* + 4, in the top's return register
 partition's input register at *A* + 6 (``SP_ROUND_TRIP``). ``cfg_step`` and the
 ``ch_`` write come straight from the register file.
 
-Register access. The AHB slave checks size, alignment, the address map and
-the access rights in ``hclk``, and answers ``ID`` itself. A sample-domain
-access then holds ``ahb_hreadyout`` low for six ``hclk`` cycles when the
-crossing is free, and its write takes effect before the acknowledge is
-raised. An access counts as pending at a sample-domain reset if it has not
-completed by the third rising edge of ``hclk`` after ``rst_n`` falls, the
-first that sees the synchronized ``rst_n`` low. The AHB slave takes its first
-address phase on the third rising edge of ``hclk`` after ``hresetn`` rises,
-and answers one that comes earlier with ERROR.
+Register access. The AHB slave checks size, alignment, the address map and the
+access rights in ``hclk``, and answers ``ID`` itself. A sample-domain access
+then holds ``ahb_hreadyout`` low for six ``hclk`` cycles when the crossing is
+free, and its write takes effect before the acknowledge is raised. The
+acknowledge rises three ``clk`` cycles after the first ``clk`` edge that sees
+the request, at most 4.0 ns after the request at 1.0 GHz and 3.6 ns at
+1.1 GHz, and ``hclk`` samples it at its second edge after the request, 4 ns
+after it. At 1.0 GHz the acknowledge can therefore meet that edge when the
+edges of the two clocks nearly coincide, and the access then takes seven
+cycles. At 1.1 GHz it always takes six. An access counts as pending at a
+sample-domain reset if it has not completed by the third rising edge of
+``hclk`` after ``rst_n`` falls, the first that sees the synchronized ``rst_n``
+low. The AHB slave takes its first address phase on the third rising edge of
+``hclk`` after ``hresetn`` rises, and answers one that comes earlier with
+ERROR.
 
 Resets. The partitions and the top leave the sample-domain reset together.
 Their reset inputs rise at the third rising edge of ``clk`` after ``rst_n``
@@ -755,7 +910,7 @@ at the slow corner with 5% derate:
    * - sum
      - 130
      - 165
-   * - partition's share of the 1,000 ps cycle
+   * - partition's share of the cycle
      - 250
      - 250
    * - left for the port register's offset from the mean and its wire
@@ -763,7 +918,9 @@ at the slow corner with 5% derate:
      - 85
 
 So the top gets 750 ps of an input's cycle and 750 ps of an output's, for
-every functional port of ``fde_beam`` and ``fde_adapt``. The minimum delay is
+every functional port of ``fde_beam`` and ``fde_adapt``. None of the delays in
+the table gets shorter with the period, so at 0.909 ns the partition keeps the
+same 250 ps and the top gets 659 ps. The minimum delay is
 0 in both directions: an input may change right at the mean arrival, and an
 output must not change before it. Where a port register is clocked later than
 the mean, hold buffers go on the side that is late.
@@ -776,9 +933,10 @@ raised to 250 ps.
 
 On the top's side, a top register that feeds a partition input has 750 ps
 less its own clock-to-output (about 100 ps), so about 650 ps of wire and
-repeaters. A partition output that feeds a top register leaves 750 ps less
-that register's setup and uncertainty. A net that ran from one partition
-straight into another would have about 550 ps, but every such exchange passes
+repeaters, and about 559 ps at 0.909 ns. A partition output that feeds a top
+register leaves 750 ps (659 ps) less that register's setup and uncertainty. A
+net that ran from one partition straight into another would have the cycle
+less both partitions' shares, 500 ps (409 ps), but every such exchange passes
 a register in the top's north channel (the ``wt_`` and ``sp_`` pipes).
 
 While scan shifts at 100 MHz, each partition's scan ports and ``scan_en``
@@ -791,8 +949,8 @@ pins on the south edge above their own port registers in the south strip,
 and adaptation pins on the north edge below the north channel. One budget
 therefore holds in all four places. The outer beams, ``u_beam0`` and
 ``u_beam3``, have the longest routes to the adaptation partition, and the
-top's 650 ps must cover those. The inner two see shorter routes, which only
-matter for hold.
+top's 650 ps (559 ps at 0.909 ns) must cover those. The inner two see shorter
+routes, which only matter for hold.
 
 .. list-table::
    :header-rows: 1
@@ -804,13 +962,13 @@ matter for hold.
      - Mode
    * - ``fde_beam``, ``fde_adapt``
      - all but the scan ports
-     - 750 / 0
-     - 750 / 0
+     - 750 / 0, 659 / 0 at 0.909 ns
+     - 750 / 0, 659 / 0 at 0.909 ns
      - func, shift
    * - ``fde_beam``, ``fde_adapt``
      - ``scan_in``, ``scan_out``
-     - 750 / 0
-     - 750 / 0
+     - 750 / 0, 659 / 0 at 0.909 ns
+     - 750 / 0, 659 / 0 at 0.909 ns
      - func
    * - ``fde_beam``, ``fde_adapt``
      - ``scan_en``, ``scan_in``, ``scan_out``
@@ -832,7 +990,7 @@ The top's functional port budgets are the specification's (350 ps on the
 stream ports, 500 ps on the loop-back and 900 ps on AHB-Lite), and hold in
 shift mode as well. In functional mode the top's scan outputs carry only the
 last flop of each chain, and 300 ps leaves the route from a partition's scan
-pin to the north edge 450 ps.
+pin to the north edge 450 ps (359 ps at 0.909 ns).
 
 Floorplan
 ---------
@@ -1095,12 +1253,16 @@ the via sites, the routed partitions measure 0.488% (beam) and 0.460% (adaptatio
 on their worse rail, and the top 0.421% (``runs/release-1.0.rst``). The denser M6 grid
 lowered the drop at the banks as well, so the estimate above is pessimistic.
 
+These figures are for 1.0 GHz. Switching power grows with the clock, so at 1.1 GHz each
+drop above is up to a tenth higher. The estimate for the second grid then comes to about
+0.69%, still inside the 0.75% share.
+
 The top is fed over its M9 supply pins. This is the block-level assumption: the chip's grid
 above delivers the supply to every M9 strap, and its own drop belongs to the chip's budget,
 not to this block's. A bump array feeding the kit's M8 and M9 alone would hold the top's
 1.75% share only near a 40 um micro-bump pitch for each net (about 1.4% to 2.4% with the M7
 segment, the M6-M7 vias and the M8 run at a bank column), and not at a flip-chip C4 pitch of
-150 um, where spreading alone reaches about 15% at the block's 242.6 mW. The integration
+150 um, where spreading alone reaches about 15% at the block's 242.6 mW at 1.0 GHz. The integration
 notes state this as a requirement on the chip's grid.
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um,
