@@ -3,6 +3,11 @@
 include = ["signoff/fde_adapt_1g1.limits.toml", "signoff/fde_adapt.feeds.toml"]
 design = "designs/fde_adapt.json"
 
+# Power of the workload run at this grade's sample clock. The testbench runs hclk at twice
+# the clk period, 1.818 ns here, so the fabric clock's share is a little high.
+[power]
+workload = "test=workload +period_ns=0.909"
+
 [files]
 synth = "build/fde_adapt/synth/fde_adapt.v"
 def = "build/fde_adapt/final.def"

@@ -3,6 +3,11 @@
 include = ["signoff/fde_beam_1g1.limits.toml", "signoff/fde_beam.feeds.toml"]
 design = "designs/fde_beam.json"
 
+# Power of the workload run at this grade's sample clock. The testbench runs hclk at twice
+# the clk period, 1.818 ns here, so the fabric clock's share is a little high.
+[power]
+workload = "test=workload +period_ns=0.909"
+
 [files]
 synth = "build/fde_beam/synth/fde_beam.v"
 def = "build/fde_beam/final.def"

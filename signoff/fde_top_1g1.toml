@@ -9,6 +9,11 @@ patience = 3
 start = "signoff/fde_top-1.1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# Power of the workload run at this grade's sample clock. The testbench runs hclk at twice
+# the clk period, 1.818 ns here, so the fabric clock's share is a little high.
+[power]
+workload = "test=workload +period_ns=0.909"
+
 [files]
 synth = "build/fde_top/synth/fde_top.v"
 def = "build/fde_top/final.def"
