@@ -81,6 +81,10 @@ if {![info exists ::env(CLK_PERIOD)]} {
 }
 create_clock -name clk -period $::env(CLK_PERIOD) [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
+
+# The two clocks are asynchronous at every grade. At 0.909 ns against 2.0 ns the timer found
+# edges 1 ps apart for a pin that the model times by both, such as rst_n.
+set_clock_groups -asynchronous -group clk -group hclk
 dict for {name clocks} $pin_clocks {
   foreach clock [dict keys $clocks] {
     if {[dict get $directions [regsub {\[[0-9]+\]$} $name ""]] eq "input"} {
