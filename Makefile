@@ -488,7 +488,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen IN=$(1) OUT=$(2) BLOCK_VIEWS=$(VIEWS) \
 
 pictures: $(RELEASE_LAYOUTS)
 	for level in $(LEVELS); do \
-	  $(call PICTURE,$(RELEASE)/$$level/final.def,$(RELEASE)/$$level/final.png,$(RELEASE)/$$level/logs/picture.log) || exit 1; \
+	  $(call PICTURE,$(BUILD)/$$level/final.def,$(BUILD)/$$level/final.png,$(BUILD)/$$level/logs/picture.log) || exit 1; \
 	done
 
 .PHONY: pictures
