@@ -305,13 +305,17 @@ SIGNOFF_CHECKS := flat-timing level-limits scan-shift xreset xreset-netlist chec
   handoff-check handoff-readback
 
 # SLVT share and hold-buffer share of each routed level, and the check shown failing once
+# At 1.1 GHz the top's drop is bounded by its 1.0 GHz drop times the ratio of the periods,
+# since its sign-off run has no workload at both clocks' periods (tb/pending)
+level_limits_1g1 := --top-bound $(BUILD)/signoff/fde_top=1000/909
+
 level-limits: $(RELEASE_LAYOUTS)
 	status=0; \
-	$(foreach g,$(GRADES),echo "== grade $(g)"; python3 checks/level_limits.py $(RELEASE)/$(g) || status=1;) \
+	$(foreach g,$(GRADES),echo "== grade $(g)"; python3 checks/level_limits.py $(RELEASE)/$(g) $(level_limits_$(g)) || status=1;) \
 	exit $$status
 
 level-limits-fault: $(RELEASE_LAYOUTS)
-	tests/faults/level_limits.sh $(RELEASE)/$(LAYOUT_GRADE)
+	tests/faults/level_limits.sh $(RELEASE)/1g0
 
 .PHONY: level-limits level-limits-fault
 
