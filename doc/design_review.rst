@@ -550,3 +550,26 @@ State of the covering tests and runs
    * - DR-37, DR-38
      - bench run ``energy``
      - pass, every read bit-exact to the model
+   * - DR-30
+     - timing of release 1.1's layouts at 0.909 ns (``runs/timing-1g1-start.rst``); closure
+       runs (``runs/closure-2.0.rst``); ``make flat-timing`` at both grades
+     - pass: flat setup +31.44 ps at 1.1 GHz and +122.44 ps at 1.0 GHz, hold +6.64 ps at FF;
+       no class of the starting list under +31 ps at 0.909 ns
+   * - DR-31
+     - the locked testbench's twelve runs on the RTL (``make sim``); sign-off ``bench`` and
+       ``gatesim`` of every configuration at both grades
+     - pass: latency 1,561 cycles, outputs bit-exact to the 1.1 vectors; no register was added
+   * - DR-32
+     - workload figures ``block_cycles`` and ``update_blocks``
+     - pass: 768 and 8; no spare cycle was spent
+   * - DR-33
+     - sign-off ``frozen`` of both top configurations against the 1.1 top;
+       ``make check-floorplan``
+     - pass: ports, pins, pin order and outline as in 1.1; utilization 54.1% (beam) and
+       54.3% (adaptation) at the floorplan against the 52% sizing, within the rule's 50 to 56%
+   * - DR-34
+     - ``make crossing`` and ``make crossing-faults`` (in CI); ``signoff run --early`` of all six
+       configurations (in CI); ``exceptions`` of each whole run
+     - pass: about 28,000 transfers and 672 reset points a run at each ratio, six faults
+       caught; the top-level testbench's fixed ratio stays a weakness, and it leaves the
+       1.1 GHz top's power and IR open (``tb/pending``)

@@ -2,11 +2,18 @@ Kadina-FDE integration notes
 ============================
 
 Kadina-FDE is a four-beam frequency-domain pre-equalizer for the modulator of a satellite
-gateway. It takes four 16-bit I/Q streams at 250 MS/s from the beam router, filters each by
-overlap-save with per-bin complex weights, and returns them at the same rate and a fixed
-latency. The weights adapt by block LMS from a loop-back capture of the transmit chain. The
-block runs on one 1.0 GHz sample clock (``clk``) and has an AHB-Lite register port on an
-asynchronous 500 MHz fabric clock (``hclk``). The chip places it four times, for 16 beams.
+gateway. It takes four 16-bit I/Q streams from the beam router, one sample every four cycles of
+the sample clock, filters each by overlap-save with per-bin complex weights, and returns them
+at the same rate and a fixed latency. The weights adapt by block LMS from a loop-back capture
+of the transmit chain. The block runs on one sample clock (``clk``) and has an AHB-Lite
+register port on an asynchronous 500 MHz fabric clock (``hclk``). The chip places it four
+times, for 16 beams.
+
+Release 2.0 comes in two speed grades from one set of layouts: 1.0 GHz (grade ``1g0``,
+``clk`` at 1.0 ns, streams at 250 MS/s) and 1.1 GHz (grade ``1g1``, ``clk`` at 0.909 ns,
+streams at 275 MS/s). Both grades have the same outline, pins and pin order, and every port
+behaves in the same cycle of ``clk`` at both. Only the length of that cycle changes, and with
+it the views that carry time.
 
 Inside, the block holds four hardened beam partitions (``fde_beam``, instances ``u_beam0`` to
 ``u_beam3``), one adaptation partition (``fde_adapt``, ``u_adapt``) and the top's own logic
@@ -27,25 +34,37 @@ None of them is committed. The commit of the release, and the sign-off run that 
 are given in the README (Status) and in ``runs/`` (the run table and ``runs/signoff.csv``), so
 the views handed over must come from that commit.
 
+Two kinds of view depend on the speed grade, the Liberty and the SDC, and each grade has its
+own under ``lib/1g0``, ``lib/1g1``, ``sdc/1g0`` and ``sdc/1g1``. All other views are one set
+for both grades, since the layouts are the same.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 12 58
 
    * - File
+     - Grade
      - Contents
    * - ``gds/fde_top.gds``
+     - both
      - the block with the partitions merged in, a copy of ``build/fde_top/final.gds``
    * - ``lef/fde_top.lef``
+     - both
      - abstract of ``fde_top`` (below)
-   * - ``lib/fde_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - ``lib/GRADE/fde_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - each
      - timing model of ``fde_top`` in mode ``func`` at each corner
    * - ``netlist/LEVEL.v``
+     - both
      - final netlist of ``fde_beam``, ``fde_adapt`` and ``fde_top``
    * - ``spef/LEVEL_CORNER.spef``
+     - both
      - parasitics of each level at ``slow``, ``typical`` and ``fast``
-   * - ``sdc/LEVEL_MODE.sdc``
+   * - ``sdc/GRADE/LEVEL_MODE.sdc``
+     - each
      - constraints of each level in ``func`` and ``shift``, as the timer reads them
    * - ``partitions/fde_beam/``, ``partitions/fde_adapt/``
+     - both
      - LEF and Liberty (slow, typical, fast) of each partition, as the top's layout and sign-off
        used them
 
@@ -58,28 +77,30 @@ signal pin that keeps 96 nm to the pin on each side. M9 carries nothing but the 
 has no obstruction, so the chip's grid can drop its vias onto every strap. The script refuses
 to write the abstract if an M9 strap of the grid is not a pin.
 
-Each corner's Liberty is written in its own session by ``flow/handoff_liberty.tcl``, from that
-corner's parasitics and from the level's SDC with every ``set_driving_cell`` removed. The
-drivers of the SDC would otherwise count into every arc of the model, on top of the chip's own
-drivers. The model covers mode ``func``. For scan shift the chip uses the netlists, parasitics
-and ``sdc/*_shift.sdc``.
+Each corner's Liberty of a grade is written in its own session by ``flow/handoff_liberty.tcl``,
+from that corner's parasitics and from the level's SDC at that grade with every
+``set_driving_cell`` removed. The drivers of the SDC would otherwise count into every arc of
+the model, on top of the chip's own drivers. The model covers mode ``func``. For scan shift
+the chip uses the netlists, parasitics and ``sdc/GRADE/*_shift.sdc``.
 
 The kit has one extraction rule set for ASAP7, so ``flow/handoff_spef.tcl`` extracts every
 corner with the same rules. The three SPEF files of a level therefore carry the same
 parasitics, and they differ only in the last digit of a few values. They do not model RC
 variation between corners, and a chip flow that wants corner RC must scale them itself. The
-SDC files are the committed constraints after the timer has read them on the slow parasitics
+SDC files of a grade are the committed constraints (``constraints/grade_GRADE.sdc`` followed by
+the level's own) after the timer has read them on the slow parasitics
 (``flow/handoff_sdc.tcl``), so the port delays counted from the mean clock arrival appear as
 plain numbers with their reference pins.
 
 Three targets check the views:
 
-- ``make handoff-check`` compares the LEF with the final DEF, the pins of each Liberty and the
-  LEF's signal pins with the final netlist, and every copied file with its original.
+- ``make handoff-check`` compares the LEF with the final DEF, the pins of each Liberty of each
+  grade and the LEF's signal pins with the final netlist, and every copied file with its
+  original.
 - ``make handoff-check-fault`` shows that this check fails on a LEF with one pin moved by
   144 nm, on a Liberty with one pin's direction flipped, and on a missing Liberty.
-- ``make handoff-readback`` reads the LEF and each Liberty back alone, with a wrapper that
-  instantiates the block.
+- ``make handoff-readback`` reads the LEF and each Liberty of each grade back alone, with a
+  wrapper that instantiates the block and a clock at that grade's period.
 
 The SRAMs of the kit have a typical timing view only, which sign-off derates by 10% each way.
 Every view whose timing passes through an SRAM rests on that model, so the slow and fast
@@ -104,18 +125,20 @@ The north edge carries ``clk`` at the middle with ``rst_n`` beside it, the AHB-L
 Clocks
 ------
 
-``clk`` (1.0 GHz) and ``hclk`` (500 MHz) are asynchronous to each other. The block contains
-the whole tree of both clocks. The top's tree drives each partition's clock port, and each
-partition has its own tree behind it. The clock report of the final run (Figures of the build,
-Sample clock) gives the arrival at every partition clock port and at every SRAM clock pin,
-with the skew and the insertion delay over every flop and SRAM clock pin of both levels at SS
-and FF. It is measured in flat timing with the extracted parasitics of all levels, by
-``checks/flat_timing.tcl`` through ``make flat-timing``. The specification's limits are a skew
-of at most 100 ps and an insertion delay of at most 595 ps.
+``clk`` runs at 1.0 ns in the 1.0 GHz grade and at 0.909 ns in the 1.1 GHz grade, and ``hclk``
+at 2.0 ns in both. The two clocks are asynchronous to each other. The block contains the whole
+tree of both clocks. The top's tree drives each partition's clock port, and each partition has
+its own tree behind it. The clock report of the final run (Figures of the build, Sample clock)
+gives the arrival at every partition clock port and at every SRAM clock pin, with the skew and
+the insertion delay over every flop and SRAM clock pin of both levels at SS and FF. It is
+measured in flat timing with the extracted parasitics of all levels, by
+``checks/flat_timing.tcl`` through ``make flat-timing``, once at each grade. No arrival depends
+on the period, so both grades have the same tree and the same report. The specification's
+limits are a skew of at most 100 ps and an insertion delay of at most 595 ps at both grades.
 
 The chip drives ``clk`` and ``hclk`` at the block's pins and sees the block's registers one
 insertion delay later. The port budgets count from that mean arrival at the port registers,
-which is listed per level and clock in the port-register table of Figures of the build
+which is listed per level, clock and grade in the port-register table of Figures of the build
 (Budgets and the final run against them). The beam router's registers on the south streams
 must therefore be clocked to match that arrival within what the router's own budget allows.
 
@@ -129,20 +152,25 @@ not change before it. An output budget of 0 to 0.35 ns means that the chip needs
 cycle from the pin to its own register, and that it can rely on the output not changing before
 the arrival. Every port of the block is registered just inside it. The top's budgets by mode,
 with the driver and load that sign-off models at each port, are listed in Figures of the build
-(Budgets and the final run against them). The stream, loop-back and AHB-Lite ports keep their
-functional budgets while scan shifts, and ``ahb_*`` count against ``hclk``.
+(Budgets and the final run against them). They are the same in nanoseconds at both grades, so
+at 1.1 GHz the block keeps a shorter remainder of each ``clk`` cycle. The stream, loop-back and
+AHB-Lite ports keep their functional budgets while scan shifts, and ``ahb_*`` count against
+``hclk``.
 
 ``rst_n`` and ``hresetn`` are asynchronous. They reach only the reset synchronizers, and their
-delay inside the block is bounded to 1 ns so that an assertion reaches every synchronizer
-within one sample clock cycle. The chip must drive every input at least as strongly as the
-modelled driver and load every output with no more than the modelled load, or time the ports
-again with the Liberty.
+delay inside the block is bounded to one sample clock period (1,000 ps at 1.0 GHz, 909 ps at
+1.1 GHz) so that an assertion reaches every synchronizer within one cycle of ``clk``. The
+``clk``/``hclk`` crossings of the register handshake have the same bound. The chip must drive
+every input at least as strongly as the modelled driver and load every output with no more
+than the modelled load, or time the ports again with the Liberty.
 
 Each partition's budgets give the top most of every cycle on every functional port, since the
-top's wires are long, and the scan ports a wider share while scan shifts. The partition
-constraints assume a source latency at the partition's clock port, given with the budgets.
-Because the budgets count from the mean arrival at the registers, that latency drops out of
-the budget, and it only places the partition's registers in time during its own sign-off.
+top's wires are long, and the scan ports a wider share while scan shifts. A partition keeps
+250 ps of each functional port's cycle at both grades, and the top has the rest outside it:
+750 ps at 1.0 GHz and 659 ps at 1.1 GHz. The partition constraints assume a source latency
+at the partition's clock port, given with the budgets. Because the budgets count from the mean
+arrival at the registers, that latency drops out of the budget, and it only places the
+partition's registers in time during its own sign-off.
 One beam budget holds in all four places, since the beams are identical placements with the
 same surroundings. Figures of the build lists each configuration entry with its file, and
 the worst slack of the final run across each partition boundary, both flat through each
@@ -212,8 +240,8 @@ table in Figures of the build marks the chains whose output is inverted.
 ``build/LEVEL/reports/scan_chains.txt`` lists the flops of every chain in chain order.
 
 For shifting, ``scan_mode`` is held at 1 and ``scan_en`` at 1, ``rst_n`` and ``hresetn`` stay
-high, and both ``clk`` and ``hclk`` run at 10 ns. ``scan_in``, ``scan_out`` and ``scan_en``
-then have 3 ns of the cycle outside the block. Because the shift mode does not hold
+high, and both ``clk`` and ``hclk`` run at 10 ns at either grade. ``scan_in``, ``scan_out`` and
+``scan_en`` then have 3 ns of the cycle outside the block. Because the shift mode does not hold
 ``scan_en`` constant, its analysis at 10 ns also covers the capture cycle with ``scan_en`` at 0.
 In functional use ``scan_en`` and ``scan_mode`` must be 0. The SRAM wrappers hold every chip
 enable off while ``scan_en`` is 1, so shifting never writes a memory. ``scan_mode`` is read by
@@ -225,10 +253,12 @@ Power and supply
 ----------------
 
 Power is estimated on the testbench's workload run (``+test=workload``, all four beams active
-and adapting) at the typical corner, with each partition at the power of its own run. It is an
-estimate, because the SRAM models give typical figures only and the activity comes from a run
-without cell delays. The figures for each level and their breakdown are in Figures of the build
-(Power and IR drop).
+and adapting) at the typical corner, with ``clk`` at the grade's period and each partition at
+the power of its own run at that grade. It is an estimate, because the SRAM models give typical
+figures only and the activity comes from a run without cell delays. The figures for each level
+and grade and their breakdown are in Figures of the build (Power and IR drop). Sign-off does not
+judge the power and IR drop of the top at 1.1 GHz, and what stands in for them is described in
+Changes in release 2.0.
 
 The block's static IR drop budget is 2.5% per rail, shared as 1.75% for the top and 0.75% for
 each partition. Each partition is analysed with its supply fed only at the via sites where the
@@ -274,6 +304,62 @@ in flat timing over both levels, +25.9 ps of setup slack at SS and +30.3 ps (SS)
 (FF) of hold slack to absorb it; each level alone in sign-off has at least +18.5 ps of setup
 at SS and +5.3 ps of hold at FF.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 adds the 1.1 GHz grade and is a drop-in for release 1.1 at either grade. The
+outline, the pins and their order are those of 1.1, and every port behaves in the same cycle of
+``clk`` as in 1.1. What the chip sees in nanoseconds at each grade is given in Kadina-FDE
+interface (Timing at each speed grade). The register map and the ``ID`` value are unchanged.
+Software sees one difference, in the wait states of a sample-domain register access, which
+depend on the ratio of the two clocks.
+
+Every level is implemented again from the RTL of release 1.1, synthesized and laid out against
+the 1.1 GHz grade's constraints, and the one set of layouts is signed off at both grades. The
+top is laid out again by the flow, not changed by an ECO. For chip integration:
+
+- The top's LEF is byte for byte that of release 1.1, with the same outline, pins, pin order,
+  supply pins and obstructions.
+- The top's GDS, netlists, parasitics and timing models are new, and so are the partitions'
+  views. Each grade has its own Liberty and SDC (Views). The Liberty of each grade against that
+  of release 1.1, arc by arc, is listed in ``runs/release-2.0-liberty.txt`` for each corner. The two grades' Liberty
+  files are equal at every corner, since a timing model holds no clock period; their SDC files
+  differ in the period and in the bounds of one sample period. At SS the outputs come earlier
+  than in 1.1 (``lpbk_sel`` by up to 242 ps, the streams' slowest transition by 179 ps), while
+  ``ahb_hreadyout`` comes up to 112 ps later (642 ps at most, against the 1,100 ps that the
+  0.9 ns output budget leaves of the 2 ns period) and the setup requirement of ``ahb_hsize``
+  grew by up to 90 ps (430 ps). The model's minimum period of ``clk`` is 851.6 ps.
+- The top's port budgets are those of release 1.1, in nanoseconds, at both grades (Budgets).
+- The mean arrival of ``clk`` at the top's port registers, from which the budgets count, is
+  listed at each grade in Figures of the build (Both speed grades), from the top's sign-off and
+  from flat timing. Arrival times do not depend on the period, so the beam router can clock its
+  registers the same way at both grades.
+- Power at TT on the workload run is listed for the whole block at each grade in Figures of the
+  build (Both speed grades), and for each level in Power and IR drop. The top's power and IR
+  drop at 1.1 GHz are not judged by sign-off (below).
+
+Crosstalk is still not computed (see Changes in release 1.1). To leave room for it, the setup
+repair of every level aimed at 10 ps of slack on the routes at 1.1 GHz. What the final run
+leaves to absorb it at each grade is the flat setup slack at SS and the flat hold slack at SS
+and FF, given in Figures of the build (Both speed grades). Hold does not depend on the period,
+and the setup margin at 1.1 GHz is the smaller one.
+
+The top-level testbench runs ``hclk`` at exactly twice the ``clk`` period with a fixed phase, so
+neither grade's real clock ratio is simulated with the whole block. This is a known weakness.
+The unit test of the register crossing and the AHB-Lite slave (``tests/crossing``, ``make
+crossing``) covers both ratios with a drifting phase and a reset in each cycle of a transfer.
+
+The same fixed ratio leaves the power and IR drop of the top at 1.1 GHz unjudged by sign-off.
+The power check wants the workload with ``hclk`` at 2.0 ns beside ``clk`` at 0.909 ns, and the
+testbench can only run ``hclk`` at 1.818 ns there. Both checks are therefore listed as open in
+``tb/pending``, and the top's verdict at 1.1 GHz is OPEN. What stands in for power is the total
+read on the workload run with ``hclk`` at 1.818 ns, which is an upper figure for the fabric
+clock's logic, a small part of the block. For IR drop ``make level-limits`` bounds the top's
+drop at 1.1 GHz by its drop at 1.0 GHz times 1000/909, the ratio of the ``clk`` periods, and
+adds the worst partition's drop at 1.1 GHz to check the block's 2.5%. The partitions at 1.1 GHz
+and every level at 1.0 GHz pass both checks. The total and the bound are given in Figures of the
+build (Both speed grades, Power and IR drop).
+
 Reference model
 ---------------
 
@@ -309,15 +395,21 @@ behaviour and use no model output.
 Figures of the build
 --------------------
 
-The tables below are written by ``doc/integration_figures.py`` from a build folder, reading
-the final DEF of the top, the flat timing reports in ``build/flat/``, the sign-off reports in
-``build/signoff/LEVEL/report.json``, the chain lists, and the configurations and constraints in
-``signoff/`` and ``constraints/``. It is run from the repository as
-``python3 doc/integration_figures.py build/release`` after ``make signoff``, which reads the
-release's top (``fde_top-eco``) through the release folder (``--build-commit`` names the
-commit of a build that another checkout made),
-and it refuses to write anything when an input is missing, a line cannot be read, or the top's
-DEF is not the one that its sign-off report judged. The fragment names the commit that it was
-generated from.
+The tables below are written by ``doc/integration_figures.py`` from a build folder. It reads
+the layouts that ``build/release/1g0`` and ``build/release/1g1`` link (the final DEF of the top
+and the chain lists), the flat timing of each grade in ``build/flat/1g0`` and
+``build/flat/1g1``, the sign-off report of each level at each grade in
+``build/signoff/CONFIG/report.json``, and the configurations and constraints in ``signoff/``
+and ``constraints/``. Where a figure depends on the grade, a table gives it for both grades
+side by side, and figures of the layout alone (outline, pins, scan chains) are given once. It
+is run from the repository as ``python3 doc/integration_figures.py build`` after ``make
+signoff`` (``--build-commit`` names the commit of a build that another checkout made). It
+refuses to write anything when an input is missing or a line cannot be read, when the two
+grades' release folders link different layouts, or when the top's DEF is not the one that
+both of the top's sign-off reports judged. The only figures it accepts as missing are the power
+and IR drop of the top at 1.1 GHz, and only while that report holds the check open and
+``tb/pending`` lists it (``--pending`` reads another list). Those cells then say open, with the
+total read on the workload run or the bound of ``make level-limits`` in place of the figure. The
+fragment names the commit and the build folder that it was generated from.
 
 .. include:: integration_figures.rst

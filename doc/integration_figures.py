@@ -19,6 +19,14 @@ INSTANCES = [instance for instances in PARTITIONS.values() for instance in insta
 SCENES = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 
+# Speed grades: one set of layouts, signed off at each grade by a configuration of its own
+GRADES = ["1g0", "1g1"]
+GRADE_NAMES = {"1g0": "1.0 GHz", "1g1": "1.1 GHz"}
+
+
+def config_name(level, grade):
+    return level if grade == "1g0" else f"{level}_{grade}"
+
 
 class InputError(Exception):
     pass
@@ -446,9 +454,9 @@ def read_chains(path):
     return chains
 
 
-def scan_section(build):
+def scan_section(layouts):
     lines = heading("Scan chains")
-    chains = {level: read_chains(build / level / "reports" / "scan_chains.txt") for level in LEVELS}
+    chains = {level: read_chains(layouts / level / "reports" / "scan_chains.txt") for level in LEVELS}
     base = {"fde_beam": [8 * index for index in range(4)], "fde_adapt": [32], "fde_top": [0]}
     ports = []
     rows = []
@@ -464,7 +472,7 @@ def scan_section(build):
         raise InputError("the chains do not cover the top's scan ports once each")
     lines.append(f"The block has {len(ports)} chains (``scan_in[{len(ports) - 1}:0]`` to "
                  f"``scan_out[{len(ports) - 1}:0]``), listed flop by flop in "
-                 f"``{relative(build)}/LEVEL/reports/scan_chains.txt``. A partition's chain *i* reaches the top's "
+                 f"``{relative(layouts)}/LEVEL/reports/scan_chains.txt``. A partition's chain *i* reaches the top's "
                  "scan ports at the bits given. Every scan flop inverts, so the data at ``scan_out`` is the "
                  "inverse of what entered ``scan_in`` when the chain length is odd.")
     lines.append("")
@@ -590,11 +598,276 @@ def outline_section(die, south, north, supplies, def_path):
     return lines
 
 
-def clock_section(clock, flat, clock_path):
+# Both grades in one table
+
+def graded(label, unit=None):
+    return [f"{label} at {GRADE_NAMES[grade]}" + (f" ({unit})" if unit else "") for grade in GRADES]
+
+
+# One text where the grades agree, else each grade's own; None where a grade has none
+def alike(texts):
+    if None not in texts and len(set(texts)) == 1:
+        return texts[0]
+    return "; ".join(f"{text} at {GRADE_NAMES[grade]}" for grade, text in zip(GRADES, texts) if text is not None)
+
+
+PERIOD_TEXT = re.compile(r"the workload (.+) runs (\w+) at ([\d.]+) ns, and the mode (\w+) signs it off at ([\d.]+) ns"
+                         r"(?:; .*)?")
+
+
+# Periods of the workload run and of sign-off, by clock, from a report's power check
+def periods(report, path):
+    found = {}
+    for name, item in check_items(report, "power", path).items():
+        if not name.startswith("period/"):
+            continue
+        match = PERIOD_TEXT.fullmatch(item.get("text", ""))
+        if not match:
+            raise InputError(f"{path}: cannot read power item {name}: {item.get('text')!r}")
+        found[match.group(2)] = (float(match.group(3)), float(match.group(5)))
+    if "clk" not in found:
+        raise InputError(f"{path}: no power item period/clk")
+    return found
+
+
+# Open figures of the 1.1 GHz top
+
+TOTAL_TEXT = re.compile(r"([\d.]+) mW on the run (.+), mode (\w+), corner (\w+)")
+BOUND_RULE = re.compile(r"^level_limits_1g1\s*:?=\s*--top-bound\s+\S*/signoff/fde_top=(\d+)/(\d+)\s*$", re.M)
+OPEN_CONFIG = "fde_top_1g1"
+RAILS = ("VDD", "VSS")
+
+
+def pending_keys(path):
+    keys = []
+    for line in read_text(path).splitlines():
+        words = line.split(None, 1)
+        if words and not words[0].startswith("#"):
+            keys.append(words[0])
+    return keys
+
+
+# The one case where a missing figure is let through: power and IR of the 1.1 GHz top, each
+# open in its report and listed in tb/pending. The locked testbench runs hclk at twice the clk
+# period, so no workload run has hclk at the 2.0 ns that sign-off wants beside clk at 0.909 ns.
+# What stands in is the total read on that run and make level-limits' bound on the drop.
+def stand_in(reports, report_paths, pending_path):
+    report = reports["1g1"]["fde_top"]
+    path = report_paths["1g1"]["fde_top"]
+    opened = [check for check in ("power", "ir") if report["checks"].get(check, {}).get("status") == "open"]
+    if not opened:
+        return None
+    keys = pending_keys(pending_path)
+    checks = [check for check in opened if any(key.split(":")[:2] == [OPEN_CONFIG, check] for key in keys)]
+    if not checks:
+        return None
+
+    # Reason: the workload periods that sign-off did not take
+    items = check_items(report, "power", path)
+    runs = periods(report, path)
+    clocks = [name.partition("/")[2] for name, item in items.items()
+              if name.startswith("period/") and item.get("status") != "pass"]
+    if not clocks:
+        raise InputError(f"{path}: {' and '.join(checks)} open, but every workload period is the one signed off")
+    standin = {"checks": checks, "pending": relative(pending_path), "runs": {clock: runs[clock] for clock in clocks},
+               "reason": "the testbench runs " + " and ".join(f"``{clock}`` at {runs[clock][0]:g} ns"
+                                                              for clock in clocks)}
+
+    # Power: the total as read on that run
+    total = TOTAL_TEXT.fullmatch(items.get("total", {}).get("text", ""))
+    if not total:
+        raise InputError(f"{path}: cannot read the power item total")
+    standin["total"] = total.group(1)
+    standin["run"] = total.group(2)
+
+    # IR: the 1.0 GHz top's drop times the ratio that make level-limits uses
+    rule = BOUND_RULE.search(read_text(ROOT / "Makefile"))
+    if not rule:
+        raise InputError("Makefile: level_limits_1g1 gives no --top-bound on the 1.0 GHz top's run")
+    scale = int(rule.group(1)) / int(rule.group(2))
+    signed = {grade: periods(reports[grade]["fde_top"], report_paths[grade]["fde_top"])["clk"][1] for grade in GRADES}
+    if abs(scale - signed["1g0"] / signed["1g1"]) > 1e-6:
+        raise InputError(f"Makefile: the top's IR bound {rule.group(1)}/{rule.group(2)} is not the ratio of the "
+                         f"clk periods, {signed['1g0']:g} to {signed['1g1']:g} ns")
+    base = reports["1g0"]["fde_top"]
+    base_path = report_paths["1g0"]["fde_top"]
+    base_items = check_items(base, "ir", base_path)
+    standin["rails"] = {}
+    for rail in RAILS:
+        match = DROP_TEXT.fullmatch(base_items.get(f"drop/{rail}", {}).get("text", ""))
+        if not match:
+            raise InputError(f"{base_path}: cannot read drop/{rail}")
+        standin["rails"][rail] = (float(match.group(1)) * scale, float(match.group(3)) * scale)
+    standin["scale"] = f"{rule.group(1)}/{rule.group(2)}"
+    standin["base_pct"] = need(base["figures"], "ir_drop_pct", base_path)
+    standin["pct"] = standin["base_pct"] * scale
+    standin["mv"] = need(base["figures"], "ir_drop_mv", base_path) * scale
+    return standin
+
+
+def is_open(standin, grade, level, check):
+    return standin is not None and (grade, level) == ("1g1", "fde_top") and check in standin["checks"]
+
+
+def open_cell(standin, text):
+    return f"open ({standin['pending']}): {standin['reason']}. {text}"
+
+
+# A power figure, or its open cell
+def power_cell(reports, report_paths, standin, grade, level, name):
+    figures = reports[grade][level]["figures"]
+    if name not in figures and is_open(standin, grade, level, "power"):
+        if name == "power_mw":
+            return open_cell(standin, f"{standin['total']} read on that run")
+        return "open"
+    return f"{need(figures, name, report_paths[grade][level]):.2f}"
+
+
+# Partitions as the top counts them, each with the power of its own run at the same grade.
+# Only the 1.1 GHz top may leave out the notes that say so, and then the cross-check is skipped.
+def counted_partitions(reports, report_paths, grade):
+    path = report_paths["fde_top"]
+    notes = " ".join(reports["fde_top"]["checks"].get("power", {}).get("notes", []))
+    counted = dict(COUNTED_NOTE.findall(notes))
+    partitions = {name: need(reports[name]["figures"], "power_mw", report_paths[name]) for name in PARTITIONS}
+    if not counted and config_name("fde_top", grade) == OPEN_CONFIG:
+        return partitions, False
+    if set(counted) != set(PARTITIONS):
+        raise InputError(f"{path}: the power notes do not say how each partition counts")
+    for name, text in counted.items():
+        places = len(text.partition(".")[2])
+        if abs(partitions[name] - float(text)) > 0.5 * 10 ** -places + 1e-9:
+            raise InputError(f"{path}: counts each {name} with {text} mW, but "
+                             f"{relative(report_paths[name])} gives {partitions[name]:.2f} mW")
+    return partitions, True
+
+
+# The top's own power: its total less the partitions, with the total as read where power is open
+def top_own_power(reports, report_paths, grade, standin):
+    partitions, checked = counted_partitions(reports[grade], report_paths[grade], grade)
+    figures = reports[grade]["fde_top"]["figures"]
+    if "power_mw" not in figures and is_open(standin, grade, "fde_top", "power"):
+        total = float(standin["total"])
+        places = len(standin["total"].partition(".")[2])
+    else:
+        total = need(figures, "power_mw", report_paths[grade]["fde_top"])
+        places = 2
+    own = total - sum(value * len(PARTITIONS[name]) for name, value in partitions.items())
+    return f"{own:.{places}f}", partitions, checked
+
+
+def port_register_items(report, path):
+    found = {}
+    for name, item in check_items(report, "clocks", path).items():
+        if not re.fullmatch(r"port_skew/func/(SS|TT|FF)/\w+", name):
+            continue
+        match = SKEW_TEXT.fullmatch(item["text"])
+        if not match:
+            raise InputError(f"{path}: cannot read {name}: {item['text']!r}")
+        found[name] = {"offset": float(match.group(1)) * 1000, "limit": float(match.group(2)) * 1000,
+                       "mean": float(match.group(5)) * 1000, "registers": int(match.group(7))}
+    if not found:
+        raise InputError(f"{path}: no port_skew items")
+    return found
+
+
+def sink_group(clock, corner, group, clock_path):
+    for row in clock["sinks"][corner]:
+        if row["group"] == group:
+            return row
+    raise InputError(f"{clock_path}: no sink group '{group}' at {corner}")
+
+
+# Sections of the fragment
+
+def grades_section(reports, report_paths, flat, clocks, clock_paths, standin):
+    lines = heading("Both speed grades")
+    lines.append("The main figures of the final run at each grade. Sign-off figures are those of each level "
+                 "alone, flat figures those of both levels with their extracted parasitics.")
+    lines.append("")
+    rows = []
+
+    def row(label, values):
+        rows.append([label] + values)
+
+    row("``clk`` period of sign-off in ``func`` (ns)",
+        [f"{periods(reports[grade]['fde_top'], report_paths[grade]['fde_top'])['clk'][1]:.3f}" for grade in GRADES])
+    for level in LEVELS:
+        row(f"verdict of ``{level}``", [reports[grade][level]["verdict"] for grade in GRADES])
+    for check, scene, label in (("setup", "func_slow", "setup, func at SS"), ("hold", "func_slow", "hold, func at SS"),
+                                ("hold", "func_fast", "hold, func at FF")):
+        row(f"flat worst {label} (ps)",
+            [ps(need(flat[grade], f"{check}_slack_ps_{scene}", f"{grade}/flat.figures"))
+             for grade in GRADES])
+    for check, corner in (("setup", "SS"), ("hold", "FF")):
+        cells = []
+        for grade in GRADES:
+            slacks = [(need(reports[grade][level]["figures"], f"{check}_slack_func_{corner}_ns",
+                            report_paths[grade][level]) * 1000, level) for level in LEVELS]
+            slack, level = min(slacks)
+            cells.append(f"{ps(slack)} (``{level}``)")
+        row(f"least {check} slack of a level alone, func at {corner} (ps)", cells)
+    cells = []
+    for grade in GRADES:
+        items = port_register_items(reports[grade]["fde_top"], report_paths[grade]["fde_top"])
+        means = []
+        for corner in ("SS", "FF"):
+            name = f"port_skew/func/{corner}/clk"
+            if name not in items:
+                raise InputError(f"{report_paths[grade]['fde_top']}: no clocks item {name}")
+            means.append(ps(items[name]["mean"]))
+        cells.append(" / ".join(means))
+    row("mean arrival of ``clk`` at the top's port registers in sign-off, SS / FF (ps)", cells)
+    row("mean arrival of ``clk`` at the top's flops in flat timing, SS / FF (ps)",
+        [" / ".join(ps(sink_group(clocks[grade], corner, "top flops", clock_paths[grade])["mean"])
+                    for corner in ("SS", "FF")) for grade in GRADES])
+    row("skew and insertion delay of ``clk`` over both levels at SS (ps)",
+        [f"{ps(need(flat[grade], 'clock_skew_ps_slow', 'flat.figures'))} and "
+         f"{ps(need(flat[grade], 'clock_insertion_ps_slow', 'flat.figures'))}" for grade in GRADES])
+    row("power of the whole block at TT (mW)",
+        [power_cell(reports, report_paths, standin, grade, "fde_top", "power_mw") for grade in GRADES])
+    cells = []
+    for grade in GRADES:
+        own = top_own_power(reports, report_paths, grade, standin)[0]
+        if "power_mw" not in reports[grade]["fde_top"]["figures"]:
+            own = f"open, {own} from the total read"
+        cells.append(own)
+    row("of which the top's own logic, clock tree and SRAMs (mW)", cells)
+    cells = []
+    for grade in GRADES:
+        figures = reports[grade]["fde_top"]["figures"]
+        if "ir_drop_pct" not in figures and is_open(standin, grade, "fde_top", "ir"):
+            cells.append(open_cell(standin, f"At most {standin['pct']:.3f}, a bound of {standin['scale']} times "
+                                            f"the 1.0 GHz ``ir_drop_pct`` of {standin['base_pct']:.3f}"))
+        else:
+            cells.append(f"{need(figures, 'ir_drop_pct', report_paths[grade]['fde_top']):.3f}")
+    row("static IR drop of the top, worst rail (%)", cells)
+    lines += list_table(["Figure"] + [GRADE_NAMES[grade] for grade in GRADES], rows, [52, 24, 24])
+    return lines
+
+
+def clock_section(clocks, flat, clock_paths):
     lines = heading("Sample clock")
-    lines.append(f"Arrival of ``clk`` in the flat timing of the final run, in ps after the edge at the ``clk`` "
-                 f"pin, as the mean of early and late, with the extracted parasitics of both levels. The report "
-                 f"is ``{clock_path}``, written by ``checks/flat_timing.tcl`` through ``make flat-timing``.")
+    lines.append("Arrival of ``clk`` in the flat timing of the final run, in ps after the edge at the ``clk`` pin, "
+                 "as the mean of early and late, with the extracted parasitics of both levels. The reports are "
+                 + " and ".join(f"``{relative(clock_paths[grade])}``" for grade in GRADES)
+                 + ", written by ``checks/flat_timing.tcl`` through ``make flat-timing``.")
+    lines.append("")
+    rows = []
+    for corner in ("slow", "fast"):
+        cells = [CORNER_NAMES[corner]]
+        cells += [ps(need(flat[grade], f"clock_skew_ps_{corner}", "flat.figures")) for grade in GRADES] + ["100"]
+        cells += [ps(need(flat[grade], f"clock_insertion_ps_{corner}", "flat.figures")) for grade in GRADES] + ["595"]
+        rows.append(cells)
+    lines += list_table(["Corner"] + graded("Skew", "ps") + ["Limit"] + graded("Insertion", "ps") + ["Limit"], rows)
+
+    # Arrival times do not depend on the period, so the grades' reports must agree
+    if clocks["1g0"] != clocks["1g1"]:
+        raise InputError(f"{relative(clock_paths['1g0'])} and {relative(clock_paths['1g1'])} differ in their "
+                         f"arrivals, so they were not timed on one set of layouts")
+    clock = clocks["1g0"]
+    lines.append("The two reports agree in every arrival, since the period enters none of them, and the tables "
+                 "below hold for both grades.")
     lines.append("")
     rows = [[code(port["port"]), code(port["driver"]), ps(port["driver_ss"]), ps(port["driver_ff"]),
              code(port["inside"]), ps(port["inside_ss"]), ps(port["inside_ff"])] for port in clock["ports"]]
@@ -608,11 +881,6 @@ def clock_section(clock, flat, clock_path):
                      f"{ps(skew['late_ps'])} ps, and the largest insertion delay is {ps(skew['insertion'])} ps "
                      f"over {skew['sinks']:,} flop and SRAM clock pins.")
         lines.append("")
-    rows = []
-    for corner in ("slow", "fast"):
-        rows.append([CORNER_NAMES[corner], ps(need(flat, f"clock_skew_ps_{corner}", "flat.figures")),
-                     "100", ps(need(flat, f"clock_insertion_ps_{corner}", "flat.figures")), "595"])
-    lines += list_table(["Corner", "Skew (ps)", "Limit", "Insertion (ps)", "Limit"], rows)
 
     lines += ["Sink groups, in ps. The own-tree columns give the mean arrival at a partition's sinks less "
               "the arrival at its first clock cell inside, which is the insertion delay of the partition's "
@@ -620,7 +888,7 @@ def clock_section(clock, flat, clock_path):
     ss = {row["group"]: row for row in clock["sinks"]["SS"]}
     ff = {row["group"]: row for row in clock["sinks"]["FF"]}
     if set(ss) != set(ff):
-        raise InputError(f"{clock_path}: the sink groups at SS and FF differ")
+        raise InputError(f"{relative(clock_paths['1g0'])}: the sink groups at SS and FF differ")
     rows = []
     for group in ss:
         cells = [group, ss[group]["count"]]
@@ -653,21 +921,46 @@ def clock_section(clock, flat, clock_path):
     return lines
 
 
+def entry_key(entry):
+    names = entry["name"] if isinstance(entry["name"], list) else [entry["name"]]
+    return (tuple(names), tuple(entry.get("modes", ["all"])), entry.get("driver"), entry.get("load_ff"))
+
+
 def budget_section(top_entries, partition_entries, latencies, flat, alone, reports, report_paths):
     lines = heading("Budgets and the final run against them")
     lines.append("Port budgets are the delay outside the block or partition, in ns, counted from the mean clock "
                  "arrival at the registers behind the ports, as minimum to maximum. An entry without modes "
                  "holds in every mode, and where two entries match a port in one mode the first listed binds.")
     lines.append("")
-    lines += ["The top, as the chip sees it:", ""]
+
+    # The top's budgets are the same in time at both grades
+    if [entry for _, entry in top_entries["1g0"]] != [entry for _, entry in top_entries["1g1"]]:
+        raise InputError("the top's [[timing.port]] entries differ between signoff/fde_top.toml and "
+                         "signoff/fde_top_1g1.toml with their includes")
+    lines += ["The top, as the chip sees it, the same at both grades (the 1.1 GHz grade's entries stand in "
+              "``signoff/fde_top_1g1.toml`` and the files that it includes):", ""]
     header = ["Ports", "Modes", "Input (ns)", "Output (ns)", "Driver", "Load (fF)", "From"]
-    widths = [22, 9, 10, 10, 18, 7, 24]
-    lines += list_table(header, budget_rows(top_entries), widths)
+    lines += list_table(header, budget_rows(top_entries["1g0"]), [22, 9, 10, 10, 18, 7, 24])
+
+    header = ["Ports", "Modes"] + graded("Input", "ns") + graded("Output", "ns") + ["Driver", "Load (fF)"]
     for level in PARTITIONS:
+        entries = {grade: partition_entries[grade][level] for grade in GRADES}
+        if [entry_key(entry) for _, entry in entries["1g0"]] != [entry_key(entry) for _, entry in entries["1g1"]]:
+            raise InputError(f"signoff/{level}.toml and signoff/{level}_1g1.toml do not list the same ports, "
+                             f"modes, drivers and loads")
+        rows = []
+        for pair in zip(entries["1g0"], entries["1g1"]):
+            names, modes, driver, load = entry_key(pair[0][1])
+            rows.append([", ".join(code(name) for name in names), ", ".join(modes)]
+                        + [budget_range(entry, "input_ns") for _, entry in pair]
+                        + [budget_range(entry, "output_ns") for _, entry in pair]
+                        + [code(driver) if driver else "", f"{load:g}" if load is not None else ""])
+        sources = [", ".join(code(source) for source in dict.fromkeys(source for source, _ in entries[grade]))
+                   + f" at {GRADE_NAMES[grade]}" for grade in GRADES]
         clocks = ", ".join(f"{ps(value)} ps on ``{clock}``" for clock, value in latencies[level])
-        lines += [f"``{level}``, with a source latency of {clocks} assumed at its clock port "
-                  f"(``constraints/{level}.sdc``):", ""]
-        lines += list_table(header, budget_rows(partition_entries[level]), widths)
+        lines += [f"``{level}``, from {' and '.join(sources)}, with a source latency of {clocks} assumed at its "
+                  f"clock port at both grades (``constraints/{level}.sdc``):", ""]
+        lines += list_table(header, rows, [16, 10, 11, 11, 11, 11, 20, 10])
 
     lines += ["Worst slack in ps across each partition boundary in mode ``func``, from the flat timing: "
               "through the pins of each instance with both levels flat, and each partition alone under its "
@@ -675,211 +968,314 @@ def budget_section(top_entries, partition_entries, latencies, flat, alone, repor
     rows = []
     for master, instances in PARTITIONS.items():
         for instance in instances + [master]:
-            cells = [code(instance) if instance != master else f"``{master}`` alone"]
-            for check, scene, direction in (("setup", "func_slow", "in"), ("setup", "func_slow", "out"),
-                                            ("hold", "func_slow", "in"), ("hold", "func_slow", "out"),
-                                            ("hold", "func_fast", "in"), ("hold", "func_fast", "out")):
-                if instance == master:
-                    value = need(alone[master], f"port_{direction}_{check}_ps_{scene}", f"{master}.figures")
-                else:
-                    value = need(flat, f"{instance}_{direction}_{check}_ps_{scene}", "flat.figures")
-                cells.append(f"{value:.2f}")
-            rows.append(cells)
-    lines += list_table(["Boundary", "Setup SS in", "Setup SS out", "Hold SS in", "Hold SS out", "Hold FF in",
-                         "Hold FF out"], rows, [16, 10, 10, 10, 10, 10, 10])
+            for direction in ("in", "out"):
+                cells = [code(instance) if instance != master else f"``{master}`` alone",
+                         "input" if direction == "in" else "output"]
+                for check, scene in (("setup", "func_slow"), ("hold", "func_slow"), ("hold", "func_fast")):
+                    for grade in GRADES:
+                        if instance == master:
+                            value = need(alone[grade][master], f"port_{direction}_{check}_ps_{scene}",
+                                         f"{grade}/{master}.figures")
+                        else:
+                            value = need(flat[grade], f"{instance}_{direction}_{check}_ps_{scene}",
+                                         f"{grade}/flat.figures")
+                        cells.append(f"{value:.2f}")
+                rows.append(cells)
+    lines += list_table(["Boundary", "Ports"] + graded("Setup SS") + graded("Hold SS") + graded("Hold FF"),
+                        rows, [16, 8, 10, 10, 10, 10, 10, 10])
 
-    lines += ["In mode ``shift`` the same boundaries keep setup slack at SS of:", ""]
+    lines += ["In mode ``shift``, where both clocks run at 10 ns at either grade, the same boundaries keep "
+              "setup slack at SS of:", ""]
     rows = []
     for master, instances in PARTITIONS.items():
         for instance in instances + [master]:
-            if instance == master:
-                values = [need(alone[master], f"port_{d}_setup_ps_shift_slow", f"{master}.figures")
-                          for d in ("in", "out")]
-                name = f"``{master}`` alone"
-            else:
-                values = [need(flat, f"{instance}_{d}_setup_ps_shift_slow", "flat.figures") for d in ("in", "out")]
-                name = code(instance)
-            rows.append([name, f"{values[0]:.2f}", f"{values[1]:.2f}"])
-    lines += list_table(["Boundary", "Input (ps)", "Output (ps)"], rows)
+            cells = [code(instance) if instance != master else f"``{master}`` alone"]
+            for direction in ("in", "out"):
+                for grade in GRADES:
+                    if instance == master:
+                        value = need(alone[grade][master], f"port_{direction}_setup_ps_shift_slow",
+                                     f"{grade}/{master}.figures")
+                    else:
+                        value = need(flat[grade], f"{instance}_{direction}_setup_ps_shift_slow",
+                                     f"{grade}/flat.figures")
+                    cells.append(f"{value:.2f}")
+            rows.append(cells)
+    lines += list_table(["Boundary"] + graded("Input", "ps") + graded("Output", "ps"), rows)
 
-    lines += [f"Port paths of the top in sign-off (``{relative(report_paths['fde_top'])}``). Setup and hold "
-              "include the top's input paths together with its internal paths, while the output items cover "
-              "the output ports alone.", ""]
-    items = check_items(reports["fde_top"], "slack", report_paths["fde_top"])
+    top_paths = {grade: report_paths[grade]["fde_top"] for grade in GRADES}
+    lines += ["Port paths of the top in sign-off ("
+              + " and ".join(f"``{relative(top_paths[grade])}``" for grade in GRADES)
+              + "). Setup and hold include the top's input paths together with its internal paths, while the "
+                "output items cover the output ports alone.", ""]
+    items = {grade: check_items(reports[grade]["fde_top"], "slack", top_paths[grade]) for grade in GRADES}
     rows = []
     for kind in ("setup", "hold", "output_setup", "output_hold"):
         for mode, corner in (("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")):
-            slack, start, end = slack_item(items, f"{kind}/{mode}/{corner}", report_paths["fde_top"])
-            rows.append([kind.replace("_", " "), mode, corner, f"{slack:.1f}", f"{code(start)} to {code(end)}"])
-    lines += list_table(["Check", "Mode", "Corner", "Slack (ps)", "Worst path"], rows, [12, 7, 7, 9, 60])
+            found = [slack_item(items[grade], f"{kind}/{mode}/{corner}", top_paths[grade]) for grade in GRADES]
+            rows.append([kind.replace("_", " "), mode, corner] + [f"{slack:.1f}" for slack, _, _ in found]
+                        + [alike([f"{code(start)} to {code(end)}" for _, start, end in found])])
+    lines += list_table(["Check", "Mode", "Corner"] + graded("Slack", "ps") + ["Worst path"], rows,
+                        [11, 6, 6, 8, 8, 61])
 
     lines += ["Spread of the port registers' clock arrival about the mean, in mode ``func`` at SS, "
-              "from each level's sign-off:", ""]
+              "from each level's sign-off at each grade:", ""]
     rows = []
     for level in LEVELS:
-        items = check_items(reports[level], "clocks", report_paths[level])
-        for name in sorted(items):
-            if not re.fullmatch(r"port_skew/func/SS/\w+", name):
+        found = {grade: port_register_items(reports[grade][level], report_paths[grade][level]) for grade in GRADES}
+        for name in sorted(found["1g0"]):
+            if not name.startswith("port_skew/func/SS/"):
                 continue
-            match = SKEW_TEXT.fullmatch(items[name]["text"])
-            if not match:
-                raise InputError(f"{report_paths[level]}: cannot read {name}: {items[name]['text']!r}")
-            rows.append([code(level), code(name.rsplit("/", 1)[1]), match.group(7),
-                         f"{float(match.group(5)) * 1000:.1f}", f"{float(match.group(1)) * 1000:.1f}",
-                         f"{float(match.group(2)) * 1000:.0f}"])
-    if not rows:
-        raise InputError("no port_skew items in the sign-off reports")
-    lines += list_table(["Level", "Clock", "Port registers", "Mean arrival (ps)", "Largest offset (ps)",
-                         "Limit (ps)"], rows)
+            if name not in found["1g1"]:
+                raise InputError(f"{relative(report_paths['1g1'][level])}: no clocks item {name}")
+            pair = [found[grade][name] for grade in GRADES]
+            rows.append([code(level), code(name.rsplit("/", 1)[1]), alike([str(item["registers"]) for item in pair])]
+                        + [ps(item["mean"]) for item in pair] + [ps(item["offset"]) for item in pair]
+                        + [alike([f"{item['limit']:.0f}" for item in pair])])
+    lines += list_table(["Level", "Clock", "Port registers"] + graded("Mean arrival", "ps")
+                        + graded("Largest offset", "ps") + ["Limit (ps)"], rows)
     return lines
 
 
-def power_section(reports, report_paths):
+def power_section(reports, report_paths, standin):
     lines = heading("Power and IR drop")
     lines.append("Power is that of the testbench's workload run (``+test=workload``) at the typical corner in "
-                 "mode ``func``. It is an estimate, because the SRAM models give typical figures only and the "
-                 "activity comes from a run without cell delays, so glitch power is left out.")
+                 "mode ``func``, at each grade's period of ``clk``. It is an estimate, because the SRAM models "
+                 "give typical figures only and the activity comes from a run without cell delays, so glitch "
+                 "power is left out.")
+    for grade in GRADES:
+        for clock, (run, signed) in sorted(periods(reports[grade]["fde_top"],
+                                                   report_paths[grade]["fde_top"]).items()):
+            if abs(run - signed) > 1e-6:
+                lines[-1] += (f" At {GRADE_NAMES[grade]} the workload runs ``{clock}`` at {run:g} ns, against the "
+                              f"{signed:g} ns of sign-off, so that clock's share of the power comes out "
+                              f"{'high' if run < signed else 'low'}.")
     lines.append("")
+
     parts = [("power_mw", "Total"), ("internal_power_mw", "Internal"), ("switching_power_mw", "Switching"),
              ("leakage_power_mw", "Leakage"), ("clock_power_mw", "Clock"), ("sequential_power_mw", "Sequential"),
              ("combinational_power_mw", "Combinational"), ("macro_power_mw", "Macros")]
     rows = []
-    for level in LEVELS:
-        figures = reports[level]["figures"]
-        rows.append([code(level)] + [f"{need(figures, name, report_paths[level]):.2f}" for name, _ in parts])
-    lines += list_table(["Level (mW)"] + [label for _, label in parts], rows)
+    for name, label in parts:
+        rows.append([label] + [power_cell(reports, report_paths, standin, grade, level, name)
+                               for level in LEVELS for grade in GRADES])
+    lines += list_table(["Power (mW)"]
+                        + [f"``{level}`` at {GRADE_NAMES[grade]}" for level in LEVELS for grade in GRADES], rows)
 
-    notes = " ".join(reports["fde_top"]["checks"].get("power", {}).get("notes", []))
-    counted = COUNTED_NOTE.findall(notes)
-    if {name for name, _ in counted} != set(PARTITIONS):
-        raise InputError(f"{report_paths['fde_top']}: the power notes do not say how each partition counts")
-    own = reports["fde_top"]["figures"]["power_mw"] - sum(
-        float(value) * len(PARTITIONS[name]) for name, value in counted)
-    lines.append("The top's total is the whole block: under ``Macros`` it counts each of the four beam "
-                 "partitions with the power of its own run and the adaptation partition likewise ("
-                 + ", ".join(f"``{name}`` {float(value):.2f} mW" for name, value in counted)
-                 + f"). That leaves {own:.2f} mW for the top's "
-                   f"own logic, its clock tree and the reference-delay SRAMs.")
-    lines.append("")
+    if is_open(standin, "1g1", "fde_top", "power"):
+        clocks = " and ".join(f"``{clock}`` at {run:g} ns against the {signed:g} ns of sign-off"
+                              for clock, (run, signed) in standin["runs"].items())
+        lines.append(f"Sign-off leaves the power of the top at 1.1 GHz open ({standin['pending']}), because the "
+                     f"testbench runs its clocks at a fixed ratio and the workload run has {clocks}. Its total "
+                     f"as read on that run (``{standin['run']}``), {standin['total']} mW, stands in for the "
+                     f"figure, and the parts are not given.")
+        lines.append("")
+
+    owns = {grade: top_own_power(reports, report_paths, grade, standin) for grade in GRADES}
+    skipped = [grade for grade in GRADES if not owns[grade][2]]
+    text = ("The top's total is the whole block: under ``Macros`` it counts each of the four beam "
+            "partitions with the power of its own run at the same grade, and the adaptation partition "
+            "likewise ("
+            + "; ".join(", ".join(f"``{name}`` {value:.2f} mW" for name, value in owns[grade][1].items())
+                        + f" at {GRADE_NAMES[grade]}" for grade in GRADES)
+            + ").")
+    if skipped:
+        text += (" The report of the top at 1.1 GHz does not say with what power it counts each partition, so "
+                 "the cross-check against the partitions' own runs is skipped at that grade, and their runs "
+                 "are taken as counted.")
+    opened = [grade for grade in GRADES if "power_mw" not in reports[grade]["fde_top"]["figures"]]
+    text += (" That leaves "
+             + " and ".join(f"{owns[grade][0]} mW at {GRADE_NAMES[grade]}"
+                            + (" (from the total read)" if grade in opened else "") for grade in GRADES)
+             + " for the top's own logic, its clock tree and the reference-delay SRAMs.")
+    lines += [text, ""]
 
     lines += ["Static IR drop of each rail, against each level's share of the block's 2.5%:", ""]
     rows = []
     for level in LEVELS:
-        items = check_items(reports[level], "ir", report_paths[level])
-        notes = " ".join(reports[level]["checks"]["ir"].get("notes", []))
-        feeds = {match[0]: match for match in FEED_NOTE.findall(notes)}
-        for rail in ("VDD", "VSS"):
-            name = f"drop/{rail}"
-            if name not in items:
-                raise InputError(f"{report_paths[level]}: no IR item {name}")
-            match = DROP_TEXT.fullmatch(items[name]["text"])
-            if not match or rail not in feeds:
-                raise InputError(f"{report_paths[level]}: cannot read {name} or its supply note")
-            feed = feeds[rail]
-            fed = (f"{feed[1]} via sites on M6" if feed[1] else f"{feed[2]} pin shapes on {feed[3]}")
-            rows.append([code(level), code(rail), f"{float(match.group(1)):.3f}", match.group(3), match.group(2),
-                         f"{code(match.group(4))} ({match.group(5)}, {match.group(6)})", fed])
-        figures = reports[level]["figures"]
-        need(figures, "ir_drop_pct", report_paths[level])
-        need(figures, "ir_drop_mv", report_paths[level])
-    lines += list_table(["Level", "Rail", "Drop (%)", "Drop (mV)", "Share (%)", "Worst at (um)", "Fed at"],
-                        rows, [10, 6, 8, 8, 8, 34, 20])
+        found = {}
+        for grade in GRADES:
+            report = reports[grade][level]
+            path = report_paths[grade][level]
+            items = check_items(report, "ir", path)
+            if "ir_drop_pct" not in report["figures"] and is_open(standin, grade, level, "ir"):
+                for rail in RAILS:
+                    found[grade, rail] = None
+                continue
+            notes = " ".join(report["checks"]["ir"].get("notes", []))
+            feeds = {match[0]: match for match in FEED_NOTE.findall(notes)}
+            for rail in ("VDD", "VSS"):
+                name = f"drop/{rail}"
+                if name not in items:
+                    raise InputError(f"{path}: no IR item {name}")
+                match = DROP_TEXT.fullmatch(items[name]["text"])
+                if not match or rail not in feeds:
+                    raise InputError(f"{path}: cannot read {name} or its supply note")
+                feed = feeds[rail]
+                found[grade, rail] = (match, f"{feed[1]} via sites on M6" if feed[1]
+                                      else f"{feed[2]} pin shapes on {feed[3]}")
+            need(report["figures"], "ir_drop_pct", path)
+            need(report["figures"], "ir_drop_mv", path)
+        for rail in RAILS:
+            pair = [found[grade, rail] for grade in GRADES]
+            percents = []
+            millivolts = []
+            for found_rail in pair:
+                if found_rail is None:
+                    pct, mv = standin["rails"][rail]
+                    percents.append(open_cell(standin, f"At most {pct:.3f}, a bound of {standin['scale']} times "
+                                                       f"the 1.0 GHz drop"))
+                    millivolts.append(f"at most {mv:.2f} (bound)")
+                else:
+                    percents.append(f"{float(found_rail[0].group(1)):.3f}")
+                    millivolts.append(found_rail[0].group(3))
+            known = [found_rail if found_rail else (None, None) for found_rail in pair]
+            rows.append([code(level), code(rail)] + percents + millivolts
+                        + [alike([match.group(2) if match else None for match, _ in known]),
+                           alike([f"{code(match.group(4))} ({match.group(5)}, {match.group(6)})" if match else None
+                                  for match, _ in known]),
+                           alike([fed for _, fed in known])])
+    lines += list_table(["Level", "Rail"] + graded("Drop", "%") + graded("Drop", "mV")
+                        + ["Share (%)", "Worst at (um)", "Fed at"], rows, [9, 5, 7, 7, 7, 7, 7, 31, 20])
+
+    if is_open(standin, "1g1", "fde_top", "ir"):
+        lines.append(f"The top's drop at 1.1 GHz is open ({standin['pending']}) as well, since it needs the "
+                     f"workload's power at the grade's own clock periods. ``make level-limits`` bounds it rail by "
+                     f"rail by the drop at 1.0 GHz times {standin['scale']}, the ratio of the ``clk`` periods, "
+                     f"because the static drop is linear in the cells' currents and no cell's current grows by "
+                     f"more than that ratio at the shorter period. On the worst rail the bound is {standin['pct']:.3f}% "
+                     f"({standin['mv']:.2f} mV), from the 1.0 GHz ``ir_drop_pct`` of {standin['base_pct']:.3f}%.")
+        lines.append("")
     return lines
 
 
-def timing_section(reports, report_paths, flat):
+def timing_section(reports, report_paths, flat, flat_paths):
     lines = heading("Timing summary")
-    lines.append("Worst slack in ps of each level's sign-off, with the partitions alone under their budgets "
-                 "and the top on the partitions' timing views, and of the flat timing of the whole block.")
+    lines.append("Worst slack in ps of each level's sign-off at each grade, with the partitions alone under "
+                 "their budgets and the top on the partitions' timing views, and of the flat timing of the "
+                 "whole block.")
     lines.append("")
-    rows = []
-    scenes = [("setup", "func", "SS"), ("hold", "func", "SS"), ("hold", "func", "FF"), ("setup", "shift", "SS"),
-              ("hold", "shift", "SS"), ("hold", "shift", "FF")]
-    for level in LEVELS:
-        figures = reports[level]["figures"]
-        cells = [code(level), reports[level]["verdict"]]
-        for check, mode, corner in scenes:
-            cells.append(f"{need(figures, f'{check}_slack_{mode}_{corner}_ns', report_paths[level]) * 1000:.1f}")
-        rows.append(cells)
-    cells = ["flat", ""]
-    for check, mode, corner in scenes:
+    columns = [(level, grade) for level in LEVELS for grade in GRADES]
+    rows = [["verdict"] + [reports[grade][level]["verdict"] for level, grade in columns] + ["" for _ in GRADES]]
+    for check, mode, corner in (("setup", "func", "SS"), ("hold", "func", "SS"), ("hold", "func", "FF"),
+                                ("setup", "shift", "SS"), ("hold", "shift", "SS"), ("hold", "shift", "FF")):
+        cells = [f"{check} {mode} {corner}"]
+        for level, grade in columns:
+            value = need(reports[grade][level]["figures"], f"{check}_slack_{mode}_{corner}_ns",
+                         report_paths[grade][level])
+            cells.append(f"{value * 1000:.1f}")
         scene = f"{mode}_{'slow' if corner == 'SS' else 'fast'}"
-        cells.append(f"{need(flat, f'{check}_slack_ps_{scene}', 'flat.figures'):.1f}")
-    rows.append(cells)
-    lines += list_table(["Level", "Verdict", "Setup func SS", "Hold func SS", "Hold func FF", "Setup shift SS",
-                         "Hold shift SS", "Hold shift FF"], rows)
-    failing = [(scene + " hold", need(flat, f"hold_failing_endpoints_{scene}", "flat.figures"),
-                need(flat, f"hold_tns_ps_{scene}", "flat.figures")) for scene in SCENES]
-    failing += [(scene + " setup", need(flat, f"setup_failing_endpoints_{scene}", "flat.figures"),
-                 need(flat, f"setup_tns_ps_{scene}", "flat.figures")) for scene in SCENES]
-    misses = [f"{scene} ({count:.0f} {'endpoint' if count == 1 else 'endpoints'}, total {tns:.1f} ps)"
-              for scene, count, tns in failing if count]
+        cells += [f"{need(flat[grade], f'{check}_slack_ps_{scene}', f'{grade}/flat.figures'):.1f}" for grade in GRADES]
+        rows.append(cells)
+    lines += list_table(["Check"] + [f"``{level}`` at {GRADE_NAMES[grade]}" for level, grade in columns]
+                        + graded("flat"), rows)
+
+    misses = []
+    for grade in GRADES:
+        for check in ("hold", "setup"):
+            for scene in SCENES:
+                count = need(flat[grade], f"{check}_failing_endpoints_{scene}", f"{grade}/flat.figures")
+                tns = need(flat[grade], f"{check}_tns_ps_{scene}", f"{grade}/flat.figures")
+                if count:
+                    misses.append(f"{scene} {check} at {GRADE_NAMES[grade]} ({count:.0f} "
+                                  f"{'endpoint' if count == 1 else 'endpoints'}, total {tns:.1f} ps)")
     if misses:
         lines.append("Flat timing misses in " + ", ".join(misses) + ". The failing endpoints are listed in "
-                     "``build/flat/flat.timing.rpt``.")
+                     + " and ".join(f"``{relative(flat_paths[grade] / 'flat.timing.rpt')}``" for grade in GRADES)
+                     + ".")
     else:
-        lines.append("Flat timing has no failing endpoint in any scene.")
+        lines.append("Flat timing has no failing endpoint in any scene at either grade.")
     lines.append("")
     return lines
 
 
-def generate(build, commit):
-    def_path = build / "fde_top" / "final.def"
-    clock_path = build / "flat" / "flat.clock.rpt"
-    report_paths = {level: build / "signoff" / level / "report.json" for level in LEVELS}
-    reports = {level: read_report(path) for level, path in report_paths.items()}
+def generate(build, commit, pending_path):
+    layouts = {grade: build / "release" / grade for grade in GRADES}
+    flat_paths = {grade: build / "flat" / grade for grade in GRADES}
+    clock_paths = {grade: flat_paths[grade] / "flat.clock.rpt" for grade in GRADES}
+    report_paths = {grade: {level: build / "signoff" / config_name(level, grade) / "report.json" for level in LEVELS}
+                    for grade in GRADES}
+    reports = {grade: {level: read_report(path) for level, path in report_paths[grade].items()} for grade in GRADES}
+    for grade in GRADES:
+        for level, report in reports[grade].items():
+            if report.get("name") != config_name(level, grade):
+                raise InputError(f"{relative(report_paths[grade][level])} is the report of "
+                                 f"{report.get('name')!r}, not of {config_name(level, grade)}")
 
-    # The top's sign-off configuration, by the name in its report, gives the DEF that it judged
-    top_config_path = ROOT / "signoff" / f"{reports['fde_top'].get('name', 'fde_top')}.toml"
-    try:
-        top_config = tomllib.loads(top_config_path.read_text())
-        judged_def = top_config["files"]["def"]
-    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
-        raise InputError(f"{top_config_path}: no files.def ({error})") from error
+    # Both grades link one set of layouts
+    for level in LEVELS:
+        digests = {file_digest(layouts[grade] / level / "final.def") for grade in GRADES}
+        if len(digests) != 1:
+            raise InputError(f"{relative(layouts['1g0'] / level)} and {relative(layouts['1g1'] / level)} hold "
+                             f"different layouts")
+
+    # Each top configuration gives the DEF that its report judged, by its path in the checkout
+    def_path = layouts["1g0"] / "fde_top" / "final.def"
     digest = file_digest(def_path)
-    judged = reports["fde_top"]["inputs"].get(judged_def)
-    if judged is None:
-        raise InputError(f"{report_paths['fde_top']}: no digest of the final DEF among its inputs")
-    matched = judged == digest
+    unmatched = []
+    for grade in GRADES:
+        config_path = ROOT / "signoff" / f"{config_name('fde_top', grade)}.toml"
+        judged_def = read_toml(config_path).get("files", {}).get("def")
+        if judged_def is None:
+            raise InputError(f"{config_path}: no files.def")
+        judged = reports[grade]["fde_top"]["inputs"].get(judged_def)
+        if judged is None:
+            raise InputError(f"{report_paths[grade]['fde_top']}: no digest of {judged_def} among its inputs")
+        if judged != digest:
+            unmatched.append(relative(report_paths[grade]["fde_top"]))
 
     die, pins = parse_def(def_path)
     south, north = edge_pins(die, pins)
     supplies = supply_pins(pins)
-    clock = parse_clock_report(clock_path)
-    flat = read_figures(build / "flat" / "flat.figures")
-    alone = {level: read_figures(build / "flat" / f"{level}.figures") for level in PARTITIONS}
+    clocks = {grade: parse_clock_report(clock_paths[grade]) for grade in GRADES}
+    flat = {grade: read_figures(flat_paths[grade] / "flat.figures") for grade in GRADES}
+    alone = {grade: {level: read_figures(flat_paths[grade] / f"{level}.figures") for level in PARTITIONS}
+             for grade in GRADES}
 
-    top_entries = port_entries(top_config_path)
-    partition_entries = {level: port_entries(ROOT / "signoff" / f"{level}.toml") for level in PARTITIONS}
+    top_entries = {grade: port_entries(ROOT / "signoff" / f"{config_name('fde_top', grade)}.toml")
+                   for grade in GRADES}
+    partition_entries = {grade: {level: port_entries(ROOT / "signoff" / f"{config_name(level, grade)}.toml")
+                                 for level in PARTITIONS} for grade in GRADES}
     latencies = {level: source_latency(ROOT / "constraints" / f"{level}.sdc") for level in PARTITIONS}
-    for name, entries in [("fde_top", top_entries)] + list(partition_entries.items()):
-        if not entries:
-            raise InputError(f"signoff/{name}.toml: no [[timing.port]] entry")
+    for grade in GRADES:
+        for level, entries in [("fde_top", top_entries[grade])] + list(partition_entries[grade].items()):
+            if not entries:
+                raise InputError(f"signoff/{config_name(level, grade)}.toml: no [[timing.port]] entry")
 
+    where = relative(build)
     lines = [f".. Generated by doc/integration_figures.py from the build of commit {commit}; do not edit.", ""]
-    lines.append(f"These figures come from ``{relative(build)}`` at commit {commit}. The final DEF of the top "
-                 + ("is the layout that the top's sign-off report judged."
-                    if matched else "is NOT the layout that the top's sign-off report judged, so the sign-off "
-                                    "figures below belong to an earlier layout."))
+    lines.append(f"These figures come from ``{where}`` at commit {commit}: the layouts that ``{where}/release/1g0`` "
+                 f"and ``{where}/release/1g1`` link, which are one set for both grades, the flat timing in "
+                 f"``{where}/flat/1g0`` and ``{where}/flat/1g1``, and the sign-off runs "
+                 f"``{where}/signoff/CONFIG/report.json``. CONFIG is ``fde_beam``, ``fde_adapt`` and ``fde_top`` "
+                 f"at 1.0 GHz (grade 1g0), and the same names with ``_1g1`` at 1.1 GHz (grade 1g1). The final DEF "
+                 f"of the top "
+                 + ("is the layout that both of the top's sign-off reports judged." if not unmatched else
+                    "is NOT the layout that " + " and ".join(f"``{path}``" for path in unmatched)
+                    + " judged, so the sign-off figures of that run belong to another layout."))
     lines.append("")
+    standin = stand_in(reports, report_paths, pending_path)
+    lines += grades_section(reports, report_paths, flat, clocks, clock_paths, standin)
     lines += outline_section(die, south, north, supplies, relative(def_path))
-    lines += clock_section(clock, flat, relative(clock_path))
+    lines += clock_section(clocks, flat, clock_paths)
     lines += budget_section(top_entries, partition_entries, latencies, flat, alone, reports, report_paths)
-    lines += scan_section(build)
-    lines += power_section(reports, report_paths)
-    lines += timing_section(reports, report_paths, flat)
+    lines += scan_section(layouts["1g0"])
+    lines += power_section(reports, report_paths, standin)
+    lines += timing_section(reports, report_paths, flat, flat_paths)
     while lines and not lines[-1]:
         lines.pop()
-    return "\n".join(lines) + "\n", matched
+    return "\n".join(lines) + "\n", unmatched, def_path
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the figures of doc/integration.rst from a build.")
-    parser.add_argument("build", nargs="?", default="build", type=pathlib.Path, help="build folder (default build)")
+    parser.add_argument("build", nargs="?", default="build", type=pathlib.Path,
+                        help="build folder with signoff/, flat/ and release/ (default build)")
     parser.add_argument("--build-commit", help="the commit that made the build folder, where another checkout made it")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "doc" / "integration_figures.rst")
+    parser.add_argument("--pending", type=pathlib.Path, default=ROOT / "tb" / "pending",
+                        help="pending list that may hold the 1.1 GHz top's power and IR open (default tb/pending)")
     parser.add_argument("--allow-unmatched", action="store_true",
-                        help="write the figures even when the top's DEF is not the one sign-off judged")
+                        help="write the figures even when the top's DEF is not the one that sign-off judged")
     args = parser.parse_args()
     build = args.build if args.build.is_absolute() else (pathlib.Path.cwd() / args.build)
 
@@ -888,10 +1284,10 @@ def main():
         if args.build_commit:
             # A build made by another checkout, such as a release's clean run: name both
             commit = f"{args.build_commit} (read by this script at {commit})"
-        text, matched = generate(build, commit)
-        if not matched and not args.allow_unmatched:
-            raise InputError(f"{relative(build / 'fde_top' / 'final.def')} differs from the DEF that "
-                             f"the top's sign-off report judged (--allow-unmatched writes it anyway)")
+        text, unmatched, def_path = generate(build, commit, args.pending)
+        if unmatched and not args.allow_unmatched:
+            raise InputError(f"{relative(def_path)} differs from the DEF that {' and '.join(unmatched)} judged "
+                             f"(--allow-unmatched writes it anyway)")
     except InputError as error:
         print(f"integration_figures: {error}", file=sys.stderr)
         return 1

@@ -300,21 +300,74 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      -
      - 5 of 5 parts
+   * - release 1.1's layouts timed at 0.909 ns
+     - ``d0666c0``
+     - flat
+     - routed (1.1), flat timing
+     - -65.09 (func SS)
+     - -34,111.5
+     - +5.93 (FF)
+     -
+     -
+     - 1,266 endpoints under +101 ps at 1.0 ns (``timing-1g1-start.rst``)
+   * - 0.909 ns, run A: synthesis and placement at the new period
+     - ``af0104f`` before its clock-tree fix
+     - beam / adapt
+     - detailed placement, SS
+     - +34 / +18 (+4 / +19 at global route)
+     - 0
+     -
+     -
+     -
+     - utilization 54.5 / 54.6%
+   * - 0.909 ns, run B: routed
+     - as run A
+     - beam / adapt
+     - routed, flow report
+     - +6.5 / +20.5
+     - 0
+     - +7.0 / +7.3 (FF)
+     - 0
+     - 0
+     - beam skew 119.5 ps (SRAM clocks on the root net)
+   * - 0.909 ns, run C: SRAM clock feed, setup margins 20 / 15 / 10 ps
+     - ``af0104f``
+     - beam / adapt / top
+     - routed, flow report; flat timing
+     - +12.7 / +14.1 / +57.4; flat +31.44 (1.1 GHz), +122.44 (1.0 GHz)
+     - 0
+     - +6.7 / +5.1 / +14.1 (FF); flat +6.64
+     - 0
+     - 0
+     - 3,107.2 / 3,947.6 / 1,517.5 (``closure-2.0.rst``)
+   * - ``.ci/run`` for release 2.0, with the crossing test and both grades' early runs
+     - ``28e43da``
+     - block
+     - clean checkout, empty ``HOME``, 853 s
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 parts
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
 of the beam, its netlist naming fault and the input-port hold miss), ``closure.rst`` (the new
 outline, the IR drop at the feed points, the clock balance between the levels and the
-sign-off runs on the new outline), ``release-1.0.rst``, ``release-1.0.1.rst`` and
-``release-1.1.rst`` (the clean runs at each release commit) and ``eco-1.1.rst`` (the
-functional ECO of the top for release 1.1, its tries and its figures). ``signoff-LEVEL.txt`` are excerpts of each level's sign-off run with its five worst
-setup and hold paths, written by ``excerpt.py`` (the partitions' and ``fde_top-eco``'s from the
-clean run of release 1.1, ``fde_top``'s from that of release 1.0.1), and
-``release-1.1-liberty.txt`` sets the top's Liberty of both releases side by side; ``signoff.csv`` holds the figures that
-sign-off recorded. ``fde_top-placed.png`` and ``fde_beam-placed.png`` are the top and the beam
-after their first placement on the new
-outline, ``LEVEL-final.png`` each level as routed in release 1.0.1, and
-``fde_top-eco-final.png`` the top of release 1.1.
+sign-off runs on the new outline), ``release-1.0.rst``, ``release-1.0.1.rst``,
+``release-1.1.rst`` and ``release-2.0.rst`` (the clean runs at each release commit),
+``eco-1.1.rst`` (the functional ECO of the top for release 1.1, its tries and its figures),
+``timing-1g1-start.rst`` with ``timing-1g1-start-endpoints.txt`` (release 1.1's layouts timed
+at 0.909 ns, the work list of the 1.1 GHz grade) and ``closure-2.0.rst`` (the runs that closed
+it). ``signoff-CONFIG.txt`` are excerpts of each configuration's sign-off run with its five
+worst setup and hold paths, written by ``excerpt.py`` from the clean run of release 2.0, and
+``release-1.1-liberty.txt`` and ``release-2.0-liberty.txt`` set the top's Liberty of two
+releases side by side; ``signoff.csv`` holds the figures that sign-off recorded.
+``fde_top-placed.png`` and ``fde_beam-placed.png`` are the top and the beam after their first
+placement on the new outline, ``LEVEL-final.png`` each level as routed in release 1.0.1,
+``fde_top-eco-final.png`` the top of release 1.1, and ``fde_top-2.0-final.png`` and
+``fde_beam-2.0-final.png`` the top and the beam of release 2.0.
 
 Before the new outline the top's whole run on the first full pass passed 28 checks and
 failed ``constrained`` in ``shift``, since false paths had cut ``scan_en``'s cross-clock pairs
@@ -331,3 +384,7 @@ software asked for (``runs/eco-1.1.rst``). The change is a patch of the top's ow
 ``eco/rtl.patch``, applied to a copy; ``rtl/`` itself is unchanged since release 1.0. The
 two ``reset_random`` runs of the 1.1 bench are one run of two rounds (seeds 1 and 2), since
 sign-off takes at most twelve runs and the ``energy`` run took the twelfth place.
+
+Release 2.0 folds release 1.1's change into ``rtl/``, ``model/``, ``tb/`` and ``design.json``,
+and changes no RTL after that: the 1.1 GHz grade closed with synthesis, repair and one
+clock-tree fix in the flow (``closure-2.0.rst``).
