@@ -92,17 +92,19 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# Hardened partitions, with the views of their own layouts
+# Hardened partitions, with the views of their own layouts and their sign-off at this grade
 [[macro]]
 name = "fde_beam"
 lef = "build/views/fde_beam/fde_beam.lef"
 gds = "build/fde_beam/final.gds"
+report = "build/signoff/fde_beam/report.json"
 lib = { slow = "build/views/fde_beam/fde_beam.lib", typical = "build/views/fde_beam/fde_beam_typical.lib", fast = "build/views/fde_beam/fde_beam_fast.lib" }
 
 [[macro]]
 name = "fde_adapt"
 lef = "build/views/fde_adapt/fde_adapt.lef"
 gds = "build/fde_adapt/final.gds"
+report = "build/signoff/fde_adapt/report.json"
 lib = { slow = "build/views/fde_adapt/fde_adapt.lib", typical = "build/views/fde_adapt/fde_adapt_typical.lib", fast = "build/views/fde_adapt/fde_adapt_fast.lib" }
 
 # Scan is added after the floorplan
