@@ -350,6 +350,16 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      -
      - 6 of 6 parts
+   * - ``.ci/run`` with the release's README
+     - ``63f9005``
+     - block
+     - clean checkout, empty ``HOME``, 723 s
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 parts
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
