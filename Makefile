@@ -173,15 +173,29 @@ $(RELEASE)/levels.stamp: Makefile
 lint:
 	verilator --lint-only --timing --top-module fde_top $(RTL) $(MODELS)
 
-sim:
-	@mkdir -p $(BUILD)/sim
-	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --Mdir $(BUILD)/sim/obj --top-module fde_tb $(RTL) $(MODELS) $(BENCH) > $(BUILD)/sim/build.log
+# The bench in Verilator, built from RTL, models and bench (design.json's when not given) into DIR:
+# $(call sim_build,DIR,RTL_FILES[,BENCH_FILES])
+sim_build = mkdir -p $(1) && verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --Mdir $(1)/obj \
+  --top-module fde_tb $(2) $(MODELS) $(or $(3),$(BENCH)) > $(1)/build.log
+
+# One run into LOG, true only with BENCH PASS: $(call sim_one,DIR,ARGS,LOG)
+sim_one = { $(1)/obj/Vfde_tb $(2) +period_ns=1 > $(3) 2>&1; grep -qx 'BENCH PASS' $(3) && ! grep -q 'BENCH FAIL' $(3); }
+
+# The workload at each speed grade's clocks: clk at 0.909 ns (its phase against hclk drifts)
+# and at 1.0 ns, against hclk at 2.0 ns. The first +period_ns of a command line counts.
+SIM_RATIO_RUNS := +period_ns=0.909,+hclk_period_ns=2.0 +period_ns=1.0,+hclk_period_ns=2.0
+
+$(BUILD)/sim/obj/Vfde_tb: $(RTL) $(MODELS) $(BENCH)
+	$(call sim_build,$(BUILD)/sim,$(RTL))
+
+# design.json's runs as sign-off runs them, then the workload at both grades' clocks
+sim: $(BUILD)/sim/obj/Vfde_tb
 	status=0; \
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BUILD)/sim/runs.txt; \
+	for clocks in $(SIM_RATIO_RUNS); do echo "+test=workload $${clocks//,/ }"; done >> $(BUILD)/sim/runs.txt; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | cut -d' ' -f1-3 | tr -d '+' | tr ' =/' ',=_'); \
-	  $(BUILD)/sim/obj/Vfde_tb $$args +period_ns=1 > "$(BUILD)/sim/$$name.log" 2>&1; \
-	  if grep -qx 'BENCH PASS' "$(BUILD)/sim/$$name.log" && ! grep -q 'BENCH FAIL' "$(BUILD)/sim/$$name.log"; then \
+	  if $(call sim_one,$(BUILD)/sim,$$args,"$(BUILD)/sim/$$name.log"); then \
 	    echo "pass $${args%% +vectors=*}"; else echo "FAIL $${args%% +vectors=*}"; status=1; fi; \
 	done < $(BUILD)/sim/runs.txt; \
 	exit $$status
@@ -305,13 +319,9 @@ SIGNOFF_CHECKS := flat-timing level-limits scan-shift xreset xreset-netlist chec
   handoff-check handoff-readback
 
 # SLVT share and hold-buffer share of each routed level, and the check shown failing once
-# At 1.1 GHz the top's drop is bounded by its 1.0 GHz drop times the ratio of the periods,
-# since its sign-off run has no workload at both clocks' periods (tb/pending)
-level_limits_1g1 := --top-bound $(BUILD)/signoff/fde_top=1000/909
-
 level-limits: $(RELEASE_LAYOUTS)
 	status=0; \
-	$(foreach g,$(GRADES),echo "== grade $(g)"; python3 checks/level_limits.py $(RELEASE)/$(g) $(level_limits_$(g)) || status=1;) \
+	$(foreach g,$(GRADES),echo "== grade $(g)"; python3 checks/level_limits.py $(RELEASE)/$(g) || status=1;) \
 	exit $$status
 
 level-limits-fault: $(RELEASE_LAYOUTS)
@@ -470,6 +480,8 @@ ci-early: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(CHECK_STAGE).odb) $(BUILD)/f
 ci-crossing:
 	$(MAKE) crossing
 	$(MAKE) crossing-faults
+	$(MAKE) sim-ratio
+	$(MAKE) sim-ratio-faults
 
 ci-floorplan:
 	$(MAKE) -k $(ci_top) check-floorplan
@@ -485,6 +497,7 @@ include flow/handoff.mk
 
 # The register crossing and the AHB-Lite slave at the grades' real clock ratios
 include tests/crossing/crossing.mk
+include tests/ratio/ratio.mk
 
 # Layout picture of each level as routed, drawn by OpenROAD from the final DEF
 PICTURE = QT_QPA_PLATFORM=offscreen IN=$(1) OUT=$(2) BLOCK_VIEWS=$(VIEWS) \

@@ -110,9 +110,6 @@ def main():
     parser.add_argument("--config", type=Path, default=Path("signoff"), help="the levels' limits files")
     parser.add_argument("--limit", action="append", default=[], metavar="NAME=VALUE",
                         help="another value for one of " + ", ".join(LIMITS))
-    parser.add_argument("--top-bound", metavar="RUN_DIR=SCALE",
-                        help="bound the top's drop by that of the sign-off run in RUN_DIR times SCALE "
-                             "(such as 1000/909), in place of the top's own run")
     args = parser.parse_args()
     runs = args.signoff or args.build / "signoff"
 
@@ -149,21 +146,9 @@ def main():
     level_limits = {}
     for level in LEVELS:
         try:
-            if level == TOP and args.top_bound:
-                # Static drop is linear in the cells' currents, and every node's drop grows
-                # with them, so currents at most SCALE times those of a run give at most
-                # SCALE times its drop
-                run_dir, _, scale_text = args.top_bound.partition("=")
-                numerator, _, denominator = scale_text.partition("/")
-                scale = float(numerator) / float(denominator or 1)
-                bound_drops, name = level_drops(Path(run_dir), level)
-                drops[level] = {rail: scale * value for rail, value in bound_drops.items()}
-                level_limits[level] = level_limit(args.config, name)
-                print(f"ir {level}: bounded by {run_dir} ({name}) times {scale:.5f}")
-            else:
-                drops[level], name = level_drops(runs / level, level)
-                level_limits[level] = level_limit(args.config, name)
-        except (Unjudged, ValueError, ZeroDivisionError) as error:
+            drops[level], name = level_drops(runs / level, level)
+            level_limits[level] = level_limit(args.config, name)
+        except (Unjudged, ValueError) as error:
             print(f"FAIL {level} ir: cannot be judged: {error}")
             failures += 1
             continue

@@ -3,6 +3,11 @@
 include = ["signoff/fde_adapt.limits.toml", "signoff/fde_adapt.feeds.toml"]
 design = "designs/fde_adapt.json"
 
+# Power of the workload run at this grade's clocks: clk at 1.0 ns and hclk at 2.0 ns, the
+# specification's fabric clock at both grades
+[power]
+workload = "test=workload +period_ns=1.0 +hclk_period_ns=2.0"
+
 [files]
 synth = "build/fde_adapt/synth/fde_adapt.v"
 def = "build/fde_adapt/final.def"

@@ -3,6 +3,11 @@
 include = ["signoff/fde_beam.limits.toml", "signoff/fde_beam.feeds.toml"]
 design = "designs/fde_beam.json"
 
+# Power of the workload run at this grade's clocks: clk at 1.0 ns and hclk at 2.0 ns, the
+# specification's fabric clock at both grades
+[power]
+workload = "test=workload +period_ns=1.0 +hclk_period_ns=2.0"
+
 [files]
 synth = "build/fde_beam/synth/fde_beam.v"
 def = "build/fde_beam/final.def"

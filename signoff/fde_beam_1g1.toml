@@ -3,10 +3,10 @@
 include = ["signoff/fde_beam_1g1.limits.toml", "signoff/fde_beam.feeds.toml"]
 design = "designs/fde_beam.json"
 
-# Power of the workload run at this grade's sample clock. The testbench runs hclk at twice
-# the clk period, 1.818 ns here, so the fabric clock's share is a little high.
+# Power of the workload run at this grade's clocks: clk at 0.909 ns and hclk at 2.0 ns, the
+# specification's fabric clock at both grades
 [power]
-workload = "test=workload +period_ns=0.909"
+workload = "test=workload +period_ns=0.909 +hclk_period_ns=2.0"
 
 [files]
 synth = "build/fde_beam/synth/fde_beam.v"

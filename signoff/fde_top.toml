@@ -9,6 +9,11 @@ patience = 3
 start = "signoff/fde_top-1.1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# Power of the workload run at this grade's clocks: clk at 1.0 ns and hclk at 2.0 ns, the
+# specification's fabric clock at both grades
+[power]
+workload = "test=workload +period_ns=1.0 +hclk_period_ns=2.0"
+
 [files]
 synth = "build/fde_top/synth/fde_top.v"
 def = "build/fde_top/final.def"

@@ -9,10 +9,10 @@ patience = 3
 start = "signoff/fde_top-1.1.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# Power of the workload run at this grade's sample clock. The testbench runs hclk at twice
-# the clk period, 1.818 ns here, so the fabric clock's share is a little high.
+# Power of the workload run at this grade's clocks: clk at 0.909 ns and hclk at 2.0 ns, the
+# specification's fabric clock at both grades
 [power]
-workload = "test=workload +period_ns=0.909"
+workload = "test=workload +period_ns=0.909 +hclk_period_ns=2.0"
 
 [files]
 synth = "build/fde_top/synth/fde_top.v"

@@ -64,25 +64,131 @@ module fde_tb;
   //--------------------------------------------------------------------------
   // Clocks
 
+  // clk runs at +period_ns (1.0 ns by default). hclk runs at +hclk_period_ns, and without it at
+  // twice the clk period. The specification's clocks are hclk at 2.0 ns against clk at 1.0 ns or
+  // 0.909 ns, so the bench takes hclk from 2.0 to 2.0 / 0.909 clk periods and refuses any other
+  // ratio: the checks below are stated for that range.
+  localparam real HCLK_RATIO_MIN = 2.0;
+  localparam real HCLK_RATIO_MAX = 2.0 / 0.909;
+
   real clk_period = 1.0;
   real hclk_period = 2.0;
+  bit  hclk_given = 1'b0;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   longint now = 0;
 
+  function automatic longint gcd(input longint a, input longint b);
+    while (b != 0) begin
+      longint r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  // The clocks' half periods and hclk's offset on the 1 ps grid of the simulation. clk has edges
+  // at multiples of its half period and hclk at the offset plus multiples of its own, so the two
+  // share an edge exactly when the greatest common divisor of the half periods divides the
+  // offset.
+  function automatic bit edges_can_meet(input real clk_ns, input real hclk_ns);
+    longint clk_half;
+    longint hclk_half;
+    longint offset;
+    clk_half = longint'(clk_ns * 500.0);
+    hclk_half = longint'(hclk_ns * 500.0);
+    offset = longint'(clk_ns * 300.0);
+    return offset % gcd(clk_half, hclk_half) == 0;
+  endfunction
+
   initial begin
+    real ratio;
     if ($value$plusargs("period_ns=%f", clk_period)) begin
       hclk_period = 2.0 * clk_period;
+    end
+    if ($value$plusargs("hclk_period_ns=%f", hclk_period)) begin
+      hclk_given = 1'b1;
+    end
+    ratio = hclk_period / clk_period;
+    if (ratio < HCLK_RATIO_MIN - 1.0e-9 || ratio > HCLK_RATIO_MAX + 1.0e-9) begin
+      $display("BENCH FAIL: hclk at %.3f ns is %.4f clk periods of %.3f ns; the bench runs from %.4f to %.4f",
+               hclk_period, ratio, clk_period, HCLK_RATIO_MIN, HCLK_RATIO_MAX);
+      $fatal(1, "clock ratio refused");
+    end
+    if (edges_can_meet(clk_period, hclk_period)) begin
+      $display("BENCH FAIL: hclk at %.3f ns and clk at %.3f ns would share edges", hclk_period,
+               clk_period);
+      $fatal(1, "clock ratio refused");
     end
   end
 
   always #(clk_period / 2.0) clk = ~clk;
 
-  // The fabric clock is offset from clk, so the two never share an edge
+  // The fabric clock starts 0.3 clk periods after clk; with the ratios that
+  // the bench takes, the two never share an edge
   initial begin
     #(0.3 * clk_period);
     forever #(hclk_period / 2.0) hclk = ~hclk;
   end
+
+  // Each clock's last edge and half period as simulated; an edge of one at the time of an edge
+  // of the other fails the run
+  realtime clk_edge_at = 0.0;
+  realtime hclk_edge_at = 0.0;
+  realtime clk_half = 0.0;
+  realtime hclk_half = 0.0;
+  int      hclk_edges = 0;
+
+  // Both start at time 0 without an edge; a simulator may still wake these
+  // processes then, so time 0 counts for neither
+  always @(clk) begin
+    if ($realtime > 0.0) begin
+      clk_half = $realtime - clk_edge_at;
+      clk_edge_at = $realtime;
+      if (hclk_edges > 0 && hclk_edge_at == clk_edge_at) begin
+        $error("clk and hclk share an edge at %.3f ns", $realtime);
+      end
+    end
+  end
+
+  always @(hclk) begin
+    if ($realtime > 0.0) begin
+      if (hclk_edges > 0) begin
+        hclk_half = $realtime - hclk_edge_at;
+      end
+      hclk_edges++;
+      hclk_edge_at = $realtime;
+      if (clk_edge_at == hclk_edge_at) begin
+        $error("clk and hclk share an edge at %.3f ns", $realtime);
+      end
+    end
+  end
+
+  // Time from now to the nearest edge of a clock with the given last edge and half period. If
+  // that clock has an edge now that its process has not yet seen, the result is zero too.
+  function automatic realtime edge_distance(input realtime last, input realtime half);
+    realtime since;
+    since = $realtime - last;
+    return (since < half - since) ? since : half - since;
+  endfunction
+
+  // An input change timed from one clock is moved on, in steps of 2% of a clk period, until it is
+  // that far from every edge of both clocks. At twice the clk period the bench's changes are at
+  // least 5% of a clk period from every edge, so none moves.
+  task automatic clear_of_edges();
+    realtime margin;
+    margin = 0.02 * clk_period;
+    for (int step = 0; step < 16; step++) begin
+      if (hclk_edges < 2 ||
+          (edge_distance(clk_edge_at, clk_half) >= margin &&
+           edge_distance(hclk_edge_at, hclk_half) >= margin)) begin
+        return;
+      end
+      #(margin);
+    end
+    $error("no time clear of the edges of clk and hclk near %.3f ns", $realtime);
+  endtask
 
   // The design's own assertions are judged only once the first reset has
   // reached every register: from a random start state they would fire on the
@@ -368,6 +474,7 @@ module fde_tb;
   task automatic release_rst();
     @(negedge clk);
     #(clk_period / 4.0);
+    clear_of_edges();
     rst_n = 1'b1;
     rst_released();
   endtask
@@ -378,12 +485,14 @@ module fde_tb;
     u_chain.disarm();
   endtask
 
-  // Resets change 0.15 hclk periods after a falling edge of hclk, so an
-  // access started at that edge is sampled by the first rising edge after a
-  // release, and lengths are whole hclk periods
+  // Resets change 0.15 hclk periods after a falling edge of hclk (moved on
+  // where that is near an edge of clk), so an access started at that edge is
+  // sampled by the first rising edge after a release. A reset lasts whole
+  // hclk periods and at least the length asked for, at any clock ratio.
   task automatic assert_resets(input bit sample, input bit fabric, output real asserted);
     @(negedge hclk);
     #(0.15 * hclk_period);
+    clear_of_edges();
     if (sample) begin
       assert_rst();
     end
@@ -398,11 +507,22 @@ module fde_tb;
                                      input logic write, input logic [31:0] wdata,
                                      output int resp, output logic [31:0] rdata);
     wait_until_ns(asserted + length - 0.3 * hclk_period);
+    // The release comes 0.15 hclk periods after the next falling edge of
+    // hclk; where that would end the reset early, one hclk period later
+    if (hclk_edge_at + hclk_half * (hclk ? 1.0 : 2.0) + 0.15 * hclk_period <
+        asserted + length - 1.0e-6) begin
+      @(negedge hclk);
+    end
     fork
       u_ahb.access(addr, write, 3'd2, wdata, resp, rdata);
       begin
         @(negedge hclk);
         #(0.15 * hclk_period);
+        clear_of_edges();
+        if ($realtime < asserted + length - 1.0e-6) begin
+          $error("reset released %.3f ns after it was asserted, shorter than %.1f ns",
+                 $realtime - asserted, length);
+        end
         if (sample) begin
           rst_n = 1'b1;
         end
@@ -571,7 +691,12 @@ module fde_tb;
         poll_if_due(now + 1000);
       end
       case (kind)
-        8'd1: u_ahb.write(addr, data);
+        8'd1: begin
+          u_ahb.write(addr, data);
+          if (at != 0) begin
+            check_write_lag(e, target);
+          end
+        end
         8'd2: u_ahb.read_expect(addr, data, mask,
                                 $sformatf("register event %0d at cycle %0d", e, now - t0));
         8'd4: recorded_read(addr);
@@ -585,8 +710,34 @@ module fde_tb;
     end
   endtask
 
+  // The vectors let a timed write land anywhere from WRITE_DELAY -
+  // WRITE_MARGIN to WRITE_DELAY + WRITE_MARGIN cycles after its cycle (the
+  // model's assumption, model/scenarios.py). A write takes effect before its
+  // OKAY, so at any clock ratio the OKAY must come within the upper bound;
+  // hclk's period and phase only move it inside that window.
+  localparam int WRITE_DELAY = 12;
+  localparam int WRITE_MARGIN = 64;
+  longint write_lag_max = 0;
+  int     timed_writes = 0;
+
+  task automatic check_write_lag(input int e, input longint target);
+    longint lag;
+    lag = now - target;
+    timed_writes++;
+    if (lag > write_lag_max) begin
+      write_lag_max = lag;
+    end
+    if (lag > WRITE_DELAY + WRITE_MARGIN) begin
+      $error("register event %0d: the write's OKAY comes %0d cycles after its cycle, later than the %0d cycles in which the vectors let it land",
+             e, lag, WRITE_DELAY + WRITE_MARGIN);
+    end
+  endtask
+
   // A read that notes the frame cycle in which hclk takes its address phase.
-  // The access and this thread wait for the same falling edge of hclk.
+  // The access and this thread wait for the same falling edge of hclk. The
+  // cycle noted is that of the first clk edge after the hclk edge, which is
+  // the one that first sees the request at any clock ratio, since the two
+  // clocks never share an edge.
   task automatic recorded_read(input logic [11:0] addr);
     logic [31:0] data;
     longint cycle;
@@ -611,12 +762,21 @@ module fde_tb;
   // hresetn alone at its minimum length, with the bus idle
   task automatic fabric_reset();
     real asserted;
+    bit check_waits;
+    check_waits = u_ahb.check_waits;
+    u_ahb.check_waits = 1'b0;
     assert_resets(1'b0, 1'b1, asserted);
     wait_until_ns(asserted + HRESET_MIN_NS - 0.3 * hclk_period);
     @(negedge hclk);
     #(0.15 * hclk_period);
+    while ($realtime < asserted + HRESET_MIN_NS - 1.0e-6) begin
+      @(negedge hclk);
+      #(0.15 * hclk_period);
+    end
+    clear_of_edges();
     hresetn = 1'b1;
     u_ahb.cycles(4);
+    u_ahb.check_waits = check_waits;
   endtask
 
   //--------------------------------------------------------------------------
@@ -878,6 +1038,11 @@ module fde_tb;
         if (init_errors == 0) begin
           $error("no ERROR response to register reads during initialization");
         end
+        // From INIT_DONE on, every single access of the run has the wait
+        // states of the specification at both grades' clock ratios: six for
+        // a sample-domain access, none for ID, one for an ERROR. A reset
+        // turns the check off until the next INIT_DONE.
+        u_ahb.check_waits = 1'b1;
         run_early_events();
       end
       begin
@@ -906,15 +1071,19 @@ module fde_tb;
     if (param[P_RESTART] != 0) begin
       start_pass();
       run_events(longint'(param[P_RESTART]));
+      u_ahb.check_waits = 1'b0;
       assert_resets(1'b1, 1'b0, asserted);
       u_source.stop();
       first_release = release_edge;
       wait_until_ns(asserted + RST_MIN_NS);
 
       // The second release is an odd number of clk cycles after the first.
-      // hclk is exactly two clk cycles, so the frame then meets the
+      // Where hclk is exactly two clk cycles, the frame then meets the
       // register crossing in the other clk parity, and register writes land
-      // in the other cycle of the half-rate table reads.
+      // in the other cycle of the half-rate table reads. At any other ratio
+      // the phase of hclk against clk drifts through each pass, so both
+      // passes meet the crossing in both parities whatever the offset; the
+      // odd offset then shows nothing more.
       @(negedge clk);
       if ((now + 2 - first_release) % 2 == 0) begin
         @(negedge clk);
@@ -973,6 +1142,7 @@ module fde_tb;
       $error("latency %0d cycles, over the limit of 1600", figure_latency);
     end
     check_outputs_complete();
+    u_ahb.check_waits = 1'b0;
   endtask
 
   // A relock moves the latency by the phase difference, 0 to 3 cycles
@@ -1027,8 +1197,9 @@ module fde_tb;
              init_errors + 1, now - release_edge);
     u_ahb.check_waits = 1'b1;
     check_reset_values("reset value");
+    // Four blocks of clk, in hclk cycles
     u_ahb.read(FRAME, value);
-    u_ahb.cycles(4 * BLOCK_CYCLES / 2);
+    u_ahb.cycles(int'(4.0 * real'(BLOCK_CYCLES) * clk_period / hclk_period));
     u_ahb.read(FRAME, data);
     if (data - value < 3 || data - value > 5) begin
       $error("FRAME moved from %0d to %0d over four blocks", value, data);
@@ -1297,7 +1468,9 @@ module fde_tb;
     check_pass_compared("after both resets");
   endtask
 
-  // rst_n asserted in each cycle of a register transfer
+  // rst_n asserted in each clk cycle of a register transfer: 14 hclk periods
+  // from the falling edge of hclk that starts it, 28 clk cycles where hclk is
+  // two clk cycles and 31 where it is 2.2
   task automatic run_reset_sweep();
     int resp;
     logic [31:0] data;
@@ -1306,12 +1479,15 @@ module fde_tb;
     real fifth_edge;
     string what;
     int outcome [2][2];
+    int offsets;
     outcome = '{'{0, 0}, '{0, 0}};
+    offsets = int'($ceil(14.0 * hclk_period / clk_period - 1.0e-6));
     power_up();
     wait_init();
-    for (int offset = 0; offset < 28; offset++) begin
+    for (int offset = 0; offset < offsets; offset++) begin
       for (int write = 0; write < 2; write++) begin
-        what = $sformatf("rst_n %0d ns into a %s", offset, write ? "CTRL write" : "STEP read");
+        what = $sformatf("rst_n %0d clk cycles into a %s", offset,
+                         write ? "CTRL write" : "STEP read");
         u_ahb.write(STEP, 32'hA000 + offset);
         fork
           begin
@@ -1321,6 +1497,7 @@ module fde_tb;
           begin
             @(negedge hclk);
             #(real'(offset) * clk_period + 0.05 * clk_period);
+            clear_of_edges();
             assert_rst();
             asserted = $realtime;
             repeat (5) @(posedge hclk);
@@ -1492,6 +1669,11 @@ module fde_tb;
       "reset_random": run_reset_random(seed, rounds);
       default: $error("unknown test %s", test_name);
     endcase
+    // Only where hclk's period is given, so that runs without it print what they always did
+    if (hclk_given) begin
+      $display("timed register writes: %0d, OKAY at most %0d cycles after their cycle (the vectors allow %0d)",
+               timed_writes, write_lag_max, WRITE_DELAY + WRITE_MARGIN);
+    end
     $display("run %s ends at cycle %0d, %0d register accesses OKAY, %0d ERROR, longest wait %0d hclk cycles",
              test_name, now, u_ahb.okay_count, u_ahb.error_count, u_ahb.longest_wait);
     $display("BENCH PASS");

@@ -68,10 +68,6 @@ expect voltage_missing '^FAIL fde_top ir: cannot be judged'
 damage drop_limit
 expect drop_limit '^FAIL ir_drop_pct (VDD|VSS)' --limit ir_drop_pct=0.5
 
-# The top's drop bounded from a run with five times the currents
-damage top_bound
-expect top_bound '^FAIL ir_drop_pct (VDD|VSS)' --top-bound "$copy/top_bound/signoff/fde_top=5/1"
-
 if [ $missed -gt 0 ]; then
   exit 1
 fi
