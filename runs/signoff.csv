@@ -94,6 +94,7 @@ fde_top_1g1,hold_slack_ns,0.012438
 fde_top_1g1,max_delays_ns,10.909
 fde_top_1g1,outline_aspect,1.59794
 fde_top_1g1,period_ns,0.909
+fde_top_1g1,power_mw,269.169
 fde_top_1g1,setup_slack_ns,0.064057
 fde_top_1g1,synth_cells,7144
 fde_top_1g1,timed_endpoints,12979
