@@ -374,10 +374,12 @@ it). ``signoff-CONFIG.txt`` are excerpts of each configuration's sign-off run wi
 worst setup and hold paths, written by ``excerpt.py`` from the clean run of release 2.0, and
 ``release-1.1-liberty.txt`` and ``release-2.0-liberty.txt`` set the top's Liberty of two
 releases side by side; ``signoff.csv`` holds the figures that sign-off recorded.
-``fde_top-placed.png`` and ``fde_beam-placed.png`` are the top and the beam after their first
-placement on the new outline, ``LEVEL-final.png`` each level as routed in release 1.0.1,
-``fde_top-eco-final.png`` the top of release 1.1, and ``fde_top-2.0-final.png`` and
-``fde_beam-2.0-final.png`` the top and the beam of release 2.0.
+Layout pictures are named by the release whose layout they show, drawn by ``make pictures``
+from that release's final DEF: ``fde_top-1.0-placed.png`` and ``fde_beam-1.0-placed.png`` are
+the top and the beam after their first placement on release 1.0's outline,
+``LEVEL-1.0.1-final.png`` each level as routed in release 1.0.1, ``fde_top-1.1-final.png`` the
+top of release 1.1, and ``LEVEL-2.0-final.png`` each level as routed in release 2.0, whose
+layouts release 2.0.1 keeps byte for byte.
 
 Before the new outline the top's whole run on the first full pass passed 28 checks and
 failed ``constrained`` in ``shift``, since false paths had cut ``scan_en``'s cross-clock pairs

@@ -26,7 +26,7 @@ north pins, 298 wires, which gave 16.47 um and an aspect of 1.564. The inputs of
 on one side can share one bus up to each beam's pipe registers, and only the outputs need
 wires of their own, which is what the Floorplan section of the specification now derives.
 
-The beam at its new aspect was judged at placement before routing (``fde_beam-placed.png``).
+The beam at its new aspect was judged at placement before routing (``fde_beam-1.0-placed.png``).
 The engine fills the middle between the bank columns, the ring and output logic gathers above
 the stream pins and the weight and capture logic below the north pins, and the worst path
 after global route keeps 36 ps at SS. The routed beam then met timing with no router marker.

@@ -101,7 +101,7 @@ signoff/fde_top-eco.toml``, figures of its frozen check):
    * - scan chain 41
      - 820 flops (597 before); 16,151 scan flops in all
 
-.. image:: fde_top-eco-final.png
+.. image:: fde_top-1.1-final.png
    :width: 480
    :alt: the routed 1.1 top; the new logic lies below u_adapt at its east end and in the
          channel above it
