@@ -448,11 +448,14 @@ the testbench cannot see at the new clock ratio.
        bounded the crossings and resets at a literal 1,000 ps.
      - medium
      - A unit test of the crossing and the AHB-Lite slave at both ratios with
-       a drifting phase and a reset in each cycle of a transfer; the fixed
-       ratio of the top-level testbench is listed as a weakness; each grade's
-       constraints write their own bounds.
+       a drifting phase and a reset in each cycle of a transfer; each grade's
+       constraints write their own bounds. In release 2.0.1 the top-level
+       testbench takes ``hclk``'s period, and the workload runs at both
+       grades' real clocks in ``make sim`` and in sign-off's power check.
      - ``make crossing`` and ``make crossing-faults``; ``signoff run --early``
-       and the whole run's exceptions check at both grades
+       and the whole run's exceptions check at both grades; ``make sim``
+       (workload at 0.909 and 1.0 ns against 2.0 ns) and ``make
+       sim-ratio-faults``
 
 State of the covering tests and runs
 ------------------------------------
@@ -571,5 +574,7 @@ State of the covering tests and runs
      - ``make crossing`` and ``make crossing-faults`` (in CI); ``signoff run --early`` of all six
        configurations (in CI); ``exceptions`` of each whole run
      - pass: about 28,000 transfers and 672 reset points a run at each ratio, six faults
-       caught; the top-level testbench's fixed ratio stays a weakness, and it leaves the
-       1.1 GHz top's power and IR open (``tb/pending``)
+       caught; the workload bit-exact at both real ratios with six wait states on every
+       access, ``request_one_stage`` caught by it at 0.909 ns, bad ratios refused. The other
+       eleven runs stay at 2:1 (``step`` and ``energy`` do not hold at 2.2,
+       ``tb/README.rst``)

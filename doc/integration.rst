@@ -9,7 +9,7 @@ of the transmit chain. The block runs on one sample clock (``clk``) and has an A
 register port on an asynchronous 500 MHz fabric clock (``hclk``). The chip places it four
 times, for 16 beams.
 
-Release 2.0 comes in two speed grades from one set of layouts: 1.0 GHz (grade ``1g0``,
+Release 2.0.1 comes in two speed grades from one set of layouts, those of release 2.0: 1.0 GHz (grade ``1g0``,
 ``clk`` at 1.0 ns, streams at 250 MS/s) and 1.1 GHz (grade ``1g1``, ``clk`` at 0.909 ns,
 streams at 275 MS/s). Both grades have the same outline, pins and pin order, and every port
 behaves in the same cycle of ``clk`` at both. Only the length of that cycle changes, and with
@@ -255,10 +255,9 @@ Power and supply
 Power is estimated on the testbench's workload run (``+test=workload``, all four beams active
 and adapting) at the typical corner, with ``clk`` at the grade's period and each partition at
 the power of its own run at that grade. It is an estimate, because the SRAM models give typical
-figures only and the activity comes from a run without cell delays. The figures for each level
-and grade and their breakdown are in Figures of the build (Power and IR drop). Sign-off does not
-judge the power and IR drop of the top at 1.1 GHz, and what stands in for them is described in
-Changes in release 2.0.
+figures only and the activity comes from a run without cell delays. ``hclk`` runs at 2.0 ns
+in that run at both grades, as on the chip. The figures for each level and grade and their
+breakdown are in Figures of the build (Power and IR drop).
 
 The block's static IR drop budget is 2.5% per rail, shared as 1.75% for the top and 0.75% for
 each partition. Each partition is analysed with its supply fed only at the via sites where the
@@ -344,21 +343,35 @@ leaves to absorb it at each grade is the flat setup slack at SS and the flat hol
 and FF, given in Figures of the build (Both speed grades). Hold does not depend on the period,
 and the setup margin at 1.1 GHz is the smaller one.
 
-The top-level testbench runs ``hclk`` at exactly twice the ``clk`` period with a fixed phase, so
-neither grade's real clock ratio is simulated with the whole block. This is a known weakness.
-The unit test of the register crossing and the AHB-Lite slave (``tests/crossing``, ``make
-crossing``) covers both ratios with a drifting phase and a reset in each cycle of a transfer.
+In release 2.0 the top-level testbench ran ``hclk`` at exactly twice the ``clk`` period with a
+fixed phase, so neither grade's real clock ratio was simulated with the whole block. The unit
+test of the register crossing and the AHB-Lite slave (``tests/crossing``, ``make crossing``)
+covers both ratios with a drifting phase and a reset in each cycle of a transfer.
 
-The same fixed ratio leaves the power and IR drop of the top at 1.1 GHz unjudged by sign-off.
-The power check wants the workload with ``hclk`` at 2.0 ns beside ``clk`` at 0.909 ns, and the
-testbench can only run ``hclk`` at 1.818 ns there. Both checks are therefore listed as open in
-``tb/pending``, and the top's verdict at 1.1 GHz is OPEN. What stands in for power is the total
-read on the workload run with ``hclk`` at 1.818 ns, which is an upper figure for the fabric
-clock's logic, a small part of the block. For IR drop ``make level-limits`` bounds the top's
-drop at 1.1 GHz by its drop at 1.0 GHz times 1000/909, the ratio of the ``clk`` periods, and
-adds the worst partition's drop at 1.1 GHz to check the block's 2.5%. The partitions at 1.1 GHz
-and every level at 1.0 GHz pass both checks. The total and the bound are given in Figures of the
-build (Both speed grades, Power and IR drop).
+The same fixed ratio left the power and IR drop of the top at 1.1 GHz unjudged by sign-off in
+release 2.0: the power check wants the workload with ``hclk`` at 2.0 ns beside ``clk`` at
+0.909 ns, and the testbench could only run ``hclk`` at 1.818 ns there. Both checks were listed
+as open and the top's verdict at 1.1 GHz was OPEN, with the total read on that run and a bound
+on the drop (1000/909 times the 1.0 GHz drop) standing in. Release 2.0.1 closes both (below).
+
+Changes in release 2.0.1
+------------------------
+
+Release 2.0.1 keeps the layouts of release 2.0: the final DEF of every level is byte for byte
+that of 2.0, and so are the views handed over, so nothing changes for chip integration. What
+changed is the top-level testbench and what sign-off judges with it:
+
+- The testbench takes ``hclk``'s period (``+hclk_period_ns``), so the workload runs at each
+  grade's real clocks, ``clk`` at 0.909 ns or 1.0 ns against ``hclk`` at 2.0 ns, the phase
+  drifting at 0.909 ns. Every output sample matches the model at both, and every register
+  access after initialization has the specification's six wait states. The testbench refuses
+  a ratio outside the specification's and clocks whose edges would meet.
+- Sign-off's power check runs the workload with both periods at both grades, so the power and
+  IR drop of the top at 1.1 GHz are judged by sign-off, and pass. The bound that stood in for
+  the IR drop is gone. The figures are in Figures of the build (Both speed grades, Power and
+  IR drop).
+- Still simulated at 2:1 only: the other eleven runs of the top-level testbench, whose vectors
+  were written for that ratio; ``tb/README.rst`` says which of them do not hold at 2.2.
 
 Reference model
 ---------------

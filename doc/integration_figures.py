@@ -630,108 +630,21 @@ def periods(report, path):
     return found
 
 
-# Open figures of the 1.1 GHz top
-
-TOTAL_TEXT = re.compile(r"([\d.]+) mW on the run (.+), mode (\w+), corner (\w+)")
-BOUND_RULE = re.compile(r"^level_limits_1g1\s*:?=\s*--top-bound\s+\S*/signoff/fde_top=(\d+)/(\d+)\s*$", re.M)
-OPEN_CONFIG = "fde_top_1g1"
 RAILS = ("VDD", "VSS")
 
 
-def pending_keys(path):
-    keys = []
-    for line in read_text(path).splitlines():
-        words = line.split(None, 1)
-        if words and not words[0].startswith("#"):
-            keys.append(words[0])
-    return keys
-
-
-# The one case where a missing figure is let through: power and IR of the 1.1 GHz top, each
-# open in its report and listed in tb/pending. The locked testbench runs hclk at twice the clk
-# period, so no workload run has hclk at the 2.0 ns that sign-off wants beside clk at 0.909 ns.
-# What stands in is the total read on that run and make level-limits' bound on the drop.
-def stand_in(reports, report_paths, pending_path):
-    report = reports["1g1"]["fde_top"]
-    path = report_paths["1g1"]["fde_top"]
-    opened = [check for check in ("power", "ir") if report["checks"].get(check, {}).get("status") == "open"]
-    if not opened:
-        return None
-    keys = pending_keys(pending_path)
-    checks = [check for check in opened if any(key.split(":")[:2] == [OPEN_CONFIG, check] for key in keys)]
-    if not checks:
-        return None
-
-    # Reason: the workload periods that sign-off did not take
-    items = check_items(report, "power", path)
-    runs = periods(report, path)
-    clocks = [name.partition("/")[2] for name, item in items.items()
-              if name.startswith("period/") and item.get("status") != "pass"]
-    if not clocks:
-        raise InputError(f"{path}: {' and '.join(checks)} open, but every workload period is the one signed off")
-    standin = {"checks": checks, "pending": relative(pending_path), "runs": {clock: runs[clock] for clock in clocks},
-               "reason": "the testbench runs " + " and ".join(f"``{clock}`` at {runs[clock][0]:g} ns"
-                                                              for clock in clocks)}
-
-    # Power: the total as read on that run
-    total = TOTAL_TEXT.fullmatch(items.get("total", {}).get("text", ""))
-    if not total:
-        raise InputError(f"{path}: cannot read the power item total")
-    standin["total"] = total.group(1)
-    standin["run"] = total.group(2)
-
-    # IR: the 1.0 GHz top's drop times the ratio that make level-limits uses
-    rule = BOUND_RULE.search(read_text(ROOT / "Makefile"))
-    if not rule:
-        raise InputError("Makefile: level_limits_1g1 gives no --top-bound on the 1.0 GHz top's run")
-    scale = int(rule.group(1)) / int(rule.group(2))
-    signed = {grade: periods(reports[grade]["fde_top"], report_paths[grade]["fde_top"])["clk"][1] for grade in GRADES}
-    if abs(scale - signed["1g0"] / signed["1g1"]) > 1e-6:
-        raise InputError(f"Makefile: the top's IR bound {rule.group(1)}/{rule.group(2)} is not the ratio of the "
-                         f"clk periods, {signed['1g0']:g} to {signed['1g1']:g} ns")
-    base = reports["1g0"]["fde_top"]
-    base_path = report_paths["1g0"]["fde_top"]
-    base_items = check_items(base, "ir", base_path)
-    standin["rails"] = {}
-    for rail in RAILS:
-        match = DROP_TEXT.fullmatch(base_items.get(f"drop/{rail}", {}).get("text", ""))
-        if not match:
-            raise InputError(f"{base_path}: cannot read drop/{rail}")
-        standin["rails"][rail] = (float(match.group(1)) * scale, float(match.group(3)) * scale)
-    standin["scale"] = f"{rule.group(1)}/{rule.group(2)}"
-    standin["base_pct"] = need(base["figures"], "ir_drop_pct", base_path)
-    standin["pct"] = standin["base_pct"] * scale
-    standin["mv"] = need(base["figures"], "ir_drop_mv", base_path) * scale
-    return standin
-
-
-def is_open(standin, grade, level, check):
-    return standin is not None and (grade, level) == ("1g1", "fde_top") and check in standin["checks"]
-
-
-def open_cell(standin, text):
-    return f"open ({standin['pending']}): {standin['reason']}. {text}"
-
-
-# A power figure, or its open cell
-def power_cell(reports, report_paths, standin, grade, level, name):
+# A power figure
+def power_cell(reports, report_paths, grade, level, name):
     figures = reports[grade][level]["figures"]
-    if name not in figures and is_open(standin, grade, level, "power"):
-        if name == "power_mw":
-            return open_cell(standin, f"{standin['total']} read on that run")
-        return "open"
     return f"{need(figures, name, report_paths[grade][level]):.2f}"
 
 
-# Partitions as the top counts them, each with the power of its own run at the same grade.
-# Only the 1.1 GHz top may leave out the notes that say so, and then the cross-check is skipped.
-def counted_partitions(reports, report_paths, grade):
+# Partitions as the top counts them, each with the power of its own run at the same grade
+def counted_partitions(reports, report_paths):
     path = report_paths["fde_top"]
     notes = " ".join(reports["fde_top"]["checks"].get("power", {}).get("notes", []))
     counted = dict(COUNTED_NOTE.findall(notes))
     partitions = {name: need(reports[name]["figures"], "power_mw", report_paths[name]) for name in PARTITIONS}
-    if not counted and config_name("fde_top", grade) == OPEN_CONFIG:
-        return partitions, False
     if set(counted) != set(PARTITIONS):
         raise InputError(f"{path}: the power notes do not say how each partition counts")
     for name, text in counted.items():
@@ -739,21 +652,15 @@ def counted_partitions(reports, report_paths, grade):
         if abs(partitions[name] - float(text)) > 0.5 * 10 ** -places + 1e-9:
             raise InputError(f"{path}: counts each {name} with {text} mW, but "
                              f"{relative(report_paths[name])} gives {partitions[name]:.2f} mW")
-    return partitions, True
+    return partitions
 
 
-# The top's own power: its total less the partitions, with the total as read where power is open
-def top_own_power(reports, report_paths, grade, standin):
-    partitions, checked = counted_partitions(reports[grade], report_paths[grade], grade)
-    figures = reports[grade]["fde_top"]["figures"]
-    if "power_mw" not in figures and is_open(standin, grade, "fde_top", "power"):
-        total = float(standin["total"])
-        places = len(standin["total"].partition(".")[2])
-    else:
-        total = need(figures, "power_mw", report_paths[grade]["fde_top"])
-        places = 2
+# The top's own power: its total less the partitions
+def top_own_power(reports, report_paths, grade):
+    partitions = counted_partitions(reports[grade], report_paths[grade])
+    total = need(reports[grade]["fde_top"]["figures"], "power_mw", report_paths[grade]["fde_top"])
     own = total - sum(value * len(PARTITIONS[name]) for name, value in partitions.items())
-    return f"{own:.{places}f}", partitions, checked
+    return f"{own:.2f}", partitions
 
 
 def port_register_items(report, path):
@@ -780,7 +687,7 @@ def sink_group(clock, corner, group, clock_path):
 
 # Sections of the fragment
 
-def grades_section(reports, report_paths, flat, clocks, clock_paths, standin):
+def grades_section(reports, report_paths, flat, clocks, clock_paths):
     lines = heading("Both speed grades")
     lines.append("The main figures of the final run at each grade. Sign-off figures are those of each level "
                  "alone, flat figures those of both levels with their extracted parasitics.")
@@ -824,24 +731,16 @@ def grades_section(reports, report_paths, flat, clocks, clock_paths, standin):
     row("skew and insertion delay of ``clk`` over both levels at SS (ps)",
         [f"{ps(need(flat[grade], 'clock_skew_ps_slow', 'flat.figures'))} and "
          f"{ps(need(flat[grade], 'clock_insertion_ps_slow', 'flat.figures'))}" for grade in GRADES])
+    row("``clk`` and ``hclk`` periods of the workload run for power (ns)",
+        [" and ".join(f"{periods(reports[grade]['fde_top'], report_paths[grade]['fde_top'])[clock][0]:g}"
+                      for clock in ("clk", "hclk")) for grade in GRADES])
     row("power of the whole block at TT (mW)",
-        [power_cell(reports, report_paths, standin, grade, "fde_top", "power_mw") for grade in GRADES])
-    cells = []
-    for grade in GRADES:
-        own = top_own_power(reports, report_paths, grade, standin)[0]
-        if "power_mw" not in reports[grade]["fde_top"]["figures"]:
-            own = f"open, {own} from the total read"
-        cells.append(own)
-    row("of which the top's own logic, clock tree and SRAMs (mW)", cells)
-    cells = []
-    for grade in GRADES:
-        figures = reports[grade]["fde_top"]["figures"]
-        if "ir_drop_pct" not in figures and is_open(standin, grade, "fde_top", "ir"):
-            cells.append(open_cell(standin, f"At most {standin['pct']:.3f}, a bound of {standin['scale']} times "
-                                            f"the 1.0 GHz ``ir_drop_pct`` of {standin['base_pct']:.3f}"))
-        else:
-            cells.append(f"{need(figures, 'ir_drop_pct', report_paths[grade]['fde_top']):.3f}")
-    row("static IR drop of the top, worst rail (%)", cells)
+        [power_cell(reports, report_paths, grade, "fde_top", "power_mw") for grade in GRADES])
+    row("of which the top's own logic, clock tree and SRAMs (mW)",
+        [top_own_power(reports, report_paths, grade)[0] for grade in GRADES])
+    row("static IR drop of the top, worst rail (%)",
+        [f"{need(reports[grade]['fde_top']['figures'], 'ir_drop_pct', report_paths[grade]['fde_top']):.3f}"
+         for grade in GRADES])
     lines += list_table(["Figure"] + [GRADE_NAMES[grade] for grade in GRADES], rows, [52, 24, 24])
     return lines
 
@@ -1036,10 +935,10 @@ def budget_section(top_entries, partition_entries, latencies, flat, alone, repor
     return lines
 
 
-def power_section(reports, report_paths, standin):
+def power_section(reports, report_paths):
     lines = heading("Power and IR drop")
     lines.append("Power is that of the testbench's workload run (``+test=workload``) at the typical corner in "
-                 "mode ``func``, at each grade's period of ``clk``. It is an estimate, because the SRAM models "
+                 "mode ``func``, with each grade's period of ``clk`` and ``hclk`` at 2.0 ns. It is an estimate, because the SRAM models "
                  "give typical figures only and the activity comes from a run without cell delays, so glitch "
                  "power is left out.")
     for grade in GRADES:
@@ -1056,36 +955,20 @@ def power_section(reports, report_paths, standin):
              ("combinational_power_mw", "Combinational"), ("macro_power_mw", "Macros")]
     rows = []
     for name, label in parts:
-        rows.append([label] + [power_cell(reports, report_paths, standin, grade, level, name)
+        rows.append([label] + [power_cell(reports, report_paths, grade, level, name)
                                for level in LEVELS for grade in GRADES])
     lines += list_table(["Power (mW)"]
                         + [f"``{level}`` at {GRADE_NAMES[grade]}" for level in LEVELS for grade in GRADES], rows)
 
-    if is_open(standin, "1g1", "fde_top", "power"):
-        clocks = " and ".join(f"``{clock}`` at {run:g} ns against the {signed:g} ns of sign-off"
-                              for clock, (run, signed) in standin["runs"].items())
-        lines.append(f"Sign-off leaves the power of the top at 1.1 GHz open ({standin['pending']}), because the "
-                     f"testbench runs its clocks at a fixed ratio and the workload run has {clocks}. Its total "
-                     f"as read on that run (``{standin['run']}``), {standin['total']} mW, stands in for the "
-                     f"figure, and the parts are not given.")
-        lines.append("")
-
-    owns = {grade: top_own_power(reports, report_paths, grade, standin) for grade in GRADES}
-    skipped = [grade for grade in GRADES if not owns[grade][2]]
+    owns = {grade: top_own_power(reports, report_paths, grade) for grade in GRADES}
     text = ("The top's total is the whole block: under ``Macros`` it counts each of the four beam "
             "partitions with the power of its own run at the same grade, and the adaptation partition "
             "likewise ("
             + "; ".join(", ".join(f"``{name}`` {value:.2f} mW" for name, value in owns[grade][1].items())
                         + f" at {GRADE_NAMES[grade]}" for grade in GRADES)
             + ").")
-    if skipped:
-        text += (" The report of the top at 1.1 GHz does not say with what power it counts each partition, so "
-                 "the cross-check against the partitions' own runs is skipped at that grade, and their runs "
-                 "are taken as counted.")
-    opened = [grade for grade in GRADES if "power_mw" not in reports[grade]["fde_top"]["figures"]]
     text += (" That leaves "
-             + " and ".join(f"{owns[grade][0]} mW at {GRADE_NAMES[grade]}"
-                            + (" (from the total read)" if grade in opened else "") for grade in GRADES)
+             + " and ".join(f"{owns[grade][0]} mW at {GRADE_NAMES[grade]}" for grade in GRADES)
              + " for the top's own logic, its clock tree and the reference-delay SRAMs.")
     lines += [text, ""]
 
@@ -1097,10 +980,6 @@ def power_section(reports, report_paths, standin):
             report = reports[grade][level]
             path = report_paths[grade][level]
             items = check_items(report, "ir", path)
-            if "ir_drop_pct" not in report["figures"] and is_open(standin, grade, level, "ir"):
-                for rail in RAILS:
-                    found[grade, rail] = None
-                continue
             notes = " ".join(report["checks"]["ir"].get("notes", []))
             feeds = {match[0]: match for match in FEED_NOTE.findall(notes)}
             for rail in ("VDD", "VSS"):
@@ -1120,15 +999,9 @@ def power_section(reports, report_paths, standin):
             percents = []
             millivolts = []
             for found_rail in pair:
-                if found_rail is None:
-                    pct, mv = standin["rails"][rail]
-                    percents.append(open_cell(standin, f"At most {pct:.3f}, a bound of {standin['scale']} times "
-                                                       f"the 1.0 GHz drop"))
-                    millivolts.append(f"at most {mv:.2f} (bound)")
-                else:
-                    percents.append(f"{float(found_rail[0].group(1)):.3f}")
-                    millivolts.append(found_rail[0].group(3))
-            known = [found_rail if found_rail else (None, None) for found_rail in pair]
+                percents.append(f"{float(found_rail[0].group(1)):.3f}")
+                millivolts.append(found_rail[0].group(3))
+            known = pair
             rows.append([code(level), code(rail)] + percents + millivolts
                         + [alike([match.group(2) if match else None for match, _ in known]),
                            alike([f"{code(match.group(4))} ({match.group(5)}, {match.group(6)})" if match else None
@@ -1137,14 +1010,6 @@ def power_section(reports, report_paths, standin):
     lines += list_table(["Level", "Rail"] + graded("Drop", "%") + graded("Drop", "mV")
                         + ["Share (%)", "Worst at (um)", "Fed at"], rows, [9, 5, 7, 7, 7, 7, 7, 31, 20])
 
-    if is_open(standin, "1g1", "fde_top", "ir"):
-        lines.append(f"The top's drop at 1.1 GHz is open ({standin['pending']}) as well, since it needs the "
-                     f"workload's power at the grade's own clock periods. ``make level-limits`` bounds it rail by "
-                     f"rail by the drop at 1.0 GHz times {standin['scale']}, the ratio of the ``clk`` periods, "
-                     f"because the static drop is linear in the cells' currents and no cell's current grows by "
-                     f"more than that ratio at the shorter period. On the worst rail the bound is {standin['pct']:.3f}% "
-                     f"({standin['mv']:.2f} mV), from the 1.0 GHz ``ir_drop_pct`` of {standin['base_pct']:.3f}%.")
-        lines.append("")
     return lines
 
 
@@ -1188,7 +1053,7 @@ def timing_section(reports, report_paths, flat, flat_paths):
     return lines
 
 
-def generate(build, commit, pending_path):
+def generate(build, commit):
     layouts = {grade: build / "release" / grade for grade in GRADES}
     flat_paths = {grade: build / "flat" / grade for grade in GRADES}
     clock_paths = {grade: flat_paths[grade] / "flat.clock.rpt" for grade in GRADES}
@@ -1253,13 +1118,12 @@ def generate(build, commit, pending_path):
                     "is NOT the layout that " + " and ".join(f"``{path}``" for path in unmatched)
                     + " judged, so the sign-off figures of that run belong to another layout."))
     lines.append("")
-    standin = stand_in(reports, report_paths, pending_path)
-    lines += grades_section(reports, report_paths, flat, clocks, clock_paths, standin)
+    lines += grades_section(reports, report_paths, flat, clocks, clock_paths)
     lines += outline_section(die, south, north, supplies, relative(def_path))
     lines += clock_section(clocks, flat, clock_paths)
     lines += budget_section(top_entries, partition_entries, latencies, flat, alone, reports, report_paths)
     lines += scan_section(layouts["1g0"])
-    lines += power_section(reports, report_paths, standin)
+    lines += power_section(reports, report_paths)
     lines += timing_section(reports, report_paths, flat, flat_paths)
     while lines and not lines[-1]:
         lines.pop()
@@ -1272,8 +1136,6 @@ def main():
                         help="build folder with signoff/, flat/ and release/ (default build)")
     parser.add_argument("--build-commit", help="the commit that made the build folder, where another checkout made it")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "doc" / "integration_figures.rst")
-    parser.add_argument("--pending", type=pathlib.Path, default=ROOT / "tb" / "pending",
-                        help="pending list that may hold the 1.1 GHz top's power and IR open (default tb/pending)")
     parser.add_argument("--allow-unmatched", action="store_true",
                         help="write the figures even when the top's DEF is not the one that sign-off judged")
     args = parser.parse_args()
@@ -1284,7 +1146,7 @@ def main():
         if args.build_commit:
             # A build made by another checkout, such as a release's clean run: name both
             commit = f"{args.build_commit} (read by this script at {commit})"
-        text, unmatched, def_path = generate(build, commit, args.pending)
+        text, unmatched, def_path = generate(build, commit)
         if unmatched and not args.allow_unmatched:
             raise InputError(f"{relative(def_path)} differs from the DEF that {' and '.join(unmatched)} judged "
                              f"(--allow-unmatched writes it anyway)")
