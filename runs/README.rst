@@ -360,18 +360,51 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      -
      - 6 of 6 parts
+   * - top-level testbench at both grades' clock ratios (``tb/README.rst``)
+     - ``d21fa26``
+     - block
+     - RTL simulation; partial sign-off runs on release 2.0's layouts
+     -
+     -
+     -
+     -
+     -
+     - workload bit-exact at 0.909 / 2.0 and 1.0 / 2.0 ns; 5 ratio faults caught; power of the
+       1.1 GHz top 269.2 mW, IR 0.590%
+   * - release 2.0.1, ``make -j2 signoff``
+     - ``dfc756c``
+     - block
+     - clean checkout, 2,828 s; SIGNOFF PASS on all six configurations, also under
+       ``--release`` (``release-2.0.1.rst``)
+     - +31.44 flat (1.1 GHz, SS)
+     - 0
+     - +6.64 flat (FF)
+     - 0
+     - 0
+     - final DEFs byte for byte those of release 2.0
+   * - ``.ci/run`` for release 2.0.1, with the testbench's ratio runs and faults
+     - ``dfc756c``
+     - block
+     - clean checkout, empty ``HOME``, 852 s
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 parts (crossing part 137 s with the ratio runs and faults)
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
 of the beam, its netlist naming fault and the input-port hold miss), ``closure.rst`` (the new
 outline, the IR drop at the feed points, the clock balance between the levels and the
 sign-off runs on the new outline), ``release-1.0.rst``, ``release-1.0.1.rst``,
-``release-1.1.rst`` and ``release-2.0.rst`` (the clean runs at each release commit),
+``release-1.1.rst``, ``release-2.0.rst`` and ``release-2.0.1.rst`` (the clean runs at each
+release commit),
 ``eco-1.1.rst`` (the functional ECO of the top for release 1.1, its tries and its figures),
 ``timing-1g1-start.rst`` with ``timing-1g1-start-endpoints.txt`` (release 1.1's layouts timed
 at 0.909 ns, the work list of the 1.1 GHz grade) and ``closure-2.0.rst`` (the runs that closed
 it). ``signoff-CONFIG.txt`` are excerpts of each configuration's sign-off run with its five
-worst setup and hold paths, written by ``excerpt.py`` from the clean run of release 2.0, and
+worst setup and hold paths, written by ``excerpt.py`` from the clean run of release 2.0.1, and
 ``release-1.1-liberty.txt`` and ``release-2.0-liberty.txt`` set the top's Liberty of two
 releases side by side; ``signoff.csv`` holds the figures that sign-off recorded.
 Layout pictures are named by the release whose layout they show, drawn by ``make pictures``
@@ -400,3 +433,7 @@ sign-off takes at most twelve runs and the ``energy`` run took the twelfth place
 Release 2.0 folds release 1.1's change into ``rtl/``, ``model/``, ``tb/`` and ``design.json``,
 and changes no RTL after that: the 1.1 GHz grade closed with synthesis, repair and one
 clock-tree fix in the flow (``closure-2.0.rst``).
+
+Release 2.0.1 changes no RTL, constraint or layout script: the top-level testbench (no longer
+locked) takes the fabric clock's period, and the sign-off configurations run the power
+workload at each grade's real clocks.
