@@ -732,7 +732,7 @@ def grades_section(reports, report_paths, flat, clocks, clock_paths):
         [f"{ps(need(flat[grade], 'clock_skew_ps_slow', 'flat.figures'))} and "
          f"{ps(need(flat[grade], 'clock_insertion_ps_slow', 'flat.figures'))}" for grade in GRADES])
     row("``clk`` and ``hclk`` periods of the workload run for power (ns)",
-        [" and ".join(f"{periods(reports[grade]['fde_top'], report_paths[grade]['fde_top'])[clock][0]:g}"
+        [" and ".join(f"{periods(reports[grade]['fde_top'], report_paths[grade]['fde_top'])[clock][0]:.3f}"
                       for clock in ("clk", "hclk")) for grade in GRADES])
     row("power of the whole block at TT (mW)",
         [power_cell(reports, report_paths, grade, "fde_top", "power_mw") for grade in GRADES])
