@@ -419,10 +419,7 @@ is run from the repository as ``python3 doc/integration_figures.py build`` after
 signoff`` (``--build-commit`` names the commit of a build that another checkout made). It
 refuses to write anything when an input is missing or a line cannot be read, when the two
 grades' release folders link different layouts, or when the top's DEF is not the one that
-both of the top's sign-off reports judged. The only figures it accepts as missing are the power
-and IR drop of the top at 1.1 GHz, and only while that report holds the check open and
-``tb/pending`` lists it (``--pending`` reads another list). Those cells then say open, with the
-total read on the workload run or the bound of ``make level-limits`` in place of the figure. The
+both of the top's sign-off reports judged. It accepts no missing figure. The
 fragment names the commit and the build folder that it was generated from.
 
 .. include:: integration_figures.rst
