@@ -96,7 +96,7 @@ is not applicable.
    * - ``fde_adapt_1g1``
      - SIGNOFF PASS, 27 checks passed, 1,030 s
    * - ``fde_top_1g1``
-     - @TOP1G1@
+     - SIGNOFF PASS, 30 checks passed, 1,880 s; ``record`` within its bounds, power 269.16 mW against the 269.17 recorded
 
 CI
 --
