@@ -68,6 +68,37 @@ shapes (``checks/gds_same.py``: 214, 235 and 282 cells; the bytes differ in date
        build's; read-back worst setup 752.4 / 836.0 / 881.6 ps at 1.0 GHz and 661.4 / 745.0 /
        790.6 ps at 1.1 GHz, hold 57.3 / 40.0 / 28.6 ps, as in release 2.0
 
+Power at TT on the workload run (``clk`` at the grade's period, ``hclk`` at 2.0 ns) and static IR
+drop of each level alone, from the sign-off runs above; the top's power is the whole block's,
+each partition counted with its own run at the same grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power 1.0 GHz (mW)
+     - Power 1.1 GHz (mW)
+     - IR VDD / VSS 1.0 GHz (%)
+     - IR VDD / VSS 1.1 GHz (%)
+   * - ``fde_beam``
+     - 46.89
+     - 51.35
+     - 0.484 / 0.488
+     - 0.530 / 0.534
+   * - ``fde_adapt``
+     - 47.39
+     - 51.89
+     - 0.432 / 0.460
+     - 0.473 / 0.503
+   * - ``fde_top``
+     - 245.76
+     - 269.16
+     - 0.538 / 0.443
+     - 0.590 / 0.487
+
+The block's drop, the top's plus the worst partition's on each rail, is 1.022% at 1.0 GHz and
+1.121% at 1.1 GHz (``make level-limits``), against 2.5%.
+
 In the same checkout ``make sim`` passed all fourteen runs (49 s). The workload's one timed
 register write got its OKAY 16 cycles after its cycle at 0.909 ns and 14 at 1.0 ns, of the 76
 that the vectors allow. In the project's working checkout ``signoff lock`` passes (124 locked
