@@ -159,6 +159,10 @@ Faults
        bench's watch fails the run on a shared edge at 248.430 ns; ``request_one_stage`` on a
        copy of the RTL caught by the workload at 0.909 ns (an access with five wait states);
        the ``step`` run at 0.909 ns fails the write-lag check (a write 234 cycles late)
+   * - ``make sim-ratio-faults`` after the release, with the bench's two guards' faults
+       (``tests/ratio/faults/reset_length.patch`` and ``edge_margin.patch``)
+     - 7 of 7: the five above, a reset released 39.800 ns after it was asserted (shorter than
+       40 ns) with ``hclk`` at 1.99 ns, and no time clear of both clocks' edges
    * - ``make level-limits-fault``
      - 5 of 5 at 1.0 GHz on this build
    * - ``make crossing-faults`` (also in CI)

@@ -713,8 +713,9 @@ module fde_tb;
   // The vectors let a timed write land anywhere from WRITE_DELAY -
   // WRITE_MARGIN to WRITE_DELAY + WRITE_MARGIN cycles after its cycle (the
   // model's assumption, model/scenarios.py). A write takes effect before its
-  // OKAY, so at any clock ratio the OKAY must come within the upper bound;
-  // hclk's period and phase only move it inside that window.
+  // OKAY, so at any clock ratio the OKAY must come within the upper bound.
+  // Writes issued back to back take more clk cycles where hclk is slower
+  // against clk, and can fall behind their schedule.
   localparam int WRITE_DELAY = 12;
   localparam int WRITE_MARGIN = 64;
   longint write_lag_max = 0;

@@ -24,6 +24,11 @@ sim-ratio: $(BUILD)/sim/obj/Vfde_tb
 #   clk 0.909 ns (an access with five wait states); at 1.0 ns this fault passes the workload
 # - tests/ratio/faults/no_edge_refusal.patch on a copy of the bench, which takes the ratio whose
 #   edges meet: the bench's own watch on the two clocks' edges then fails the run
+# - tests/ratio/faults/reset_length.patch, which never waits the extra hclk period before a
+#   release: with hclk at 1.99 ns (40 ns is not a whole number of its periods) the reset run's
+#   rst_n comes out shorter than 40 ns, and the bench's guard fails it
+# - tests/ratio/faults/edge_margin.patch, which asks for 60% of a clk period clear of every
+#   edge, which no time has: the bench's guard fails the run at the first reset
 # - the step run at clk 0.909 ns: its vectors were written for hclk at two clk periods, and its
 #   back-to-back table writes fall behind the cycles that the vectors allow
 RATIO_FAULT_RTL := $(RATIO_DIR)/faults/request_one_stage
@@ -35,14 +40,19 @@ $(RATIO_FAULT_RTL)/obj/Vfde_tb: $(RTL) $(MODELS) $(BENCH) tests/crossing/faults/
 	patch -s -p1 -d $(RATIO_FAULT_RTL) < tests/crossing/faults/request_one_stage.patch
 	$(call sim_build,$(RATIO_FAULT_RTL),$(patsubst rtl/%,$(RATIO_FAULT_RTL)/rtl/%,$(RTL)))
 
-RATIO_FAULT_BENCH := $(RATIO_DIR)/faults/no_edge_refusal
+# A copy of the bench for each patch of tests/ratio/faults, built into RATIO_DIR/faults/NAME
+RATIO_BENCH_FAULTS := $(basename $(notdir $(wildcard tests/ratio/faults/*.patch)))
+ratio_bench_fault = $(RATIO_DIR)/faults/$(1)/obj/Vfde_tb
 
-$(RATIO_FAULT_BENCH)/obj/Vfde_tb: $(RTL) $(MODELS) $(BENCH) tests/ratio/faults/no_edge_refusal.patch
-	rm -rf $(RATIO_FAULT_BENCH)
-	mkdir -p $(RATIO_FAULT_BENCH)
-	cp -r tb $(RATIO_FAULT_BENCH)/
-	patch -s -p1 -d $(RATIO_FAULT_BENCH) < tests/ratio/faults/no_edge_refusal.patch
-	$(call sim_build,$(RATIO_FAULT_BENCH),$(RTL),$(patsubst tb/%,$(RATIO_FAULT_BENCH)/tb/%,$(BENCH)))
+define ratio_bench_fault_rule
+$(call ratio_bench_fault,$(1)): $(RTL) $(MODELS) $(BENCH) tests/ratio/faults/$(1).patch
+	rm -rf $(RATIO_DIR)/faults/$(1)
+	mkdir -p $(RATIO_DIR)/faults/$(1)
+	cp -r tb $(RATIO_DIR)/faults/$(1)/
+	patch -s -p1 -d $(RATIO_DIR)/faults/$(1) < tests/ratio/faults/$(1).patch
+	$$(call sim_build,$(RATIO_DIR)/faults/$(1),$(RTL),$(patsubst tb/%,$(RATIO_DIR)/faults/$(1)/tb/%,$(BENCH)))
+endef
+$(foreach f,$(RATIO_BENCH_FAULTS),$(eval $(call ratio_bench_fault_rule,$(f))))
 
 ratio_fault = \
   if $(call sim_one,$(1),$(2),$(RATIO_DIR)/faults/$(3).log); then \
@@ -53,12 +63,15 @@ ratio_fault = \
     echo "FAIL fault $(3): the run failed without the expected message"; status=1; \
   fi
 
-sim-ratio-faults: $(BUILD)/sim/obj/Vfde_tb $(RATIO_FAULT_RTL)/obj/Vfde_tb $(RATIO_FAULT_BENCH)/obj/Vfde_tb
+sim-ratio-faults: $(BUILD)/sim/obj/Vfde_tb $(RATIO_FAULT_RTL)/obj/Vfde_tb \
+  $(foreach f,$(RATIO_BENCH_FAULTS),$(call ratio_bench_fault,$(f)))
 	@mkdir -p $(RATIO_DIR)/faults
 	@status=0; \
 	$(call ratio_fault,$(BUILD)/sim,+test=workload +period_ns=0.8 +hclk_period_ns=2.0,ratio_2.5,hclk at 2.000 ns is 2.5000 clk periods); \
 	$(call ratio_fault,$(BUILD)/sim,+test=workload +period_ns=0.909,edges_meet,would share edges); \
-	$(call ratio_fault,$(RATIO_FAULT_BENCH),+test=workload +period_ns=0.909,edges_watched,clk and hclk share an edge); \
+	$(call ratio_fault,$(RATIO_DIR)/faults/no_edge_refusal,+test=workload +period_ns=0.909,edges_watched,clk and hclk share an edge); \
+	$(call ratio_fault,$(RATIO_DIR)/faults/reset_length,+test=reset +period_ns=0.96 +hclk_period_ns=1.99,reset_short,shorter than 40.0 ns); \
+	$(call ratio_fault,$(RATIO_DIR)/faults/edge_margin,+test=workload +period_ns=0.909 +hclk_period_ns=2.0,edges_never_clear,no time clear of the edges); \
 	$(call ratio_fault,$(RATIO_FAULT_RTL),+test=workload +period_ns=0.909 +hclk_period_ns=2.0,request_one_stage,after 5 wait cycles); \
 	$(call ratio_fault,$(BUILD)/sim,+test=step +period_ns=0.909 +hclk_period_ns=2.0,step_write_lag,later than the 76 cycles); \
 	exit $$status
