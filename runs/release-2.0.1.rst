@@ -172,8 +172,9 @@ A probe, not kept as a target: each of the six patches of ``tests/crossing/fault
 the RTL, through the workload with ``hclk`` at 2.0 ns (``d21fa26``'s bench). ``ack_one_stage``
 failed at both ratios and ``request_one_stage`` at 0.909 ns only, each on an access with five
 wait states; ``pending_okay_on_reset``, ``release_transfer_accepted``,
-``request_data_unsynchronized`` and ``requester_kept_in_sample_reset`` passed at both, since
-the workload has no reset during an access.
+``request_data_unsynchronized`` and ``requester_kept_in_sample_reset`` passed at both; ``make
+crossing`` catches them, with its resets at each point of a transfer, which the workload does
+not have.
 
 The other fault runs that need routed layouts (flat timing, scan shift, hand-off views, feed
 sites, reset) ran on release 2.0's layouts, which these equal byte for byte, with unchanged
