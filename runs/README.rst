@@ -392,6 +392,16 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      -
      - 6 of 6 parts (crossing part 137 s with the ratio runs and faults)
+   * - ``.ci/run`` with the bench guards' faults (7 ratio faults)
+     - ``ea48af4``
+     - block
+     - clean checkout, empty ``HOME``, 909 s
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 parts (crossing part 215 s)
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
