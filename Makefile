@@ -499,6 +499,9 @@ include flow/handoff.mk
 include tests/crossing/crossing.mk
 include tests/ratio/ratio.mk
 
+# SRAM chip-enable duty on the workload
+include tests/duty/duty.mk
+
 # Layout picture of each level as routed, drawn by OpenROAD from the final DEF
 PICTURE = QT_QPA_PLATFORM=offscreen IN=$(1) OUT=$(2) BLOCK_VIEWS=$(VIEWS) \
   openroad -exit -no_init -no_splash flow/picture.tcl > $(3) 2>&1

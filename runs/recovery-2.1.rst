@@ -1,0 +1,422 @@
+Release 2.1: SRAM clock gating and area recovery
+================================================
+
+Release 2.1 gates each SRAM clock to the cycles in which the macro is accessed and cuts
+the partitions' cell area back to the utilization that sized their outlines, on the
+outline, pins and port timing of release 2.0.1. This record gives the measurements that
+the RTL change after the freeze rests on, then the runs that decided the implementation.
+
+Measurements
+------------
+
+The figures below were taken from release 2.0.1 (commit dfc756c): its sign-off runs at
+both grades, its RTL in simulation, and its synthesized netlists. All power figures are
+Liberty power at TT on the workload, and the SRAM views charge a fixed energy on every
+clock edge, so every SRAM figure here is an estimate that rests on the kit's abstract
+SRAM model.
+
+Power of release 2.0.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+We read the sign-off runs of release 2.0.1 at both grades with a new script::
+
+    python3 checks/power_table.py SIGNOFF/{fde_beam,fde_adapt,fde_top,fde_beam_1g1,fde_adapt_1g1,fde_top_1g1}
+
+where ``SIGNOFF`` is the release's sign-off folder. The script reads ``report.json``
+and ``power/instances.tsv`` of each run and stops with an error if either file, or any
+of the figures below, is missing.
+
+=============  ======  ========  =========  =======  =====  ==========  =============  ======
+Run            power   internal  switching  leakage  clock  sequential  combinational  macro
+=============  ======  ========  =========  =======  =====  ==========  =============  ======
+fde_beam       46.89   40.61     4.57       1.71     1.54   3.75        4.74           36.86
+fde_adapt      47.39   43.18     2.37       1.83     2.32   4.29        1.26           39.52
+fde_top        245.76  8.97      1.60       0.26     1.69   2.76        0.72           240.58
+fde_beam_1g1   51.35   44.63     5.02       1.71     1.69   4.12        5.20           40.34
+fde_adapt_1g1  51.89   47.45     2.61       1.83     2.55   4.72        1.38           43.25
+fde_top_1g1    269.16  9.85      1.75       0.26     1.86   3.03        0.79           263.49
+=============  ======  ========  =========  =======  =====  ==========  =============  ======
+
+The SRAMs, summed by macro from each run's ``power/instances.tsv``:
+
+=============  ===============  =====  ========  =======
+Run            Macro            Count  Total mW  mW each
+=============  ===============  =====  ========  =======
+fde_beam       fakeram7_64x28   8      22.737    2.8421
+fde_beam       fakeram7_128x64  5      14.124    2.8248
+fde_adapt      fakeram7_64x28   8      22.597    2.8247
+fde_adapt      fakeram7_128x64  1      2.825     2.8246
+fde_adapt      fakeram7_256x34  4      11.278    2.8194
+fde_adapt      fakeram_256x128  1      2.822     2.8216
+fde_top        fakeram_256x64   2      5.652     2.8261
+fde_beam_1g1   fakeram7_64x28   8      24.884    3.1104
+fde_beam_1g1   fakeram7_128x64  5      15.457    3.0914
+fde_adapt_1g1  fakeram7_64x28   8      24.730    3.0913
+fde_adapt_1g1  fakeram7_128x64  1      3.091     3.0912
+fde_adapt_1g1  fakeram7_256x34  4      12.342    3.0855
+fde_adapt_1g1  fakeram_256x128  1      3.088     3.0879
+fde_top_1g1    fakeram_256x64   2      6.186     3.0928
+=============  ===============  =====  ========  =======
+
+Each macro draws 2.82 to 2.85 mW at 1.0 GHz and 3.09 to 3.12 mW at 1.1 GHz. That is
+the view's 2.69 pJ a cycle plus 0.129 mW of leakage (2.819 and 3.088 mW), and the
+up to 0.03 mW above it is switching on the data pins.
+
+The top's run counts each hardened partition with the power of that partition's own
+run. Its ``instances.tsv`` lists ``u_beam0`` to ``u_beam3`` and ``u_adapt`` with no
+power, and the report notes that each ``fde_beam`` counts with 46.89 mW (51.35 mW at
+1.1 GHz) and ``fde_adapt`` with 47.39 mW (51.89 mW). The top's internal, switching and
+leakage figures cover its own cells only, while its macro figure holds the five
+partitions and the two reference-delay SRAMs (234.93 + 5.65 = 240.58 mW at 1.0 GHz).
+The parts add up to the report's figure at both grades (1.0 GHz, then 1.1 GHz):
+
+==============================  =====  =======  =======
+Part                            Count  mW each  mW
+==============================  =====  =======  =======
+own instances (instances.tsv)   1      10.827   10.827
+fde_beam (fde_beam power_mw)    4      46.886   187.543
+fde_adapt (fde_adapt power_mw)  1      47.390   47.390
+sum                                             245.759
+report power_mw                                 245.759
+==============================  =====  =======  =======
+
+==================================  =====  =======  =======
+Part                                Count  mW each  mW
+==================================  =====  =======  =======
+own instances (instances.tsv)       1      11.859   11.859
+fde_beam (fde_beam_1g1 power_mw)    4      51.353   205.412
+fde_adapt (fde_adapt_1g1 power_mw)  1      51.893   51.893
+sum                                                 269.165
+report power_mw                                     269.165
+==================================  =====  =======  =======
+
+So the 68 SRAMs draw 192.6 mW of the 245.8 mW at 1.0 GHz (78.4%) and 210.8 of the
+269.2 mW at 1.1 GHz (78.3%). Logic, registers and the clock tree draw 53.1 and
+58.4 mW. This agrees with the plan's 192 / 210 mW and 54 / 59 mW.
+
+The 1.1 GHz runs measured the bench's clock at 0.910 ns, not 0.909 ns (the activity
+log gives ``SIGNOFF clock clk 0.910000``, and 47,941 cycles took 43,626 ns). The 1 ps
+time step rounds the half period of 454.5 ps, so the 1.1 GHz figures are taken at
+1.099 GHz. The check allows 1%, and the difference is about 0.1% of the SRAM clock
+power.
+
+SRAM duty on the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe is bound into each SRAM wrapper (``tests/duty/``). It counts the rising edges
+of the wrapper's ``clk``, ahead of the new clock gate, and the edges at which the
+macro's chip enable (``ce_in``, the wrapper's ``enable``) is high. A second probe in
+``fde_top`` marks the first edge at which INIT_DONE (``frame_run``) is high, and from
+then on the counts are also kept apart. The bench is built in Verilator as the
+``sim`` target builds it, with the probe files added and nothing under ``tb/``
+changed::
+
+    make sram-duty
+
+It runs ``+test=workload +period_ns=1.0 +hclk_period_ns=2.0`` and the same at
+0.909 ns, checks that each run passes, and writes ``build/duty/sram_duty_1g0.txt``
+and ``sram_duty_1g1.txt``.
+
+Sign-off's power run sets no window (``[power]`` in ``signoff/fde_beam.toml`` gives
+only the workload, and the activity run has no ``so_from_ns`` or ``so_to_ns``), so
+its activity covers the whole run from time 0, reset and initialization included. The
+main figures below are counted the same way, over all 47,934 cycles at 1.0 ns.
+INIT_DONE rises at cycle 304. Counted from there, no class moves by more than about
+half a point. The largest moves are the beam's working banks (66.59% against 66.17%)
+and the channel estimates (2.02% against 2.54%), 256 of whose accesses fall in
+initialization. The estimate below uses the whole run, as sign-off does. Note that
+the beam's ring, output and weight memories are enabled in every cycle of the reset
+as well, because the initialization's write enable is set by the reset itself and
+writes word 0 until the reset ends.
+
+============================  ======  ==============  ===========  =================  =============  ======
+Memory                        Macros  Duty range %    Mean duty %  Mean after init %  First enabled  Plan %
+============================  ======  ==============  ===========  =================  =============  ======
+beam input and overlap ring   8       14.80 to 14.93  14.87        14.60              2              15
+beam output                   4       24.99 to 24.99  24.99        24.79              2              25
+beam weights                  4       17.45 to 17.71  17.58        17.33              2              19
+beam capture                  4       2.67 to 2.94    2.80         2.82               1433           4
+beam working banks            32      66.10 to 66.24  66.17        66.59              310            67
+adaptation error block        1       8.01 to 8.01    8.01         8.06               3565           12.5
+adaptation channel estimates  1       2.54 to 2.54    2.54         2.02               46             4
+adaptation weight sets        4       0.68 to 0.95    0.81         0.68               46             2
+adaptation working banks      8       16.22 to 16.82  16.52        16.63              31978          50
+top reference delay           2       5.61 to 6.61    6.11         6.15               312            6
+============================  ======  ==============  ===========  =================  =============  ======
+
+At 0.909 ns the classes come out the same to 0.02 points:
+
+============================  ======  ==============  ===========  =================  =============  ======
+Memory                        Macros  Duty range %    Mean duty %  Mean after init %  First enabled  Plan %
+============================  ======  ==============  ===========  =================  =============  ======
+beam input and overlap ring   8       14.81 to 14.94  14.88        14.61              2              15
+beam output                   4       25.00 to 25.00  25.00        24.79              2              25
+beam weights                  4       17.45 to 17.72  17.59        17.33              2              19
+beam capture                  4       2.67 to 2.94    2.80         2.82               1437           4
+beam working banks            32      66.10 to 66.24  66.17        66.59              314            67
+adaptation error block        1       8.01 to 8.01    8.01         8.06               3569           12.5
+adaptation channel estimates  1       2.54 to 2.54    2.54         2.02               50             4
+adaptation weight sets        4       0.68 to 0.95    0.81         0.68               50             2
+adaptation working banks      8       16.23 to 16.82  16.52        16.63              31982          50
+top reference delay           2       5.61 to 6.61    6.11         6.15               316            6
+============================  ======  ==============  ===========  =================  =============  ======
+
+The beam's memories and the top's reference delay match the plan within 2 points. The
+beam weights run at 17.6% against the plan's 19%, and the capture at 2.8% against 4%.
+The adaptation partition's memories are well below the plan, because the workload
+keeps its engine idle for most of the run. Its working banks are first enabled at
+cycle 31,978, and from there to the end they run at 48.7% (bank set 0) and 50.9% (bank
+set 1), as the plan expects. Averaged over the whole run they give 16.5%. The first
+weight update of the run comes 33,099 cycles after the first output. The error block
+(8.0%), channel estimates (2.5%) and weight sets (0.7 to 1.0%) are also below the
+plan's 12.5%, 4% and 2%.
+
+Each instance, with its first and last enabled cycle, is in ``runs/sram-duty-1g0.txt`` and
+``runs/sram-duty-1g1.txt``, written by ``make sram-duty``.
+
+Estimated saving
+~~~~~~~~~~~~~~~~
+
+Each macro's view charges 2.69 pJ a cycle whether or not it is enabled, plus 0.129 mW
+of leakage. Gated, a macro is charged only in its enabled cycles. From the measured
+duty, the script gives (``tests/duty/duty_table.py``, called by ``make sram-duty``
+with the grade's clock and release 2.0.1's block power):
+
+At 1.0 GHz:
+
+============================  ======  ==========  ========  ========
+Memory                        Macros  Ungated mW  Gated mW  Saved mW
+============================  ======  ==========  ========  ========
+beam input and overlap ring   8       22.55       4.23      18.32
+beam output                   4       11.28       3.20      8.07
+beam weights                  4       11.28       2.41      8.87
+beam capture                  4       11.28       0.82      10.46
+beam working banks            32      90.21       61.09     29.12
+adaptation error block        1       2.82        0.34      2.47
+adaptation channel estimates  1       2.82        0.20      2.62
+adaptation weight sets        4       11.28       0.60      10.67
+adaptation working banks      8       22.55       4.59      17.96
+top reference delay           2       5.64        0.59      5.05
+working banks, both engines   40      112.76      65.68     47.08
+all SRAMs                     68      191.69      78.07     113.62
+============================  ======  ==========  ========  ========
+
+At 1 GHz against 245.8 mW: gating the macros outside the working banks saves 66.5 mW
+(27.1%), gating all 68 saves 113.6 mW (46.2%), leaving 132.2 mW.
+
+At 1.1 GHz:
+
+============================  ======  ==========  ========  ========
+Memory                        Macros  Ungated mW  Gated mW  Saved mW
+============================  ======  ==========  ========  ========
+beam input and overlap ring   8       24.70       4.55      20.15
+beam output                   4       12.35       3.47      8.88
+beam weights                  4       12.35       2.60      9.75
+beam capture                  4       12.35       0.85      11.50
+beam working banks            32      98.82       66.78     32.04
+adaptation error block        1       3.09        0.37      2.72
+adaptation channel estimates  1       3.09        0.20      2.88
+adaptation weight sets        4       12.35       0.61      11.74
+adaptation working banks      8       24.70       4.94      19.76
+top reference delay           2       6.18        0.62      5.56
+working banks, both engines   40      123.52      71.72     51.80
+all SRAMs                     68      209.98      85.00     124.99
+============================  ======  ==========  ========  ========
+
+At 1.1 GHz against 269.2 mW: gating the macros outside the working banks saves 73.2 mW
+(27.2%), gating all 68 saves 125.0 mW (46.4%), leaving 144.2 mW.
+
+Both grades clear the 30% target (172.0 / 188.4 mW) with room to spare on this
+workload, before the gates' own power. About 3 points of the saving (7.2 and 7.9 mW)
+come from the adaptation banks' long idle stretch on this workload. With those banks
+at the plan's 50%, gating all 68 macros saves 106.4 mW at 1.0 GHz (43.3%) and 117.1 mW
+at 1.1 GHz (43.5%), close to the plan's 43%. Gating only the 28 macros outside the
+working banks saves 27.1% and 27.2%, in line with the plan's 27%, and would miss the
+target.
+
+The gates' own power was not estimated. For scale, the 13 ``clkbuf_sram`` buffers
+(BUFx12f) that the gates replace draw 0.018 mW each in the beam run at 1.0 GHz.
+
+Cell area by unit
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 (commit 4fe3182) was cloned and synthesized again for both partitions at
+1.0 ns::
+
+    git clone REPOSITORY r11
+    git -C r11 checkout 4fe3182
+    make -C r11 synth-fde_beam synth-fde_adapt
+
+The synthesis script's thread count was set to four for this run, which does not
+change the netlist. Release 2.0.1's netlists at 0.909 ns were taken from its own
+build. The partitions' RTL is the same in both
+releases (2.0 changed only files of the top), so the whole difference comes from
+the period and the constraints of the grade.
+
+``checks/area_by_unit.py`` reads a netlist and the Liberty areas of the kit's SS
+libraries, and groups the area by unit (the first level of the instance path) and by
+threshold voltage, with flops apart from logic and the SRAMs listed apart. Synthesis
+keeps the unit path only in the names of registers, clock gates and macros, and gives
+the combinational cells made-up names. The script therefore counts a combinational
+cell in the units whose registers, macros or output ports its output reaches through
+other combinational cells, and splits its area equally between them. The top-level
+port registers of each partition fall under ``(top)``, and logic that only reaches
+output ports under ``(ports)``. With ``R11`` and ``R201`` the two builds::
+
+    python3 checks/area_by_unit.py R11/fde_beam/synth/fde_beam.v R201/fde_beam/synth/fde_beam.v
+    python3 checks/area_by_unit.py --within u_xform --depth 2 --fold R11/... R201/...
+    python3 checks/area_by_unit.py --within u_xform.g_lane --depth 3 --fold --by-register R11/... R201/...
+
+The totals agree with synthesis's own report less the SRAMs' Liberty area (beam
+2,605.2 and 2,810.4 um2, adaptation 3,210.3 and 3,489.5 um2).
+
+Synthesis maps to LVT and RVT only, so neither release has SLVT cells before the
+layout:
+
+=========  ================  =========  =========  =========  =========  ======
+Partition  Release           Logic LVT  Logic RVT  Flops LVT  Flops RVT  Total
+=========  ================  =========  =========  =========  =========  ======
+fde_beam   1.1 (1.0 ns)      793.8      1059.8     106.6      645.0      2605.2
+fde_beam   2.0.1 (0.909 ns)  1135.2     923.4      121.9      629.9      2810.4
+fde_adapt  1.1 (1.0 ns)      816.0      1307.4     117.3      969.6      3210.3
+fde_adapt  2.0.1 (0.909 ns)  1226.0     1177.1     133.1      953.3      3489.5
+=========  ================  =========  =========  =========  =========  ======
+
+Beam partition, 1.1 at 1.0 ns against 2.0.1 at 0.909 ns (um2):
+
+=========  ======  ======  ======  =======  =======  ========  =======  =======  ========
+Unit       Before  After   Change  logic L  logic R  logic SL  flops L  flops R  flops SL
+=========  ======  ======  ======  =======  =======  ========  =======  =======  ========
+u_xform    2158.9  2360.5  +201.5  +336.1   -134.7   +0.0      +14.7    -14.6    +0.0
+u_capture  93.8    96.5    +2.7    +2.7     +0.0     +0.0      +0.0     +0.0     +0.0
+(ports)    2.8     3.5     +0.7    +0.7     +0.0     +0.0      +0.0     +0.0     +0.0
+u_out      134.8   135.3   +0.5    +1.2     -0.7     +0.0      +0.0     +0.0     +0.0
+u_seq      13.9    14.3    +0.4    +0.2     +0.3     +0.0      +0.0     +0.0     +0.0
+u_init     4.5     4.6     +0.1    -0.1     +0.1     +0.0      +0.3     -0.3     +0.0
+(top)      34.4    34.3    -0.2    -0.2     +0.0     +0.0      +0.3     -0.3     +0.0
+u_ring     34.8    34.4    -0.3    +0.6     -0.9     +0.0      +0.0     +0.0     +0.0
+u_weights  127.4   127.0   -0.4    +0.1     -0.5     +0.0      +0.0     +0.0     +0.0
+total      2605.2  2810.4  +205.1  +341.4   -136.4   +0.0      +15.3    -15.2    +0.0
+=========  ======  ======  ======  =======  =======  ========  =======  =======  ========
+
+Adaptation partition (um2):
+
+============  ======  ======  ======  =======  =======  ========  =======  =======  ========
+Unit          Before  After   Change  logic L  logic R  logic SL  flops L  flops R  flops SL
+============  ======  ======  ======  =======  =======  ========  =======  =======  ========
+u_xform       2135.1  2408.7  +273.6  +394.3   -120.2   +0.0      +11.8    -12.2    +0.0
+u_accumulate  400.8   406.1   +5.3    +16.6    -11.3    +0.0      +3.5     -3.5     +0.0
+u_chan        203.7   204.1   +0.5    -1.3     +1.7     +0.0      +0.0     +0.0     +0.0
+u_seq         32.4    32.6    +0.2    +0.3     -0.0     +0.0      -0.1     +0.0     +0.0
+u_send        97.7    97.8    +0.1    -0.2     +0.3     +0.0      +0.3     -0.3     +0.0
+u_init        5.8     5.9     +0.1    +0.1     -0.1     +0.0      +0.0     +0.0     +0.0
+u_taps0       0.5     0.5     +0.0    +0.1     -0.1     +0.0      +0.0     +0.0     +0.0
+u_taps2       0.5     0.5     +0.0    +0.1     -0.1     +0.0      +0.0     +0.0     +0.0
+u_taps3       0.5     0.5     +0.0    +0.1     -0.1     +0.0      +0.0     +0.0     +0.0
+u_taps1       0.5     0.5     +0.0    +0.1     -0.1     +0.0      +0.0     +0.0     +0.0
+u_chan_mem    3.3     3.3     +0.0    +0.0     +0.0     +0.0      +0.0     +0.0     +0.0
+u_error_mem   1.7     1.7     +0.0    +0.0     +0.0     +0.0      +0.0     +0.0     +0.0
+(ports)       4.8     4.8     -0.1    -0.1     +0.0     +0.0      +0.0     +0.0     +0.0
+(top)         75.5    75.4    -0.1    -0.1     -0.0     +0.0      +0.3     -0.3     +0.0
+u_spectrum    124.9   124.8   -0.2    +0.1     -0.3     +0.0      +0.0     +0.0     +0.0
+u_error       122.8   122.5   -0.2    +0.0     -0.2     +0.0      +0.0     +0.0     +0.0
+total         3210.3  3489.5  +279.2  +410.1   -130.3   +0.0      +15.8    -16.4    +0.0
+============  ======  ======  ======  =======  =======  ========  =======  =======  ========
+
+The growth is 205.1 um2 in the beam and 279.2 um2 in the adaptation partition. The
+transform engine (``u_xform``) takes 201.5 and 273.6 of it, and every other unit moves
+by less than 6 um2. Inside the engine, logic moved from RVT to LVT (about 135 and 120
+um2 of RVT replaced by 336 and 394 um2 of LVT), and flops moved the same way at equal
+area.
+
+The transform engine, by module (lanes summed, um2). The ``u_bank_*`` rows are the
+logic in front of each working bank. Beam first:
+
+========================  ======  ======  ======  =======  =======  ========  =======  =======  ========
+Unit                      Before  After   Change  logic L  logic R  logic SL  flops L  flops R  flops SL
+========================  ======  ======  ======  =======  =======  ========  =======  =======  ========
+u_xform.g_lane[*].u_cmul  1381.2  1565.1  +183.9  +302.3   -118.5   +0.0      +0.0     +0.0     +0.0
+u_xform                   647.5   657.1   +9.6    +28.8    -19.3    +0.0      +14.7    -14.6    +0.0
+u_xform.u_bank_s1_b0      16.7    17.9    +1.3    +0.8     +0.5     +0.0      +0.0     +0.0     +0.0
+u_xform.u_bank_s0_b0      16.7    18.0    +1.2    +0.8     +0.4     +0.0      +0.0     +0.0     +0.0
+u_xform.u_bank_s1_b1      15.7    16.9    +1.2    +0.5     +0.7     +0.0      +0.0     +0.0     +0.0
+u_xform.u_bank_s0_b1      15.8    16.9    +1.2    +0.4     +0.8     +0.0      +0.0     +0.0     +0.0
+u_xform.u_bank_s0_b3      15.8    16.9    +1.1    +0.5     +0.6     +0.0      +0.0     +0.0     +0.0
+u_xform.u_bank_s1_b3      15.7    16.9    +1.1    +0.7     +0.4     +0.0      +0.0     +0.0     +0.0
+u_xform.u_bank_s1_b2      16.7    17.1    +0.5    +0.7     -0.2     +0.0      +0.0     +0.0     +0.0
+u_xform.u_bank_s0_b2      16.7    17.1    +0.4    +0.6     -0.1     +0.0      +0.0     +0.0     +0.0
+u_xform.u_delay_gate      0.5     0.5     +0.0    +0.0     +0.0     +0.0      +0.0     +0.0     +0.0
+total                     2158.9  2360.5  +201.5  +336.1   -134.7   +0.0      +14.7    -14.6    +0.0
+========================  ======  ======  ======  =======  =======  ========  =======  =======  ========
+
+========================  ======  ======  ======  =======  =======  ========  =======  =======  ========
+Unit                      Before  After   Change  logic L  logic R  logic SL  flops L  flops R  flops SL
+========================  ======  ======  ======  =======  =======  ========  =======  =======  ========
+u_xform.g_lane[*].u_cmul  1346.0  1605.1  +259.1  +355.3   -96.2    +0.0      -0.3     +0.3     +0.0
+u_xform                   659.4   666.2   +6.7    +33.5    -26.3    +0.0      +12.1    -12.5    +0.0
+u_xform.u_bank_s1_b3      15.7    16.9    +1.2    +0.4     +0.8     +0.0      +0.0     +0.0     +0.0
+u_xform.u_bank_s0_b3      15.7    16.9    +1.1    +0.6     +0.6     +0.0      +0.0     +0.0     +0.0
+u_xform.u_bank_s0_b1      15.8    16.8    +1.0    +0.4     +0.6     +0.0      +0.0     +0.0     +0.0
+u_xform.u_bank_s1_b1      15.8    16.8    +1.0    +0.3     +0.7     +0.0      +0.0     +0.0     +0.0
+u_xform.u_bank_s0_b0      16.5    17.4    +1.0    +1.0     -0.0     +0.0      +0.0     +0.0     +0.0
+u_xform.u_bank_s1_b0      16.5    17.4    +0.9    +1.1     -0.2     +0.0      +0.0     +0.0     +0.0
+u_xform.u_bank_s0_b2      16.6    17.4    +0.8    +1.0     -0.2     +0.0      +0.0     +0.0     +0.0
+u_xform.u_bank_s1_b2      16.6    17.4    +0.8    +0.8     -0.0     +0.0      +0.0     +0.0     +0.0
+u_xform.u_delay_gate      0.5     0.5     +0.0    +0.0     -0.0     +0.0      +0.0     +0.0     +0.0
+total                     2135.1  2408.7  +273.6  +394.3   -120.2   +0.0      +11.8    -12.2    +0.0
+========================  ======  ======  ======  =======  =======  ========  =======  =======  ========
+
+The four complex multipliers (``g_lane[*].u_cmul``) account for 183.9 um2 of the
+beam's growth and 259.1 um2 of the adaptation partition's. By the register that each
+cone ends in, nearly all of it is in the four partial products (``re_re``, ``re_im``,
+``im_re``, ``im_im``), which hold the multiplier arrays' results, with 177.6 and 254.8
+um2. The rounding sum (``shifted_re``, ``shifted_im``) grew by 6.7 and 4.3 um2, and
+the output register ``product`` not at all. Counted by register, a cell that reaches
+several registers of one multiplier is split between them, so the multipliers total
+184.4 um2 in the beam here against 183.9 by module. Beam first, then the adaptation
+partition:
+
+===================================  ======  ======  ======  =======  =======  ========  =======  =======  ========
+Unit                                 Before  After   Change  logic L  logic R  logic SL  flops L  flops R  flops SL
+===================================  ======  ======  ======  =======  =======  ========  =======  =======  ========
+u_xform.g_lane[*].u_cmul.im_im       298.0   355.5   +57.4   +87.3    -29.9    +0.0      +0.0     +0.0     +0.0
+u_xform.g_lane[*].u_cmul.re_im       299.4   351.8   +52.4   +85.2    -32.8    +0.0      +0.0     +0.0     +0.0
+u_xform.g_lane[*].u_cmul.im_re       305.2   341.4   +36.2   +72.7    -36.5    +0.0      +0.0     +0.0     +0.0
+u_xform.g_lane[*].u_cmul.re_re       307.0   338.6   +31.6   +53.4    -21.8    +0.0      +0.0     +0.0     +0.0
+u_xform.g_lane[*].u_cmul.shifted_re  65.9    69.6    +3.7    +3.1     +0.6     +0.0      +0.0     +0.0     +0.0
+u_xform.g_lane[*].u_cmul.shifted_im  67.3    70.3    +3.0    +1.2     +1.8     +0.0      +0.0     +0.0     +0.0
+u_xform.g_lane[*].u_cmul.product     39.9    39.9    +0.0    -0.0     +0.0     +0.0      +0.0     +0.0     +0.0
+total                                1382.8  1567.2  +184.4  +302.9   -118.5   +0.0      +0.0     +0.0     +0.0
+===================================  ======  ======  ======  =======  =======  ========  =======  =======  ========
+
+===================================  ======  ======  ======  =======  =======  ========  =======  =======  ========
+Unit                                 Before  After   Change  logic L  logic R  logic SL  flops L  flops R  flops SL
+===================================  ======  ======  ======  =======  =======  ========  =======  =======  ========
+u_xform.g_lane[*].u_cmul.re_re       287.5   354.7   +67.1   +111.5   -44.3    +0.0      +0.0     +0.0     +0.0
+u_xform.g_lane[*].u_cmul.im_re       290.0   354.3   +64.3   +99.2    -34.9    +0.0      +0.0     +0.0     +0.0
+u_xform.g_lane[*].u_cmul.im_im       296.6   360.0   +63.5   +74.6    -11.1    +0.0      +0.0     +0.0     +0.0
+u_xform.g_lane[*].u_cmul.re_im       297.5   357.4   +59.9   +70.6    -10.7    +0.0      -0.3     +0.3     +0.0
+u_xform.g_lane[*].u_cmul.shifted_re  65.2    68.8    +3.5    +2.1     +1.4     +0.0      +0.0     +0.0     +0.0
+u_xform.g_lane[*].u_cmul.shifted_im  69.2    70.0    +0.8    -2.7     +3.5     +0.0      +0.0     +0.0     +0.0
+u_xform.g_lane[*].u_cmul.product     39.9    39.9    +0.0    +0.0     +0.0     +0.0      +0.0     +0.0     +0.0
+total                                1346.0  1605.1  +259.1  +355.3   -96.2    +0.0      -0.3     +0.3     +0.0
+===================================  ======  ======  ======  =======  =======  ========  =======  =======  ========
+
+The cell area to recover is therefore in the multiplier arrays of the product stage,
+where synthesis at 0.909 ns chose faster and larger structures in LVT. The rest of
+each partition is within a few um2 of release 1.1.
+
+The plan gives the adaptation partition's growth as 273 um2. That figure is the cut
+from 3,820 to 3,547 um2 that the 52.4% floorplan figure asks for, and the synthesized
+growth is 279.2 um2. For the beam the two coincide (205 um2).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+No layout, sign-off or power run was made for these figures. The power is release
+2.0.1's sign-off power, and the saving is an estimate from simulated duty and the
+view's per-cycle energy. It leaves out the clock gates, their enable logic and any
+hold buffers. The duty was measured on the RTL, not on a netlist, with the new clock
+gates in the wrappers. Only the workload run was probed, so the duty of the other
+bench runs is unknown. The area figures are from synthesis, not from the floorplan,
+where scan flops and taps add to them.
