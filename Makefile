@@ -254,7 +254,7 @@ scan-shift-faults: $(FINAL_DATABASES)
 XRESET_DIR := $(BUILD)/xreset
 XRESET_SOURCE := rtl
 XRESET_RTL = $$(ls $(XRESET_SOURCE)/*_pkg.sv) $$(ls $(XRESET_SOURCE)/*.sv | grep -v _pkg.sv)
-XRESET_BENCH := tb/fde_tb_ahb.sv tests/xreset/xreset_tb.sv
+XRESET_BENCH := tb/fde_tb_ahb.sv tests/xreset/xreset_tb.sv tests/xreset/sram_clock_watch.sv
 
 xreset:
 	@mkdir -p $(XRESET_DIR)
@@ -501,6 +501,11 @@ include tests/ratio/ratio.mk
 
 # SRAM chip-enable duty on the workload
 include tests/duty/duty.mk
+
+# SRAM read data against the clock gates: four-state runs on ungated memories, and the bench
+# against a gate that opens late
+include tests/xread/xread.mk
+include tests/gating/gating.mk
 
 # Layout picture of each level as routed, drawn by OpenROAD from the final DEF
 PICTURE = QT_QPA_PLATFORM=offscreen IN=$(1) OUT=$(2) BLOCK_VIEWS=$(VIEWS) \

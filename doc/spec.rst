@@ -109,6 +109,77 @@ access. A write does not pass its data to ``rdata``. The wrappers
 ``fde_sram_256x128``, ``fde_sram_256x64``) hold the chip enable off while
 ``scan_en`` is 1. ``rdata`` is used only in the cycle after a read.
 
+SRAM clock gating
+-----------------
+
+From release 2.1 each wrapper clocks its macro through its own clock gate
+(``fde_clock_gate``, an integrated clock gate with ``scan_en`` on its test pin).
+The gate's enable is the macro's chip enable, so the gate passes exactly the
+rising edges at which the macro is accessed, and the macro sees the same edges
+with ``ce`` high as an ungated one. A cycle without access gives the macro no
+edge, and ``rdata`` then keeps the last read word where the memory view would
+make it unknown. No unit registers ``rdata`` in such a cycle, since every read is
+taken only in the cycle after its access. ``make sim-xread`` checks this in four
+states on every macro. In ``shift`` the gates are open and the chip enables are
+held off. The chip enable comes from reset registers, so no SRAM clock is unknown
+once ``rst_n`` has been released (``make xreset``).
+
+The enable budget follows from the clock tree. At layout each gate is a strong LVT
+gate (``ICGx8DC``) placed beside its macro's clock pin and fed from the net that
+feeds the nearest leaf buffer, so it takes that buffer's place and the macro is
+clocked with the registers around it. The gate's own clock therefore arrives one
+leaf buffer (35 to 40 ps at SS) ahead of the register edge, and the gate's setup
+at SS (about 95 ps) comes on top of that lead. A chip enable must settle about
+135 ps before the register edge, plus the clock uncertainty. The worst enable path
+of release 2.1 has 152 ps to spare at SS at 1.1 GHz. A chip enable that settled
+late would be moved one cycle earlier into a register, since every access
+schedule is known a cycle ahead. No timing exception covers an enable path.
+
+On the workload each macro has its chip enable on in the following share of the
+cycles (``make sram-duty``, whole run at 1.0 GHz; the 1.1 GHz run gives the same to
+0.02 points):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Cycles with the chip enable on
+   * - beam input and overlap ring
+     - 2 a beam
+     - 14.8 to 14.9%
+   * - beam output
+     - 1 a beam
+     - 25.0%
+   * - beam weights
+     - 1 a beam
+     - 17.5 to 17.7%
+   * - beam capture
+     - 1 a beam
+     - 2.7 to 2.9%
+   * - beam working banks
+     - 8 a beam
+     - 66.1 to 66.2%
+   * - adaptation error block
+     - 1
+     - 8.0%
+   * - adaptation channel estimates
+     - 1
+     - 2.5%
+   * - adaptation weight sets
+     - 4
+     - 0.7 to 1.0%
+   * - adaptation working banks
+     - 8
+     - 16.2 to 16.8% (49 to 51% once updates run)
+   * - top reference delay
+     - 2
+     - 5.6 to 6.6%
+
+The adaptation engine idles until the first update, 32,000 cycles into the
+workload, which keeps its banks' average well below the 50% that they run at
+during updates.
+
 Number formats
 --------------
 

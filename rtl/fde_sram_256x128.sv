@@ -13,8 +13,23 @@ module fde_sram_256x128 (
 
   assign enable = ce & ~scan_en;
 
+  // The macro's clock runs only in the cycles in which it is accessed: the
+  // gate passes the rising edge that closes a cycle with the chip enable on,
+  // and opens while scan shifts, when the chip enable is held off. A cycle
+  // without access gives the macro no edge, so its read data stays as the last
+  // access left it; no unit registers that data then (specification, "SRAM
+  // clock gating").
+  logic ram_clk;
+
+  fde_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (enable),
     .we_in   (we),
     .addr_in (addr),

@@ -420,3 +420,232 @@ hold buffers. The duty was measured on the RTL, not on a netlist, with the new c
 gates in the wrappers. Only the workload run was probed, so the duty of the other
 bench runs is unknown. The area figures are from synthesis, not from the floorplan,
 where scan flops and taps add to them.
+
+SRAM read data behind the clock gates
+-------------------------------------
+
+In release 2.1 each SRAM wrapper clocks its macro through ``fde_clock_gate``,
+which passes only the rising edges that close a cycle with the chip enable on.
+The memory view makes the read data unknown after an edge without the chip
+enable. A gated macro gets no such edge, so its read data stays as the last
+access left it. The two behave alike at every port only if no unit uses read
+data in a cycle that follows a cycle without access to that macro. We read
+every unit that reads one of the 68 macros to confirm this, and backed the
+reading with four-state runs of the testbench in which every macro is clocked
+in every cycle, as in release 2.0.1.
+
+For each memory we noted who drives the chip enable, write enable and address,
+which register takes the read data, and the condition under which it does.
+A read is safe when that condition is the access strobe of the same macro,
+delayed by exactly one register, with nothing that can hold it back.
+
+Readers
+~~~~~~~
+
+Instance paths are below ``fde_top``. ``u_beamN`` stands for each of the four
+beam partitions, so each beam row covers four sets of macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 22 33 18
+
+   * - Memory
+     - Macro
+     - Access driven by
+     - Read data taken by
+     - Verdict
+   * - ``u_beamN.u_ring.gen_ram[0]`` and ``[1]``, input and overlap ring
+       (8 macros)
+     - ``fakeram7_128x64``
+     - ``fde_beam_ring``: ``ram_ce`` is ``init_write``, the stream write
+       slot or ``load_read`` of the block loader, from ``load_run`` and the
+       local cycle
+     - The rounded samples go without a register into the engine's load port,
+       and ``fde_xform`` registers them in ``load_data_q``. The load is valid
+       (``load_valid`` is ``read_done``) only in the cycle after
+       ``load_read``, which enables both memories.
+     - safe
+   * - ``u_beamN.u_xform.u_bank_s0_b0`` to ``u_bank_s1_b3``, working banks
+       (32 macros)
+     - ``fakeram7_64x28``
+     - ``fde_xform``: ``bank_ce`` is ``read_enable`` (token 1 of the
+       butterfly pipeline), ``write_enable`` or ``load_enable``
+     - The lane register ``lane`` loads ``lane_next`` in every cycle.
+       ``lane_next`` masks each bank's read data with ``lane_select``,
+       registered from the same terms as ``read_enable`` in the access
+       cycle, so only banks read in the previous cycle reach it.
+     - safe
+   * - ``u_beamN.u_weights.u_ram``, weights (4 macros)
+     - ``fakeram7_128x64``
+     - ``fde_beam_weights``: ``init_write``, ``wt_valid`` from the input
+       register, ``read_run`` from the local cycle
+     - ``word`` when ``read_done``, which is ``read_run`` of the previous
+       cycle. Lanes and ``coef_a`` follow from registers.
+     - safe
+   * - ``u_beamN.u_capture.u_ram``, captured spectrum (4 macros)
+     - ``fakeram7_128x64``
+     - ``fde_beam_capture``: ``capture_write`` during a captured block,
+       ``sp_read`` from the partition's input register ``sp_rd_q``
+     - ``sp_data`` when ``read_done``, which is ``sp_read`` of the previous
+       cycle. The adaptation partition receives only copies of that
+       register.
+     - safe
+   * - ``u_beamN.u_out.u_ram``, output ring (4 macros)
+     - ``fakeram7_128x64``
+     - ``fde_beam_out``: ``init_write``, ``write_low``, ``write_mid``,
+       ``write_top`` and ``stream_read`` from the local cycle
+     - ``bout_i``, ``bout_q`` and ``odd_sample`` when ``read_delay[0]``,
+       which is ``stream_read`` of the previous cycle. The odd sample leaves
+       four cycles later from ``odd_sample``, not from the memory.
+     - safe
+   * - ``u_adapt.u_xform.u_bank_s0_b0`` to ``u_bank_s1_b3`` (8 macros)
+     - ``fakeram7_64x28``
+     - ``fde_xform``, as in the beam
+     - ``lane``, as in the beam
+     - safe
+   * - ``u_adapt.u_error_mem``, error block (1 macro)
+     - ``fakeram7_128x64``
+     - ``fde_adapt_error``: registered pins ``mem_ce``, ``mem_we`` and
+       ``mem_addr`` from ``write_request`` and ``read_request``
+     - ``read_word`` when ``read_data_valid``, which is ``mem_ce & ~mem_we``
+       of the previous cycle
+     - safe
+   * - ``u_adapt.u_chan_mem``, channel estimates (1 macro)
+     - ``fakeram_256x128``
+     - ``fde_adapt_chan``: registered pins from ``read_request``,
+       ``write_request`` and ``init_write``
+     - ``word`` when ``read_data_valid``, which is ``mem_ce & ~mem_we`` of
+       the previous cycle. ``coef_b`` follows from ``word``.
+     - safe
+   * - ``u_adapt.u_taps0`` to ``u_taps3``, weight sets (4 macros)
+     - ``fakeram7_256x34``
+     - ``fde_adapt_taps``: registered ``mem_ce``, one-hot on the update's
+       ``beam`` (all four during initialization, with writes only), shared
+       ``mem_we``, ``mem_addr`` and ``mem_wdata``
+     - ``read_word``, and ``acc64`` for tap 64, from ``mem_rdata[beam]``
+       when ``read_data_valid``, which is ``|mem_ce & ~mem_we`` of the
+       previous cycle. ``fde_adapt_seq`` sets ``beam`` only when an update
+       starts, so the selected macro is the one that was read.
+     - safe
+   * - ``u_refdelay.g_ram[0]`` and ``[1]``, reference delay (2 macros)
+     - ``fakeram_256x64``
+     - ``fde_refdelay``: registered ``ram_ce`` per bank from
+       ``write_request`` and ``rd_request`` of ``fde_capture``
+     - ``word`` from ``ram_rdata[ready_bank]`` when ``read_ready``, which is
+       ``rd_request`` two cycles earlier, the cycle after ``ram_ce``.
+       ``ready_bank`` follows the bank whose ``ram_ce`` was set.
+     - safe
+
+Units without a read of their own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The other units named in the plan touch no SRAM read data. ``fde_adapt_spectrum``
+reads the capture memories through the ``sp_`` ports, and its data comes
+through ``sp_data`` in the beam, ``adapt_sp_data`` in the top and
+``sp_data_q`` in the adaptation partition, all registers that copy the
+capture's output register. ``fde_adapt_coef`` converts those held values.
+``fde_adapt_send`` takes the engine's products, which leave from the
+multiplier and delay registers. ``fde_adapt_seq`` and ``fde_beam_seq`` give
+the schedules and ``beam``. In the top, ``fde_regs`` answers ``CH_DATA`` from
+its own copy of the written data (``ch_data``) and ``ERR_ENERGY`` from the
+registers of ``fde_err_energy``, so no register read reaches an SRAM.
+
+Findings
+~~~~~~~~
+
+No unit uses SRAM read data in a cycle after a cycle without access. Every
+reader takes the data in the cycle right after its access, under a strobe that
+is the access strobe delayed by one register, and none of them holds a read
+across a stall. The beam has no stalls. The adaptation sequencer holds before
+the send stage, but that stops only its counter, while the engine's pipeline
+and the memory sequences run on. This confirms the
+specification's statement for every unit, including those that the review of
+release 2.1 did not read (error, spectrum, send and sequencer units of the
+adaptation partition, the beam sequencer and the top's registers).
+
+Two registers load SRAM data in every cycle and rely on a mask:
+
+- ``lane`` in ``fde_xform`` masks each bank before the register, with
+  ``lane_select``.
+- ``load_data_q`` in the beam's engine takes the ring's rounded read data in
+  every cycle and is masked after the register, by ``load_valid_q``.
+
+Behind the gates these registers hold earlier data where release 2.0.1 held
+unknown data. Neither value is ever used, so no port sees a difference. A
+change that used either register without its mask would be a hazard.
+
+In scan shift the chip enables are held off and the gates are open, so the
+macros see the same edges as in release 2.0.1.
+
+One fault was found in the testbench, which is locked. ``fde_tb`` loads its
+vectors at time zero, in the same time step as the initial blocks of
+``fde_tb_source``, ``fde_tb_sink`` and ``fde_tb_txchain`` that clear the
+tables which the load fills. Verilator runs those blocks first. The four-state
+simulator runs them last, so every scenario ran without stimulus and without
+expected outputs and reported 0 of 11,882 outputs compared. The four-state runs
+below load the same vectors again at the end of time zero. The bench is locked in
+this release, so the race stays in it and is listed among the open items.
+
+Does the bench notice unknown data? The output comparison uses ``!==``, so an
+unknown sample fails wherever a run compares outputs with the model. It does
+not fail in the runs that compare a pass with an earlier pass (``reset``,
+``reset_random``), where an unknown sample in both passes matches, nor where a
+valid is unknown, since the sink then takes no sample. In the four-state
+simulator the bench also goes on to ``BENCH PASS`` after an ``$error``, so a
+run counts as passed only when the simulator exits 0. A monitor, bound into the
+design without changes to the bench, covers these gaps. At each of the 68
+macros it checks, at the register that takes the read data, that the macro had
+its chip enable in the previous cycle and that the data is known. It also
+checks that every valid beam output is known once the partitions are out of
+reset.
+
+Checks
+~~~~~~
+
+``make sim-xread`` copies ``rtl/`` and clocks every macro from ``clk`` in
+every cycle, then runs design.json's twelve runs and the workload at both
+grades' clocks in four states, with the monitor. ``make sim-xread-fault``
+runs the workload on the same copy with one reader moved a cycle late, and
+must fail. ``make sim-gate-fault`` runs the workload in Verilator on the gated
+RTL with the gate of beam 0's output memory opening one cycle after its chip
+enable, and must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Run
+     - Time
+     - Result
+   * - ``sim-xread``, all 14 runs
+     - 10.6 s
+     - pass. Each run checked all 68 macros, between 32,936 reads
+       (``reset_sweep``) and 1,149,348 (``energy``), with no read after a
+       cycle without access and no unknown read data. 47,612 valid outputs
+       of the workload known. Each run took 0.3 to 1.5 s, compile included.
+   * - ``sim-xread-fault``, tap 64 accumulator one cycle late
+     - 1.1 s
+     - fails as required. The weights of beam 3's first update are unknown,
+       the monitor flags unknown bank data in the engines, and the bench
+       reports output 8,448 of beam 3 as ``I X Q X``. The same patch on the
+       gated RTL passes ``workload`` and ``energy`` in Verilator, which
+       shows that the two-state bench cannot see this hazard.
+   * - ``sim-gate-fault``
+     - 42 s build, 0.1 s run
+     - fails as required, at output 384 of beam 0 (block 2, sample 0):
+       ``I 0 Q 0`` where the model gives ``I 0 Q 8``.
+   * - ``make sim`` on the gated RTL
+     - 5.3 s
+     - pass, all 14 runs
+   * - the monitor on the gated RTL, workload
+     - 0.8 s
+     - 632,578 reads at 68 macros, none after a cycle without access
+
+Not checked
+~~~~~~~~~~~
+
+The four-state runs start every run from reset and do not draw a random start
+state. ``reset_random`` draws different reset times in the four-state
+simulator than in Verilator (it ended at cycle 37,286 against 32,438), so the
+two runs cover different reset points. Scan shift and capture were not
+simulated for this audit.

@@ -3,7 +3,8 @@
 // From each release on, no control output may be unknown, nor a beam output sample in a cycle
 // in which its valid is 1. The streams and the loop-back carry pseudo-random samples from the
 // start, and adaptation runs on every beam until each has had an update, so that the captures,
-// the error memory and the weight sets have all been read.
+// the error memory and the weight sets have all been read. Every SRAM clock pin must be known
+// from the release of rst_n on.
 module xreset_tb;
 
   timeunit 1ns;
@@ -31,6 +32,7 @@ module xreset_tb;
   localparam int INIT_POLL_LIMIT = 100;
   localparam int UPDATE_BLOCK_LIMIT = 24;
   localparam int REPORTED = 5;
+  localparam int SRAMS = 68;
 
   // Design
   logic                   rst_n = 1'bx;
@@ -186,6 +188,8 @@ module xreset_tb;
   int          data_errors = 0;
   int          valid_samples = 0;
   int          sample_cycles = 0;
+  int          sram_clocks = 0;
+  int          sram_clock_errors = 0;
   int          fabric_cycles = 0;
   realtime     known_from [6];
   string       control_name [6] = '{"bout0_valid", "bout1_valid", "bout2_valid", "bout3_valid",
@@ -344,10 +348,12 @@ module xreset_tb;
              RESET_AT, RESET_AT + HRESET_MIN, release_at);
     $display("xreset: %0d clk and %0d hclk cycles checked, %0d output samples with valid",
              sample_cycles, fabric_cycles, valid_samples);
-    failed = (control_errors > 0) + (data_errors > 0);
+    failed = (control_errors > 0) + (data_errors > 0) + (sram_clocks != SRAMS || sram_clock_errors > 0);
     $display("xreset: %0d unknown control outputs, %0d unknown samples with valid", control_errors,
              data_errors);
-    $display("xreset: %0d passed, %0d failed", 2 - failed, failed);
+    $display("xreset: %0d SRAM clocks watched of %0d, %0d unknown clock samples", sram_clocks, SRAMS,
+             sram_clock_errors);
+    $display("xreset: %0d passed, %0d failed", 3 - failed, failed);
     if (failed > 0) begin
       $error("unknown outputs after reset");
     end
