@@ -315,7 +315,7 @@ early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v)
 # needs their verdicts, then the project's own checks at both grades: flat timing, level
 # limits, scan shift, four-state reset, the floorplan rules, and the hand-off views against
 # the final layout
-SIGNOFF_CHECKS := flat-timing level-limits scan-shift xreset xreset-netlist check-floorplan \
+SIGNOFF_CHECKS := flat-timing level-limits sram-gates scan-shift xreset xreset-netlist check-floorplan \
   handoff-check handoff-readback
 
 # SLVT share and hold-buffer share of each routed level, and the check shown failing once
@@ -328,6 +328,23 @@ level-limits-fault: $(RELEASE_LAYOUTS)
 	tests/faults/level_limits.sh $(RELEASE)/1g0
 
 .PHONY: level-limits level-limits-fault
+
+# Every SRAM clock pin driven by its own gate beside the macro, clocked from the tree, with
+# scan_en on its test pin, on each level's final database; and the check failing on damaged
+# copies of the beam's
+sram-gates: $(RELEASE_LAYOUTS)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  LEVEL=$$level IN=$(call final_dir,$$level)/final.odb \
+	    $(call pnr_run,checks/sram_gates.tcl,$(BUILD)/$$level/logs/sram_gates.log) | grep -E 'SRAM GATES|^FAIL' || status=1; \
+	done; \
+	exit $$status
+
+sram-gates-fault: $(call final_dir,fde_beam)/final.odb
+	ROUTER='$(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)' IN=$< OUT=$(BUILD)/faults/sram_gates \
+	  tests/gating/sram_gates_faults.sh
+
+.PHONY: sram-gates sram-gates-fault
 
 signoff: $(LEVELS) $(RELEASE_LAYOUTS)
 	status=0; \

@@ -23,6 +23,16 @@ LIMITS = {
     "clock_insertion_ps_fast": ("<=", 595.0),
 }
 
+# Margins that the layout keeps above the specification's limits at both grades: setup at SS,
+# which binds at 1.1 GHz, and hold at SS and FF in both modes
+MARGINS = {
+    "setup_slack_ps_func_slow": 10.0,
+    "hold_slack_ps_func_slow": 5.0,
+    "hold_slack_ps_func_fast": 5.0,
+    "hold_slack_ps_shift_slow": 5.0,
+    "hold_slack_ps_shift_fast": 5.0,
+}
+
 # Figures that the specification sets no limit for, reported for comparison with the hand-off
 # views: timing at TT, and the fabric clock's tree. A missing one fails all the same.
 REPORTED = [
@@ -183,6 +193,15 @@ def main():
         value = flat[name]
         good = value >= limit if relation == ">=" else value <= limit
         lines.append(f"{'PASS' if good else 'FAIL'} {name}: {value:.2f} ({relation} {limit:g})")
+        passed += good
+        failed += not good
+    for name, margin in MARGINS.items():
+        if name not in flat:
+            lines.append(f"FAIL margin {name}: no figure")
+            failed += 1
+            continue
+        good = flat[name] >= margin
+        lines.append(f"{'PASS' if good else 'FAIL'} margin {name}: {flat[name]:.2f} (>= {margin:g})")
         passed += good
         failed += not good
     lines.append(f"flat timing: {passed} passed, {failed} failed")

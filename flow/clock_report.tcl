@@ -67,6 +67,7 @@ proc report_clock_tree {file_name} {
   foreach corner $::stage_corners {
     set groups {}
     set all {}
+    set sram_lines {}
     foreach {pin kind master} $sinks {
       set arrival [clock_arrival $pin $corner]
       if {$arrival eq ""} {
@@ -85,12 +86,26 @@ proc report_clock_tree {file_name} {
       } else {
         dict lappend groups $kind $at
         lappend all $at
+        if {$kind eq "sram"} {
+          lappend sram_lines $pin $at
+        }
       }
     }
     dict for {group values} $groups {
       set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
       puts $out [format "%-6s %-20s %5d  min %7.1f  mean %7.1f  max %7.1f ps" $corner $group [llength $values] \
         [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+    }
+    # Each SRAM clock pin with the cell that drives it, against the flops' mean
+    if {[dict exists $groups flop]} {
+      set flops [dict get $groups flop]
+      set flop_mean [expr {[tcl::mathop::+ {*}$flops] / double([llength $flops])}]
+      foreach {pin at} $sram_lines {
+        set driver [[[[$::block findInst [get_full_name [$pin instance]]] findITerm clk] getNet] getFirstOutput]
+        set gate [$driver getInst]
+        puts $out [format "%-6s sram %-44s gate %-44s %-22s %8.1f ps, %+6.1f ps from the flops' mean" $corner \
+          [get_full_name $pin] [$gate getName] [[$gate getMaster] getName] $at [expr {$at - $flop_mean}]]
+      }
     }
     set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
     set insertion [tcl::mathfunc::max {*}$all]

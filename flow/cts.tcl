@@ -23,15 +23,21 @@ estimate_parasitics -placement
 repair_design
 read_constraints
 
-# SRAM clock pins leave the clock net while the tree is built. The tree builder would
-# otherwise put them on a macro tree of their own, clocked well before their registers.
-set sram_clocks {}
+# Each SRAM's clock gate leaves the clock net while the tree is built, since the tree builder
+# would hang the gates on the root net and clock the SRAMs well before their registers
+set sram_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $srams} {
-    set pin [$inst findITerm clk]
-    lappend sram_clocks $pin [$pin getNet]
-    $pin disconnect
+  if {[[$inst getMaster] getName] ni $srams} {
+    continue
   }
+  set pin [$inst findITerm clk]
+  set gate [[[$pin getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName]: clock pin driven by [$gate getName], not by a clock gate"
+  }
+  set gate_clock [$gate findITerm CLK]
+  lappend sram_gates $pin $gate [$gate_clock getNet]
+  $gate_clock disconnect
 }
 
 # A tree of strong LVT buffers keeps the insertion delay short. The skew stays bounded, since
@@ -76,12 +82,13 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each SRAM clock pin gets a buffer of its own next to the pin, fed from the net that feeds
-# the nearest leaf buffer. The buffer stands in for the leaf's stage, so the SRAM is clocked
-# with the registers around it, and the long wire to a lone SRAM carries no SRAM load.
-set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-set index 0
-foreach {pin root} $sram_clocks {
+# Each SRAM's clock gate moves next to the macro's clock pin and is fed from the net that
+# feeds the nearest leaf buffer, so that it stands in for the leaf's stage. The gate is
+# resized for the 25 fF pin to a strong LVT gate, whose delay at SS and FF is that of the
+# leaf's BUFx12f, so the SRAM is clocked with the registers around it and the gate's clock
+# comes early by the gate's own delay. Clock gates are otherwise kept from the optimizer.
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+foreach {pin gate root} $sram_gates {
   lassign [centre [$pin getBBox]] x y
   set best ""
   foreach leaf [leaf_nets $root] {
@@ -94,17 +101,13 @@ foreach {pin root} $sram_clocks {
     }
   }
   set feed [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {$x - [$sram_buffer getWidth] / 2}] $y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s clock buffered from %s, leaf %.1f um away" [[$pin getInst] getName] [$feed getName] \
-    [to_um $best_distance]]
-  incr index
+  $gate swapMaster $sram_gate_master
+  [$gate findITerm CLK] connect $feed
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate setLocation [expr {$x - [$sram_gate_master getWidth] / 2}] $y
+  $gate setPlacementStatus PLACED
+  puts [format "%s clocked through %s from %s, leaf %.1f um away" [[$pin getInst] getName] [$gate getName] \
+    [$feed getName] [to_um $best_distance]]
 }
 detailed_placement
 check_supplies
