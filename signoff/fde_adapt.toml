@@ -7,6 +7,13 @@ design = "designs/fde_adapt.json"
 # specification's fabric clock at both grades
 [power]
 workload = "test=workload +period_ns=1.0 +hclk_period_ns=2.0"
+# The drop is judged with the specification's estimate of each SRAM's power at 1.0 GHz added
+# to what its view gives, so that no gated macro counts for less than the estimate. The
+# block's own power is power_mw less these additions.
+macro_mw.fakeram7_128x64 = 1.5
+macro_mw.fakeram7_256x34 = 1.5
+macro_mw.fakeram7_64x28 = 0.8
+macro_mw.fakeram_256x128 = 1.5
 
 [files]
 synth = "build/fde_adapt/synth/fde_adapt.v"

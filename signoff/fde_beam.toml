@@ -7,6 +7,11 @@ design = "designs/fde_beam.json"
 # specification's fabric clock at both grades
 [power]
 workload = "test=workload +period_ns=1.0 +hclk_period_ns=2.0"
+# The drop is judged with the specification's estimate of each SRAM's power at 1.0 GHz added
+# to what its view gives, so that no gated macro counts for less than the estimate. The
+# block's own power is power_mw less these additions.
+macro_mw.fakeram7_128x64 = 1.5
+macro_mw.fakeram7_64x28 = 0.8
 
 [files]
 synth = "build/fde_beam/synth/fde_beam.v"

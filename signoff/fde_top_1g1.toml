@@ -13,6 +13,10 @@ keep = ["ports", "pins", "pin_order", "outline"]
 # specification's fabric clock at both grades
 [power]
 workload = "test=workload +period_ns=0.909 +hclk_period_ns=2.0"
+# The drop is judged with the specification's estimate of each SRAM's power at 1.1 GHz added
+# to what its view gives, so that no gated macro counts for less than the estimate. The
+# block's own power is power_mw less these additions.
+macro_mw.fakeram_256x64 = 1.65
 
 [files]
 synth = "build/fde_top/synth/fde_top.v"
