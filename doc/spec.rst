@@ -319,13 +319,13 @@ Stage scaling:
 Engine timing. A stage is started by ``cmd_start``, and every time below
 counts from the cycle in which it is sampled. Butterfly *i* is read from the
 banks at *i* + 2 (full rate) or 2 *i* + 2 (half rate). Each multiplier has
-three register stages (the four products, their rounded sums, the saturated
-result), so a full-rate result is written six cycles after its read and a
-half-rate one nine cycles after. A stage takes 72 cycles at full rate and 136
-at half rate, and the next ``cmd_start`` may come then, since its first read
-still follows the last write. ``busy`` is high from the cycle after
-``cmd_start`` to the stage's last write or export. The last stage exports
-the scaled butterfly outputs on ``pre_*`` at ``XFORM_PRE_LATENCY`` (5) and the
+three register stages (the rounded sums of the products, the saturated result,
+the output register), so a full-rate result is written six cycles after its
+read and a half-rate one nine cycles after. A stage takes 72 cycles at full
+rate and 136 at half rate, and the next ``cmd_start`` may come then, since its
+first read still follows the last write. ``busy`` is high from the cycle after
+``cmd_start`` to the stage's last write or export. The last stage exports the
+scaled butterfly outputs on ``pre_*`` at ``XFORM_PRE_LATENCY`` (5) and the
 results on ``out_*`` at ``XFORM_OUT_LATENCY`` (11), plus *i* or 2 *i*; other
 stages export nothing. The product coefficients of butterfly *i* are sampled
 at ``XFORM_COEF_A_LATENCY`` (4) and ``XFORM_COEF_B_LATENCY`` (7) plus 2 *i*.

@@ -13,13 +13,10 @@ TOP = "fde_top"
 # Stage names of the registers that the lists meet most, by module
 STAGES = {
     "fde_cmul": {
-        "re_re": "products",
-        "im_im": "products",
-        "re_im": "products",
-        "im_re": "products",
         "shifted_re": "rounded sums",
         "shifted_im": "rounded sums",
-        "product": "saturated result",
+        "result": "saturated result",
+        "product": "output register",
     },
     "fde_xform": {
         "operand": "multiplier operands",

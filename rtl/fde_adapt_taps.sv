@@ -178,8 +178,8 @@ module fde_adapt_taps
   // Products and accumulation, I in the upper half
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic signed [DATA_W-1:0] g;
-    logic signed [DATA_W+4:0] partial [4];
     logic signed [30:0]       full;
+    logic signed [ProdW-1:0]  scaled;
     logic signed [ProdW-1:0]  product;
     logic signed [ACC_W-1:0]  acc_part;
     logic signed [SumW-1:0]   total;
@@ -188,16 +188,14 @@ module fde_adapt_taps
 
     assign g = gradient[DATA_W*(2-part)-1 -: DATA_W];
 
-    // Four short partial products first, since a 14 x 16 product does not fit one cycle
-    always_ff @(posedge clk) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        partial[slice] <= g * $signed({1'b0, step[4*slice +: 4]});
-      end
-      product <= full[30:STEP_FRAC];
-    end
+    // The rounded product is ready after one cycle and waits one more, for
+    // the accumulator read
+    assign full = 31'(g) * 31'($signed({1'b0, step})) + (31'sd1 <<< (STEP_FRAC - 1));
 
-    assign full = (31'(partial[3]) <<< 12) + (31'(partial[2]) <<< 8) + (31'(partial[1]) <<< 4) + 31'(partial[0])
-                + (31'sd1 <<< (STEP_FRAC - 1));
+    always_ff @(posedge clk) begin
+      scaled <= full[30:STEP_FRAC];
+      product <= scaled;
+    end
 
     // Tap 64 adds to its own held accumulator
     assign acc_part = count == 8'(Sum64) ? acc64[ACC_W*(2-part)-1 -: ACC_W] : read_word[ACC_W*(2-part)-1 -: ACC_W];

@@ -22,10 +22,6 @@ module fde_cmul
   logic signed [DATA_W-1:0]    x_im;
   logic signed [COEF_W-1:0]    c_re;
   logic signed [COEF_W-1:0]    c_im;
-  logic signed [TERM_W-1:0]    re_re;
-  logic signed [TERM_W-1:0]    im_im;
-  logic signed [TERM_W-1:0]    re_im;
-  logic signed [TERM_W-1:0]    im_re;
   logic signed [SUM_W-1:0]     sum_re;
   logic signed [SUM_W-1:0]     sum_im;
   logic signed [SHIFTED_W-1:0] shifted_re;
@@ -46,17 +42,10 @@ module fde_cmul
   assign c_re = coefficient[2*COEF_W-1:COEF_W];
   assign c_im = coefficient[COEF_W-1:0];
 
-  // Products
-  always_ff @(posedge clk) begin
-    re_re <= TERM_W'(x_re) * TERM_W'(c_re);
-    im_im <= TERM_W'(x_im) * TERM_W'(c_im);
-    re_im <= TERM_W'(x_re) * TERM_W'(c_im);
-    im_re <= TERM_W'(x_im) * TERM_W'(c_re);
-  end
-
-  // Sums with the rounding constant, then shifted
-  assign sum_re = SUM_W'(re_re) - SUM_W'(im_im) + HALF;
-  assign sum_im = SUM_W'(re_im) + SUM_W'(im_re) + HALF;
+  // Both products and the rounding constant in one sum, of which only the
+  // bits above the shift are kept
+  assign sum_re = SUM_W'(x_re) * SUM_W'(c_re) - SUM_W'(x_im) * SUM_W'(c_im) + HALF;
+  assign sum_im = SUM_W'(x_re) * SUM_W'(c_im) + SUM_W'(x_im) * SUM_W'(c_re) + HALF;
 
   always_ff @(posedge clk) begin
     shifted_re <= sum_re[SUM_W-1:SHIFT];
@@ -64,7 +53,9 @@ module fde_cmul
   end
 
   // Saturate
-  assign result = {saturate(shifted_re), saturate(shifted_im)};
+  always_ff @(posedge clk) begin
+    result <= {saturate(shifted_re), saturate(shifted_im)};
+  end
 
   always_ff @(posedge clk) begin
     product <= result;

@@ -236,7 +236,7 @@ module fde_xform
   // output and twiddle or coef_a; at half rate the second loads the first
   // product and coef_b (or unity) three cycles later, in the free odd cycle.
   // The first product is then still ahead of the multiplier's output register,
-  // so the second pass takes it from the saturation logic.
+  // so the second pass takes it from the saturation register.
   logic                       second_pass;
   logic [3:0][WORD_W-1:0]     operand;
   logic [3:0][2*COEF_W-1:0]   coefficient;

@@ -649,3 +649,173 @@ state. ``reset_random`` draws different reset times in the four-state
 simulator than in Verilator (it ended at cycle 37,286 against 32,438), so the
 two runs cover different reset points. Scan shift and capture were not
 simulated for this audit.
+
+Area recovery
+-------------
+
+The measurements put nearly all of the growth at 0.909 ns in the complex multipliers'
+partial-product registers, while the rest of each partition moves by less than 30 um2 with
+the period, so mapping the rest for area cannot cover a cut of 213 um2 (beam) and 284 um2
+(adaptation) at the floorplan. Two changes together reach the targets, and neither does
+alone.
+
+- ``fde_cmul`` forms both products and the rounding constant in one sum and registers only
+  the 17 bits above the shift (``shifted_re``, ``shifted_im``). The saturated result is now
+  a register (``result``) and ``product`` follows it, so the result and the product appear
+  in the same cycles as before and the half-rate second pass takes its operand from the
+  same cycle. A multiplier holds 90 registers instead of 182. ``fde_adapt_taps`` forms the
+  gradient-times-step product in one cycle (``scaled``) ahead of ``product``, in place of
+  four registered partial products, and holds 68 registers instead of 178. The latency of
+  each stage, and so every port-visible cycle and the schedules' spare cycles (Design
+  review, DR-31 and DR-32), are unchanged.
+- Synthesis aims at 96% of the period instead of 90%. At 90% the multipliers' adder trees
+  were built from XOR and majority cells in place of full adders. The layout's repair
+  after placement and after the tree brings the paths back to the period.
+
+Each figure at the floorplan is ``make check-floorplan``'s utilization rule run on the
+floorplan database (cells, taps and macros over the core), and at placement the same rule
+on the placed database, as ``make check-floorplan`` runs it. "Before" is release 2.1's RTL
+with the SRAM clock gates and release 2.0.1's multipliers and synthesis setting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition and figure
+     - Before
+     - After
+     - Target
+   * - beam, utilization at the floorplan (cells and taps)
+     - 54.2% (3,053 um2)
+     - 51.4% (2,765 um2)
+     - 52.1% (2,840 um2)
+   * - beam, at placement
+     - 54.4%
+     - 51.8%
+     -
+   * - beam, routed (flow's final report)
+     - 55.3%
+     - 52.7%
+     -
+   * - adaptation, utilization at the floorplan (cells and taps)
+     - 54.4% (3,831 um2)
+     - 51.8% (3,463 um2)
+     - 52.4% (3,547 um2)
+   * - adaptation, at placement
+     - 54.7%
+     - 52.2%
+     -
+   * - adaptation, routed
+     - 55.5%
+     - 53.1%
+     -
+   * - beam synthesized cells, registers
+     - 21,060, 2,572
+     - 19,165, 2,204
+     -
+   * - adaptation synthesized cells, registers
+     - 25,588, 3,718
+     - 22,924, 3,240
+     -
+
+Synthesized cell area by unit (``checks/area_by_unit.py``, SRAMs apart, um2). Only the
+transform engine and the tap accumulator move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Beam before
+     - Beam after
+     - Adaptation before
+     - Adaptation after
+   * - ``u_xform`` (four ``fde_cmul`` in it)
+     - 2,360.3
+     - 2,106.9
+     - 2,414.2
+     - 2,148.9
+   * - ``u_accumulate`` (``fde_adapt_taps``)
+     -
+     -
+     - 407.0
+     - 339.2
+   * - every other unit
+     - 454.7
+     - 446.6
+     - 676.8
+     - 676.7
+   * - total
+     - 2,815.0
+     - 2,553.5
+     - 3,498.0
+     - 3,164.8
+
+The layout closes as before. Each level alone in its flow's final report, then flat over
+both levels with extracted parasitics (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - beam setup at SS (1.1 GHz), hold at FF, alone
+     - +13.5 ps, +8.1 ps
+     - +12.6 ps, +8.2 ps
+   * - adaptation setup at SS, hold at FF, alone
+     - +18.1 ps, +5.3 ps
+     - +23.6 ps, +6.9 ps
+   * - flat setup at SS at 1.1 GHz, hold at SS and FF
+     - +27.6 ps, +24.6 ps, +5.3 ps
+     - +33.5 ps, +21.9 ps, +7.2 ps
+   * - flat skew and insertion at SS
+     - 41.2 ps, 329.0 ps
+     - 39.1 ps, 341.5 ps
+   * - SLVT share of cells, beam and adaptation, routed
+     - 13.2%, 8.4%
+     - 16.1%, 10.0%
+
+The placed netlist of each partition is proved equal to the new RTL with scan held off. A
+side-by-side simulation of the old and the new ``fde_cmul`` and ``fde_adapt_taps`` over
+2,000,000 random cycles with resets found no difference (the bench was written for this
+change and is not kept), and the locked testbench passes all its runs on the new RTL.
+
+Attempts that did not reach the targets, each at placement (cells and taps of beam and
+adaptation, um2, against 2,860 and 3,591 at placement for the floorplan targets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Beam
+     - Adaptation
+     - Why not
+   * - synthesis effort raised to its maximum, or four seeded tries
+     - 3,073
+     - 3,875
+     - the same netlist as before
+   * - synthesis for area, aim 90%
+     - 3,045
+     -
+     - misses
+   * - aim 96% on release 2.0.1's multipliers
+     - 2,968
+     - 3,718
+     - misses
+   * - the new multiplier at aim 90%
+     - 3,008
+     - 3,762
+     - misses
+   * - the new multiplier without the tap change, aim 96%
+     -
+     - 3,587
+     - misses in the adaptation partition
+   * - SLVT allowed in synthesis, aim 90%
+     - 2,674
+     - 3,401
+     - meets, but SLVT was already 14.5% and 20.7% at placement, and SLVT leaks most
+
+A neighbouring aim moves the result by up to 45 um2 either way (aims 93% to 100% gave 2,737
+to 2,886 um2 in the beam), so the margin of 75 and 84 um2 at the floorplan is not large.
+Synthesis for area at an aim of 95% gave 74 and 89 um2 more margin for 15 to 20 ps less
+slack at placement, and was not taken. Synthesis has no aim of its own for a module, so
+the one aim sets the multipliers' sizing.
