@@ -36,9 +36,12 @@ set_thread_count 8
 # Port budgets count from the mean clock arrival at the registers, so the
 # estimated tree must not move them. The estimate otherwise leaves out the
 # constraints' 5% derate and builds every path to the full period, which
-# left the multipliers 65 ps short before placement: derate it and aim at
-# 90% of the period.
-set_layout_estimate -figures {latency 0 derate 0.05 aim 0.9}
+# left the multipliers 65 ps short before placement: derate it and aim a
+# little inside the period. At 90% the complex multipliers' adder trees were
+# built from XOR and majority cells in place of full adders, which put both
+# partitions over their utilization target; at 96% the multipliers still
+# keep about 30 ps at placement.
+set_layout_estimate -figures {latency 0 derate 0.05 aim 0.96}
 
 # Registers pair by name with the RTL for the sign-off rtl check, and keep
 # their polarity for equivalence
