@@ -292,7 +292,7 @@ xreset-faults:
 	      XRESET_SOURCE=$(XRESET_FAULTS)/$$name/rtl > $(XRESET_FAULTS)/$$name.log 2>&1; then \
 	    echo "FAIL $$name: the reset run passed"; status=1; \
 	  else \
-	    echo "$$name caught: $$(grep -E '^xreset: .*unknown' $(XRESET_FAULTS)/$$name/rtl.log)"; \
+	    echo "$$name caught: $$(grep -E '^xreset: .*[1-9][0-9]* unknown' $(XRESET_FAULTS)/$$name/rtl.log | head -1)"; \
 	  fi; \
 	done; \
 	exit $$status
@@ -429,7 +429,7 @@ flat-timing-fault: $(RELEASE_LAYOUTS)
 .PHONY: flat-timing flat-timing-fault
 
 # CI: the sign-off command's lock, design, bench and mutants checks (CI_MUTANTS=0 leaves the
-# mutants out), the register crossing at both clock ratios, the layout of every level through detailed placement, the proof of the
+# mutants out), the register crossing at both clock ratios, the SRAM clock gates on the RTL, the layout of every level through detailed placement, the proof of the
 # beam's placed netlist against the RTL, each level's constraints held to its limits, and
 # the floorplan and scan rules with each rule shown failing once. In CI the top is placed on views written from the
 # partitions' placement, which serve its floorplan, pins and chains but not its timing.
@@ -437,7 +437,7 @@ CI_DIR := $(BUILD)/ci
 CI_VIEWS := $(CI_DIR)/views
 CI_JOBS := 4
 CI_MUTANTS := 1
-CI_PARTS := ci-signoff ci-crossing ci-layout ci-equiv ci-early ci-floorplan
+CI_PARTS := ci-signoff ci-crossing ci-gating ci-layout ci-equiv ci-early ci-floorplan
 comma := ,
 ci_checks := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 ci_top := VIEWS=$(CI_VIEWS) $(addprefix -o ,$(subst $(VIEWS)/,$(CI_VIEWS)/,$(TOP_VIEWS)))
@@ -499,6 +499,15 @@ ci-crossing:
 	$(MAKE) crossing-faults
 	$(MAKE) sim-ratio
 	$(MAKE) sim-ratio-faults
+
+# The SRAM clock gates on the RTL: read data in four states on ungated memories, the reset run's
+# SRAM clocks, and the faults of both and of a gate that opens a cycle late
+ci-gating:
+	$(MAKE) sim-xread
+	$(MAKE) sim-xread-fault
+	$(MAKE) sim-gate-fault
+	$(MAKE) xreset
+	$(MAKE) xreset-faults
 
 ci-floorplan:
 	$(MAKE) -k $(ci_top) check-floorplan

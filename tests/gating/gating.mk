@@ -20,7 +20,7 @@ sim-gate-fault: $(GATE_LATE_DIR)/obj/Vfde_tb
 	if $(call sim_one,$(GATE_LATE_DIR),+test=workload,$(GATE_LATE_DIR)/workload.log); then \
 	  echo "FAIL fault gate_late: the workload passed"; exit 1; \
 	fi; \
-	printf 'gate_late caught in %.1f s: %s\n' $$(echo "$$(date +%s.%N) - $$start" | bc) \
+	printf 'gate_late caught in %.1f s: %s\n' $$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }') \
 	  "$$(grep -m1 -E 'Error' $(GATE_LATE_DIR)/workload.log)"
 
 .PHONY: sim-gate-fault

@@ -36,7 +36,7 @@ sim-xread:
 	  log=$(XREAD_DIR)/$$name.log; \
 	  start=$$(date +%s.%N); \
 	  if $(call xread_one,$(XREAD_DIR),$$args,$$log); then result=pass; else result=FAIL; status=1; fi; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
 	  printf '%s %s in %.1f s: %s\n' $$result "$$args" $$seconds "$$($(call xread_summary,$$log))"; \
 	  [ $$result = pass ] || grep -m3 -E '^(ERROR|FATAL)' $$log; \
 	done < $(XREAD_DIR)/runs.txt; \
@@ -61,7 +61,7 @@ sim-xread-fault:
 	  if $(call xread_one,$$dir,+test=workload,$$dir/workload.log); then \
 	    echo "FAIL fault $$fault: the workload passed"; status=1; \
 	  else \
-	    printf '%s caught in %.1f s: %s\n' $$fault $$(echo "$$(date +%s.%N) - $$start" | bc) \
+	    printf '%s caught in %.1f s: %s\n' $$fault $$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }') \
 	      "$$(grep -m1 -E '^(ERROR|FATAL)' $$dir/workload.log)"; \
 	    grep -m1 'tb/fde_tb_sink.sv' $$dir/workload.log; \
 	  fi; \
