@@ -104,7 +104,9 @@ First review
        the requirement's 1.5 mW.
      - medium
      - No SRAM power is added. SRAM clocks are not gated, so each draws the
-       Liberty's figure, the stricter case.
+       Liberty's figure, the stricter case. From release 2.1 the clocks are
+       gated and sign-off's drop analysis adds the estimate to each macro,
+       which is then the stricter case.
      - sign-off power and IR at each level
    * - DR-11
      - At the stated sizes the partitions were over 52% and the outline did
@@ -457,6 +459,59 @@ the testbench cannot see at the new clock ratio.
        (workload at 0.909 and 1.0 ns against 2.0 ns) and ``make
        sim-ratio-faults``
 
+Release 2.1: SRAM clock gating and area recovery
+------------------------------------------------
+
+The plan to gate every SRAM clock and to bring the partitions back to the utilization that
+sized their outlines was reviewed against the flow and the RTL of release 2.0.1 before any
+change, in ordinary operation, at reset, in scan and against the timing, skew, area, IR and
+power budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-39
+     - The clock-tree stage takes each SRAM clock pin off its net and later feeds it through
+       a buffer from the nearest net that drives flops. With the gate in the wrapper the
+       recorded net is the gate's output, which drives nothing once the pin is off it, so no
+       leaf is found and the stage stops. Handing the gates to the tree builder instead hung
+       them on the root net at 0.909 ns and clocked three SRAMs 110 ps early.
+     - high
+     - The gate takes the place of the SRAM clock buffer: its clock pin leaves the net while
+       the tree is built, then the gate is placed at the macro's clock pin and fed from the
+       net that feeds the nearest leaf buffer. The tree builder never sees the gates.
+     - the clock report of each level (every SRAM clock pin with its gate, at SS and FF);
+       ``make sram-gates``; ``make flat-timing`` at both grades
+   * - DR-40
+     - The wrapper's gate is an ``ICGx1``, which takes about 181 ps into the 25 fF SRAM clock
+       pin at SS against 30 ps for the buffer, so each SRAM would be clocked about 150 ps
+       late and the hold of the beam's capture inputs (+4.6 ps at FF) would fail. Fed that
+       much earlier, its enable would need about 240 ps more than the plan budgeted.
+     - high
+     - The clock-tree stage resizes each SRAM gate to ``ICGx8DC`` (LVT), whose delay into the
+       pin (34 ps at SS, 19 ps at FF) is that of the buffer it replaces, so it is fed early
+       by exactly its own delay. The enable budget is stated in the specification: one leaf
+       buffer of lead and the gate's setup of about 95 ps at SS. No enable was moved into a
+       register, and no exception covers an enable path.
+     - clock report and ``make flat-timing`` at both grades; sign-off timing in both modes
+       at both grades
+   * - DR-41
+     - Utilization counts cells, taps and macros over the core at the floorplan, on the
+       synthesized netlist. From 54.1% and 54.3% to the 52% target removes 7.1% and 8.6% of
+       the cells and taps, which a recovery pass after timing repair cannot move.
+     - high
+     - The targets are release 1.1's figures, 52.1% and 52.4% (2,840 and 3,547 um2 of cells
+       and taps). The complex multipliers sum both products before their register, the tap
+       step product is formed in one cycle, and synthesis aims at 96% of the period.
+     - ``make check-floorplan``'s utilization rule at the floorplan; the area table by unit
+       in ``runs/recovery-2.1.rst``
+
 State of the covering tests and runs
 ------------------------------------
 
@@ -578,3 +633,20 @@ State of the covering tests and runs
        access, ``request_one_stage`` caught by it at 0.909 ns, bad ratios refused. The other
        eleven runs stay at 2:1 (``step`` and ``energy`` do not hold at 2.2,
        ``tb/README.rst``)
+   * - DR-39
+     - the clock report of each level after the tree and routed; ``make sram-gates``; ``make
+       flat-timing`` at both grades; ``make sim-xread`` for read data behind the gates
+     - pass: every SRAM clock pin behind its own gate at most 2.7, 3.2 and 1.4 um away, SRAMs
+       -1.8 to +22.7 ps from the flops' mean after the tree; flat skew 39.1 ps at SS and 29.5 ps
+       at FF; no read of SRAM data after a cycle without access in the fourteen four-state runs
+   * - DR-40
+     - clock report and ``make flat-timing``; sign-off ``slack`` and ``clocks`` of all six
+       configurations
+     - pass: gates resized to ``ICGx8DC``, fed where the buffers were; enable paths at least
+       +126 ps at SS at 1.1 GHz; hold into an SRAM input at least +8.6 ps at FF alone, flat
+       hold +7.2 ps at FF
+   * - DR-41
+     - ``make check-floorplan``'s utilization rule at the floorplan; ``runs/recovery-2.1.rst``
+     - pass: 51.4% beam and 51.8% adaptation at the floorplan (52.7% and 53.1% routed),
+       against 52.1% and 52.4%
+

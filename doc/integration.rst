@@ -354,6 +354,34 @@ release 2.0: the power check wants the workload with ``hclk`` at 2.0 ns beside `
 as open and the top's verdict at 1.1 GHz was OPEN, with the total read on that run and a bound
 on the drop (1000/909 times the 1.0 GHz drop) standing in. Release 2.0.1 closes both (below).
 
+Changes in release 2.1
+----------------------
+
+Release 2.1 is a new implementation of every level from the RTL, with the outline, pins, pin
+order and port timing of release 2.0.1 at both grades. Every port behaves in the same cycle
+of ``clk`` as before, and each partition's LEF is byte for byte that of release 2.0.1, so the
+top's LEF footprint and pins are unchanged for the chip as well. What changes for
+integration:
+
+- Each SRAM clock runs only in the cycles in which the macro is accessed, behind a clock gate
+  of its own (Kadina-FDE specification, SRAM clock gating). The gates open in ``shift``. No
+  port, reset or test pin changes, and no new exception is needed at the chip.
+- Power at TT on the workload (``hclk`` at 2.0 ns), the Liberty figure: 128.8 mW at 1.0 GHz
+  and 140.6 mW at 1.1 GHz for the block, 47.6% and 47.8% below release 2.0.1 (245.8 and
+  269.2 mW). Sign-off's own figure is 202.8 and 222.0 mW, because its drop analysis adds the
+  specification's estimate to each of the 68 SRAMs (74.0 mW at 1.0 GHz, 81.4 mW at 1.1 GHz),
+  so that no gated macro counts for less than the estimate.
+- Static IR drop, with the estimates added: the top 0.659% and 0.724%, the beam 0.469% and
+  0.514%, the adaptation partition 0.226% and 0.246% (1.0 and 1.1 GHz), inside the 1.75% and
+  0.75% shares. The busy beam banks now draw about as much as before, and every other macro
+  less.
+- The partitions' timing views carry new clock-pin insertion delays, since each partition's
+  tree was built again. The hand-off Liberty views carry timing only, as in earlier releases;
+  power is given here and in the figures below.
+- Cell area: the partitions are back at 51.4% (beam) and 51.8% (adaptation) utilization at
+  the floorplan and 52.7% and 53.1% routed, from 54.1% and 54.3% at the floorplan in
+  release 2.0.1.
+
 Changes in release 2.0.1
 ------------------------
 

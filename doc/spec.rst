@@ -131,7 +131,7 @@ clocked with the registers around it. The gate's own clock therefore arrives one
 leaf buffer (35 to 40 ps at SS) ahead of the register edge, and the gate's setup
 at SS (about 95 ps) comes on top of that lead. A chip enable must settle about
 135 ps before the register edge, plus the clock uncertainty. The worst enable path
-of release 2.1 has 152 ps to spare at SS at 1.1 GHz. A chip enable that settled
+of release 2.1 has 126 ps to spare at SS at 1.1 GHz, in the adaptation partition. A chip enable that settled
 late would be moved one cycle earlier into a register, since every access
 schedule is known a cycle ahead. No timing exception covers an enable path.
 
@@ -682,9 +682,12 @@ the chip sees in nanoseconds at both grades.
      - every 8 blocks (6,144 cycles)
 
 The delays outside the block stay the same in picoseconds, so the block keeps 91 ps less of
-each stream and loop-back cycle at 1.1 GHz. The SRAM power estimate scales with the clock. As
-at 1.0 GHz, no SRAM power is added on top of the Liberty's, whose figure is the higher one
-(Design review, DR-10).
+each stream and loop-back cycle at 1.1 GHz. The SRAM power estimate scales with the clock.
+Up to release 2.0.1 no SRAM power was added on top of the Liberty's, whose figure was the
+higher one while every SRAM clock ran in every cycle (Design review, DR-10). From release 2.1
+the SRAM clocks are gated (SRAM clock gating), so a lightly used macro's Liberty power falls
+below the estimate. Sign-off's drop analysis therefore adds the estimate to each macro at
+each grade, and the block's own power is sign-off's figure less those additions.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -819,3 +819,117 @@ to 2,886 um2 in the beam), so the margin of 75 and 84 um2 at the floorplan is no
 Synthesis for area at an aim of 95% gave 74 and 89 um2 more margin for 15 to 20 ps less
 slack at placement, and was not taken. Synthesis has no aim of its own for a module, so
 the one aim sets the multipliers' sizing.
+
+SRAM clock gates in the layout
+------------------------------
+
+The first layout with the gated wrappers stopped nowhere, since the clock-tree stage now
+takes each gate's clock pin off the net while the tree is built (Design review, DR-39) and
+afterwards resizes the gate, places it at the macro's clock pin and feeds it from the net
+that feeds the nearest leaf buffer. The stage's log names each gate's feed:
+
+::
+
+   u_capture.u_ram.u_ram clocked through u_capture.u_ram.u_gate.u_icg from clknet_3_7__f_clk, leaf 7.8 um away
+   u_out.u_ram.u_ram clocked through u_out.u_ram.u_gate.u_icg from clknet_3_8__f_clk, leaf 15.3 um away
+
+The gate is resized to ``ICGx8DC`` (LVT). Into the 25 fF pin it takes 34 ps at SS and 19 ps
+at FF, where the ``BUFx12f`` that it replaces took 33 and 18 ps, so it stands in for the leaf
+stage without a change of the feed point (DR-40). ``ICGx4`` (56 ps at SS) or an ``ICGx1``
+driving the old buffer (59 ps) would have needed a feed one tree level earlier. The clock
+report after the tree (``reports/cts.clock.rpt`` of each level) lists every SRAM clock pin;
+the extremes, as offsets from the flops' mean arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SRAMs
+     - SS: flops' mean, SRAM offsets
+     - FF: flops' mean, SRAM offsets
+     - Skew SS / FF over flops and SRAMs
+   * - ``fde_beam``
+     - 13
+     - 348.5 ps, +1.6 to +11.6 ps
+     - 277.9 ps, -1.8 to +8.0 ps
+     - 18.4 / 16.9 ps
+   * - ``fde_adapt``
+     - 14
+     - 340.0 ps, +6.6 to +22.7 ps
+     - 264.0 ps, +1.6 to +12.5 ps
+     - 27.7 / 21.6 ps
+   * - ``fde_top``
+     - 2
+     - 320.8 ps, +8.2 and +14.8 ps
+     - 197.9 ps, +1.8 and +12.1 ps
+     - 41.9 / 35.1 ps
+
+On the routed layouts flat timing over both levels gives a skew of 39.1 ps at SS and 29.5 ps
+at FF and an insertion delay of 341.5 ps, within 100 ps and 595 ps. The enable paths, timed
+as clock-gating checks at every corner in both modes, keep at least 126 ps at SS at 1.1 GHz
+(adaptation partition; 201 ps in the beam, 554 ps at the top), so no chip enable was moved
+into a register. The worst hold into an SRAM input at FF is +8.8 ps in the beam (a ring
+memory's ``we_in``), +8.6 ps in the adaptation partition and +14.2 ps at the top, each level
+alone. ``make sram-gates`` finds every SRAM clock pin driven by its own gate, at most 2.7 um
+(beam), 3.2 um (adaptation) and 1.4 um (top) from the pin.
+
+Power and IR drop
+-----------------
+
+Sign-off's power and IR runs of this layout, at TT on the workload with ``hclk`` at 2.0 ns.
+The "added" column is the specification's estimate that the drop analysis adds to each
+SRAM (``power.macro_mw``), and the Liberty figure is sign-off's less that addition. The top's
+figure holds each partition's own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sign-off power
+     - Added
+     - Liberty power
+     - Release 2.0.1
+     - Drop
+   * - ``fde_beam``
+     - 41.52 mW
+     - 13.90 mW
+     - 27.62 mW
+     - 46.89 mW
+     - 0.469%
+   * - ``fde_adapt``
+     - 27.98 mW
+     - 15.40 mW
+     - 12.58 mW
+     - 47.39 mW
+     - 0.226%
+   * - ``fde_top`` (block)
+     - 202.79 mW
+     - 74.00 mW
+     - 128.79 mW
+     - 245.76 mW
+     - 0.659%
+   * - ``fde_beam_1g1``
+     - 45.47 mW
+     - 15.29 mW
+     - 30.18 mW
+     - 51.35 mW
+     - 0.514%
+   * - ``fde_adapt_1g1``
+     - 30.57 mW
+     - 16.94 mW
+     - 13.63 mW
+     - 51.89 mW
+     - 0.246%
+   * - ``fde_top_1g1`` (block)
+     - 222.02 mW
+     - 81.40 mW
+     - 140.62 mW
+     - 269.17 mW
+     - 0.724%
+
+The block draws 47.6% less at 1.0 GHz and 47.8% less at 1.1 GHz than release 2.0.1, against
+the target of 30% (172.0 and 188.4 mW). The measured duty predicted 46.2% and 46.4% from the
+SRAMs alone, and the area recovery and the smaller flop count add the rest. The top's own
+cells and its two reference-delay SRAMs draw 5.7 mW of Liberty power, against 10.8 mW. With
+the estimates added, the top's drop plus the worst partition's is 1.128% at 1.0 GHz and
+1.238% at 1.1 GHz, against 2.5%.
