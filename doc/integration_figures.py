@@ -655,6 +655,46 @@ def counted_partitions(reports, report_paths):
     return partitions
 
 
+# Liberty power of one level's run, the sum of its instances (the top's lists the partitions at
+# none), and the specification's SRAM estimates that its drop analysis added on top:
+# power.macro_mw of the configuration times that macro's instances. The two must make up the
+# run's power_mw.
+def liberty_power(report, path, grade, level):
+    tsv = path.parent / "power" / "instances.tsv"
+    rows = read_text(tsv).splitlines()
+    if not rows or rows[0].split("\t")[:2] != ["instance", "cell"] or rows[0].split("\t")[-1] != "total_w":
+        raise InputError(f"{relative(tsv)}: not an instance table")
+    estimates = read_toml(ROOT / "signoff" / f"{config_name(level, grade)}.toml").get("power", {}).get("macro_mw", {})
+    liberty = 0.0
+    added = 0.0
+    for number, row in enumerate(rows[1:], 2):
+        fields = row.split("\t")
+        try:
+            liberty += float(fields[-1]) * 1000
+        except (ValueError, IndexError):
+            raise InputError(f"{relative(tsv)}:{number}: cannot read {row!r}")
+        added += estimates.get(fields[1], 0.0)
+    total = need(report["figures"], "power_mw", path)
+    return liberty, added, total
+
+
+# The block's Liberty power and added estimates: the top's own, and each partition's run as
+# many times as it is placed
+def block_liberty_power(reports, report_paths, grade):
+    liberty, added, total = liberty_power(reports[grade]["fde_top"], report_paths[grade]["fde_top"], grade, "fde_top")
+    for name, instances in PARTITIONS.items():
+        part = liberty_power(reports[grade][name], report_paths[grade][name], grade, name)
+        if abs(part[0] + part[1] - part[2]) > 0.01:
+            raise InputError(f"{relative(report_paths[grade][name])}: its instances ({part[0]:.2f} mW) and "
+                             f"the added estimates ({part[1]:.2f} mW) do not make up power_mw ({part[2]:.2f})")
+        liberty += part[0] * len(instances)
+        added += part[1] * len(instances)
+    if abs(liberty + added - total) > 0.05:
+        raise InputError(f"{relative(report_paths[grade]['fde_top'])}: Liberty power {liberty:.2f} mW and the "
+                         f"added estimates {added:.2f} mW do not make up power_mw ({total:.2f})")
+    return liberty, added
+
+
 # The top's own power: its total less the partitions
 def top_own_power(reports, report_paths, grade):
     partitions = counted_partitions(reports[grade], report_paths[grade])
@@ -970,6 +1010,16 @@ def power_section(reports, report_paths):
     text += (" That leaves "
              + " and ".join(f"{owns[grade][0]} mW at {GRADE_NAMES[grade]}" for grade in GRADES)
              + " for the top's own logic, its clock tree and the reference-delay SRAMs.")
+    lines += [text, ""]
+
+    blocks = {grade: block_liberty_power(reports, report_paths, grade) for grade in GRADES}
+    text = ("Sign-off's drop analysis adds the specification's estimate to each SRAM "
+            "(``power.macro_mw`` of each configuration), so that no gated macro counts for less than "
+            "the estimate, and the figures above include it. The block's Liberty power, the sum of "
+            "every instance's, is "
+            + " and ".join(f"{blocks[grade][0]:.2f} mW at {GRADE_NAMES[grade]} ({blocks[grade][1]:.2f} mW "
+                           f"of estimates added)" for grade in GRADES)
+            + ".")
     lines += [text, ""]
 
     lines += ["Static IR drop of each rail, against each level's share of the block's 2.5%:", ""]

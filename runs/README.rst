@@ -402,27 +402,61 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      -
      - 6 of 6 parts (crossing part 215 s)
+   * - release 2.1 measurements: power of 2.0.1 by SRAM type, SRAM duty, area by unit
+     - ``21cc492``
+     - block
+     - sign-off reports of 2.0.1, workload simulation, synthesis of 1.1 and 2.0.1
+     -
+     -
+     -
+     -
+     -
+     - SRAMs 192.6 of 245.8 mW; gating all 68 estimated at -46%; growth in the multipliers
+       (``recovery-2.1.rst``)
+   * - SRAM clock gates in the wrappers and in the clock-tree stage
+     - ``fcd8507``
+     - all
+     - routed, flat timing
+     - +27.58 flat (1.1 GHz, SS)
+     - 0
+     - +5.28 flat (FF)
+     - 0
+     - 0
+     - 3,110.8 / 3,923.8 / 1,482.1; SRAMs +2.5 to +18.8 ps from the flops' mean (beam, SS)
+   * - area recovery: multipliers summed before their register, synthesis aim 96%
+     - ``58674f8``
+     - all
+     - routed, flat timing, sign-off of all six (record and the tops' levels failing)
+     - +33.50 flat (1.1 GHz, SS)
+     - 0
+     - +7.15 flat (FF)
+     - 0
+     - 0
+     - 2,847.1 / 3,582.3 / 1,511.8; 51.4% / 51.8% at the floorplan; block 128.8 / 140.6 mW
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
 of the beam, its netlist naming fault and the input-port hold miss), ``closure.rst`` (the new
 outline, the IR drop at the feed points, the clock balance between the levels and the
 sign-off runs on the new outline), ``release-1.0.rst``, ``release-1.0.1.rst``,
-``release-1.1.rst``, ``release-2.0.rst`` and ``release-2.0.1.rst`` (the clean runs at each
-release commit),
+``release-1.1.rst``, ``release-2.0.rst``, ``release-2.0.1.rst`` and ``release-2.1.rst`` (the
+clean runs at each release commit), ``recovery-2.1.rst`` with ``sram-duty-1g0.txt`` and
+``sram-duty-1g1.txt`` (the measurements behind release 2.1, the SRAM clock gates in the
+layout, the area recovery and the power),
 ``eco-1.1.rst`` (the functional ECO of the top for release 1.1, its tries and its figures),
 ``timing-1g1-start.rst`` with ``timing-1g1-start-endpoints.txt`` (release 1.1's layouts timed
 at 0.909 ns, the work list of the 1.1 GHz grade) and ``closure-2.0.rst`` (the runs that closed
 it). ``signoff-CONFIG.txt`` are excerpts of each configuration's sign-off run with its five
-worst setup and hold paths, written by ``excerpt.py`` from the clean run of release 2.0.1, and
+worst setup and hold paths, written by ``excerpt.py`` from the clean run of release 2.1, and
 ``release-1.1-liberty.txt`` and ``release-2.0-liberty.txt`` set the top's Liberty of two
 releases side by side; ``signoff.csv`` holds the figures that sign-off recorded.
 Layout pictures are named by the release whose layout they show, drawn by ``make pictures``
 from that release's final DEF: ``fde_top-1.0-placed.png`` and ``fde_beam-1.0-placed.png`` are
 the top and the beam after their first placement on release 1.0's outline,
 ``LEVEL-1.0.1-final.png`` each level as routed in release 1.0.1, ``fde_top-1.1-final.png`` the
-top of release 1.1, and ``LEVEL-2.0-final.png`` each level as routed in release 2.0, whose
-layouts release 2.0.1 keeps byte for byte.
+top of release 1.1, ``LEVEL-2.0-final.png`` each level as routed in release 2.0, whose
+layouts release 2.0.1 keeps byte for byte, and ``LEVEL-2.1-final.png`` each level as routed in
+release 2.1.
 
 Before the new outline the top's whole run on the first full pass passed 28 checks and
 failed ``constrained`` in ``shift``, since false paths had cut ``scan_en``'s cross-clock pairs
@@ -447,3 +481,11 @@ clock-tree fix in the flow (``closure-2.0.rst``).
 Release 2.0.1 changes no RTL, constraint or layout script: the top-level testbench (no longer
 locked) takes the fabric clock's period, and the sign-off configurations run the power
 workload at each grade's real clocks.
+
+Release 2.1 changes the RTL after the freeze twice, each time for a figure measured in
+``recovery-2.1.rst``: ``f5c5a2d`` puts a clock gate in front of every SRAM in its wrapper,
+since the ungated SRAM clocks drew 78% of the block's power, and ``7a8b16b`` sums the complex
+multipliers' products before their register and forms the tap step product in one cycle,
+since the multipliers' partial-product registers held nearly all of the area that synthesis
+at 0.909 ns had added. Neither moves a port-visible cycle, and the locked testbench passes
+every run on both.
