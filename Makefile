@@ -398,7 +398,7 @@ flat-timing: $(RELEASE_LAYOUTS) $(TOP_VIEWS)
 	exit $$status
 
 # The check must fail on a missing SPEF, on one that annotates next to nothing (its first net
-# alone, since the reader wants one) and on a limit that the clean figures miss
+# alone, since the reader wants one), and on a limit and a margin that the clean figures miss
 FLAT_FAULTS := $(FLAT)/faults
 
 flat-timing-fault: $(RELEASE_LAYOUTS)
@@ -423,6 +423,11 @@ flat-timing-fault: $(RELEASE_LAYOUTS)
 	  echo "FAIL fault limit: the check passed"; status=1; \
 	else \
 	  echo "fault limit caught: $$(grep -m1 '^FAIL' $(FLAT_FAULTS)/limit.log)"; \
+	fi; \
+	if python3 checks/flat_limits.py $(FLAT_FAULTS)/clean --margin hold_slack_ps_func_fast=50 > $(FLAT_FAULTS)/margin.log; then \
+	  echo "FAIL fault margin: the check passed"; status=1; \
+	else \
+	  echo "fault margin caught: $$(grep -m1 '^FAIL' $(FLAT_FAULTS)/margin.log)"; \
 	fi; \
 	exit $$status
 

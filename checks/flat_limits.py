@@ -77,7 +77,16 @@ def main():
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--limit", action="append", default=[], metavar="NAME=VALUE",
                         help="another value for the limits whose names begin with NAME")
+    parser.add_argument("--margin", action="append", default=[], metavar="NAME=VALUE",
+                        help="another value for the margin of that name")
     args = parser.parse_args()
+
+    margins = dict(MARGINS)
+    for text in args.margin:
+        name, value = text.split("=")
+        if name not in margins:
+            parser.error(f"no margin {name}")
+        margins[name] = float(value)
 
     limits = dict(LIMITS)
     for text in args.limit:
@@ -195,7 +204,7 @@ def main():
         lines.append(f"{'PASS' if good else 'FAIL'} {name}: {value:.2f} ({relation} {limit:g})")
         passed += good
         failed += not good
-    for name, margin in MARGINS.items():
+    for name, margin in margins.items():
         if name not in flat:
             lines.append(f"FAIL margin {name}: no figure")
             failed += 1
