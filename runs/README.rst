@@ -433,6 +433,37 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      - 0
      - 0
      - 2,847.1 / 3,582.3 / 1,511.8; 51.4% / 51.8% at the floorplan; block 128.8 / 140.6 mW
+   * - release 2.1, ``make -j2 signoff``
+     - ``3187ebc``
+     - block
+     - clean checkout, 2,984 s; SIGNOFF PASS on all six configurations, also under
+       ``--release`` (``release-2.1.rst``)
+     - +33.50 flat (1.1 GHz, SS)
+     - 0
+     - +7.15 flat (FF)
+     - 0
+     - 0
+     - 2,847.1 / 3,582.3 / 1,511.8; block 128.8 / 140.6 mW (Liberty)
+   * - ``.ci/run`` with the SRAM clock gates' part
+     - ``afe3efe``
+     - block
+     - clean checkout, empty ``HOME``, 750 s
+     -
+     -
+     -
+     -
+     -
+     - 5 of 7 parts: the crossing test lacked the clock gate, two floorplan faults missed
+   * - ``.ci/run`` for release 2.1
+     - ``3187ebc``
+     - block
+     - clean checkout, empty ``HOME``, 999 s
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 parts
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
