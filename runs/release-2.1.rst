@@ -167,7 +167,7 @@ Run on the working build, whose final DEFs equal this build's:
    * - ``make sram-gates-fault``
      - 3 of 3: a gate moved 37.6 um from its pin, a bypassed gate, a test pin off ``scan_en``
    * - ``make flat-timing-fault``
-     - 4 of 4: missing SPEF, empty SPEF, a skew limit of 1 ps, and (after ``3187ebc``) a hold
+     - 4 of 4: missing SPEF, empty SPEF, a skew limit of 1 ps and a hold
        margin of 50 ps
    * - ``make level-limits-fault``
      - 5 of 5 at 1.0 GHz
