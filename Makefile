@@ -37,7 +37,8 @@ FLOW_SCRIPTS := $(filter-out flow/fde_%.tcl flow/abstract.tcl flow/picture.tcl f
 
 RTL_PACKAGES := rtl/fde_pkg.sv $(filter-out rtl/fde_pkg.sv,$(wildcard rtl/*_pkg.sv))
 RTL := $(RTL_PACKAGES) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-MODELS := $(sort $(wildcard tb/models/*.sv))
+# Models of the SRAMs and of the kit cells that the RTL instantiates
+MODELS := $(sort $(wildcard tb/models/*.sv model/cells/*.sv))
 BENCH := $(filter-out $(MODELS),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
 
 # Views of a hardened partition, as the top's layout and sign-off read them

@@ -32,6 +32,7 @@
     "rtl/fde_refdelay.sv",
     "rtl/fde_regs.sv",
     "rtl/fde_reset_sync.sv",
+    "rtl/fde_revision.sv",
     "rtl/fde_sram_128x64.sv",
     "rtl/fde_sram_256x128.sv",
     "rtl/fde_sram_256x34.sv",

@@ -33,7 +33,17 @@ module fde_ahb
   input  logic [32:0] hs_response
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h4644, 8'(COEF_W), 8'h02};
+  // The revision comes from tie cells, which a metal-only change can rewire
+  logic [7:0]  revision;
+  logic [31:0] id_value;
+
+  fde_revision #(
+    .VALUE (8'h02)
+  ) u_revision (
+    .revision (revision)
+  );
+
+  assign id_value = {16'h4644, 8'(COEF_W), revision};
 
   typedef enum logic [1:0] {
     IDLE,
@@ -100,7 +110,7 @@ module fde_ahb
               ahb_hreadyout <= 1'b0;
               ahb_hresp <= 1'b1;
             end else if (is_id) begin
-              ahb_hrdata <= ID_VALUE;
+              ahb_hrdata <= id_value;
             end else if (!sample_ok) begin
               state <= ERROR;
               ahb_hreadyout <= 1'b0;

@@ -10,8 +10,9 @@ CROSSING_CLOCKS := 909 1000
 CROSSING_SEEDS := 1 2 3
 
 CROSSING_UNITS := fde_pkg fde_top fde_ahb fde_handshake fde_regs fde_frame fde_framer fde_capture \
-  fde_refdelay fde_error fde_err_energy fde_reset_sync fde_sync fde_sram_256x64 fde_clock_gate
-CROSSING_BENCH := tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tests/crossing/beam_standin.sv \
+  fde_refdelay fde_error fde_err_energy fde_reset_sync fde_sync fde_sram_256x64 fde_clock_gate fde_revision
+CROSSING_BENCH := tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv model/cells/TIEHIx1_ASAP7_75t_R.sv \
+  model/cells/TIELOx1_ASAP7_75t_R.sv tests/crossing/beam_standin.sv \
   tests/crossing/adapt_standin.sv tests/crossing/crossing_tb.sv
 crossing_files = $(foreach u,$(CROSSING_UNITS),$(1)/$(u).sv) $(CROSSING_BENCH)
 

@@ -8,7 +8,8 @@ mkdir -p "$out"
 
 top_rtl="rtl/fde_pkg.sv rtl/fde_top.sv rtl/fde_ahb.sv rtl/fde_handshake.sv rtl/fde_regs.sv
   rtl/fde_frame.sv rtl/fde_framer.sv rtl/fde_capture.sv rtl/fde_refdelay.sv rtl/fde_error.sv
-  rtl/fde_reset_sync.sv rtl/fde_sync.sv rtl/fde_sram_256x64.sv tb/models/fakeram_256x64.sv"
+  rtl/fde_reset_sync.sv rtl/fde_sync.sv rtl/fde_sram_256x64.sv rtl/fde_revision.sv tb/models/fakeram_256x64.sv
+  model/cells/TIEHIx1_ASAP7_75t_R.sv model/cells/TIELOx1_ASAP7_75t_R.sv"
 
 passed=0
 failed=0
