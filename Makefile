@@ -30,9 +30,9 @@ include flow/feeds.mk
 STAGES := floorplan pdn place_global place_detail cts route eco final
 
 # Stages source each other's procedures and the scan scripts, so each depends on all of them
-# and on its own level's settings. Views, pictures, hand-off and feed-site scripts read
+# and on its own level's settings. Views, pictures, hand-off, feed-site and ECO scripts read
 # finished databases only.
-FLOW_SCRIPTS := $(filter-out flow/fde_%.tcl flow/abstract.tcl flow/picture.tcl flow/handoff%.tcl flow/feed_sites.tcl,\
+FLOW_SCRIPTS := $(filter-out flow/fde_%.tcl flow/abstract.tcl flow/picture.tcl flow/handoff%.tcl flow/feed_sites.tcl flow/eco_metal.tcl,\
   $(sort $(wildcard flow/*.tcl)))
 
 RTL_PACKAGES := rtl/fde_pkg.sv $(filter-out rtl/fde_pkg.sv,$(wildcard rtl/*_pkg.sv))
@@ -314,9 +314,9 @@ early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v)
 
 # Every level to GDS, then sign-off of each at each grade, partitions first since the top
 # needs their verdicts, then the project's own checks at both grades: flat timing, level
-# limits, scan shift, four-state reset, the floorplan rules, and the hand-off views against
-# the final layout
-SIGNOFF_CHECKS := flat-timing level-limits sram-gates scan-shift xreset xreset-netlist check-floorplan \
+# limits, the SRAM clock gates, scan shift, four-state reset, the floorplan rules, the top's
+# power with the partitions' power views, and the hand-off views against the final layout
+SIGNOFF_CHECKS := flat-timing level-limits sram-gates scan-shift xreset xreset-netlist check-floorplan power-views \
   handoff-check handoff-readback
 
 # SLVT share and hold-buffer share of each routed level, and the check shown failing once
@@ -538,6 +538,9 @@ include tests/duty/duty.mk
 # against a gate that opens late
 include tests/xread/xread.mk
 include tests/gating/gating.mk
+
+# The metal-only ECO trial on the routed beam and top, outside the release
+include eco/trial-2.2/trial.mk
 
 # Layout picture of each level as routed, drawn by OpenROAD from the final DEF
 PICTURE = QT_QPA_PLATFORM=offscreen IN=$(1) OUT=$(2) BLOCK_VIEWS=$(VIEWS) \

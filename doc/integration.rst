@@ -34,9 +34,9 @@ None of them is committed. The commit of the release, and the sign-off run that 
 are given in the README (Status) and in ``runs/`` (the run table and ``runs/signoff.csv``), so
 the views handed over must come from that commit.
 
-Two kinds of view depend on the speed grade, the Liberty and the SDC, and each grade has its
-own under ``lib/1g0``, ``lib/1g1``, ``sdc/1g0`` and ``sdc/1g1``. All other views are one set
-for both grades, since the layouts are the same.
+Three kinds of view depend on the speed grade, the top's Liberty, the SDC and the partitions'
+views, and each grade has its own under ``lib/GRADE``, ``sdc/GRADE`` and ``partitions/GRADE``.
+All other views are one set for both grades, since the layouts are the same.
 
 .. list-table::
    :header-rows: 1
@@ -63,10 +63,10 @@ for both grades, since the layouts are the same.
    * - ``sdc/GRADE/LEVEL_MODE.sdc``
      - each
      - constraints of each level in ``func`` and ``shift``, as the timer reads them
-   * - ``partitions/fde_beam/``, ``partitions/fde_adapt/``
-     - both
-     - LEF and Liberty (slow, typical, fast) of each partition, as the top's layout and sign-off
-       used them
+   * - ``partitions/GRADE/fde_beam/``, ``partitions/GRADE/fde_adapt/``
+     - each
+     - LEF and timing Liberty (slow, typical, fast) of each partition, and its typical Liberty
+       with power (``_typical_power.lib``, below)
 
 The LEF abstract is written by ``flow/handoff_abstract.tcl``. It holds the signal pins on M5
 along the north and south edges, the supply pins on M9 (vertical straps over the full height)
@@ -82,6 +82,13 @@ from that corner's parasitics and from the level's SDC at that grade with every
 ``set_driving_cell`` removed. The drivers of the SDC would otherwise count into every arc of
 the model, on top of the chip's own drivers. The model covers mode ``func``. For scan shift
 the chip uses the netlists, parasitics and ``sdc/GRADE/*_shift.sdc``.
+
+Each partition's LEF and timing views are written at each grade by ``flow/abstract.tcl``, one
+session a corner, from the partition's constraints at that grade with every
+``set_driving_cell`` removed. The LEF is the same at both grades, and so is every Liberty
+but the fast beam view, whose minimum pulse width on ``clk`` differs in the last digit of
+one value. The views of grade ``1g1``, against which every level was laid out, are byte for
+byte those that the top's layout and sign-off read (``build/views``).
 
 The kit has one extraction rule set for ASAP7, so ``flow/handoff_spef.tcl`` extracts every
 corner with the same rules. The three SPEF files of a level therefore carry the same
@@ -101,6 +108,59 @@ Three targets check the views:
   144 nm, on a Liberty with one pin's direction flipped, and on a missing Liberty.
 - ``make handoff-readback`` reads the LEF and each Liberty of each grade back alone, with a
   wrapper that instantiates the block and a clock at that grade's period.
+
+Power views
+~~~~~~~~~~~
+
+Each partition's ``_typical_power.lib`` is its typical timing view of the grade with the power
+of its own sign-off run at that grade added, for the chip's power analysis at TT. The run is
+the testbench's workload (``+test=workload``) at TT, with ``clk`` at the grade's period. The
+leakage of every cell and SRAM in the partition becomes the cell's ``cell_leakage_power``.
+Internal power of every cell and SRAM and switching power of every net inside the partition,
+clock tree included, are divided by the run's clock frequency and stand as one energy per
+cycle in the ``internal_power`` of ``clk``, on the rising edge. A power analysis that clocks
+``clk`` at the grade's period therefore gives the partition's power on the workload. The
+energy is an average over that run, so a view holds for that workload only, and there is no
+slow or fast power view. Like the other power figures of the block it is an estimate, because
+the SRAM models give typical figures only and the run has no cell delays.
+
+Sign-off's own power figure for a partition is higher, since its IR drop analysis adds the
+specification's estimate to each SRAM (``power.macro_mw``). The views leave these additions
+out, so that the chip gets no estimate as real power. ``flow/power_views.py`` writes each view
+from ``power/instances.tsv`` and ``report.json`` of the run in ``build/signoff/CONFIG``, and
+refuses when the instances and the configuration's estimates do not make up the run's figure.
+At 1.1 GHz the simulator ran ``clk`` at 0.91 ns, not 0.909 ns. We take the energy per cycle at
+the period that was run, so an analysis at 0.909 ns reads 0.1% more than that run.
+
+The top's own sign-off keeps reading the timing views in ``build/views``. It counts every
+partition instance with the power figure of that partition's own run, and a view with power
+would add the partition a second time (325.85 mW in place of 202.79 mW at 1.0 GHz).
+
+``make power-views`` analyses the top at TT at each grade with ``sta``, from the hand-off
+netlist, the typical SPEF and the grade's ``func`` SDC, with the power views of the
+partitions and the activity that the top's sign-off recorded on its own workload run
+(``build/signoff/CONFIG/activity/``). It fails when the result is more than 5% away from the
+block's Liberty power, which is the top's sign-off figure less the SRAM estimates that every
+level's drop analysis adds, or when an input cannot be read. ``make power-views-fault`` shows
+it failing on a beam view whose energy per cycle is halved and on a missing activity file.
+On the build of release 2.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Grade
+     - Analysis (mW)
+     - Block's Liberty power (mW)
+     - Difference
+   * - 1.0 GHz (``1g0``)
+     - 128.79
+     - 128.79
+     - 0.00%
+   * - 1.1 GHz (``1g1``)
+     - 140.76
+     - 140.62
+     - +0.10%
 
 The SRAMs of the kit have a typical timing view only, which sign-off derates by 10% each way.
 Every view whose timing passes through an SRAM rests on that model, so the slow and fast

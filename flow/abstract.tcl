@@ -6,7 +6,7 @@ set routed [file rootname $::env(IN)]
 set sdc_file [open $::env(SDC)]
 set constraints [read $sdc_file]
 close $sdc_file
-set ::env(SDC) [file join [file dirname $::env(IN)] views.sdc]
+set ::env(SDC) [file rootname $::env(OUT)].sdc
 set sdc_file [open $::env(SDC) w]
 puts $sdc_file [join [lsearch -all -inline -not [split $constraints \n] {set_driving_cell *}] \n]
 close $sdc_file
