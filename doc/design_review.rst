@@ -512,6 +512,78 @@ power budgets.
      - ``make check-floorplan``'s utilization rule at the floorplan; the area table by unit
        in ``runs/recovery-2.1.rst``
 
+Release 2.2: spare cells and a metal-programmable revision
+----------------------------------------------------------
+
+The plan to put spare islands into every level and to draw the revision field from tie cells
+was reviewed against the flow, the RTL and the sign-off checks of release 2.1 before any
+change, with the metal-only ECO stage that is to use them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-42
+     - Every flop of a partition is ``SDFHx1``. Spare flops with their clock pin tied would
+       have a clock pin that no clock reaches (28 in the beam, 32 in the adaptation
+       partition, 12 at the top), so sign-off's check that every register is constrained
+       would fail on all six configurations, and the scan rule would fail every scan flop
+       that is on no chain.
+     - high
+     - Spare flops are created before the clock-tree stage with their clock pin on the
+       ungated clock net and D, SI and SE tied low. They are not kept, so the tree builder
+       balances them like any other sink. The scan rule names them as its one exception.
+     - sign-off ``constrained`` at every level; ``make check-floorplan`` and ``make spares``
+       on each placed and final level; the clock report with the spares counted
+   * - DR-43
+     - ``fde_ahb`` loaded the constant ID value into ``ahb_hrdata``, so synthesis left no
+       revision net (bits 0 and 2 to 7 of 8'h02 vanished, bit 1 was folded into the
+       decode). Tie cells added at layout would drive nothing without a hand edit of the
+       logic.
+     - high
+     - ``fde_revision`` instantiates one kept tie cell for each of the eight bits, and the
+       read logic takes the eight nets as inputs. The top is synthesized again, and the
+       project's simulations get models of the two tie cells (the sign-off command has its
+       own).
+     - sign-off ``equiv`` and ``rtl`` on the top; the bench's ``ID`` reads; the list of the
+       eight revision nets and their drivers in the final top
+   * - DR-44
+     - The top's sign-off reads the partition views that are handed off and adds each
+       partition's own run power to each instance. With power in those views the top would
+       count the partitions twice (202.79 + 4 x 27.62 + 12.58 = 325.85 mW at 1.0 GHz) and
+       the ``record`` check would fail. A 5% match against sign-off's sum would also hand the
+       chip 74 mW of IR estimates as real power.
+     - high
+     - The power-bearing views are a second hand-off set, typical corner only. The top's
+       sign-off keeps the timing views, and the match is made against the block's Liberty
+       power (128.8 and 140.6 mW in release 2.1).
+     - the top's sign-off ``power`` and ``record``; ``make power-views``
+   * - DR-45
+     - The combinational spares and the revision ties are ``dont_touch``, and the database
+       refuses to connect or disconnect a pin of such an instance, so an ECO would stop at
+       its first edit. A stage that places or fills again would also move base layers.
+     - medium
+     - The metal-only ECO stage lifts ``dont_touch`` from exactly the instances that it
+       rewires and restores it afterwards, starts from the filled final database, and runs
+       no placement or filler step.
+     - sign-off ``frozen`` (``placement``, ``base_layers``) of the ECO trial in the beam and
+       at the top
+   * - DR-46
+     - A 2 x 7 grid in the beam put seven of fourteen islands inside SRAMs. At the sizes the
+       flow allows an island is 2.51 um2 and not 2, so the beam's spares take 35 um2 (2,800
+       of the 2,840 um2 budget) and the adaptation's 40 um2 (3,503 of 3,547). Spares created
+       after global placement never reach the floorplan figure, which would stay at 51.4 and
+       51.8% whatever they cost.
+     - medium
+     - Islands stand in rows only, at least 5 um from SRAM pin edges. Utilization is stated at
+       the floorplan with the spares' area added, and at detailed placement beside it.
+     - ``make check-floorplan``'s utilization rule on the floorplan and placed databases
+
 State of the covering tests and runs
 ------------------------------------
 
