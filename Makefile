@@ -1,5 +1,5 @@
 # Synthesis, layout, views and sign-off of every level; targets are STAGE-LEVEL, LEVEL, lint, sim, early,
-# signoff, scan-shift, xreset, xreset-netlist, check-floorplan and ci
+# signoff, scan-shift, xreset, xreset-netlist, check-floorplan, spares and ci
 
 include tools/tools.mk
 
@@ -28,6 +28,9 @@ SIGNOFF_CONFIGS := $(foreach g,$(GRADES),$(foreach l,$(LEVELS),$(l)$(call grade_
 
 include flow/feeds.mk
 STAGES := floorplan pdn place_global place_detail cts route eco final
+
+# Stage whose database the floorplan, scan and spare rules judge as placed, in CI too
+CHECK_STAGE := place_detail
 
 # Stages source each other's procedures and the scan scripts, so each depends on all of them
 # and on its own level's settings. Views, pictures, hand-off, feed-site and ECO scripts read
@@ -94,9 +97,10 @@ $(eval $(call synth_level,fde_top,$(foreach p,$(PARTITIONS),$(VIEWS)/$(p)/$(p).l
 
 # Layout stages: flow/STAGE.tcl reads IN and writes OUT (.odb, with a .def
 # beside it); flow/common.tcl and flow/LEVEL.tcl hold the shared and the
-# level's settings.
+# level's settings. A partition's feed sites keep its spare islands off them.
 define layout_stage
-$(BUILD)/$(1)/$(2).stamp: $(3) $(BUILD)/$(1)/synth/$(1).sdc $(FLOW_SCRIPTS) flow/$(1).tcl $(if $(filter fde_top,$(1)),$(TOP_VIEWS)) FORCE
+$(BUILD)/$(1)/$(2).stamp: $(3) $(BUILD)/$(1)/synth/$(1).sdc $(FLOW_SCRIPTS) flow/$(1).tcl $(wildcard signoff/$(1).feeds.toml) \
+  $(if $(filter fde_top,$(1)),$(TOP_VIEWS)) FORCE
 	$$(call stamp,$(2) $(1) $(3))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
@@ -314,9 +318,10 @@ early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v)
 
 # Every level to GDS, then sign-off of each at each grade, partitions first since the top
 # needs their verdicts, then the project's own checks at both grades: flat timing, level
-# limits, the SRAM clock gates, scan shift, four-state reset, the floorplan rules, the top's
-# power with the partitions' power views, and the hand-off views against the final layout
-SIGNOFF_CHECKS := flat-timing level-limits sram-gates scan-shift xreset xreset-netlist check-floorplan power-views \
+# limits, the SRAM clock gates, the spare islands, scan shift, four-state reset, the floorplan
+# rules, the top's power with the partitions' power views, and the hand-off views against the
+# final layout
+SIGNOFF_CHECKS := flat-timing level-limits sram-gates spares scan-shift xreset xreset-netlist check-floorplan power-views \
   handoff-check handoff-readback
 
 # SLVT share and hold-buffer share of each routed level, and the check shown failing once
@@ -347,6 +352,32 @@ sram-gates-fault: $(call final_dir,fde_beam)/final.odb
 
 .PHONY: sram-gates sram-gates-fault
 
+# Spare islands and the revision ties on each level's placed and final databases, the placed
+# ones alone in CI, and the check failing on damaged copies of the beam's:
+# $(call spare_check,STAGES)
+spare_check = for level in $(LEVELS); do \
+    for stage in $(1); do \
+      LEVEL=$$level IN=$(BUILD)/$$level/$$stage.odb \
+        $(call pnr_run,checks/spares.tcl,$(BUILD)/$$level/logs/spares_$$stage.log) | grep -E '^(SPARES|FAIL)' || status=1; \
+    done; \
+  done
+
+spares: $(RELEASE_LAYOUTS) $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(CHECK_STAGE).odb)
+	@status=0; \
+	$(call spare_check,$(CHECK_STAGE) final); \
+	exit $$status
+
+spares-placed: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(CHECK_STAGE).odb)
+	@status=0; \
+	$(call spare_check,$(CHECK_STAGE)); \
+	exit $$status
+
+spares-fault: $(call final_dir,fde_beam)/final.odb
+	ROUTER='$(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)' IN=$< OUT=$(BUILD)/faults/spares \
+	  tests/spares/spares_faults.sh
+
+.PHONY: spares spares-placed spares-fault
+
 signoff: $(LEVELS) $(RELEASE_LAYOUTS)
 	status=0; \
 	$(MAKE) --no-print-directory feed-sites-check || status=1; \
@@ -358,15 +389,18 @@ signoff: $(LEVELS) $(RELEASE_LAYOUTS)
 	done; \
 	exit $$status
 
-# Floorplan and scan rules on each level's placed database, and each rule shown failing
-# once on a damaged copy
-CHECK_STAGE := place_detail
+# Floorplan and scan rules on each level's placed database, a partition's utilization also on
+# its floorplan, where the planned spare islands are counted, and each rule shown failing once
+# on a damaged copy
 CHECK_LEVELS := $(LEVELS)
 
 define check_floorplan_level
-check-floorplan-$(1): $(BUILD)/$(1)/$(CHECK_STAGE).odb
+check-floorplan-$(1): $(BUILD)/$(1)/$(CHECK_STAGE).odb $(if $(filter $(PARTITIONS),$(1)),$(BUILD)/$(1)/floorplan.odb)
 	LEVEL=$(1) IN=$$< $$(call pnr_run,checks/floorplan.tcl,$(BUILD)/$(1)/logs/check_floorplan.log) \
 	  | grep -v -E '^(read |generated-by)'
+	$(if $(filter $(PARTITIONS),$(1)),LEVEL=$(1) IN=$(BUILD)/$(1)/floorplan.odb RULES=utilization \
+	  $$(call pnr_run,checks/floorplan.tcl,$(BUILD)/$(1)/logs/check_floorplan_utilization.log) \
+	  | grep -v -E '^(read |generated-by)')
 
 .PHONY: check-floorplan-$(1)
 endef
@@ -517,6 +551,7 @@ ci-gating:
 
 ci-floorplan:
 	$(MAKE) -k $(ci_top) check-floorplan
+	$(MAKE) $(ci_top) spares-placed
 	$(MAKE) $(ci_top) check-floorplan-faults
 
 .PHONY: check-floorplan check-floorplan-faults ci $(CI_PARTS)

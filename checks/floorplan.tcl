@@ -25,7 +25,11 @@ proc note {rule text} {
   dict lappend ::notes $rule $text
 }
 
+# RULES narrows the run to the rules that it names
 proc judge {rule body} {
+  if {[info exists ::env(RULES)] && $rule ni $::env(RULES)} {
+    return
+  }
   lappend ::rules $rule
   if {[catch {uplevel #0 $body} message]} {
     fault $rule "cannot be judged: $message"
@@ -116,24 +120,53 @@ if {[llength $cells] == 0} {
 set utilization_low 50.0
 set utilization_high 56.0
 
+# The spare islands are created after global placement, so a database without them counts
+# the planned islands' area on top. That figure is held to the spares' budget.
+set spare_budget {fde_beam 52.1 fde_adapt 52.4}
+source [file join $flow_dir spare_island.tcl]
+
 if {$level in $partitions} {
   judge utilization {
     if {![info exists sizing_utilization] || $sizing_utilization * 100.0 < $utilization_low || $sizing_utilization * 100.0 > $utilization_high} {
       fault utilization "the outline was sized for a utilization of [expr {[info exists sizing_utilization] ? $sizing_utilization : {none}}]"
     }
     set used 0.0
+    set spare_area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      set used [expr {$used + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+      set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+      set used [expr {$used + $area}]
+      if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+      }
     }
     lassign $core x0 y0 x1 y1
-    set percent [expr {100.0 * $used / ([to_um [expr {$x1 - $x0}]] * [to_um [expr {$y1 - $y0}]])}]
+    set core_area [expr {[to_um [expr {$x1 - $x0}]] * [to_um [expr {$y1 - $y0}]]}]
+    set percent [expr {100.0 * $used / $core_area}]
     set figure [format "%.1f%% (%.0f um2 in %.0f by %.0f um)" $percent $used \
       [to_um [expr {$x1 - $x0}]] [to_um [expr {$y1 - $y0}]]]
     if {$percent < $utilization_low || $percent > $utilization_high} {
       fault utilization "$figure, outside $utilization_low to $utilization_high%"
     } else {
       note utilization $figure
+    }
+
+    if {![info exists spare_islands]} {
+      error "[file join $flow_dir $level.tcl] sets no spare_islands"
+    }
+    set budget [dict get $spare_budget $level]
+    if {$spare_area == 0.0} {
+      set planned [expr {[dict size $spare_islands] * [spare_island_area]}]
+      set with_spares [expr {100.0 * ($used + $planned) / $core_area}]
+      set text [format "%.2f%% with %d planned spare islands (%.1f um2 more)" $with_spares [dict size $spare_islands] $planned]
+    } else {
+      set with_spares $percent
+      set text [format "%.2f%% as placed, of which %.1f um2 spares" $percent $spare_area]
+    }
+    if {$spare_area == 0.0 && $with_spares > $budget} {
+      fault utilization "$text, over $budget%"
+    } else {
+      note utilization [format "%s (at most %.1f%% at the floorplan)" $text $budget]
     }
   }
 }
@@ -1103,8 +1136,15 @@ judge scan_coverage {
       dict incr on_chain $inst
     }
   }
+  # The spare flops are the one exception: they stay off every chain, so that a metal-only fix
+  # can take one without breaking a chain, and checks/spares.tcl holds them to that
   set missing 0
+  set spares 0
   foreach inst $scan_flops {
+    if {[regexp {^spare_.+_flop\d+$} [$inst getName]]} {
+      incr spares
+      continue
+    }
     if {![dict exists $on_chain $inst]} {
       incr missing
       if {$missing <= 5} {
@@ -1153,7 +1193,7 @@ judge scan_coverage {
   if {$broken > 5} {
     fault scan_coverage "[expr {$broken - 5}] more flops shift from elsewhere than the list says"
   }
-  note scan_coverage "[llength $scan_flops] scan flops, [llength $plain_flops] flops with asynchronous set or reset"
+  note scan_coverage "[llength $scan_flops] scan flops ($spares spares off the chains), [llength $plain_flops] flops with asynchronous set or reset"
 }
 
 # Report

@@ -25,7 +25,8 @@ proc centre {box} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-# The net of the scan_en port, followed through buffers and inverters that pass it on
+# The net of the scan_en port, followed through buffers and inverters that pass it on. Hold
+# repair of the shift mode may put the kit's delay cells (HB) on the enable, which pass it on too.
 proc scan_enable_nets {} {
   set bterm [$::block findBTerm scan_en]
   if {$bterm eq "NULL"} {
@@ -40,7 +41,7 @@ proc scan_enable_nets {} {
         continue
       }
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         continue
       }
       set next [[$inst getFirstOutput] getNet]

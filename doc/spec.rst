@@ -180,6 +180,89 @@ The adaptation engine idles until the first update, 32,000 cycles into the
 workload, which keeps its banks' average well below the 50% that they run at
 during updates.
 
+Spare cells and revision field
+------------------------------
+
+Every level carries spare cells in its base layers, so that a later fix can be made in the
+metal layers alone. They stand in islands of 21 cells in two rows, 4.644 x 0.54 um
+(2.51 um2), all RVT at the smallest size that the flow allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in an ECO
+   * - ``SDFHx1``
+     - 2
+     - a register, on the clock tree already
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - any small gate
+   * - ``INVx1``, ``BUFx2``
+     - 2 each
+     - inversion, or a delay (an inverter pair keeps the function)
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - a 2:1 multiplexer, with an inverter
+   * - ``XOR2x1``
+     - 1
+     - a parity or compare bit
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - a constant; the tie-low also holds the island's unused inputs
+
+The plan counted 20 cells in this list; it holds 21, and the area of 2.51 um2 is that of
+the 21. Every input of the combinational spares is on the island's tie-low net and every
+output is open. These cells and both tie cells are ``dont_touch``, so that no optimizer
+removes or resizes them. The two spare flops have D, SI and SE on the tie-low net and their
+clock pin on the ungated ``clk`` net. They are created with the other spares, after global
+placement and before the clock tree, and are not kept, so the tree builder balances them
+like any other sink. A spare flop's clock is therefore live, and sign-off finds every
+register constrained. They join no scan chain.
+
+An island stands in the rows of standard cells only, at least 5 um from the pin edge of any
+SRAM, outside every SRAM keep-out and feed site, and never in a channel narrower than the
+island. Islands are spread so that every row site lies within 30 um of an island's centre.
+Each level's settings give the islands as target points, and the placement stage moves each
+to the nearest spot that keeps these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Where
+   * - beam
+     - 14
+     - one between the input ring and the output memory, two beside the second ring
+       memory, two in the engine channel between the bank stacks, eight in the open rows
+       between the memory groups, and one between the weight and capture memories
+   * - adaptation
+     - 16
+     - two in the engine channel, four around the bank columns and the error memory, a
+       3 x 3 grid over the rows north of the banks, and one by the pins
+   * - top
+     - 28
+     - two in the north channel by the AHB slave and the registers and six more along it,
+       one in the south strip under each beam's stream registers and three more between
+       beams 1 and 2, one each beside the error formation and the reference delay, three in
+       the rows between the reference delay memories and the adaptation partition, and four
+       down each column beside that partition, in three rows, since a column's rows are too
+       short for two
+
+The layout lists every island with its cells in ``build/LEVEL/reports/spare_islands.txt``.
+``make spares`` holds the placed and final layouts of each level to these rules.
+
+Revision field. ``ID`` reads ``{16'h4644, COEF_W, revision}``, and the revision is 8'h02. Each
+of its eight bits is the output of its own tie cell in ``fde_revision`` (instance
+``u_ahb.u_revision``), which synthesis and every stage of the layout keep, and the read logic
+takes the eight nets as inputs. Each tie cell is placed beside an island in the north channel,
+and every island holds a tie cell of each polarity. A metal-only fix changes the revision by
+moving the loads of a bit's net from its own tie cell to the island's spare tie cell of the
+other polarity. The project's simulations use models of the two kit cells
+(``model/cells/``).
+
 Number formats
 --------------
 

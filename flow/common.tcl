@@ -266,3 +266,54 @@ proc stage_summary {clock_figures} {
   close $file
   puts "$::stage: [join $lines {, }]"
 }
+
+# List of the spare islands: each island's box and its tie-low, then its cells with their
+# masters, and at the top the revision nets with their drivers
+proc write_spare_list {file_name} {
+  set islands {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^spare_(.+)_([a-z]+)\d+$} [$inst getName] -> island kind]} {
+      dict lappend islands $island $inst
+    }
+  }
+  set file [open $file_name w]
+  foreach island [lsort -dictionary [dict keys $islands]] {
+    set insts [dict get $islands $island]
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    set tie none
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+      if {[string match TIELO* [[$inst getMaster] getName]]} {
+        set tie [$inst getName]
+      }
+    }
+    puts $file [format "island %s (%.3f %.3f) (%.3f %.3f) inputs tied by %s, %d cells" $island \
+      [to_um $x0] [to_um $y0] [to_um $x1] [to_um $y1] $tie [llength $insts]]
+    foreach inst $insts {
+      puts $file [format "  %-28s %-22s %s%s" [$inst getName] [[$inst getMaster] getName] [$inst getPlacementStatus] \
+        [expr {[$inst isDoNotTouch] ? " dont_touch" : ""}]]
+    }
+  }
+  if {[info exists ::revision_ties]} {
+    foreach inst [$::block getInsts] {
+      if {[string match $::revision_ties [$inst getName]] && [string match TIE* [[$inst getMaster] getName]]} {
+        set net [[$inst getFirstOutput] getNet]
+        set loads 0
+        foreach iterm [$net getITerms] {
+          incr loads [$iterm isInputSignal]
+        }
+        lassign [$inst getLocation] x y
+        puts $file [format "revision %s driven by %s %s at (%.3f %.3f), %d loads%s" [$net getName] [$inst getName] \
+          [[$inst getMaster] getName] [to_um $x] [to_um $y] $loads [expr {[$inst isDoNotTouch] ? ", dont_touch" : ""}]]
+      }
+    }
+  }
+  close $file
+}

@@ -60,3 +60,21 @@ set strap_pitch_m6 2.7
 set scan_chains {clk 8}
 
 set place_density 0.60
+
+# Spare islands, each a target point in um that the placement stage moves to the nearest spot
+# that the rules allow: two in the engine channel, four around the bank columns and the error
+# memory, and a 3 x 3 grid over the open rows north of the banks, with one more by the pins
+set spare_engine [expr {$core_width / 2}]
+set spare_islands [dict create \
+  engine_0 [list $spare_engine 30.0] \
+  engine_1 [list $spare_engine 45.0] \
+  banks_west [list 21.0 37.0] \
+  banks_east [list 84.0 37.0] \
+  south_west [list 27.0 12.0] \
+  south_east [list 80.0 12.0]]
+foreach {column x} {0 30.0 1 56.0 2 82.0} {
+  foreach {row y} {0 62.0 1 88.0 2 114.0} {
+    dict set spare_islands north_${row}_$column [list $x $y]
+  }
+}
+dict set spare_islands pins [list $spare_engine 132.0]

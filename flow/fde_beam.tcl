@@ -51,3 +51,27 @@ set strap_pitch_m6 2.7
 set scan_chains {clk 8}
 
 set place_density 0.60
+
+# Spare islands, each a target point in um that the placement stage moves to the nearest spot
+# that the rules allow. One in the channel between the input ring and the output memory, two
+# beside the second ring memory, two in the engine channel between the bank stacks, and the
+# open bands between the memory groups in two columns and the middle. One more stands
+# between the weight and capture memories.
+set spare_west [expr {$core_width / 4}]
+set spare_middle [expr {$core_width / 2}]
+set spare_east [expr {3 * $core_width / 4}]
+set spare_islands [dict create \
+  ring_out [list $spare_middle 11.0] \
+  ring_0 [list 30.0 33.0] \
+  ring_1 [list 46.0 33.0] \
+  south_band_0 [list $spare_west 56.0] \
+  south_band_1 [list $spare_east 56.0] \
+  south_band_2 [list $spare_middle 72.0] \
+  engine_0 [list $spare_middle 89.0] \
+  engine_1 [list $spare_middle 102.0] \
+  north_band_0 [list $spare_west 122.0] \
+  north_band_1 [list $spare_east 122.0] \
+  north_band_2 [list $spare_middle 136.0] \
+  north_band_3 [list $spare_west 150.0] \
+  north_band_4 [list $spare_east 150.0] \
+  memories [list $spare_middle 180.0]]

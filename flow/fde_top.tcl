@@ -204,4 +204,47 @@ set eco_hold_margin 14.0
 # Scan chains by clock, as many as the RTL declares
 set scan_chains {clk 3 hclk 1}
 
+# Tie cells of the revision field, which every stage keeps
+set revision_ties {u_ahb.u_revision.*}
+
+# Spare islands, each a target that the placement stage moves to the nearest spot that the
+# rules allow: the middle of a unit's placed cells, or a point whose coordinates are numbers
+# or the centres of instances. Two in the north channel by the AHB slave and the registers,
+# one in the south strip under each beam's stream registers, and one each beside the error
+# formation and the reference delay.
+set spare_islands [dict create \
+  ahb {cells u_ahb.*} \
+  registers {cells u_regs.*} \
+  stream_0 [list u_beam0 [expr {$south_strip / 2}]] \
+  stream_1 [list u_beam1 [expr {$south_strip / 2}]] \
+  stream_2 [list u_beam2 [expr {$south_strip / 2}]] \
+  stream_3 [list u_beam3 [expr {$south_strip / 2}]] \
+  error {cells u_error.*} \
+  reference {cells u_refdelay.*}]
+
+# More islands keep every row within 30 um of one: six spread along the north channel, whose
+# middle lies 5.94 um below the die's top edge (209.52 um), three in the south strip between
+# beams 1 and 2, three in the rows below the adaptation partition over the reference delay,
+# and four down each column beside the adaptation partition, between the reach of the south
+# strip's and the north channel's
+set north_channel_y [expr {209.52 - 5.94}]
+foreach index {0 1 2 3 4 5} {
+  dict set spare_islands north_$index [list [expr {334.8 * ($index + 0.5) / 6}] $north_channel_y]
+}
+foreach index {0 1 2} x {125.0 167.4 209.8} {
+  dict set spare_islands south_$index [list $x [expr {$south_strip / 2}]]
+}
+foreach index {0 1 2} x {125.0 165.0 195.0} y {55.0 55.0 45.0} {
+  dict set spare_islands below_adapt_$index [list $x $y]
+}
+foreach side {west east} x {111.456 223.344} {
+  foreach index {0 1 2 3} y {30.0 75.0 120.0 165.0} {
+    dict set spare_islands ${side}_column_$index [list $x $y]
+  }
+}
+
+# A column's rows are 4.54 um long between its keep-outs and taps, too short for the two-row
+# island of 4.64 um, so its islands take three rows
+set spare_narrow_islands {west_column_* east_column_*}
+
 set place_density 0.60

@@ -23,6 +23,7 @@ set antennas [check_antennas -report_file $report_dir/$stage.antenna.rpt]
 
 write_stage
 write_verilog $output_stem.v
+write_spare_list $report_dir/spare_islands.txt
 
 # Extracted parasitics, read back for the last timing; one rule set serves every corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -1,6 +1,22 @@
 # Floorplan: outline, rows and tracks, SRAMs or partitions, pins, taps, then the scan swap
 
 source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/spare_island.tcl
+
+# The revision field's tie cells are kept from here on, so that no optimizer merges or removes
+# them
+if {[info exists revision_ties]} {
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[string match $revision_ties [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  if {$kept == 0} {
+    error "no instance matches the revision ties $revision_ties"
+  }
+}
 
 set site asap7sc7p5t
 set row_height 0.27
@@ -242,13 +258,16 @@ tapcell -distance 25 \
 
 source $flow_dir/scan_swap.tcl
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core, and with the spare islands that global
+# placement adds
 set core [$block getCoreArea]
 set core_area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
 lassign [design_area] cell_area macro_area
-puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+set spare_area [expr {[dict size $spare_islands] * [spare_island_area]}]
+puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%, %.2f%% with %d spare islands (%.1f um2)" \
   [to_um [$core dx]] [to_um [$core dy]] $cell_area $macro_area \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
+  [expr {100.0 * ($cell_area + $macro_area + $spare_area) / $core_area}] [dict size $spare_islands] $spare_area]
 if {[info exists sizing_utilization]} {
   puts [format "floorplan: outline sized for %.0f%% utilization" [expr {100.0 * $sizing_utilization}]]
 }
