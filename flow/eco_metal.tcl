@@ -60,14 +60,23 @@ foreach connection $eco_connections {
   }
 }
 
-# The database refuses to rewire a kept instance, so the flag is lifted from exactly the
-# instances that change and put back once they are connected
+# The database refuses to rewire a kept instance or a pin of a kept net (a spare island's
+# tie-low net), so the flag is lifted from exactly the instances and nets that change and put
+# back once they are connected
 set kept {}
 foreach inst_name $rewired {
   set inst [$block findInst $inst_name]
   if {[$inst isDoNotTouch]} {
     lappend kept $inst_name
     $inst setDoNotTouch 0
+  }
+}
+set kept_nets {}
+foreach net_name $touched_nets {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    lappend kept_nets $net_name
+    $net setDoNotTouch 0
   }
 }
 
@@ -87,6 +96,9 @@ foreach connection $eco_connections {
 }
 foreach inst_name $kept {
   [$block findInst $inst_name] setDoNotTouch 1
+}
+foreach net_name $kept_nets {
+  [$block findNet $net_name] setDoNotTouch 1
 }
 
 # Kept nets that lost their last load keep their driver; their wires go with the rest
@@ -124,6 +136,7 @@ close $file
 set report [open $report_dir/$stage.eco.rpt w]
 puts $report "instances_rewired [llength $rewired]: [join $rewired { }]"
 puts $report "dont_touch_lifted_and_restored [llength $kept]: [join $kept { }]"
+puts $report "dont_touch_nets_lifted_and_restored [llength $kept_nets]: [join $kept_nets { }]"
 puts $report "nets_routed_again [llength $touched_nets]: [join $touched_nets { }]"
 foreach connection $eco_connections {
   puts $report "  connect [join $connection { }]"

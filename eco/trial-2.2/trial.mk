@@ -24,7 +24,7 @@ $(TRIAL_BUILD)/synth/fde_top.v: $(TRIAL_SRC)/design.json $(call grade_sdc,fde_to
 
 # The ECO stage on each level's final database, and its GDS
 define trial_level
-$(TRIAL_BUILD)/$(1)/final.odb: $(call final_dir,$(1))/final.odb flow/eco_metal.tcl flow/common.tcl flow/$(1).tcl $(TRIAL)/$(1).tcl
+$(TRIAL_BUILD)/$(1)/final.odb: $(call final_dir,$(1))/final.odb flow/eco_metal.tcl flow/common.tcl flow/$(1).tcl $(TRIAL)/$(1).tcl $(TRIAL)/inverter_pair.tcl
 	@mkdir -p $(TRIAL_BUILD)/$(1)/logs
 	LEVEL=$(1) IN=$$< OUT=$$@ SDC=$(BUILD)/$(1)/synth/$(1).sdc BLOCK_VIEWS=$(VIEWS) EDITS=$(TRIAL)/$(1).tcl \
 	  $$(call pnr_run,flow/eco_metal.tcl,$(TRIAL_BUILD)/$(1)/logs/eco_metal.log) > /dev/null
