@@ -192,7 +192,8 @@ if {$scope eq "flat"} {
 }
 
 # Every driver with a load has parasitics, in whole. Drivers of nets without loads have
-# no wire and the router writes none for them.
+# no wire and the router writes none for them: the spare cells' open outputs are about 2,000
+# such drivers. The search stops at the twentieth driver with loads.
 proc loads {pin} {
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} {
@@ -212,8 +213,6 @@ foreach line [split $annotation \n] {
     set section [expr {$part eq "" ? "none" : "partial"}]
     if {$section eq "partial"} {
       set partial $count
-    } elseif {$count > 1000} {
-      fail "$count drivers have no parasitics"
     }
     continue
   }
@@ -227,6 +226,9 @@ foreach line [split $annotation \n] {
   }
   if {$object eq "" || [loads $object] > 0} {
     lappend missing $name
+    if {[llength $missing] >= 20} {
+      break
+    }
   }
 }
 if {$section eq ""} {
