@@ -52,11 +52,14 @@
       "rtl/fde_refdelay.sv",
       "rtl/fde_regs.sv",
       "rtl/fde_reset_sync.sv",
+      "rtl/fde_revision.sv",
       "rtl/fde_sram_256x128.sv",
       "rtl/fde_sram_256x34.sv",
       "rtl/fde_sram_256x64.sv",
       "rtl/fde_sync.sv",
       "rtl/fde_top.sv",
+      "model/cells/TIEHIx1_ASAP7_75t_R.sv",
+      "model/cells/TIELOx1_ASAP7_75t_R.sv",
       "tb/fde_tb_ahb.sv",
       "tb/fde_tb_source.sv",
       "tb/fde_tb_sink.sv",
