@@ -577,13 +577,16 @@ include tests/gating/gating.mk
 # The metal-only ECO trial on the routed beam and top, outside the release
 include eco/trial-2.2/trial.mk
 
-# Layout picture of each level as routed, drawn by OpenROAD from the final DEF
+# Layout picture of each level as routed, drawn by OpenROAD from the final DEF, and a map of
+# its spare islands over the macros
 PICTURE = QT_QPA_PLATFORM=offscreen IN=$(1) OUT=$(2) BLOCK_VIEWS=$(VIEWS) \
   openroad -exit -no_init -no_splash flow/picture.tcl > $(3) 2>&1
 
 pictures: $(RELEASE_LAYOUTS)
 	for level in $(LEVELS); do \
 	  $(call PICTURE,$(BUILD)/$$level/final.def,$(BUILD)/$$level/final.png,$(BUILD)/$$level/logs/picture.log) || exit 1; \
+	  ONLY=spares $(call PICTURE,$(BUILD)/$$level/final.def,$(BUILD)/$$level/final_spares.png,$(BUILD)/$$level/logs/picture_spares.log) \
+	    || exit 1; \
 	done
 
 .PHONY: pictures

@@ -23,12 +23,30 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
 read_def $::env(IN)
 
 # Macros, pins and the density of the cells; supply straps and taps off
+set options {
+  {Nets/Power false}
+  {Nets/Ground false}
+  {Instances/Physical/* false}
+  {Layers/M6 false}
+}
+
+# With ONLY=spares the picture keeps the macros and the spare islands alone, without wires, as
+# a map of the islands; the database in memory loses every other cell, and nothing is written
+if {[info exists ::env(ONLY)] && $::env(ONLY) eq "spares"} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
+  }
+  lappend options {Nets/Signal false} {Nets/Clock false}
+}
+
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set longest [expr {max([$die dx], [$die dy]) / double($dbu)}]
-save_image -resolution [expr {min($longest / 1000.0, 0.2)}] \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/* false} \
-  -display_option {Layers/M6 false} \
-  $::env(OUT)
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+save_image -resolution [expr {min($longest / 1000.0, 0.2)}] {*}$arguments $::env(OUT)
