@@ -11,6 +11,9 @@ import sys
 
 HEADER = re.compile(r"^chain scan_in\[(\d+)\] scan_out\[(\d+)\] (\w+) (\d+)$")
 SCAN_FLOP = re.compile(r"^\s*SDFH\w+_ASAP7_75t_\w+\s+(\S+)\s*\(")
+# Spare flops stay off every chain, so that a metal-only fix can take one without breaking a
+# chain; checks/spares.tcl holds them to that
+SPARE_FLOP = re.compile(r"^spare_.+_flop\d+$")
 
 
 def read_chains(path):
@@ -48,7 +51,7 @@ def scan_flops(netlist):
 
 def check_coverage(label, chains, netlist):
     """Every scan flop of the netlist is listed once, and every listed flop is one."""
-    present = scan_flops(netlist)
+    present = {flop for flop in scan_flops(netlist) if not SPARE_FLOP.match(flop)}
     listed = [flop for chain in chains for flop in chain["flops"]]
     problems = []
     if len(set(listed)) != len(listed):
