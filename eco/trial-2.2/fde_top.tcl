@@ -2,7 +2,7 @@
 # with slack, and revision bit 0 moved from its tie-low to the tie-high of the nearest island,
 # which makes ID read revision 8'h03
 source [file join [file dirname [info script]] inverter_pair.tcl]
-inverter_pair ahb 15.0 150.0
+inverter_pair ahb 15.0 100.0
 
 set revision_tie [$block findInst {u_ahb.u_revision.g_bit[0].g_low.u_tie}]
 if {$revision_tie eq "NULL"} {

@@ -3,7 +3,8 @@
 # Sourced by an edit file; appends to eco_connections.
 
 # Nets with one driver and one load, both within REACH um of the island's inverters, and at
-# least MIN_SLACK ps of setup slack at the load; the one whose load is nearest wins
+# least MIN_SLACK of setup slack at the load, in the constraints' unit (ps); the one whose load
+# is nearest wins. An inverter pair adds about 20 ps.
 proc inverter_pair {island reach min_slack} {
   set first spare_${island}_inv0
   set second spare_${island}_inv1
@@ -52,7 +53,7 @@ proc inverter_pair {island reach min_slack} {
     if {[llength $pin] == 0} {
       continue
     }
-    set slack [expr {[get_property $pin slack_max] * 1e12}]
+    set slack [get_property $pin slack_max]
     if {$slack < $min_slack} {
       continue
     }
