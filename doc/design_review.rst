@@ -721,4 +721,28 @@ State of the covering tests and runs
      - ``make check-floorplan``'s utilization rule at the floorplan; ``runs/recovery-2.1.rst``
      - pass: 51.4% beam and 51.8% adaptation at the floorplan (52.7% and 53.1% routed),
        against 52.1% and 52.4%
+   * - DR-42
+     - sign-off ``constrained`` of all six configurations; ``make check-floorplan`` and ``make
+       spares`` on the placed and final levels; clock report with the spare flops counted
+     - pass: 28, 32 and 56 spare flops on the tree and off the chains; every register
+       constrained; flat skew 54.8 ps at SS and 47.1 ps at FF
+   * - DR-43
+     - sign-off ``equiv`` and ``rtl`` of the top at both grades; the bench's ``ID`` reads;
+       the revision nets in ``build/fde_top/reports/spare_islands.txt``
+     - pass: eight revision nets, each driven by its own kept tie cell in the final top
+       (``runs/eco-readiness-2.2.rst``)
+   * - DR-44
+     - the top's sign-off ``power`` and ``record`` at both grades; ``make power-views`` and
+       ``make power-views-fault``
+     - pass: the top's own figure 202.71 / 221.94 mW as before; the analysis with the power
+       views 128.71 / 140.68 mW against the block's 128.71 / 140.54 mW
+   * - DR-45
+     - sign-off ``frozen`` (``placement``, ``base_layers``) of the ECO trial in the beam and at
+       the top (``runs/eco-trial-2.2.rst``)
+     - pass in the beam: 0 cells added, moved, resized or removed, 5 nets routed again
+   * - DR-46
+     - ``make check-floorplan``'s utilization rule on the floorplan and placed databases, with
+       its spare budget fault
+     - pass: 51.71% beam and 52.09% adaptation at the floorplan with the spares, 52.18% and
+       52.48% as placed; the fault fails at 52.18%
 

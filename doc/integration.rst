@@ -414,6 +414,38 @@ release 2.0: the power check wants the workload with ``hclk`` at 2.0 ns beside `
 as open and the top's verdict at 1.1 GHz was OPEN, with the total read on that run and a bound
 on the drop (1000/909 times the 1.0 GHz drop) standing in. Release 2.0.1 closes both (below).
 
+Changes in release 2.2
+----------------------
+
+Release 2.2 lays out every level again with spare cells in its base layers and a revision
+field that a metal change can set, on the outline, pins, pin order and port timing of release
+2.1 at both grades. The partitions' RTL is unchanged, every port behaves in the same cycle of
+``clk``, and each partition's LEF and the top's hand-off LEF are byte for byte those of
+release 2.1 (and so of 2.0.1): the partitions' obstructions did not change. What changes for
+integration:
+
+- Spare islands (Kadina-FDE specification, Spare cells and revision field): 14 in each beam,
+  16 in the adaptation partition and 28 at the top, 21 RVT cells each (two scan flops on
+  ``clk``, four NAND2, four NOR2, two inverters, two buffers, two AOI22, two OAI22, an XOR2 and
+  a tie cell of each polarity). ``build/LEVEL/reports/spare_islands.txt`` lists every island
+  with its place and cells. An ECO uses them in metal alone: the ECO stage
+  (``flow/eco_metal.tcl``) takes a list of connections, lifts ``dont_touch`` from exactly the
+  spares and tie nets that it rewires, routes the touched nets again and writes the final
+  views, with placement and base layers unchanged (``runs/eco-trial-2.2.rst``). The spare
+  flops are on no scan chain; the chains and their lengths are as before.
+- ``ID`` still reads 0x46441002. Its revision byte now comes from eight tie cells beside the
+  north channel's islands, so a metal-only release can step it.
+- The partitions' views are handed over at each grade (``partitions/GRADE/``), and a second
+  typical view of each carries its power (Power views). The top's own sign-off keeps reading
+  the timing views.
+- Power at TT on the workload, the Liberty figure, and static IR drop: see Figures of the
+  build and ``runs/release-2.2.rst``. The clock power of each level moved by less than
+  0.05 mW with the spare flops on the tree, and the block's power is within 0.1% of release
+  2.1's.
+- The trees are longer and wider for the spare flops: flat skew 54.8 ps at SS (39.1 ps in
+  release 2.1) and insertion 367.6 ps, both well inside the limits; the partitions' clock pins
+  carry new insertion delays in their timing views.
+
 Changes in release 2.1
 ----------------------
 
