@@ -1444,18 +1444,23 @@ for each 40 um square of those buffers, and so on until the port drives at most 
    :header-rows: 1
 
    * - Level
-     - Scan flops
+     - Scan flops on chains
      - Chains
      - Longest chain
    * - beam
-     - 2,572
+     - 2,204
      - 8 on ``clk``
-     - 322
+     - 276
    * - adaptation
-     - 3,718
+     - 3,240
      - 8 on ``clk``
-     - 465
+     - 405
    * - top
-     - 1,922
+     - 2,145
      - 3 on ``clk``, 1 on ``hclk``
-     - 597
+     - 672
+
+The spare flops of the islands (28 in the beam, 32 in the adaptation partition, 56 at the
+top) are scan flops on no chain, so that a metal-only fix can take one without breaking a
+chain. The floorplan and scan rule names them as its one exception, and the chain lengths
+are those of release 2.1.

@@ -464,16 +464,61 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      -
      - 7 of 7 parts
+   * - spare islands in every level, revision ties kept (``eco-readiness-2.2.rst``)
+     - ``589967f``
+     - all
+     - routed; ``make spares``; at the top 8 islands left 55% of the row sites beyond 30 um,
+       22 left 44 sites at 30.8 um, 28 none
+     - +31.33 flat (1.1 GHz, SS)
+     - 0
+     - +6.78 flat (FF)
+     - 0
+     - 0
+     - 2,886.4 / 3,621.0 / 1,597.9; 51.71% / 52.09% at the floorplan with the spares
+   * - whole sign-off of all six configurations with ``--record`` on those layouts
+     - ``26832f1``
+     - block
+     - SIGNOFF PASS on all six; the partitions' bench had first failed on the tie cells'
+       missing models (``d54f40c``)
+     - +12.0 beam, +20.6 adapt, +229.5 top (1.0 GHz, SS)
+     - 0
+     - +6.2 / +4.9 / +11.9
+     - 0
+     - 0
+     - block 128.71 / 140.54 mW (Liberty); ``make power-views`` 128.71 / 140.68 mW
+   * - ``.ci/run`` with the spare islands
+     - ``c7b4742``
+     - block
+     - clean checkout, empty ``HOME``, 1,004 s
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 parts
+   * - metal-only ECO trial, beam and top (``eco-trial-2.2.rst``)
+     - ``7ce4918``
+     - beam, top
+     - ECO stage 9 s a level; sign-off: all but ``record`` pass, ``frozen`` placement and base
+       layers unchanged
+     - +12.0 / +229.5 (1.0 GHz, SS), unchanged
+     - 0
+     - +6.2 / +11.9, unchanged
+     - 0
+     - 0
+     - 0 cells moved; 5 and 6 nets routed again
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
 of the beam, its netlist naming fault and the input-port hold miss), ``closure.rst`` (the new
 outline, the IR drop at the feed points, the clock balance between the levels and the
 sign-off runs on the new outline), ``release-1.0.rst``, ``release-1.0.1.rst``,
-``release-1.1.rst``, ``release-2.0.rst``, ``release-2.0.1.rst`` and ``release-2.1.rst`` (the
-clean runs at each release commit), ``recovery-2.1.rst`` with ``sram-duty-1g0.txt`` and
-``sram-duty-1g1.txt`` (the measurements behind release 2.1, the SRAM clock gates in the
-layout, the area recovery and the power),
+``release-1.1.rst``, ``release-2.0.rst``, ``release-2.0.1.rst``, ``release-2.1.rst`` and
+``release-2.2.rst`` (the clean runs at each release commit), ``recovery-2.1.rst`` with
+``sram-duty-1g0.txt`` and ``sram-duty-1g1.txt`` (the measurements behind release 2.1, the SRAM
+clock gates in the layout, the area recovery and the power), ``eco-readiness-2.2.rst`` (the
+spare islands and the revision field of release 2.2) and ``eco-trial-2.2.rst`` (the trial of
+the metal-only ECO stage),
 ``eco-1.1.rst`` (the functional ECO of the top for release 1.1, its tries and its figures),
 ``timing-1g1-start.rst`` with ``timing-1g1-start-endpoints.txt`` (release 1.1's layouts timed
 at 0.909 ns, the work list of the 1.1 GHz grade) and ``closure-2.0.rst`` (the runs that closed
@@ -486,8 +531,9 @@ from that release's final DEF: ``fde_top-1.0-placed.png`` and ``fde_beam-1.0-pla
 the top and the beam after their first placement on release 1.0's outline,
 ``LEVEL-1.0.1-final.png`` each level as routed in release 1.0.1, ``fde_top-1.1-final.png`` the
 top of release 1.1, ``LEVEL-2.0-final.png`` each level as routed in release 2.0, whose
-layouts release 2.0.1 keeps byte for byte, and ``LEVEL-2.1-final.png`` each level as routed in
-release 2.1.
+layouts release 2.0.1 keeps byte for byte, ``LEVEL-2.1-final.png`` each level as routed in
+release 2.1, and ``LEVEL-2.2-final.png`` each level as routed in release 2.2, with
+``LEVEL-2.2-spares.png`` beside it, the same level's macros and spare islands alone.
 
 Before the new outline the top's whole run on the first full pass passed 28 checks and
 failed ``constrained`` in ``shift``, since false paths had cut ``scan_en``'s cross-clock pairs
@@ -520,3 +566,9 @@ multipliers' products before their register and forms the tap step product in on
 since the multipliers' partial-product registers held nearly all of the area that synthesis
 at 0.909 ns had added. Neither moves a port-visible cycle, and the locked testbench passes
 every run on both.
+
+Release 2.2 changes the top's RTL after the freeze for the revision field only (``5471fc6``):
+``fde_ahb`` takes the revision byte of ``ID`` from ``fde_revision``, eight kept tie cells, in
+place of a constant that synthesis folded into the read logic, so that a metal-only release can
+step it. The value stays 8'h02, the partitions' RTL is unchanged, and the locked testbench
+passes every run.
