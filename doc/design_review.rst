@@ -739,7 +739,9 @@ State of the covering tests and runs
    * - DR-45
      - sign-off ``frozen`` (``placement``, ``base_layers``) of the ECO trial in the beam and at
        the top (``runs/eco-trial-2.2.rst``)
-     - pass in the beam: 0 cells added, moved, resized or removed, 5 nets routed again
+     - pass in the beam and at the top: placement and base layers with 0 changes, 5 and 6
+       nets routed again; equivalence against the unchanged netlist differs exactly at
+       ``u_ahb.ahb_hrdata[0]``
    * - DR-46
      - ``make check-floorplan``'s utilization rule on the floorplan and placed databases, with
        its spare budget fault

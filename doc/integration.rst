@@ -438,10 +438,11 @@ integration:
 - The partitions' views are handed over at each grade (``partitions/GRADE/``), and a second
   typical view of each carries its power (Power views). The top's own sign-off keeps reading
   the timing views.
-- Power at TT on the workload, the Liberty figure, and static IR drop: see Figures of the
-  build and ``runs/release-2.2.rst``. The clock power of each level moved by less than
-  0.05 mW with the spare flops on the tree, and the block's power is within 0.1% of release
-  2.1's.
+- Power at TT on the workload, the Liberty figure: 128.71 mW at 1.0 GHz and 140.54 mW at
+  1.1 GHz for the block, 0.06% below release 2.1. The clock power of each level moved by less
+  than 0.05 mW with the spare flops on the tree. Static IR drop with the SRAM estimates added:
+  the top 0.540% and 0.592%, the beam 0.469% and 0.514%, the adaptation partition 0.226% and
+  0.246% (Figures of the build).
 - The trees are longer and wider for the spare flops: flat skew 54.8 ps at SS (39.1 ps in
   release 2.1) and insertion 367.6 ps, both well inside the limits; the partitions' clock pins
   carry new insertion delays in their timing views.

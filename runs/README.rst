@@ -507,6 +507,17 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      - 0
      - 0
      - 0 cells moved; 5 and 6 nets routed again
+   * - release 2.2, ``make -j2 signoff``
+     - ``28532cb``
+     - block
+     - clean checkout, 3,949 s; SIGNOFF PASS on all six configurations, also under
+       ``--release`` (``release-2.2.rst``)
+     - +31.33 flat (1.1 GHz, SS)
+     - 0
+     - +6.78 flat (FF)
+     - 0
+     - 0
+     - 2,886.4 / 3,621.0 / 1,597.9; block 128.71 / 140.54 mW (Liberty)
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
@@ -523,7 +534,7 @@ the metal-only ECO stage),
 ``timing-1g1-start.rst`` with ``timing-1g1-start-endpoints.txt`` (release 1.1's layouts timed
 at 0.909 ns, the work list of the 1.1 GHz grade) and ``closure-2.0.rst`` (the runs that closed
 it). ``signoff-CONFIG.txt`` are excerpts of each configuration's sign-off run with its five
-worst setup and hold paths, written by ``excerpt.py`` from the clean run of release 2.1, and
+worst setup and hold paths, written by ``excerpt.py`` from the clean run of release 2.2, and
 ``release-1.1-liberty.txt`` and ``release-2.0-liberty.txt`` set the top's Liberty of two
 releases side by side; ``signoff.csv`` holds the figures that sign-off recorded.
 Layout pictures are named by the release whose layout they show, drawn by ``make pictures``

@@ -188,13 +188,20 @@ adds):
      - Release 2.2
      - Target
    * - 1.0 GHz
-     - 128.8 mW
-     - see ``runs/release-2.2.rst``
+     - 128.79 mW
+     - 128.71 mW (-0.06%)
      - at most 172.0 mW
    * - 1.1 GHz
-     - 140.6 mW
-     - see ``runs/release-2.2.rst``
+     - 140.62 mW
+     - 140.54 mW (-0.06%)
      - at most 188.4 mW
+
+By level at 1.0 GHz (Liberty): beam 27.62 to 27.58 mW, adaptation 12.58 to 12.61 mW, the
+top's own cells 5.72 to 5.80 mW. The spare cells themselves draw leakage only (their inputs
+are tied), and the spare flops' clock pins add load to the trees: clock power moved by +0.003
+mW in the beam, -0.031 mW in the adaptation partition and +0.009 mW at the top, which is
+within what a new tree moves anyway. With the power-bearing views the top's analysis gives
+128.71 and 140.68 mW (``make power-views``).
 
 Not done or weak
 ----------------
