@@ -518,6 +518,16 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      - 0
      - 0
      - 2,886.4 / 3,621.0 / 1,597.9; block 128.71 / 140.54 mW (Liberty)
+   * - ``.ci/run`` for release 2.2
+     - ``402796e``
+     - block
+     - clean checkout, empty ``HOME``, 1,018 s
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 parts
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off

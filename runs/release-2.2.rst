@@ -154,13 +154,13 @@ passed as above. Nothing in the build changed between the two.
 CI
 --
 
-``.ci/run`` in a clean checkout of ``c7b4742`` with an empty ``HOME``: 1,004 s, 7 of 7 parts
-(sign-off's lock, design, bench, coverage and mutants checks of the top 350 s; the crossing
-test with the testbench's ratio runs and faults 237 s; the SRAM clock gates on the RTL 58 s;
-layout through detailed placement 75 s; equivalence 16 s; early runs of all six configurations
-241 s; floorplan, scan and spare rules with their faults 27 s). The commits from there to
-``28532cb`` change the scan-shift table, the ECO trial's slack bound, ``tools/README.rst``
-and records, none of which CI runs.
+``.ci/run`` in a clean checkout of ``402796e`` with an empty ``HOME``, whose code is that of
+``28532cb`` (the commits between change records and documents only): 1,018 s, 7 of 7 parts
+(sign-off's lock, design, bench, coverage and mutants checks of the top 342 s; the crossing
+test with the testbench's ratio runs and faults 241 s; the SRAM clock gates on the RTL 63 s;
+layout through detailed placement 81 s; equivalence 16 s; early runs of all six
+configurations 247 s; floorplan, scan and spare rules with their faults 28 s). An earlier run
+at ``c7b4742`` had passed in 1,004 s.
 
 Hand-off
 --------
