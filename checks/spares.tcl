@@ -12,6 +12,24 @@ if {[info exists ::env(CHAINS)]} {
 }
 set feed_file [file join [file dirname [file normalize $flow_dir]] signoff $level.feeds.toml]
 
+# Spares that a metal-only ECO took: USED names its stage report, whose connect lines give each
+# pin that the edits joined to a net
+set used {}
+if {[info exists ::env(USED)]} {
+  set file [open $::env(USED)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^  connect (spare_\S+) (\S+) (\S+)$} $line -> inst_name pin net_name]} {
+      dict set used $inst_name $pin $net_name
+    }
+  }
+  close $file
+  if {[dict size $used] == 0} {
+    puts "FAIL used: $::env(USED) names no spare"
+    puts "SPARES FAIL $level"
+    exit 1
+  }
+}
+
 # What an island holds: kind, family and count, all RVT
 set make_up {
   flop {SDFHx1 2}
@@ -432,7 +450,7 @@ judge combinational {
   dict for {island cells} $islands {
     foreach cell $cells {
       lassign $cell kind inst
-      if {$kind eq "flop"} {
+      if {$kind eq "flop" || [dict exists $used [$inst getName]]} {
         continue
       }
       set name [$inst getName]
@@ -506,18 +524,74 @@ judge flops {
       if {$source ne "port clk"} {
         fault flops "$name is clocked from $source, not from the clock port through the tree"
       }
-      foreach pin {D SI SE} {
+      # A used flop keeps its scan pins tied low; the used rule judges D and QN
+      set pins {D SI SE}
+      if {[dict exists $used $name]} {
+        set pins {SI SE}
+      }
+      foreach pin $pins {
         if {![tied_low [$inst findITerm $pin]]} {
           fault flops "$name/$pin is not tied low"
         }
       }
       set output [[$inst findITerm QN] getNet]
-      if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+      if {![dict exists $used $name] && $output ne "NULL" && [llength [$output getITerms]] > 1} {
         fault flops "$name/QN drives [$output getName]"
       }
     }
   }
   note flops "$flops spare flops"
+}
+
+# Used spares: each pin on the net that the ECO's edits gave it, each output driving a load,
+# every other input still tied, and the islands' free flops counted
+if {[dict size $used] > 0} {
+  judge used {
+    set by_island {}
+    dict for {inst_name pins} $used {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        fault used "no instance $inst_name"
+        continue
+      }
+      regexp {^spare_(.+)_([a-z]+\d+)$} $inst_name -> island cell
+      dict lappend by_island $island $cell
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "none" : [$net getName]}]
+        if {[dict exists $pins $pin]} {
+          if {$net_name ne [dict get $pins $pin]} {
+            fault used "$inst_name/$pin is on $net_name, not [dict get $pins $pin] as the edits give"
+          } elseif {![$iterm isInputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            fault used "$inst_name/$pin drives nothing"
+          }
+        } elseif {[$iterm isInputSignal]} {
+          set driver [driver_of $net]
+          if {$driver eq "" || ![string match TIE* [master_of $driver]]} {
+            fault used "$inst_name/$pin is neither joined by the edits nor tied"
+          }
+        } elseif {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+          fault used "$inst_name/$pin drives $net_name, which the edits do not name"
+        }
+      }
+    }
+    set text {}
+    dict for {island cells} $by_island {
+      set free 0
+      foreach cell [dict get $islands $island] {
+        lassign $cell kind inst
+        if {$kind eq "flop" && ![dict exists $used [$inst getName]]} {
+          incr free
+        }
+      }
+      lappend text "$island [llength $cells] ([join [lsort -dictionary $cells] { }]), $free free flops"
+    }
+    note used "[dict size $used] spares used: [join $text {; }]"
+  }
 }
 
 judge ties {
@@ -561,7 +635,27 @@ if {[info exists revision_ties]} {
           }
         }
       }
-      if {$loads == 0} {
+      if {$loads == 0 && [dict size $used] > 0} {
+        # A bit that the ECO moved: a used spare tie of the other polarity drives read logic
+        set moved ""
+        dict for {inst_name pins} $used {
+          set spare [$block findInst $inst_name]
+          if {$spare eq "NULL" || ![string match $other* [[$spare getMaster] getName]]} {
+            continue
+          }
+          set spare_net [[$spare getFirstOutput] getNet]
+          foreach iterm [expr {$spare_net eq "NULL" ? {} : [$spare_net getITerms]}] {
+            if {[$iterm isInputSignal] && ![string match spare_* [[$iterm getInst] getName]]} {
+              set moved "$inst_name"
+            }
+          }
+        }
+        if {$moved eq ""} {
+          fault revision "$name drives no read logic, and no used spare $other does"
+        } else {
+          note revision "$name's bit moved to $moved"
+        }
+      } elseif {$loads == 0} {
         fault revision "$name drives no read logic"
       }
       set box [box_of $inst]
