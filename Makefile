@@ -20,9 +20,13 @@ LAYOUT_GRADE := 1g1
 grade_suffix = $(if $(filter 1g0,$(1)),,_$(1))
 
 # Checks that read every level at once take them from the links in RELEASE/GRADE: each
-# level's layout, and its sign-off run at that grade
+# level's layout, and its sign-off run at that grade. TOP_DIR and TOP_SIGNOFF name the top's
+# final layout and the folder of its sign-off runs, which a metal-only ECO moves.
 RELEASE := $(BUILD)/release
-final_dir = $(BUILD)/$(1)
+TOP_DIR := $(BUILD)/fde_top
+TOP_SIGNOFF := $(BUILD)/signoff
+final_dir = $(if $(filter fde_top,$(1)),$(TOP_DIR),$(BUILD)/$(1))
+signoff_dir = $(if $(filter fde_top%,$(1)),$(TOP_SIGNOFF),$(BUILD)/signoff)/$(1)
 RELEASE_LAYOUTS := $(foreach l,$(LEVELS),$(call final_dir,$(l))/final.odb) $(RELEASE)/levels.stamp
 SIGNOFF_CONFIGS := $(foreach g,$(GRADES),$(foreach l,$(LEVELS),$(l)$(call grade_suffix,$(g))))
 
@@ -170,8 +174,9 @@ $(foreach p,$(PARTITIONS),$(eval $(call views_level,$(p))))
 
 $(RELEASE)/levels.stamp: Makefile
 	@$(foreach g,$(GRADES),mkdir -p $(RELEASE)/$(g)/signoff;)
-	@$(foreach g,$(GRADES),$(foreach l,$(LEVELS),ln -sfn ../../$(l) $(RELEASE)/$(g)/$(l);))
-	@$(foreach g,$(GRADES),$(foreach l,$(LEVELS),ln -sfn ../../../signoff/$(l)$(call grade_suffix,$(g)) $(RELEASE)/$(g)/signoff/$(l);))
+	@$(foreach g,$(GRADES),$(foreach l,$(LEVELS),ln -sfnr $(call final_dir,$(l)) $(RELEASE)/$(g)/$(l);))
+	@$(foreach g,$(GRADES),$(foreach l,$(LEVELS),\
+	  ln -sfnr $(call signoff_dir,$(l)$(call grade_suffix,$(g))) $(RELEASE)/$(g)/signoff/$(l);))
 	touch $@
 
 # RTL lint, and the testbench on the RTL in Verilator as sign-off runs it
@@ -340,10 +345,8 @@ level-limits-fault: $(RELEASE_LAYOUTS)
 # copies of the beam's
 sram-gates: $(RELEASE_LAYOUTS)
 	@status=0; \
-	for level in $(LEVELS); do \
-	  LEVEL=$$level IN=$(call final_dir,$$level)/final.odb \
-	    $(call pnr_run,checks/sram_gates.tcl,$(BUILD)/$$level/logs/sram_gates.log) | grep -E 'SRAM GATES|^FAIL' || status=1; \
-	done; \
+	$(foreach l,$(LEVELS),LEVEL=$(l) IN=$(call final_dir,$(l))/final.odb \
+	  $(call pnr_run,checks/sram_gates.tcl,$(call final_dir,$(l))/logs/sram_gates.log) | grep -E 'SRAM GATES|^FAIL' || status=1;) \
 	exit $$status
 
 sram-gates-fault: $(call final_dir,fde_beam)/final.odb
@@ -353,16 +356,15 @@ sram-gates-fault: $(call final_dir,fde_beam)/final.odb
 .PHONY: sram-gates sram-gates-fault
 
 # Spare islands and the revision ties on each level's placed and final databases, the placed
-# ones alone in CI, and the check failing on damaged copies of the beam's:
+# ones alone in CI, and the check failing on damaged copies of the beam's. SPARES_USED_LEVEL
+# names the connections of the spares that a metal-only ECO took, in its stage report.
 # $(call spare_check,STAGES)
-spare_check = for level in $(LEVELS); do \
-    for stage in $(1); do \
-      LEVEL=$$level IN=$(BUILD)/$$level/$$stage.odb \
-        $(call pnr_run,checks/spares.tcl,$(BUILD)/$$level/logs/spares_$$stage.log) | grep -E '^(SPARES|FAIL)' || status=1; \
-    done; \
-  done
+stage_database = $(if $(filter final,$(2)),$(call final_dir,$(1)),$(BUILD)/$(1))/$(2).odb
+spare_check = $(foreach l,$(LEVELS),$(foreach s,$(1),\
+  LEVEL=$(l) IN=$(call stage_database,$(l),$(s)) $(if $(and $(filter final,$(s)),$(SPARES_USED_$(l))),USED=$(SPARES_USED_$(l))) \
+    $(call pnr_run,checks/spares.tcl,$(dir $(call stage_database,$(l),$(s)))logs/spares_$(s).log) | grep -E '^(SPARES|FAIL)' || status=1;))
 
-spares: $(RELEASE_LAYOUTS) $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(CHECK_STAGE).odb)
+spares: $(RELEASE_LAYOUTS) $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(CHECK_STAGE).odb) $(foreach l,$(LEVELS),$(SPARES_USED_$(l)))
 	@status=0; \
 	$(call spare_check,$(CHECK_STAGE) final); \
 	exit $$status
@@ -576,6 +578,9 @@ include tests/gating/gating.mk
 
 # The metal-only ECO trial on the routed beam and top, outside the release
 include eco/trial-2.2/trial.mk
+
+# Release 2.2.1: the metal-only ECO of the routed top
+include eco/release-2.2.1/eco.mk
 
 # Layout picture of each level as routed, drawn by OpenROAD from the final DEF, and a map of
 # its spare islands over the macros

@@ -189,7 +189,7 @@ handoff-readback: $(HANDOFF_LEF) $(HANDOFF_LIBS)
 # figure less the SRAM estimates of its drop analysis:
 # $(call power_analysis,GRADE,POWER_VIEWS,OUT_DIR,ACTIVITY)
 POWER_VIEWS_DIR := $(BUILD)/power-views
-power_top_run = $(BUILD)/signoff/fde_top$(call grade_suffix,$(1))
+power_top_run = $(call signoff_dir,fde_top$(call grade_suffix,$(1)))
 power_analysis = mkdir -p $(3) && \
   FLOW_HOME=$(FLOW_HOME) POWER_VIEWS="$(2)" NETLIST=$(HANDOFF)/netlist/fde_top.v \
   SPEF=$(HANDOFF)/spef/fde_top_typical.spef SDC=$(HANDOFF)/sdc/$(1)/fde_top_func.sdc ACTIVITY=$(4) OUT_DIR=$(3) \
