@@ -289,6 +289,9 @@ module xreset_tb;
     logic [31:0] updates;
     int          polls;
     int          failed;
+    logic [31:0] control;
+    logic [31:0] status;
+    int          register_errors;
     realtime     release_at;
 
     #(RESET_AT);
@@ -315,6 +318,16 @@ module xreset_tb;
              $realtime - release_at);
 
     u_ahb.read(ID, data);
+
+    // Control and status known after reset
+    u_ahb.read(CTRL, control);
+    u_ahb.read(STATUS, status);
+    register_errors = 0;
+    for (int index = 0; index < 32; index++) begin
+      register_errors += $isunknown(control[index]) + $isunknown(status[index]);
+    end
+    $display("xreset: CTRL 0x%08h and STATUS 0x%08h read after reset", control, status);
+
     u_ahb.write(ALIGN, 32'd40);
     u_ahb.write(STEP, 32'd8192);
     u_ahb.write(CTRL, 32'hf);
@@ -348,12 +361,14 @@ module xreset_tb;
              RESET_AT, RESET_AT + HRESET_MIN, release_at);
     $display("xreset: %0d clk and %0d hclk cycles checked, %0d output samples with valid",
              sample_cycles, fabric_cycles, valid_samples);
-    failed = (control_errors > 0) + (data_errors > 0) + (sram_clocks != SRAMS || sram_clock_errors > 0);
+    failed = (control_errors > 0) + (data_errors > 0) + (sram_clocks != SRAMS || sram_clock_errors > 0)
+             + (register_errors > 0);
     $display("xreset: %0d unknown control outputs, %0d unknown samples with valid", control_errors,
              data_errors);
     $display("xreset: %0d SRAM clocks watched of %0d, %0d unknown clock samples", sram_clocks, SRAMS,
              sram_clock_errors);
-    $display("xreset: %0d passed, %0d failed", 3 - failed, failed);
+    $display("xreset: %0d unknown bits in CTRL and STATUS after reset", register_errors);
+    $display("xreset: %0d passed, %0d failed", 4 - failed, failed);
     if (failed > 0) begin
       $error("unknown outputs after reset");
     end
