@@ -584,6 +584,87 @@ change, with the metal-only ECO stage that is to use them.
        the floorplan with the spares' area added, and at detailed placement beside it.
      - ``make check-floorplan``'s utilization rule on the floorplan and placed databases
 
+Release 2.2.1: a loop-back relock stops adaptation
+--------------------------------------------------
+
+The plan to make a loop-back relock stop adaptation, as a metal-only ECO of release 2.2, was
+reviewed in the same way against the RTL, the bench, the netlists and the sign-off checks of
+release 2.2, together with the proof that the ECO starts from the released layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-47
+     - The GDS writer puts the date of the run into the header records of every file, which
+       is why the project already compares GDS files without their dates. A checksum of a
+       rebuilt release 2.2 GDS would never match one taken from the release, so the ECO
+       would halt ahead of its edit in every ``make signoff``.
+     - high
+     - The base check takes a checksum of each level's final DEF and, for each final GDS, a
+       digest of its cell, layer and shape records that leaves the dates out. A committed
+       generator writes the expected list from the clean build of release 2.2.
+     - ``make signoff``'s base check, with one run on an altered base that it fails
+   * - DR-48
+     - Synthesis removes no register, so release 2.2's netlist already contains
+       ``u_regs.sticky[15]``, the register of ``STATUS[19]``, with a set input tied to 0
+       and its clear, reset and scan connection in place. If ``ADAPT_STOP`` took a spare
+       flop, that register would stay unchanged while its counterpart in the patched RTL
+       gains a set. ``equiv`` matches registers by name and would fail at it, and the
+       plan's list of registers that may differ from release 2.2 missed it.
+     - high
+     - ``ADAPT_STOP`` is ``u_regs.sticky[15]`` itself. Its set is ORed into the D input
+       before the reset gating, bit 19 keeps its read path, and the list of differing
+       registers includes it.
+     - sign-off ``equiv`` of the ECO top against a netlist synthesized from the patched RTL,
+       and another run, against release 2.2's netlist, in which only the listed registers
+       differ
+   * - DR-49
+     - The frame phase of a stream is free. If the beams' transmit chains come back at
+       unequal phases, every loop-back switch makes the loop-back framer relock. In release
+       2.2 this does no harm, because the relock comes between windows. A stop at each
+       relock would clear all of ``ADAPT_EN`` at every switch and invalidate the capture in
+       flight. A window ends more than 2,300 cycles after its capture begins, while a switch
+       comes every 1,536 cycles, so not one update could run.
+     - high
+     - A new bit, ``CTRL[4]`` (``RELOCK_STOP``, reset value 1), turns the stop on, and with
+       it at 0 the block behaves as release 2.2. While the bit is 1 the interface requires
+       a loop-back at one frame phase for all beams and across every switch, and it tells
+       other systems to clear the bit. The bit needs one spare flop.
+     - bench runs whose transmit chains differ by one cycle, once with ``RELOCK_STOP`` at 1
+       and once at 0
+   * - DR-50
+     - Suppose the change flags took the relock as an OR term. A ``CTRL`` write served in
+       the relock cycle that sets a bit from 0 would then flag a change for that beam,
+       although its bit ends 0. The beam's capture in flight would lose its validity and
+       its ``ERR_ENERGY`` would not load, against the interface's rule that an unchanged
+       bit has no effect, and the RTL, the model and the bench would be free to disagree.
+     - medium
+     - During the relock cycle each change flag is selected from the bit's old value
+       instead of ORed, so the flags are the bits that were 1. ``ADAPT_STOP`` is set when
+       an enable would have been on after that cycle had there been no relock. The
+       interface lists each outcome of the collision.
+     - a bench run of this collision that checks the beam's ``ERR_ENERGY`` once its window
+       has closed
+   * - DR-51
+     - The ``lpbk`` run has adaptation on when its loop-back relocks near block 15. With the
+       stop in place, adaptation stays off for the rest of the run. The later ``ALIGN``
+       write then meets no update, and neither the cancelled windows nor the off-phase ones
+       raise ``SKIP``. That write is the only one in any run that comes during an update, so
+       mutants in that logic could live through the ECO's sign-off, and CI would not look at
+       the ECO's coverage or mutants at all.
+     - medium
+     - Each patched scenario enables again after a relock that would cut its cases short.
+       CI runs ``lock``, ``design``, ``bench``, coverage and mutants on the ECO's sign-off
+       configuration instead of on release 2.2's, whose RTL and bench stay frozen.
+     - coverage and mutant runs on the ECO's sign-off configuration, both in CI and in
+       ``make signoff``
+
 State of the covering tests and runs
 ------------------------------------
 
@@ -747,4 +828,21 @@ State of the covering tests and runs
        its spare budget fault
      - pass: 51.71% beam and 52.09% adaptation at the floorplan with the spares, 52.18% and
        52.48% as placed; the fault fails at 52.18%
+   * - DR-47
+     - ``make signoff``'s base check, and its failure on an altered base
+     - open
+   * - DR-48
+     - sign-off ``equiv`` of the ECO top, against the patched RTL and against release 2.2
+       with only the expected registers differing
+     - open
+   * - DR-49
+     - bench runs with the transmit chains one cycle apart, ``RELOCK_STOP`` at 1 and at 0
+     - open
+   * - DR-50
+     - bench run of a relock that meets a ``CTRL`` write setting a bit with a capture in
+       flight, with that beam's ``ERR_ENERGY`` read after the window
+     - open
+   * - DR-51
+     - the ECO configuration's coverage and mutant runs, in CI and in ``make signoff``
+     - open
 

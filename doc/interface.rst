@@ -111,6 +111,7 @@ next. It changes in the cycle after a window's last loop-back sample is
 taken, so the switch outside has 766 cycles before the first loop-back valid
 of the next window may be on the pins.
 The loop-back input is framed like a beam input, with its own status bits.
+A relock of the loop-back can stop adaptation (see Relock stop).
 
 AHB-Lite slave
 --------------
@@ -164,13 +165,14 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x46441002
-     - [31:16] 0x4644, [15:8] ``COEF_W``, [7:0] revision 2
+     - 0x46441003
+     - [31:16] 0x4644, [15:8] ``COEF_W``, [7:0] revision 3
    * - 0x004
      - ``CTRL``
      - RW
-     - 0
-     - [3:0] ``ADAPT_EN``, adaptation enable of beam 0 to 3
+     - 0x10
+     - [3:0] ``ADAPT_EN``, adaptation enable of beam 0 to 3; [4] ``RELOCK_STOP``, at 1
+       a loop-back relock clears ``ADAPT_EN`` (see Relock stop)
    * - 0x008
      - ``STEP``
      - RW
@@ -187,8 +189,8 @@ Register map
      - 0
      - [0] ``INIT_DONE`` (RO); [7:4] ``IN_MISSING``; [11:8] ``IN_PHASE``;
        [15:12] ``IN_RELOCK``; [16] ``LPBK_MISSING``; [17] ``LPBK_PHASE``;
-       [18] ``LPBK_RELOCK``; [23:20] ``SKIP``, an update not run because its
-       capture was not valid
+       [18] ``LPBK_RELOCK``; [19] ``ADAPT_STOP``, adaptation stopped by a loop-back
+       relock; [23:20] ``SKIP``, an update not run because its capture was not valid
    * - 0x014
      - ``UPDATES``
      - RO
@@ -232,6 +234,12 @@ The updates that they would have fed are not run (``SKIP`` where the beam is
 enabled). Writing ``CTRL`` with a beam's bit unchanged has no effect on that
 beam. A loop-back that has not locked makes every window not valid.
 
+A bit of ``ADAPT_EN`` changes either by a ``CTRL`` write or by the clear that a
+loop-back relock makes while ``RELOCK_STOP`` is 1, and both have the same effect
+on the beam's captures. Every ``CTRL`` write also writes ``RELOCK_STOP`` from
+bit 4, so software that enables adaptation and keeps the stop writes bit 4 as 1
+(0x1F enables every beam).
+
 ``STATUS`` bits are set by the hardware and cleared by writing 1. When a
 clear and a new event meet in one cycle, the bit stays set.
 
@@ -270,6 +278,91 @@ cut by the reset loads nothing, and the first load after the reset comes from
 the first valid window that starts after it. ``hresetn`` alone leaves the
 registers unchanged.
 
+Relock stop
+-----------
+
+The loop-back framer relocks when the loop-back returns at a new frame phase
+(see Streams). The loop-back latency then moves by up to three cycles, so a
+window slot can take the loop-back sample one before or one after the sample
+that it took until then, while ``ALIGN`` keeps its old value. Adaptation would
+go on from an error of a reference and a loop-back one sample apart, and the
+weights would move away from the solution. The relock stop prevents this.
+
+While ``RELOCK_STOP`` is 1, a relock of the loop-back acts at the same edge at
+which it sets ``LPBK_RELOCK``:
+
+- Every ``ADAPT_EN`` bit is cleared. The bits that were 1 before the cycle
+  change, and their captures in flight are treated as if a ``CTRL`` write had
+  cleared them. The bits that were 0 do not change, and their captures are not
+  affected.
+- ``ADAPT_STOP`` is set if, had there been no relock, some ``ADAPT_EN`` bit
+  would be 1 after the cycle. The value that counts is the one before the
+  cycle, or the one that a ``CTRL`` write served in that cycle gives. A relock
+  while every bit is off, and stays off, leaves ``ADAPT_STOP`` as it was.
+
+While ``RELOCK_STOP`` is 0, a relock sets ``LPBK_RELOCK`` and nothing else, as
+in release 2.2. A relock of a beam input, ``LPBK_MISSING`` and ``LPBK_PHASE``
+never change ``ADAPT_EN`` or ``ADAPT_STOP``, and the loop-back's first lock
+after reset is not a relock. ``ADAPT_STOP`` is cleared by writing 1, like every
+``STATUS`` bit. ``rst_n`` clears it and sets ``RELOCK_STOP`` to 1, and
+``hresetn`` alone changes neither.
+
+Only one register access is served in a cycle. A relock can meet one of the
+accesses below, and the value of ``RELOCK_STOP`` that decides the relock is
+always the one before the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - In the relock cycle
+     - Outcome
+   * - ``CTRL`` write, ``RELOCK_STOP`` 1 before the cycle
+     - ``ADAPT_EN`` ends 0 whatever the write gives. Only the bits that were 1
+       before the cycle change, so a bit that the write tries to set from 0 does
+       not change, and that beam's capture in flight stays valid.
+       ``ADAPT_STOP`` is set if the written ``ADAPT_EN`` is not 0, and a write of
+       0 leaves it as it was. ``RELOCK_STOP`` takes the written bit 4, so a write
+       that clears it still loses the enables.
+   * - ``CTRL`` write, ``RELOCK_STOP`` 0 before the cycle
+     - The relock changes nothing. The write takes effect as in any other
+       cycle, and a bit 4 of 1 acts only on later relocks.
+   * - ``STATUS`` write of 1 to ``ADAPT_STOP``
+     - ``ADAPT_STOP`` stays set if the relock sets it, and is cleared if the
+       relock does not (``RELOCK_STOP`` 0, or every ``ADAPT_EN`` bit 0).
+   * - read of ``CTRL`` or ``STATUS``
+     - The read returns the values before the cycle. A later read shows the
+       cleared ``ADAPT_EN`` and the set ``LPBK_RELOCK`` and ``ADAPT_STOP``.
+
+While ``RELOCK_STOP`` is 1, the loop-back of every beam must return at one
+frame phase, and that phase must hold through each loop-back switch. A system
+whose transmit chains return at different phases relocks after every switch of
+``lpbk_sel``, and must write ``RELOCK_STOP`` as 0. Otherwise each switch stops adaptation.
+Even if software enabled the beams again each time, no update would run, since
+a capture's window ends more than 2,300 cycles after the capture begins, and
+the switches come every 1,536 cycles.
+
+After a stop, software finds the alignment again with adaptation off and then
+enables it. ``ERR_ENERGYb`` loads from every valid window whatever ``ADAPT_EN``
+is, so it can judge each value of ``ALIGN``:
+
+1. Read ``STATUS``. ``ADAPT_STOP`` at 1 means that a relock has cleared
+   ``ADAPT_EN``. Write 0x00040000 to ``STATUS`` to clear ``LPBK_RELOCK``.
+2. Leave ``ADAPT_EN`` at 0 and write ``ALIGN`` with one candidate. The
+   candidates are the value that ``ALIGN`` held at the stop and the values one
+   step above and below it.
+3. Read ``FRAME`` and wait until it reads 14 more than that. Each beam has
+   then loaded ``ERR_ENERGYb`` from a window that started after the ``ALIGN``
+   write, at any ``ALIGN``. Read ``ERR_ENERGY0`` to ``ERR_ENERGY3``.
+4. Repeat steps 2 and 3 for each candidate, and write ``ALIGN`` with the one
+   that gave the lowest energies.
+5. Write 0x00080000 to ``STATUS`` to clear ``ADAPT_STOP``, then write ``CTRL``
+   with the ``ADAPT_EN`` bits and bit 4 at 1.
+6. Read ``STATUS``. If ``LPBK_RELOCK`` is 1, the loop-back relocked during the
+   sequence. Write 0x10 to ``CTRL`` and start again from step 1.
+
+Step 6 reads ``LPBK_RELOCK`` because a relock while every ``ADAPT_EN`` bit is 0
+sets no ``ADAPT_STOP``.
+
 Resets
 ------
 
@@ -282,15 +375,17 @@ Resets
      - Other domain
    * - ``rst_n`` alone
      - 40 ns
-     - every sample-domain register, the frame, every partition; then runs
+     - every sample-domain register to its reset value (``RELOCK_STOP`` to 1,
+       ``ADAPT_STOP`` to 0), the frame, every partition; then runs
        initialization
      - a pending AHB access ends with ERROR; later sample-domain accesses get
        ERROR until ``INIT_DONE``
    * - ``hresetn`` alone
      - 20 ns
      - the AHB slave and its side of the crossing
-     - streams and adaptation go on; a write in flight takes effect or not,
-       and the order is free
+     - streams and adaptation go on, and every sample-domain register, the
+       relock stop's two bits included, keeps its value; a write in flight
+       takes effect or not, and the order is free
    * - both
      - 40 ns
      - everything

@@ -254,7 +254,8 @@ to the nearest spot that keeps these rules:
 The layout lists every island with its cells in ``build/LEVEL/reports/spare_islands.txt``.
 ``make spares`` holds the placed and final layouts of each level to these rules.
 
-Revision field. ``ID`` reads ``{16'h4644, COEF_W, revision}``, and the revision is 8'h02. Each
+Revision field. ``ID`` reads ``{16'h4644, COEF_W, revision}``. The revision was 8'h02 in
+release 2.2 and is 8'h03 from release 2.2.1. Each
 of its eight bits is the output of its own tie cell in ``fde_revision`` (instance
 ``u_ahb.u_revision``), which synthesis and every stage of the layout keep, and the read logic
 takes the eight nets as inputs. Each tie cell is placed beside an island in the north channel,
@@ -262,6 +263,28 @@ and every island holds a tie cell of each polarity. A metal-only fix changes the
 moving the loads of a bit's net from its own tie cell to the island's spare tie cell of the
 other polarity. The project's simulations use models of the two kit cells
 (``model/cells/``).
+
+Release 2.2.1 is the first change made with the spares. It adds the relock stop (Kadina-FDE
+interface, Relock stop) to the top's register file, ``fde_regs``, and moves the loads of
+revision bit 0 to a spare tie-high cell. The base layers of every level stay those of release
+2.2, and the partitions do not change. Its RTL change is a patch (``eco/release-2.2.1/``)
+that make applies to a copy of the RTL, so the RTL of release 2.2 stays as it was.
+
+- ``ADAPT_STOP`` is the register that release 2.2 already holds for ``STATUS[19]``
+  (``u_regs.sticky[15]``), which synthesis kept with a set input tied to 0. The fix adds the
+  set by an OR gate in its D input, placed before the reset gating. Its clear, its reset, its
+  scan connection and its read path stay as they were.
+- ``RELOCK_STOP`` takes one spare flop near the register file. Its logic is the ``CTRL``
+  write, a reset value of 1 and a term in read data bit 4. Its clock pin moves from the
+  spare flops' net ahead of the tree to the ``clk`` leaf of ``ADAPT_EN[0]``, and SI and SE
+  stay on the island's tie-low net, so it works as a functional register outside every scan
+  chain.
+- The clear of the four enables, a multiplexer in front of each change flag, the set of
+  ``ADAPT_STOP``, the logic of ``RELOCK_STOP`` and the move of revision bit 0 use
+  combinational spares in the islands nearest the register file. A hold fix would use spare
+  buffers only.
+
+The run records list the spares used in each island and give the timing.
 
 Number formats
 --------------
@@ -575,8 +598,10 @@ every capture in flight: its window streams no error, so two windows with
 different ``ALIGN`` never write the error memory together. Whether an update
 runs is decided when its window closes: an update of a disabled beam is not
 run, and an update whose bit is clear is not run and sets the beam's
-``SKIP`` status bit. Once started, an update runs to the end and sends its
-weights even if the enable is cleared meanwhile. ``STEP`` is taken at the
+``SKIP`` status bit. From release 2.2.1 a loop-back relock can also clear the
+enables (Framing), and its clear counts as a change of each bit that was 1.
+Once started, an update runs to the end and sends its weights even if the
+enable is cleared meanwhile. ``STEP`` is taken at the
 start of the update.
 
 Error energy. The top sums the energy of each window's error block,
@@ -639,6 +664,14 @@ the count, while a valid at the locked phase or at a third phase does.
 
 The phase adds 0 to 3 cycles of re-timing, so the latency of a stream is
 fixed until it relocks and may move by up to three cycles when it does.
+
+For the loop-back such a move can shift the sample in each window slot by one sample, while
+``ALIGN`` keeps its value. From release 2.2.1 a relock of the loop-back framer with
+``CTRL.RELOCK_STOP`` at 1 therefore clears every ``ADAPT_EN`` bit at the edge at which it sets
+``STATUS.LPBK_RELOCK``, and sets ``STATUS.ADAPT_STOP`` if a bit would have stayed on
+(Kadina-FDE interface, Relock stop). The register file takes the framer's registered relock
+flag for this, the one that already feeds ``LPBK_RELOCK``. A relock of a beam input still sets
+only its status bit.
 
 Clocks, resets and modes
 ------------------------
@@ -961,6 +994,8 @@ captured block. It is cleared by an ``ALIGN`` write or a change of the beam's
 ``ADAPT_EN`` bit in any later cycle up to the last window slot, and by a
 window slot whose loop-back sample was missing, whose slot dropped an
 off-phase valid, or that came while the loop-back framer was unlocked.
+From release 2.2.1 the relock stop's clear raises the change flags of the bits that were 1,
+at the same edge as a ``CTRL`` write would, so it clears the valid bit of those beams only.
 ``SKIP`` is set two cycles after the last slot of a window that is enabled
 but not valid.
 
@@ -1463,4 +1498,6 @@ for each 40 um square of those buffers, and so on until the port drives at most 
 The spare flops of the islands (28 in the beam, 32 in the adaptation partition, 56 at the
 top) are scan flops on no chain, so that a metal-only fix can take one without breaking a
 chain. The floorplan and scan rule names them as its one exception, and the chain lengths
-are those of release 2.1.
+are those of release 2.1. Release 2.2.1 uses one of the top's spare flops for
+``RELOCK_STOP`` (Spare cells and revision field). It stays on no chain as a functional flop,
+and the chains and their lengths do not change.
