@@ -380,15 +380,27 @@ spares-fault: $(call final_dir,fde_beam)/final.odb
 
 .PHONY: spares spares-placed spares-fault
 
+# Release 2.2.1 is a metal-only ECO of release 2.2's top: the rebuilt layouts are held to the
+# release's digests, and the ECO top takes the place of release 2.2's in sign-off and in every
+# project check (eco/release-2.2.1/eco.mk). The partitions' four configurations run together,
+# then the ECO top's two; release 2.2's own top configurations are not run.
+PARTITION_CONFIGS := $(filter-out fde_top%,$(SIGNOFF_CONFIGS))
+SIGNOFF_JOBS := 3
+
 signoff: $(LEVELS) $(RELEASE_LAYOUTS)
 	status=0; \
+	$(MAKE) --no-print-directory base-check || exit 1; \
+	$(MAKE) --no-print-directory base-check-fault || status=1; \
+	$(MAKE) --no-print-directory eco || exit 1; \
 	$(MAKE) --no-print-directory feed-sites-check || status=1; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml || status=1; \
+	for config in $(PARTITION_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff-$$config.log 2>&1 & \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for config in $(PARTITION_CONFIGS); do tail -1 $(BUILD)/signoff-$$config.log; done; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-equiv-2.2 || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Floorplan and scan rules on each level's placed database, a partition's utilization also on
@@ -500,8 +512,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-signoff:
-	signoff run signoff/fde_top.toml --only $(ci_checks) --out $(CI_DIR)/signoff/fde_top -j $(CI_JOBS)
+# On the ECO's patched copy, since release 2.2's RTL and bench stay frozen
+ci-signoff: $(ECO_SRC)/design.json
+	signoff run $(ECO)/fde_top.toml --only $(ci_checks) --out $(CI_DIR)/signoff/fde_top -j $(CI_JOBS)
 
 # Layout, failing also on an SDC line that matches nothing (grep exits 1 when it finds none)
 ci-layout:

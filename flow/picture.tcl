@@ -42,6 +42,33 @@ if {[info exists ::env(ONLY)] && $::env(ONLY) eq "spares"} {
   lappend options {Nets/Signal false} {Nets/Clock false}
 }
 
+# With ONLY=eco the picture keeps the macros, the spare islands, the cells that a metal-only
+# ECO rewired and the wires of the nets that it routed again, as its stage report ECO_REPORT
+# lists them; AREA (x0 y0 x1 y1 in um) draws that part alone
+if {[info exists ::env(ONLY)] && $::env(ONLY) eq "eco"} {
+  set file [open $::env(ECO_REPORT)]
+  set report [read $file]
+  close $file
+  if {![regexp -line {^instances_rewired \d+: (.*)$} $report -> rewired]
+      || ![regexp -line {^nets_routed_again \d+: (.*)$} $report -> routed]} {
+    error "$::env(ECO_REPORT) lists no rewired instances or routed nets"
+  }
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![[$inst getMaster] isBlock] && ![string match spare_* $name] && $name ni $rewired} {
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getName] ni $routed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set options [lsearch -all -inline -not $options {Layers/M6 false}]
+}
+
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set longest [expr {max([$die dx], [$die dy]) / double($dbu)}]
@@ -49,4 +76,9 @@ set arguments {}
 foreach option $options {
   lappend arguments -display_option $option
 }
-save_image -resolution [expr {min($longest / 1000.0, 0.2)}] {*}$arguments $::env(OUT)
+if {[info exists ::env(AREA)]} {
+  set width [expr {[lindex $::env(AREA) 2] - [lindex $::env(AREA) 0]}]
+  save_image -area $::env(AREA) -resolution [expr {$width / 1000.0}] {*}$arguments $::env(OUT)
+} else {
+  save_image -resolution [expr {min($longest / 1000.0, 0.2)}] {*}$arguments $::env(OUT)
+}

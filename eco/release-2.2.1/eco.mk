@@ -69,11 +69,16 @@ eco: $(ECO_TOP)/final.gds $(ECO_BUILD)/synth/fde_top.v $(ECO_SRC)/design.json
 
 # Sign-off of the ECO top at each grade, and the proof against release 2.2's netlist, which
 # must differ exactly at the registers that the change feeds
+ECO_SIGNOFF_JOBS := 6
+
 eco-signoff: eco
 	status=0; \
 	for config in $(ECO_CONFIGS); do \
-	  signoff run $(ECO)/$$config.toml --out $(ECO_BUILD)/signoff/$$config || status=1; \
+	  signoff run $(ECO)/$$config.toml --out $(ECO_BUILD)/signoff/$$config -j $(ECO_SIGNOFF_JOBS) \
+	    > $(ECO_BUILD)/signoff-$$config.log 2>&1 & \
 	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for config in $(ECO_CONFIGS); do tail -1 $(ECO_BUILD)/signoff-$$config.log; done; \
 	exit $$status
 
 eco-equiv-2.2: eco
