@@ -366,12 +366,12 @@ spare_check = $(foreach l,$(LEVELS),$(foreach s,$(1),\
 
 spares: $(RELEASE_LAYOUTS) $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(CHECK_STAGE).odb) $(foreach l,$(LEVELS),$(SPARES_USED_$(l)))
 	@status=0; \
-	$(call spare_check,$(CHECK_STAGE) final); \
+	$(call spare_check,$(CHECK_STAGE) final) \
 	exit $$status
 
 spares-placed: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(CHECK_STAGE).odb)
 	@status=0; \
-	$(call spare_check,$(CHECK_STAGE)); \
+	$(call spare_check,$(CHECK_STAGE)) \
 	exit $$status
 
 spares-fault: $(call final_dir,fde_beam)/final.odb
@@ -401,6 +401,7 @@ signoff: $(LEVELS) $(RELEASE_LAYOUTS)
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-equiv-2.2 || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-endpoints || status=1; \
 	exit $$status
 
 # Floorplan and scan rules on each level's placed database, a partition's utilization also on

@@ -71,10 +71,11 @@ def level_drops(run_dir, level):
         items = report["checks"]["ir"]["items"]
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise Unjudged(f"no drop figures in {report_path}: {error!r}") from error
-    # A speed grade's run of the level (fde_beam_1g1) stands for it
-    name = report.get("name") or ""
+    # A speed grade's run of the level (fde_beam_1g1) stands for it, and so does an ECO's
+    # configuration of either, named after it (fde_top_1g1-eco-2.2.1)
+    name = (report.get("name") or "").split("-")[0]
     if name != level and not name.startswith(f"{level}_"):
-        raise Unjudged(f"{report_path} is the run of {name!r}")
+        raise Unjudged(f"{report_path} is the run of {report.get('name')!r}")
     texts = {item.get("name"): item.get("text", "") for item in items if isinstance(item, dict)}
 
     drops = {}
