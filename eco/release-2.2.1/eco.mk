@@ -7,16 +7,20 @@ ECO := eco/release-2.2.1
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_TOP := $(ECO_BUILD)/fde_top
-ECO_PATCHES := $(ECO)/rtl.patch
+ECO_PATCHES := $(ECO)/rtl.patch $(ECO)/model.patch $(ECO)/bench.patch
 ECO_CONFIGS := $(foreach g,$(GRADES),fde_top$(call grade_suffix,$(g)))
 ECO_REPORT := $(ECO_TOP)/reports/final.eco.rpt
 
-# The patched copy of RTL, model and bench, and a design file that names it
-$(ECO_SRC)/design.json: design.json $(RTL) $(BENCH) $(ECO_PATCHES) $(ECO)/design.py
+# The patched copy of RTL, model and bench, the vectors that the patched model writes into
+# it (about 9 s; a patch of them would be 1.6 MB), and a design file that names it. The
+# sign-off power runs read the workload's vectors from tb/, so they must be unchanged.
+$(ECO_SRC)/design.json: design.json $(RTL) $(BENCH) $(wildcard model/*.py) $(ECO_PATCHES) $(ECO)/design.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 $(ECO_SRC)/model/scenarios.py > $(ECO_BUILD)/scenarios.log
+	diff -r tb/vectors/workload $(ECO_SRC)/tb/vectors/workload
 	python3 $(ECO)/design.py design.json $(ECO_SRC) > $@
 
 eco-src: $(ECO_SRC)/design.json
@@ -25,7 +29,7 @@ eco-src: $(ECO_SRC)/design.json
 ECO_SYNTH_SDC := $(call grade_sdc,fde_top,$(LAYOUT_GRADE))
 ECO_SYNTH_LIBS := $(foreach p,$(PARTITIONS),$(VIEWS)/$(p)/$(p).lib)
 
-$(ECO_BUILD)/synth.stamp: $(RTL) $(ECO_PATCHES) $(ECO_SYNTH_SDC) tools/synth.tcl tools/tools.mk $(TOP_VIEWS) FORCE
+$(ECO_BUILD)/synth.stamp: $(RTL) $(ECO)/rtl.patch $(ECO_SYNTH_SDC) tools/synth.tcl tools/tools.mk $(TOP_VIEWS) FORCE
 	$(call stamp,$(call synth_run,fde_top,$(ECO_BUILD)/synth,$(ECO_SYNTH_LIBS),$(ECO_SRC)/rtl,$(ECO_SYNTH_SDC)))
 
 $(ECO_BUILD)/synth/fde_top.v: $(ECO_BUILD)/synth.stamp | $(ECO_SRC)/design.json

@@ -16,7 +16,8 @@ keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline"]
 synth = "build/eco/synth/fde_top.v"
 
 # Power of the workload run at this grade's clocks: clk at 0.909 ns and hclk at 2.0 ns, the
-# specification's fabric clock at both grades
+# specification's fabric clock at both grades. The run reads tb/vectors/workload, which the
+# patched model writes byte for byte as release 2.2's.
 [power]
 workload = "test=workload +period_ns=0.909 +hclk_period_ns=2.0"
 # The drop is judged with the specification's estimate of each SRAM's power at 1.1 GHz added
