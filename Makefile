@@ -514,7 +514,8 @@ ci:
 	[ $$failed -eq 0 ]
 
 # On the ECO's patched copy, since release 2.2's RTL and bench stay frozen
-ci-signoff: $(ECO_SRC)/design.json
+ci-signoff:
+	$(MAKE) --no-print-directory eco-src
 	signoff run $(ECO)/fde_top.toml --only $(ci_checks) --out $(CI_DIR)/signoff/fde_top -j $(CI_JOBS)
 
 # Layout, failing also on an SDC line that matches nothing (grep exits 1 when it finds none)
