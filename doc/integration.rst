@@ -9,9 +9,9 @@ of the transmit chain. The block runs on one sample clock (``clk``) and has an A
 register port on an asynchronous 500 MHz fabric clock (``hclk``). The chip places it four
 times, for 16 beams.
 
-Release 2.0.1 comes in two speed grades from one set of layouts, those of release 2.0: 1.0 GHz (grade ``1g0``,
-``clk`` at 1.0 ns, streams at 250 MS/s) and 1.1 GHz (grade ``1g1``, ``clk`` at 0.909 ns,
-streams at 275 MS/s). Both grades have the same outline, pins and pin order, and every port
+Release 2.2.1 comes in two speed grades from one set of layouts, those of release 2.2 with a
+metal-only change of the top: 1.0 GHz (grade ``1g0``, ``clk`` at 1.0 ns, streams at 250 MS/s)
+and 1.1 GHz (grade ``1g1``, ``clk`` at 0.909 ns, streams at 275 MS/s). Both grades have the same outline, pins and pin order, and every port
 behaves in the same cycle of ``clk`` at both. Only the length of that cycle changes, and with
 it the views that carry time.
 
@@ -26,10 +26,12 @@ and collected at the end, in Figures of the build.
 Views
 -----
 
-``make handoff`` writes the hand-off views under ``build/handoff/`` from the final databases
-of every level, and ``build/handoff/MANIFEST.txt`` lists each file with its SHA-256 and the
+``make eco-handoff`` writes the hand-off views of release 2.2.1 under ``build/eco/handoff/``
+from the ECO top and the partitions' final databases, with ``masks.txt``, the GDS layers whose
+shapes differ from release 2.2. ``make handoff`` writes release 2.2's own views under
+``build/handoff/``. In each, ``MANIFEST.txt`` lists each file with its SHA-256 and the
 commit it was built from (marked ``dirty`` if the tree had uncommitted changes). The views are
-built from a clean checkout with ``make handoff``, which builds every level first if needed.
+built from a clean checkout, and either target builds every level first if needed.
 None of them is committed. The commit of the release, and the sign-off run that it rests on,
 are given in the README (Status) and in ``runs/`` (the run table and ``runs/signoff.csv``), so
 the views handed over must come from that commit.
@@ -413,6 +415,46 @@ release 2.0: the power check wants the workload with ``hclk`` at 2.0 ns beside `
 0.909 ns, and the testbench could only run ``hclk`` at 1.818 ns there. Both checks were listed
 as open and the top's verdict at 1.1 GHz was OPEN, with the total read on that run and a bound
 on the drop (1000/909 times the 1.0 GHz drop) standing in. Release 2.0.1 closes both (below).
+
+Changes in release 2.2.1
+------------------------
+
+Release 2.2.1 makes a relock of the loop-back framer stop adaptation, so that the weights do
+not drift on an error whose loop-back has moved by a sample (Kadina-FDE interface, Relock
+stop). It is a metal-only change of release 2.2's top: the placement and base layers of every
+level are those of release 2.2, the partitions do not change at all, and the top's hand-off
+LEF and every partition view are byte for byte release 2.2's, so the block drops into a chip
+built for release 2.2. What changes for integration:
+
+- ``CTRL[4]`` ``RELOCK_STOP`` (read and write, reset 1) and ``STATUS[19]`` ``ADAPT_STOP``
+  (write 1 to clear). While ``RELOCK_STOP`` is 1, a loop-back relock clears every ``ADAPT_EN``
+  bit and sets ``ADAPT_STOP`` if adaptation was on. Every ``CTRL`` write also writes bit 4,
+  so software written for release 2.2 that writes ``CTRL`` with 0xF turns the stop off and sees
+  the behaviour of release 2.2; to keep the stop it writes 0x1F.
+- A system whose transmit chains return the loop-back at a different frame phase for each beam
+  relocks at every loop-back switch, and must write ``RELOCK_STOP`` as 0. The stop is only for
+  systems whose loop-back keeps one phase for every beam and through each switch.
+- After a stop, software finds the alignment again with adaptation off, by stepping ``ALIGN``
+  and reading ``ERR_ENERGYb``, then clears ``ADAPT_STOP`` and enables (Kadina-FDE interface,
+  Relock stop).
+- ``ID`` reads 0x46441003.
+- Masks: the revision changes M2 to M7 and V1 to V6, twelve layers (``make eco-masks`` writes
+  the list into the hand-off). Every base layer, V0 and M1 are release 2.2's.
+- Spares: 33 of the top's 588, in the islands ``registers`` (15, one spare flop left),
+  ``north_2`` (14) and ``ahb`` (4); every other island keeps its 21 cells and both flops, and
+  the partitions' islands are untouched (``runs/eco-2.2.1.rst``). The spare flop that holds
+  ``RELOCK_STOP`` is clocked from a leaf of the ``clk`` tree and is on no scan chain; the 44
+  chains and their lengths do not change.
+- Timing, power and IR drop are those of release 2.2 within the figures' last digit: the
+  new paths have 42.5 ps of setup slack or more at 1.1 GHz on the top's own extraction, and
+  flat timing's worst paths lie elsewhere (Figures of the build).
+
+Release 2.2.1 is built by ``make signoff`` at its commit (tag ``v2.2.1``). Make rebuilds release
+2.2's layouts from ``rtl/`` and ``flow/``, which are release 2.2's, holds them to the release's
+committed digests (``make base-check``), and applies the ECO from ``eco/release-2.2.1``: the
+RTL, model and bench patches on a copy of the sources, and the edit file on the routed top.
+Release 2.2 is built by ``make signoff`` in a checkout of ``28532cb`` (tag ``v2.2``), and each
+earlier release likewise from its own commit.
 
 Changes in release 2.2
 ----------------------

@@ -81,6 +81,24 @@ fde_top,setup_slack_ns,0.229472
 fde_top,synth_cells,7329
 fde_top,timed_endpoints,12985
 fde_top,wire_length_um,144459
+fde_top-eco-2.2.1,bench_block_cycles,768
+fde_top-eco-2.2.1,bench_latency_cycles,1561
+fde_top-eco-2.2.1,bench_output_interval_cycles,4
+fde_top-eco-2.2.1,bench_update_blocks,8
+fde_top-eco-2.2.1,cell_area_um2,1600.97
+fde_top-eco-2.2.1,core_area_um2,70147.3
+fde_top-eco-2.2.1,die_area_um2,70147.3
+fde_top-eco-2.2.1,excepted_endpoints,6793
+fde_top-eco-2.2.1,exceptions,10
+fde_top-eco-2.2.1,hold_slack_ns,0.011785
+fde_top-eco-2.2.1,max_delays_ns,11
+fde_top-eco-2.2.1,outline_aspect,1.59794
+fde_top-eco-2.2.1,period_ns,1
+fde_top-eco-2.2.1,power_mw,202.713
+fde_top-eco-2.2.1,setup_slack_ns,0.137186
+fde_top-eco-2.2.1,synth_cells,7151
+fde_top-eco-2.2.1,timed_endpoints,12987
+fde_top-eco-2.2.1,wire_length_um,145218
 fde_top_1g1,bench_block_cycles,768
 fde_top_1g1,bench_latency_cycles,1561
 fde_top_1g1,bench_output_interval_cycles,4
@@ -99,3 +117,21 @@ fde_top_1g1,setup_slack_ns,0.138472
 fde_top_1g1,synth_cells,7329
 fde_top_1g1,timed_endpoints,12985
 fde_top_1g1,wire_length_um,144459
+fde_top_1g1-eco-2.2.1,bench_block_cycles,768
+fde_top_1g1-eco-2.2.1,bench_latency_cycles,1561
+fde_top_1g1-eco-2.2.1,bench_output_interval_cycles,4
+fde_top_1g1-eco-2.2.1,bench_update_blocks,8
+fde_top_1g1-eco-2.2.1,cell_area_um2,1600.97
+fde_top_1g1-eco-2.2.1,core_area_um2,70147.3
+fde_top_1g1-eco-2.2.1,die_area_um2,70147.3
+fde_top_1g1-eco-2.2.1,excepted_endpoints,6793
+fde_top_1g1-eco-2.2.1,exceptions,10
+fde_top_1g1-eco-2.2.1,hold_slack_ns,0.011785
+fde_top_1g1-eco-2.2.1,max_delays_ns,10.909
+fde_top_1g1-eco-2.2.1,outline_aspect,1.59794
+fde_top_1g1-eco-2.2.1,period_ns,0.909
+fde_top_1g1-eco-2.2.1,power_mw,221.944
+fde_top_1g1-eco-2.2.1,setup_slack_ns,0.046186
+fde_top_1g1-eco-2.2.1,synth_cells,7151
+fde_top_1g1-eco-2.2.1,timed_endpoints,12987
+fde_top_1g1-eco-2.2.1,wire_length_um,145218

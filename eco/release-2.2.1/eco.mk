@@ -13,7 +13,7 @@ ECO_REPORT := $(ECO_TOP)/reports/final.eco.rpt
 
 # The patched copy of RTL, model and bench, the vectors that the patched model writes into
 # it (about 9 s; a patch of them would be 1.6 MB), and a design file that names it. The
-# sign-off power runs read the workload's vectors from tb/, so they must be unchanged.
+# workload's vectors, whose activity gives the power, must stay release 2.2's.
 $(ECO_SRC)/design.json: design.json $(RTL) $(BENCH) $(wildcard model/*.py) $(ECO_PATCHES) $(ECO)/design.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)

@@ -16,10 +16,10 @@ keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline"]
 synth = "build/eco/synth/fde_top.v"
 
 # Power of the workload run at this grade's clocks: clk at 1.0 ns and hclk at 2.0 ns, the
-# specification's fabric clock at both grades. The run reads tb/vectors/workload, which the
-# patched model writes byte for byte as release 2.2's.
+# specification's fabric clock at both grades. The bench's workload run is named after its
+# plusargs, the copy's vectors among them.
 [power]
-workload = "test=workload +period_ns=1.0 +hclk_period_ns=2.0"
+workload = "test=workload,vectors=vectors +period_ns=1.0 +hclk_period_ns=2.0"
 # The drop is judged with the specification's estimate of each SRAM's power at 1.0 GHz added
 # to what its view gives, so that no gated macro counts for less than the estimate. The
 # block's own power is power_mw less these additions.
