@@ -528,23 +528,77 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      -
      - 7 of 7 parts
+   * - ECO of release 2.2.1 on the routed top, runs 1 to 5 (``eco-2.2.1.rst``)
+     - ``8b9b5c7``
+     - top
+     - ECO stage 9 s; run 5 passes sign-off ``equiv`` against the patched RTL
+     - -98.6, -5.1, +8.0, +40.4, +42.5 (1.1 GHz, SS, the top's own extraction)
+     - -320.1 in run 1, then 0
+     - +13.7 (FF), +35.1 (SS)
+     - 0
+     - 0
+     - 33 spares used, 44 instances rewired, 61 nets routed again
+   * - sign-off of the ECO top at both grades, working build
+     - ``a2cc94c`` and ``1e8a7ce``
+     - top
+     - every check but ``power`` and ``ir``, which first read the copy's runs by plusargs
+       (fixed in ``eb08dd5``); ``frozen`` 0 changes
+     - +137.2 (1.0 GHz, SS); flat +31.33 (1.1 GHz)
+     - 0
+     - +11.8 (FF); flat +6.78
+     - 0
+     - 0
+     - power 202.71 mW (sign-off, 1.0 GHz), as release 2.2
+   * - ``.ci/run`` with the ECO configuration
+     - ``b7e7934``
+     - block
+     - clean checkout, ``HOME`` unset, 1,101 s
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 parts
+   * - release 2.2.1, ``make -j2 signoff``
+     - ``c0d2737``
+     - block
+     - clean checkout, 3,223 s; base check, ECO, SIGNOFF PASS on the four partition and both
+       ECO top configurations, also under ``--release`` (``release-2.2.1.rst``)
+     - +31.33 flat (1.1 GHz, SS); the top alone +46.2
+     - 0
+     - +6.78 flat (FF)
+     - 0
+     - 0
+     - 2,886.4 / 3,621.0 / 1,601.0; block 128.71 / 140.54 mW (Liberty)
+   * - ``.ci/run`` for release 2.2.1
+     - ``c0d2737``
+     - block
+     - clean checkout, ``HOME`` unset, 1,325 s beside the release runs
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 parts
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
 of the beam, its netlist naming fault and the input-port hold miss), ``closure.rst`` (the new
 outline, the IR drop at the feed points, the clock balance between the levels and the
 sign-off runs on the new outline), ``release-1.0.rst``, ``release-1.0.1.rst``,
-``release-1.1.rst``, ``release-2.0.rst``, ``release-2.0.1.rst``, ``release-2.1.rst`` and
-``release-2.2.rst`` (the clean runs at each release commit), ``recovery-2.1.rst`` with
+``release-1.1.rst``, ``release-2.0.rst``, ``release-2.0.1.rst``, ``release-2.1.rst``,
+``release-2.2.rst`` and ``release-2.2.1.rst`` (the clean runs at each release commit), ``recovery-2.1.rst`` with
 ``sram-duty-1g0.txt`` and ``sram-duty-1g1.txt`` (the measurements behind release 2.1, the SRAM
 clock gates in the layout, the area recovery and the power), ``eco-readiness-2.2.rst`` (the
-spare islands and the revision field of release 2.2) and ``eco-trial-2.2.rst`` (the trial of
-the metal-only ECO stage),
+spare islands and the revision field of release 2.2), ``eco-trial-2.2.rst`` (the trial of
+the metal-only ECO stage), ``eco-2.2.1.rst`` (the metal-only ECO of release 2.2.1, its
+mapping, its runs and its figures),
 ``eco-1.1.rst`` (the functional ECO of the top for release 1.1, its tries and its figures),
 ``timing-1g1-start.rst`` with ``timing-1g1-start-endpoints.txt`` (release 1.1's layouts timed
 at 0.909 ns, the work list of the 1.1 GHz grade) and ``closure-2.0.rst`` (the runs that closed
 it). ``signoff-CONFIG.txt`` are excerpts of each configuration's sign-off run with its five
-worst setup and hold paths, written by ``excerpt.py`` from the clean run of release 2.2, and
+worst setup and hold paths, written by ``excerpt.py`` from the clean run of release 2.2.1
+(the top's from its ECO configurations), and
 ``release-1.1-liberty.txt`` and ``release-2.0-liberty.txt`` set the top's Liberty of two
 releases side by side; ``signoff.csv`` holds the figures that sign-off recorded.
 Layout pictures are named by the release whose layout they show, drawn by ``make pictures``
@@ -555,6 +609,10 @@ top of release 1.1, ``LEVEL-2.0-final.png`` each level as routed in release 2.0,
 layouts release 2.0.1 keeps byte for byte, ``LEVEL-2.1-final.png`` each level as routed in
 release 2.1, and ``LEVEL-2.2-final.png`` each level as routed in release 2.2, with
 ``LEVEL-2.2-spares.png`` beside it, the same level's macros and spare islands alone.
+``fde_top-2.2.1-final.png`` is the ECO top of release 2.2.1 as routed, and
+``fde_top-2.2.1-eco.png`` and ``fde_top-2.2.1-eco-registers.png`` (the north channel alone)
+keep its macros, spare islands, rewired cells and routed-again nets only, drawn by ``make
+eco-pictures``; the partitions of release 2.2.1 are those of release 2.2.
 
 Before the new outline the top's whole run on the first full pass passed 28 checks and
 failed ``constrained`` in ``shift``, since false paths had cut ``scan_en``'s cross-clock pairs
