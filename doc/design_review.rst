@@ -830,19 +830,25 @@ State of the covering tests and runs
        52.48% as placed; the fault fails at 52.18%
    * - DR-47
      - ``make signoff``'s base check, and its failure on an altered base
-     - open
+     - pass at ``c0d2737``: 6 of 6 files match release 2.2's digests; a moved DEF cell, a
+       moved GDS path, a truncated and a missing GDS and a garbled list line each fail
    * - DR-48
      - sign-off ``equiv`` of the ECO top, against the patched RTL and against release 2.2
        with only the expected registers differing
-     - open
+     - pass at both grades against the patched RTL; against release 2.2 exactly the 12 listed
+       registers differ (``make eco-equiv-2.2``)
    * - DR-49
      - bench runs with the transmit chains one cycle apart, ``RELOCK_STOP`` at 1 and at 0
-     - open
+     - pass in ``align300``: at 1 the first switch stops adaptation, at 0 the beams adapt
+       through every relock as in release 2.2; the chains' offset is modelled as a loop-back
+       phase move after each switch
    * - DR-50
      - bench run of a relock that meets a ``CTRL`` write setting a bit with a capture in
        flight, with that beam's ``ERR_ENERGY`` read after the window
-     - open
+     - pass in ``stream``: the bit stays 0, ``ADAPT_STOP`` is set and the beam's
+       ``ERR_ENERGY`` loads; reached with ``hclk`` at twice the ``clk`` period only
    * - DR-51
      - the ECO configuration's coverage and mutant runs, in CI and in ``make signoff``
-     - open
-
+     - pass in both: coverage 99.26% of lines and 99.15% of branches; mutants leave release
+       2.2's three survivors, all outside the change; ``lpbk`` keeps its release 2.2 cases
+       after a re-enable
