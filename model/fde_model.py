@@ -512,6 +512,59 @@ class Framer:
         return slots, missing, dropped
 
 
+# Control register and the loop-back relock stop
+
+CTRL_ADAPT_EN = 0xF
+CTRL_RELOCK_STOP = 1 << 4
+CTRL_RESET = CTRL_RELOCK_STOP
+STATUS_ADAPT_STOP = 1 << 19
+
+
+class Control:
+    """CTRL and STATUS.ADAPT_STOP of the sample-domain register file, one clk
+    cycle at a time. Only rst_n reaches these registers, so a fabric reset
+    alone changes nothing here."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.adapt_en = 0
+        self.relock_stop = True
+        self.adapt_stop = False
+        self.change = 0
+
+    @property
+    def ctrl(self):
+        return self.adapt_en | (CTRL_RELOCK_STOP if self.relock_stop else 0)
+
+    def cycle(self, ctrl_write=None, status_write=None, relock=False):
+        """One cycle with an optional CTRL write, an optional STATUS write
+        (ones clear) and the loop-back framer's relock. Returns the change
+        flags, the enables that the cycle changed."""
+        written = self.adapt_en if ctrl_write is None else ctrl_write & CTRL_ADAPT_EN
+        stop = relock and self.relock_stop
+
+        # A relock stop wins over a CTRL write for the enables
+        if stop:
+            self.change = self.adapt_en
+            self.adapt_en = 0
+        else:
+            self.change = self.adapt_en ^ written
+            self.adapt_en = written
+
+        # The write's RELOCK_STOP takes effect after the relock was judged
+        if ctrl_write is not None:
+            self.relock_stop = bool(ctrl_write & CTRL_RELOCK_STOP)
+
+        # A set and a clear in one cycle leave ADAPT_STOP set
+        if status_write is not None and status_write & STATUS_ADAPT_STOP:
+            self.adapt_stop = False
+        if stop and written:
+            self.adapt_stop = True
+        return self.change
+
+
 # Capture rotation and window
 
 def captured_beam(block):

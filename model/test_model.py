@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import fde_model as fm
 import scenario as sc
+import scenarios
 
 LONG = "--long" in sys.argv
 CHAIN_TAPS = (1.0, 0.12 + 0.05j, -0.04)
@@ -329,6 +330,137 @@ class FramerTest(unittest.TestCase):
         self.assertEqual(framer.phase, 1)
         self.assertEqual(list(np.flatnonzero(dropped)), [6, 7, 9, 10, 11])
         self.assertEqual(slots[0, 12], 45)
+
+
+class ControlTest(unittest.TestCase):
+
+    @staticmethod
+    def enabled(value, relock_stop=True):
+        control = fm.Control()
+        control.cycle(ctrl_write=value | (fm.CTRL_RELOCK_STOP if relock_stop else 0))
+        return control
+
+    def test_reset_values(self):
+        control = fm.Control()
+        self.assertEqual(control.ctrl, fm.CTRL_RESET)
+        self.assertEqual(fm.CTRL_RESET, 0x10)
+        self.assertFalse(control.adapt_stop)
+
+    def test_relock_with_adaptation_on(self):
+        control = self.enabled(0xF)
+        self.assertEqual(control.cycle(relock=True), 0xF)
+        self.assertEqual(control.ctrl, 0x10)
+        self.assertTrue(control.adapt_stop)
+        self.assertEqual(control.cycle(), 0)
+
+    def test_relock_with_every_enable_off(self):
+        control = fm.Control()
+        self.assertEqual(control.cycle(relock=True), 0)
+        self.assertEqual(control.ctrl, 0x10)
+        self.assertFalse(control.adapt_stop)
+
+    def test_relock_stop_off_is_release_2_2(self):
+        control = self.enabled(0x9, relock_stop=False)
+        self.assertEqual(control.cycle(relock=True), 0)
+        self.assertEqual(control.ctrl, 0x9)
+        self.assertFalse(control.adapt_stop)
+        self.assertEqual(control.cycle(ctrl_write=0x3), 0xA)
+
+    def test_clear_is_a_write_of_zero(self):
+        for value in (0x1, 0x5, 0xA, 0xF):
+            relock = self.enabled(value)
+            write = self.enabled(value)
+            self.assertEqual(relock.cycle(relock=True), write.cycle(ctrl_write=0x10))
+            self.assertEqual(relock.adapt_en, write.adapt_en)
+            self.assertEqual(relock.change, value)
+
+    def test_write_in_the_relock_cycle_loses(self):
+        # A bit that was 0 and is written 1 stays 0 and gets no change pulse,
+        # and ADAPT_STOP is set by the written value
+        control = fm.Control()
+        self.assertEqual(control.cycle(ctrl_write=0x12, relock=True), 0)
+        self.assertEqual(control.ctrl, 0x10)
+        self.assertTrue(control.adapt_stop)
+
+        # Bits that were 1 change whatever the write gives them
+        for old, new in ((0x1, 0x13), (0x1, 0x12), (0x6, 0x1F), (0x3, 0x13)):
+            control = self.enabled(old)
+            self.assertEqual(control.cycle(ctrl_write=new, relock=True), old)
+            self.assertEqual(control.adapt_en, 0)
+            self.assertTrue(control.adapt_stop)
+
+    def test_adapt_stop_needs_an_enable_after_the_cycle(self):
+        control = self.enabled(0x3)
+        self.assertEqual(control.cycle(ctrl_write=0x10, relock=True), 0x3)
+        self.assertFalse(control.adapt_stop)
+        control = fm.Control()
+        control.cycle(ctrl_write=0x10, relock=True)
+        self.assertFalse(control.adapt_stop)
+
+    def test_relock_judged_by_relock_stop_before_the_write(self):
+        control = fm.Control()
+        self.assertEqual(control.cycle(ctrl_write=0x04, relock=True), 0)
+        self.assertEqual(control.ctrl, 0x00)
+        self.assertTrue(control.adapt_stop)
+        control.cycle(ctrl_write=0x04)
+        self.assertEqual(control.cycle(relock=True), 0)
+        self.assertEqual(control.ctrl, 0x04)
+
+        control = self.enabled(0x0, relock_stop=False)
+        self.assertEqual(control.cycle(ctrl_write=0x14, relock=True), 0x4)
+        self.assertEqual(control.ctrl, 0x14)
+        self.assertFalse(control.adapt_stop)
+        self.assertEqual(control.cycle(relock=True), 0x4)
+        self.assertEqual(control.ctrl, 0x10)
+
+    def test_adapt_stop_write_one_to_clear(self):
+        control = self.enabled(0x1)
+        control.cycle(relock=True)
+        control.cycle(status_write=~fm.STATUS_ADAPT_STOP & 0xFFFFFFFF)
+        self.assertTrue(control.adapt_stop)
+        control.cycle(status_write=fm.STATUS_ADAPT_STOP)
+        self.assertFalse(control.adapt_stop)
+
+    def test_adapt_stop_clear_and_set_in_one_cycle(self):
+        control = self.enabled(0x1)
+        control.cycle(relock=True)
+        control.cycle(ctrl_write=0x11)
+        control.cycle(status_write=fm.STATUS_ADAPT_STOP, relock=True)
+        self.assertTrue(control.adapt_stop)
+        control = self.enabled(0x2)
+        control.cycle(status_write=fm.STATUS_ADAPT_STOP, relock=True)
+        self.assertTrue(control.adapt_stop)
+
+    def test_resets(self):
+        # rst_n clears both new bits; hresetn reaches no sample-domain
+        # register, so idle cycles stand for it
+        control = self.enabled(0x5)
+        control.cycle(relock=True)
+        control.cycle(ctrl_write=0x0)
+        for _ in range(4):
+            control.cycle()
+        self.assertEqual(control.ctrl, 0x00)
+        self.assertTrue(control.adapt_stop)
+        control.reset()
+        self.assertEqual(control.ctrl, 0x10)
+        self.assertFalse(control.adapt_stop)
+
+    def test_only_loop_back_relocks_stop(self):
+        # Beam relocks, off-phase and missing loop-back valids reach the
+        # register file as other status bits, and only a loop-back relock
+        # clears the enables: the framer flags relock exactly on a relock
+        cycles = list(range(2, 40, 4)) + [41] + list(range(46, 60, 4)) \
+            + list(range(73, 100, 4))
+        valid = np.zeros(100, dtype=bool)
+        valid[cycles] = True
+        data = np.zeros((2, 100), dtype=np.int64)
+        slots, missing, phase, relock, _ = scenarios.frame(valid, data, 25)
+        self.assertTrue(missing.any() and phase.any())
+        self.assertEqual(list(np.flatnonzero(relock)), [22])
+        control = self.enabled(0xF)
+        for slot in range(25):
+            control.cycle(relock=bool(relock[slot]))
+            self.assertEqual(control.adapt_en, 0xF if slot < 22 else 0)
 
 
 class EnergyTest(unittest.TestCase):

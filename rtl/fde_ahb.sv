@@ -38,7 +38,7 @@ module fde_ahb
   logic [31:0] id_value;
 
   fde_revision #(
-    .VALUE (8'h02)
+    .VALUE (8'h03)
   ) u_revision (
     .revision (revision)
   );

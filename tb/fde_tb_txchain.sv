@@ -19,7 +19,7 @@ module fde_tb_txchain (
   timeprecision 1ps;
 
   localparam int ENTRIES = 16384;
-  localparam int EVENTS = 16;
+  localparam int EVENTS = 64;
   localparam int TAPS = 3;
   localparam int WINDOW = 192;
 
@@ -48,6 +48,7 @@ module fde_tb_txchain (
   // m to m+191 instead of the chain output.
   logic [63:0] event_word [EVENTS];
   int          event_count = 0;
+  int          loaded_count = 0;
 
   task automatic load_events(input string path, input int entries);
     if (entries > EVENTS) begin
@@ -57,7 +58,23 @@ module fde_tb_txchain (
       $readmemh(path, event_word, 0, entries - 1);
     end
     event_count = entries;
+    loaded_count = entries;
   endtask
+
+  // Phase moves that a run adds while it goes, kept until the next arm()
+  task automatic move_phase(input int sample, input int new_phase);
+    if (event_count >= EVENTS) begin
+      $error("txchain: more than %0d loop-back events", EVENTS);
+      return;
+    end
+    event_word[event_count] = {4'd3, 28'(sample), 32'(new_phase)};
+    event_count++;
+  endtask
+
+  // First loop-back sample whose valid is still to come
+  function automatic int next_sample();
+    return int'((now + 1 - first_edge) / 4) + 1;
+  endfunction
 
   task automatic arm();
     for (int b = 0; b < 4; b++) begin
@@ -66,6 +83,7 @@ module fde_tb_txchain (
     running = 1'b0;
     sent = 0;
     phase = 0;
+    event_count = loaded_count;
     armed = 1'b1;
   endtask
 
