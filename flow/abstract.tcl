@@ -19,10 +19,10 @@ read_constraints
 
 # The abstract covers each layer that the partition uses over the whole block, its signal
 # pins included, and the top's router counts any wire that reaches such a pin as a short
-# with the cover. Each pin on the north and south edges therefore gets a slot in the cover
-# of its own layer, open to the edge, which keeps the spacing to wide metal on each side and
-# beyond the pin's inner end. The top reaches the pin along its layer; the layers above stay
-# closed.
+# with the cover. Each pin therefore gets a slot in the cover of its own layer, open to its
+# edge, which keeps the spacing to wide metal on each side and beyond the pin's inner end. The
+# top reaches the pin along its layer; the layers above stay closed. A layer's pins stand on
+# the west and east edges or on the south and north edges, never on both pairs.
 proc open_pin_slots {lef_file} {
   set file [open $lef_file]
   set lines [split [read $file] \n]
@@ -54,39 +54,74 @@ proc open_pin_slots {lef_file} {
       set layer [lindex $words 1]
     } elseif {[string match "     RECT *" $line] && [dict exists $pins $layer]} {
       lassign [lrange $words 1 4] left bottom right top
-      set inner_bottom $bottom
-      set inner_top $top
-      set south {}
-      set north {}
+
+      # Edge of each pin, and the inner edge of the cover on that side
+      set inner [dict create west $left east $right south $bottom north $top]
+      set slots [dict create west {} east {} south {} north {}]
       foreach pin [dict get $pins $layer] {
         lassign $pin pin_left pin_bottom pin_right pin_top
-        set slot [list [expr {$pin_left - $margin}] [expr {$pin_right + $margin}]]
-        if {$pin_bottom <= 0.0} {
-          lappend south $slot
-          set inner_bottom [expr {max($inner_bottom, $pin_top + $margin)}]
-        } elseif {$pin_top >= $top + $bottom} {
-          lappend north $slot
-          set inner_top [expr {min($inner_top, $pin_bottom - $margin)}]
+        if {$pin_left <= $left} {
+          dict lappend slots west [list [expr {$pin_bottom - $margin}] [expr {$pin_top + $margin}]]
+          dict set inner west [expr {max([dict get $inner west], $pin_right + $margin)}]
+        } elseif {$pin_right >= $right} {
+          dict lappend slots east [list [expr {$pin_bottom - $margin}] [expr {$pin_top + $margin}]]
+          dict set inner east [expr {min([dict get $inner east], $pin_left - $margin)}]
+        } elseif {$pin_bottom <= $bottom} {
+          dict lappend slots south [list [expr {$pin_left - $margin}] [expr {$pin_right + $margin}]]
+          dict set inner south [expr {max([dict get $inner south], $pin_top + $margin)}]
+        } elseif {$pin_top >= $top} {
+          dict lappend slots north [list [expr {$pin_left - $margin}] [expr {$pin_right + $margin}]]
+          dict set inner north [expr {min([dict get $inner north], $pin_bottom - $margin)}]
         } else {
-          error "pin at $pin on $layer is on neither the north nor the south edge"
+          error "pin at $pin on $layer is on no edge"
         }
       }
-      lappend result [format "     RECT  %.3f %.3f %.3f %.3f ;" $left $inner_bottom $right $inner_top]
-      foreach band [list [list $bottom $inner_bottom $south] [list $inner_top $top $north]] {
-        lassign $band band_bottom band_top slots
-        if {$band_top <= $band_bottom} {
+      set vertical [expr {[llength [dict get $slots west]] + [llength [dict get $slots east]] > 0}]
+      set horizontal [expr {[llength [dict get $slots south]] + [llength [dict get $slots north]] > 0}]
+      if {$vertical && $horizontal} {
+        error "pins on $layer stand on both pairs of edges"
+      }
+
+      set inner_left [dict get $inner west]
+      set inner_right [dict get $inner east]
+      set inner_bottom [dict get $inner south]
+      set inner_top [dict get $inner north]
+      lappend result [format "     RECT  %.3f %.3f %.3f %.3f ;" $inner_left $inner_bottom $inner_right $inner_top]
+
+      # The bands between the inner cover and each edge, less the pins' slots
+      if {$vertical} {
+        set bands [list [list $left $inner_left [dict get $slots west]] [list $inner_right $right [dict get $slots east]]]
+        set low $bottom
+        set high $top
+      } else {
+        set bands [list [list $bottom $inner_bottom [dict get $slots south]] [list $inner_top $top [dict get $slots north]]]
+        set low $left
+        set high $right
+      }
+      foreach band $bands {
+        lassign $band band_low band_high band_slots
+        if {$band_high <= $band_low} {
           continue
         }
-        set from $left
-        foreach slot [lsort -real -index 0 $slots] {
-          lassign $slot slot_left slot_right
-          if {$slot_left > $from} {
-            lappend result [format "     RECT  %.3f %.3f %.3f %.3f ;" $from $band_bottom $slot_left $band_top]
+        set pieces {}
+        set from $low
+        foreach slot [lsort -real -index 0 $band_slots] {
+          lassign $slot slot_low slot_high
+          if {$slot_low > $from} {
+            lappend pieces [list $from $slot_low]
           }
-          set from [expr {max($from, $slot_right)}]
+          set from [expr {max($from, $slot_high)}]
         }
-        if {$from < $right} {
-          lappend result [format "     RECT  %.3f %.3f %.3f %.3f ;" $from $band_bottom $right $band_top]
+        if {$from < $high} {
+          lappend pieces [list $from $high]
+        }
+        foreach piece $pieces {
+          lassign $piece piece_low piece_high
+          if {$vertical} {
+            lappend result [format "     RECT  %.3f %.3f %.3f %.3f ;" $band_low $piece_low $band_high $piece_high]
+          } else {
+            lappend result [format "     RECT  %.3f %.3f %.3f %.3f ;" $piece_low $band_low $piece_high $band_high]
+          }
         }
       }
       continue

@@ -1,55 +1,79 @@
-# Adaptation partition, one instance in the middle of the top
+# Adaptation partition, one instance in the middle band of the top, against the east channel
 # (sizes derived under Floorplan in the specification)
 
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# Outline: the width fits the top's middle column. The height was sized for 52% utilization
-# and is now fixed, since the top's outline and pins stay as they are.
-set core_width 104.976
-set die_height 137.70
-set sizing_utilization 0.52
+# Outline: 390 rows high, since 389 rows read over 52% at the floorplan, and 137.70 um of rows
+# between the two pin margins. The landscape core turned (136.62 um of rows) read 52.14% with
+# the spares, since the memories break more rows and so take more end caps. At 138.78 um both
+# edges also clear the top's M7 straps (specification, Power grid).
+set die_width 138.78
+set rows 390
+set sizing_utilization 0.5173
 
 # Row keep-out around SRAMs, as in the beam
 set halo_x 1.08
 set halo_y 0.54
 
-# Channel between the two bank columns, wide enough for rows that get taps
-set engine_channel 16.2
+# The channel-estimate memory stands this far in from the east edge, so that the M4 tracks of
+# the edge stay free for the beam-side pins along its whole height
+set east_strip 4.32
 
-# The channel estimates and the tap sets fill the west and east edges. The working banks stand
-# in two columns facing each other across the engine, above the error memory, which takes the
-# error stream from the south edge.
+# Channel between the two columns of tap memories, and between the two bank columns
+set taps_channel 10.8
+set engine_channel 20.0
+
+# Middle of the bank columns, east of the error memory
+set engine_middle 76.0
+
+# West end: the tap memories in two columns facing each other across the tap channel, two from
+# the north and two from the south, which leaves a gap in the middle of the west edge for the
+# error stream's pins; the error memory east of them, facing the gap. The working banks stand in
+# two columns facing each other across the engine, and the channel-estimate memory at the east
+# end from the north, facing the engine, with the beam-side pins beyond it.
 proc place_macros {} {
   set core [$::block getCoreArea]
-  set middle [expr {([to_um [$core xMin]] + [to_um [$core xMax]]) / 2.0}]
+  set x0 [to_um [$core xMin]]
+  set x1 [to_um [$core xMax]]
+  set y0 [to_um [$core yMin]]
+  set y1 [to_um [$core yMax]]
   set taps [macros_matching *u_taps*]
-  stack_macros west east south [lrange $taps 0 0]
-  stack_macros west east north [macros_matching *u_chan_mem*]
-  stack_macros east west north [lrange $taps 1 3]
+  set tap_width [to_um [[[lindex $taps 0] getMaster] getWidth]]
+  stack_macros west east north [lrange $taps 0 0]
+  stack_macros west east south [lrange $taps 1 1]
+  set second [expr {$x0 + $tap_width + $::taps_channel}]
+  stack_macros $second west north [lrange $taps 2 2]
+  stack_macros $second west south [lrange $taps 3 3]
 
   set error_memory [macros_matching *u_error_mem*]
   set error_master [[lindex $error_memory 0] getMaster]
-  stack_macros [expr {$middle - [to_um [$error_master getWidth]] / 2.0}] west south $error_memory
+  stack_macros [expr {$second + $tap_width + 2 * $::halo_x}] west middle $error_memory
 
   set banks [macros_of fakeram7_64x28]
   set bank_width [to_um [[[lindex $banks 0] getMaster] getWidth]]
-  set island [expr {[to_um [$core yMin]] + [to_um [$error_master getHeight]] + 2 * $::halo_y}]
-  stack_macros [expr {$middle - $::engine_channel / 2.0 - $bank_width}] east $island [lrange $banks 0 3]
-  stack_macros [expr {$middle + $::engine_channel / 2.0}] west $island [lrange $banks 4 7]
+  stack_macros [expr {$::engine_middle - $::engine_channel / 2.0 - $bank_width}] east middle [lrange $banks 0 3]
+  stack_macros [expr {$::engine_middle + $::engine_channel / 2.0}] west middle [lrange $banks 4 7]
+
+  set chan [macros_matching *u_chan_mem*]
+  set chan_width [to_um [[[lindex $chan 0] getMaster] getWidth]]
+  stack_macros [expr {$x1 - $::east_strip - $chan_width}] west north $chan
 }
 
-# Beam side on the north edge: channel-estimate writes over the channel-estimate memory,
-# spectrum reads and weights toward the east, clock in the middle. The error stream enters
-# on the south edge beside the error memory. Positions are shares of the edge.
+# East edge on M4, north to south: channel-estimate writes over the channel-estimate memory,
+# the resets, frame strobe, step and status, the clock in the middle, the scan chains, then the
+# spectrum reads and the weights toward the south. The error stream enters on the west edge in
+# the gap between the tap memories. Positions are shares of the edge from the south.
 proc place_ports {} {
-  place_edge_pins north 0.01 0.40 {ch_valid ch_addr* ch_data*}
-  place_edge_pins north 0.405 0.495 {rst_n frm_block cfg_step* sts_*}
-  place_edge_pins north 0.5 0.5 {clk}
-  place_edge_pins north 0.505 0.545 {scan_en scan_in* scan_out*}
-  place_edge_pins north 0.55 0.77 {sp_rd sp_beam* sp_addr* sp_data*}
-  place_edge_pins north 0.775 0.99 {wt_valid wt_beam* wt_addr* wt_data*}
-  place_edge_pins south 0.12 0.38 {err_*}
+  place_edge_pins east 0.99 0.60 {ch_valid ch_addr* ch_data*}
+  place_edge_pins east 0.595 0.505 {rst_n frm_block cfg_step* sts_*}
+  place_edge_pins east 0.5 0.5 {clk}
+  place_edge_pins east 0.495 0.455 {scan_en scan_in* scan_out*}
+  place_edge_pins east 0.45 0.23 {sp_rd sp_beam* sp_addr* sp_data*}
+  place_edge_pins east 0.225 0.01 {wt_valid wt_beam* wt_addr* wt_data*}
+  set die [$::block getDieArea]
+  set middle [expr {[to_um [$die dy]] / 2.0}]
+  spread_pins west [expr {$middle + 6.0}] [expr {$middle - 6.0}] {err_*}
 }
 
 # Power as in the beam
@@ -62,19 +86,24 @@ set scan_chains {clk 8}
 set place_density 0.60
 
 # Spare islands, each a target point in um that the placement stage moves to the nearest spot
-# that the rules allow: two in the engine channel, four around the bank columns and the error
-# memory, and a 3 x 3 grid over the open rows north of the banks, with one more by the pins
-set spare_engine [expr {$core_width / 2}]
+# that the rules allow: one in the error stream's gap, two down the tap channel, three down
+# the engine channel, and a grid over the open rows north and south of the banks and the
+# error memory and in the channel-estimate memory's channel
 set spare_islands [dict create \
-  engine_0 [list $spare_engine 30.0] \
-  engine_1 [list $spare_engine 45.0] \
-  banks_west [list 21.0 37.0] \
-  banks_east [list 84.0 37.0] \
-  south_west [list 27.0 12.0] \
-  south_east [list 80.0 12.0]]
-foreach {column x} {0 30.0 1 56.0 2 82.0} {
-  foreach {row y} {0 62.0 1 88.0 2 114.0} {
-    dict set spare_islands north_${row}_$column [list $x $y]
-  }
-}
-dict set spare_islands pins [list $spare_engine 132.0]
+  stream [list 8.0 52.65] \
+  taps_0 [list 15.0 20.0] \
+  taps_1 [list 15.0 85.0] \
+  error_0 [list 40.0 20.0] \
+  error_1 [list 40.0 85.0] \
+  engine_0 [list 76.0 15.0] \
+  engine_1 [list 76.0 52.65] \
+  engine_2 [list 76.0 90.0] \
+  banks_0 [list 58.0 20.0] \
+  banks_1 [list 58.0 85.0] \
+  banks_2 [list 95.0 20.0] \
+  banks_3 [list 95.0 85.0] \
+  chan_0 [list 108.0 30.0] \
+  chan_1 [list 108.0 75.0] \
+  south_0 [list 124.0 10.0] \
+  south_1 [list 100.0 52.65] \
+  pins [list 134.5 10.0]]

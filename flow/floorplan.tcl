@@ -158,7 +158,7 @@ proc stack_macros {column facing anchor insts} {
 
 # Ports in the given order (bus bits from the lowest), spread evenly from one point to
 # another along an edge (in um from the south-west corner), on the tracks of the layer that
-# crosses that edge
+# crosses that edge. The first port stands at FROM, which may lie north or east of TO.
 proc spread_pins {edge from to patterns} {
   set ports {}
   foreach pattern $patterns {
@@ -167,6 +167,10 @@ proc spread_pins {edge from to patterns} {
       lappend names [get_full_name $port]
     }
     lappend ports {*}[lsort -dictionary $names]
+  }
+  if {$from > $to} {
+    lassign [list $to $from] from to
+    set ports [lreverse $ports]
   }
   set die [$::block getDieArea]
   set pitch 0.048
@@ -217,19 +221,20 @@ proc place_edge_pins {edge from to patterns} {
 # Outline
 lassign [design_area] cell_area macro_area
 if {[llength $blocks] == 0} {
-  # Taps stand at both ends of each row and every 25 um in alternate rows
-  set width [snap_up $core_width $site_width]
-  set height [snap_up $die_height $row_height]
-  if {abs($height - $die_height) > 1e-6} {
-    error "partition height $die_height um is not a whole number of rows"
+  # Taps stand at both ends of each row and every 25 um in alternate rows. A partition's
+  # height is a whole number of rows and its width a whole number of sites.
+  set width [snap_up $die_width $site_width]
+  if {abs($width - $die_width) > 1e-6} {
+    error "partition width $die_width um is not a whole number of sites"
   }
+  set height [expr {$rows * $row_height}]
 
-  # Rows stop two rows short of the north and south edges. The M5 pins there reach 0.24 um
-  # into the die and every strap under a pin ends short of it, so the two rails nearest the
-  # edge had vias only where a strap happened to miss the pins.
-  set pin_margin [expr {2 * $row_height}]
+  # Rows stop ten sites short of the west and east edges, where the signal pins stand on M4
+  # and reach 0.24 um into the die, so that no rail, strap or via stack of the grid runs
+  # under a pin
+  set pin_margin [expr {10 * $site_width}]
   initialize_floorplan -die_area [list 0 0 $width $height] \
-    -core_area [list 0 $pin_margin $width [expr {$height - $pin_margin}]] -site $site
+    -core_area [list $pin_margin 0 [expr {$width - $pin_margin}] $height] -site $site
 } else {
   lassign [top_outline] die core
   initialize_floorplan -die_area $die -core_area $core -site $site

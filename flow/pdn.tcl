@@ -29,15 +29,15 @@ if {[llength $blocks] == 0} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-  # M7 pairs over the whole block, one every half feed pitch, VDD first and each pair centred
-  # in its half pitch, so that the partitions' edges at multiples of the feed pitch stay
-  # clear. Fed only at these crossings, a partition's M6 strap runs at most 3.24 um from an
-  # edge to its first feed point. The offset places the first strap's centre.
+  # M7 pairs over the whole block, one every half feed pitch, VDD first. The offset places the
+  # first VDD strap's centre 4.32 um into each pitch, so that every partition edge (the beams at
+  # 6.48 and 197.64 um, the adaptation partition at 57.24 and 196.02 um) clears the nearest
+  # strap by 0.81 um or more.
   set m7_width 0.544
   set m7_spacing 0.536
   set m7_pitch [expr {$feed_pitch_m7 / 2}]
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
-    -offset [expr {($m7_pitch - $m7_width - $m7_spacing) / 2}] -starts_with POWER
+    -offset 4.32 -starts_with POWER
 
   # M8 and M9 mesh; the chip's grid feeds the M9 straps
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0

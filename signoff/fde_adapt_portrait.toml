@@ -1,6 +1,6 @@
-# Sign-off of the adaptation partition
+# Sign-off of the adaptation partition, portrait derivative at 1.0 GHz
 # Feed points of the drop analysis: the via sites where the top lands its M7 pairs
-include = ["signoff/fde_adapt.limits.toml", "signoff/fde_adapt.feeds.toml"]
+include = ["signoff/fde_adapt_portrait.limits.toml", "signoff/fde_adapt.feeds.toml"]
 design = "designs/fde_adapt.json"
 
 # Power of the workload run at this grade's clocks: clk at 1.0 ns and hclk at 2.0 ns, the

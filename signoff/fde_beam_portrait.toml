@@ -1,17 +1,17 @@
-# Sign-off of the beam partition, one layout for all four places, speed grade 1.1 GHz (the same layout as the 1.0 GHz grade's)
+# Sign-off of the beam partition, one layout for all four places, portrait derivative at 1.0 GHz
 # Feed points of the drop analysis: the via sites where the top lands its M7 pairs
-include = ["signoff/fde_beam_1g1.limits.toml", "signoff/fde_beam.feeds.toml"]
+include = ["signoff/fde_beam_portrait.limits.toml", "signoff/fde_beam.feeds.toml"]
 design = "designs/fde_beam.json"
 
-# Power of the workload run at this grade's clocks: clk at 0.909 ns and hclk at 2.0 ns, the
+# Power of the workload run at this grade's clocks: clk at 1.0 ns and hclk at 2.0 ns, the
 # specification's fabric clock at both grades
 [power]
-workload = "test=workload +period_ns=0.909 +hclk_period_ns=2.0"
-# The drop is judged with the specification's estimate of each SRAM's power at 1.1 GHz added
+workload = "test=workload +period_ns=1.0 +hclk_period_ns=2.0"
+# The drop is judged with the specification's estimate of each SRAM's power at 1.0 GHz added
 # to what its view gives, so that no gated macro counts for less than the estimate. The
 # block's own power is power_mw less these additions.
-macro_mw.fakeram7_128x64 = 1.65
-macro_mw.fakeram7_64x28 = 0.88
+macro_mw.fakeram7_128x64 = 1.5
+macro_mw.fakeram7_64x28 = 0.8
 
 [files]
 synth = "build/fde_beam/synth/fde_beam.v"
@@ -20,13 +20,13 @@ gds = "build/fde_beam/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/grade_1g1.sdc", "constraints/fde_beam.sdc"]
+sdc = ["constraints/grade_1g0.sdc", "constraints/fde_beam.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/grade_1g1.sdc", "constraints/fde_beam.sdc"]
+sdc = ["constraints/grade_1g0.sdc", "constraints/fde_beam.sdc"]
 
-# Port budgets of the 1.1 GHz grade, derived in the specification's section on budgets
+# Port budgets of the 1.0 GHz grade, derived in the specification's section on budgets
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -37,8 +37,8 @@ load_ff = 5
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.659]
-output_ns = [0.0, 0.659]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

@@ -1,22 +1,16 @@
-# Sign-off of the top, with the partitions as hardened blocks, speed grade 1.1 GHz (the same layouts as the 1.0 GHz grade's)
-include = "signoff/fde_top_1g1.limits.toml"
+# Sign-off of the top of the portrait derivative, with the partitions as hardened blocks, at 1.0 GHz
+include = "signoff/fde_top_portrait.limits.toml"
 design = "design.json"
 patience = 3
 
-# The 1.1 top's ports, pins, pin order and outline (flow/outline_def.py wrote the start from
-# release 1.1's routed top)
-[frozen]
-start = "signoff/fde_top-1.1.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-
-# Power of the workload run at this grade's clocks: clk at 0.909 ns and hclk at 2.0 ns, the
+# Power of the workload run at this grade's clocks: clk at 1.0 ns and hclk at 2.0 ns, the
 # specification's fabric clock at both grades
 [power]
-workload = "test=workload +period_ns=0.909 +hclk_period_ns=2.0"
-# The drop is judged with the specification's estimate of each SRAM's power at 1.1 GHz added
+workload = "test=workload +period_ns=1.0 +hclk_period_ns=2.0"
+# The drop is judged with the specification's estimate of each SRAM's power at 1.0 GHz added
 # to what its view gives, so that no gated macro counts for less than the estimate. The
 # block's own power is power_mw less these additions.
-macro_mw.fakeram_256x64 = 1.65
+macro_mw.fakeram_256x64 = 1.5
 
 [files]
 synth = "build/fde_top/synth/fde_top.v"
@@ -25,11 +19,11 @@ gds = "build/fde_top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/grade_1g1.sdc", "constraints/fde_top.sdc"]
+sdc = ["constraints/grade_1g0.sdc", "constraints/fde_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/grade_1g1.sdc", "constraints/fde_top.sdc"]
+sdc = ["constraints/grade_1g0.sdc", "constraints/fde_top.sdc"]
 
 # Ports that the specification gives no limit
 [[timing.port]]
@@ -101,19 +95,19 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
-# Hardened partitions, with the views of their own layouts and their sign-off at this grade
+# Hardened partitions, with the views of their own layouts and their sign-off
 [[macro]]
 name = "fde_beam"
 lef = "build/views/fde_beam/fde_beam.lef"
 gds = "build/fde_beam/final.gds"
-report = "build/signoff/fde_beam_1g1/report.json"
+report = "build/signoff/fde_beam_portrait/report.json"
 lib = { slow = "build/views/fde_beam/fde_beam.lib", typical = "build/views/fde_beam/fde_beam_typical.lib", fast = "build/views/fde_beam/fde_beam_fast.lib" }
 
 [[macro]]
 name = "fde_adapt"
 lef = "build/views/fde_adapt/fde_adapt.lef"
 gds = "build/fde_adapt/final.gds"
-report = "build/signoff/fde_adapt_1g1/report.json"
+report = "build/signoff/fde_adapt_portrait/report.json"
 lib = { slow = "build/views/fde_adapt/fde_adapt.lib", typical = "build/views/fde_adapt/fde_adapt_typical.lib", fast = "build/views/fde_adapt/fde_adapt_fast.lib" }
 
 # Scan is added after the floorplan
