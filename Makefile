@@ -425,7 +425,7 @@ $(foreach l,$(LEVELS),$(eval $(call check_floorplan_level,$(l))))
 
 check-floorplan: $(foreach l,$(CHECK_LEVELS),check-floorplan-$(l))
 
-check-floorplan-faults: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(CHECK_STAGE).odb)
+check-floorplan-faults: $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(CHECK_STAGE).odb) $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/floorplan.odb)
 	ROUTER='$(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)' UNMATCHED_SDC="$(call pnr_unmatched_sdc,)" \
 	  BUILD=$(BUILD) STAGE=$(CHECK_STAGE) tests/faults/run.sh
 

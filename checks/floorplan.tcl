@@ -111,24 +111,30 @@ if {[llength $cells] == 0} {
   exit 1
 }
 
-# Utilization: cells, taps and SRAMs over the core. The outline was sized for 52%, and
-# 50 to 56% is accepted. The outline stays fixed between RTL freeze and each landing while
-# synthesis moves the area by a few percent, and placement repair adds about 0.7%. Below
-# 50% the partition wastes die area that the top's outline and channels pay for. Above 56%
-# too little room is left for the clock tree, hold buffers of up to 10% of the cell area,
-# and routing.
+# Utilization: cells, taps and SRAMs over the core. Each partition is sized from its measured
+# area with the spare islands to read 51.5 to 52.0% at the floorplan. The islands are created
+# after global placement, so a database without them counts the planned islands' area on top,
+# and that figure is held to the target. A database with them gives the placed figure, which
+# repair moves by a few tenths of a percent, and is only held to 50 to 56%: below that the
+# partition wastes die area, above it too little room is left for the clock tree, hold buffers
+# of up to 10% of the cell area, and routing.
+set floorplan_low 51.5
+set floorplan_high 52.0
 set utilization_low 50.0
 set utilization_high 56.0
-
-# The spare islands are created after global placement, so a database without them counts
-# the planned islands' area on top. That figure is held to the spares' budget.
-set spare_budget {fde_beam 52.1 fde_adapt 52.4}
 source [file join $flow_dir spare_island.tcl]
 
 if {$level in $partitions} {
   judge utilization {
-    if {![info exists sizing_utilization] || $sizing_utilization * 100.0 < $utilization_low || $sizing_utilization * 100.0 > $utilization_high} {
-      fault utilization "the outline was sized for a utilization of [expr {[info exists sizing_utilization] ? $sizing_utilization : {none}}]"
+    if {![info exists sizing_utilization]} {
+      error "[file join $flow_dir $level.tcl] sets no sizing_utilization"
+    }
+    set sizing [expr {100.0 * $sizing_utilization}]
+    if {$sizing < $floorplan_low || $sizing > $floorplan_high} {
+      fault utilization [format "the outline was sized for %.2f%%, outside %.1f to %.1f%%" $sizing $floorplan_low $floorplan_high]
+    }
+    if {![info exists spare_islands]} {
+      error "[file join $flow_dir $level.tcl] sets no spare_islands"
     }
     set used 0.0
     set spare_area 0.0
@@ -143,30 +149,25 @@ if {$level in $partitions} {
     lassign $core x0 y0 x1 y1
     set core_area [expr {[to_um [expr {$x1 - $x0}]] * [to_um [expr {$y1 - $y0}]]}]
     set percent [expr {100.0 * $used / $core_area}]
-    set figure [format "%.1f%% (%.0f um2 in %.0f by %.0f um)" $percent $used \
-      [to_um [expr {$x1 - $x0}]] [to_um [expr {$y1 - $y0}]]]
-    if {$percent < $utilization_low || $percent > $utilization_high} {
-      fault utilization "$figure, outside $utilization_low to $utilization_high%"
-    } else {
-      note utilization $figure
-    }
+    set size [format "core %.2f by %.2f um" [to_um [expr {$x1 - $x0}]] [to_um [expr {$y1 - $y0}]]]
 
-    if {![info exists spare_islands]} {
-      error "[file join $flow_dir $level.tcl] sets no spare_islands"
-    }
-    set budget [dict get $spare_budget $level]
     if {$spare_area == 0.0} {
       set planned [expr {[dict size $spare_islands] * [spare_island_area]}]
       set with_spares [expr {100.0 * ($used + $planned) / $core_area}]
-      set text [format "%.2f%% with %d planned spare islands (%.1f um2 more)" $with_spares [dict size $spare_islands] $planned]
+      set text [format "%.2f%% at the floorplan with %d planned spare islands (%.0f um2 placed, %.1f um2 of islands, %s)" \
+        $with_spares [dict size $spare_islands] $used $planned $size]
+      if {$with_spares < $floorplan_low || $with_spares > $floorplan_high} {
+        fault utilization [format "%s, outside %.1f to %.1f%%" $text $floorplan_low $floorplan_high]
+      } else {
+        note utilization $text
+      }
     } else {
-      set with_spares $percent
-      set text [format "%.2f%% as placed, of which %.1f um2 spares" $percent $spare_area]
-    }
-    if {$spare_area == 0.0 && $with_spares > $budget} {
-      fault utilization "$text, over $budget%"
-    } else {
-      note utilization [format "%s (at most %.1f%% at the floorplan)" $text $budget]
+      set text [format "%.2f%% as placed (%.0f um2, of which %.1f um2 spares, %s)" $percent $used $spare_area $size]
+      if {$percent < $utilization_low || $percent > $utilization_high} {
+        fault utilization [format "%s, outside %.0f to %.0f%%" $text $utilization_low $utilization_high]
+      } else {
+        note utilization $text
+      }
     }
   }
 }
@@ -466,18 +467,18 @@ judge macro_supply {
 # Pin sides: each signal port on the edge of its group; ports of no group fail
 if {$level eq "fde_beam"} {
   set sides {
-    south {bin_* bout_*}
-    north {wt_* sp_* frm_* sts_* rst_n clk scan_*}
+    west {bin_* bout_*}
+    east {wt_* sp_* frm_* sts_* rst_n clk scan_*}
   }
 } elseif {$level eq "fde_adapt"} {
   set sides {
-    south {err_*}
-    north {ch_* sp_* wt_* cfg_* frm_* sts_* rst_n clk scan_*}
+    west {err_*}
+    east {ch_* sp_* wt_* cfg_* frm_* sts_* rst_n clk scan_*}
   }
 } else {
   set sides {
-    south {bin* bout* lpbk_*}
-    north {ahb_* hclk hresetn clk rst_n scan_*}
+    west {bin* bout* lpbk_*}
+    east {ahb_* hclk hresetn clk rst_n scan_*}
   }
 }
 
@@ -539,6 +540,44 @@ judge pin_sides {
     dict incr counts $side
   }
   note pin_sides [join [lmap {side count} $counts {format "%d %s" $count $side}] ", "]
+}
+
+# Pin layer: every signal pin on the west and east edges stands on an M4 track, the layer that
+# crosses those edges, so that a partition's pins meet the top's wires on the same tracks
+set edge_pin_layer M4
+judge pin_layer {
+  set layer [[ord::get_db_tech] findLayer $edge_pin_layer]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL"} {
+    error "no $edge_pin_layer tracks"
+  }
+  set tracks {}
+  foreach y [$grid getGridY] {
+    dict set tracks $y 1
+  }
+  set count 0
+  foreach bterm $signal_ports {
+    foreach pin [$bterm getBPins] {
+      set edges [touched_edge [rect [$pin getBBox]]]
+      if {"west" ni $edges && "east" ni $edges} {
+        continue
+      }
+      incr count
+      foreach box [$pin getBoxes] {
+        set name [[$box getTechLayer] getName]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$name ne $edge_pin_layer} {
+          fault pin_layer "[$bterm getName] on the [join $edges /] edge at [box_um [rect $box]] is on $name, not $edge_pin_layer"
+        } elseif {![dict exists $tracks $y]} {
+          fault pin_layer [format "%s at y = %.3f um is on no %s track" [$bterm getName] [to_um $y] $edge_pin_layer]
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no signal pin on the west or east edge"
+  }
+  note pin_layer "$count pins on $edge_pin_layer tracks"
 }
 
 # Gaps in front of one edge of a partition: {LOW HIGH DISTANCE FACING} in um for each stretch
@@ -612,83 +651,147 @@ proc first_number {name} {
 }
 
 if {$level eq "fde_top"} {
-  # Top south edge, west to east: beam 0, beam 1, loop-back, beam 2, beam 3. Each beam's
-  # stream pins lie under that beam.
-  judge pin_order {
-    set beams {}
-    foreach inst $partition_insts {
-      if {[[$inst getMaster] getName] eq "fde_beam"} {
-        dict set beams [first_number [$inst getName]] $inst
-      }
+  set beams {}
+  foreach inst $partition_insts {
+    if {[[$inst getMaster] getName] eq "fde_beam"} {
+      dict set beams [first_number [$inst getName]] $inst
     }
+  }
+
+  # Top west edge: every pin in the beam router's order of flow/west_pin_order.txt, north to
+  # south, and each beam's stream pins beside that beam. The list gives one pin or bus a line,
+  # NAME[FIRST:LAST] running from bit FIRST, the northmost.
+  judge pin_order {
     if {[lsort [dict keys $beams]] ne {0 1 2 3}} {
       error "beam partitions [lsort [dict keys $beams]], not 0 to 3"
     }
-    set spans {}
+    set order_file [file join $flow_dir west_pin_order.txt]
+    set file [open $order_file]
+    set lines [split [read -nonewline $file] \n]
+    close $file
+    set listed {}
+    set number 0
+    foreach line $lines {
+      incr number
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+      }
+      if {[regexp {^([A-Za-z_][A-Za-z0-9_]*)\[(\d+):(\d+)\]$} $line -> name first last]} {
+        set step [expr {$last >= $first ? 1 : -1}]
+        for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+          lappend listed "$name\[$bit\]"
+        }
+      } elseif {[regexp {^[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?$} $line]} {
+        lappend listed $line
+      } else {
+        fault pin_order "line $number of $order_file not understood: '$line'"
+      }
+    }
+    if {[llength $listed] == 0} {
+      error "$order_file lists no pin"
+    }
+
+    # Pins on the west edge by their centre in y
+    set west {}
     foreach bterm $signal_ports {
-      set name [$bterm getName]
+      foreach pin [$bterm getBPins] {
+        lassign [rect [$pin getBBox]] x0 y0 x1 y1
+        if {"west" in [touched_edge [list $x0 $y0 $x1 $y1]]} {
+          dict set west [$bterm getName] [expr {($y0 + $y1) / 2}]
+        }
+      }
+    }
+    set seen {}
+    foreach name $listed {
+      if {[dict exists $seen $name]} {
+        fault pin_order "$name is listed twice"
+      } elseif {![dict exists $west $name]} {
+        set bterm [$block findBTerm $name]
+        fault pin_order "$name is listed but [expr {$bterm eq "NULL" ? "is no port" : "is not on the west edge"}]"
+      }
+      dict set seen $name 1
+    }
+    dict for {name y} $west {
+      if {![dict exists $seen $name]} {
+        fault pin_order [format "%s at y = %.3f um on the west edge is not in the list" $name [to_um $y]]
+      }
+    }
+
+    # North to south in the listed order
+    set previous ""
+    set misplaced 0
+    foreach name $listed {
+      if {![dict exists $west $name]} {
+        continue
+      }
+      set y [dict get $west $name]
+      if {$previous ne "" && $y >= [lindex $previous 1]} {
+        incr misplaced
+        if {$misplaced <= 5} {
+          fault pin_order [format "%s at y = %.3f um is not south of %s at %.3f um" \
+            $name [to_um $y] [lindex $previous 0] [to_um [lindex $previous 1]]]
+        }
+      }
+      set previous [list $name $y]
+    }
+    if {$misplaced > 5} {
+      fault pin_order "[expr {$misplaced - 5}] more pins out of the listed order"
+    }
+
+    # Streams beside their own beam, and the spans of each group for the report
+    set spans {}
+    dict for {name y} $west {
       if {[regexp {^(bin|bout)(\d)_} $name -> kind index]} {
         set group "beam $index"
+        lassign [rect [[dict get $beams $index] getBBox]] bx0 by0 bx1 by1
+        if {$y < $by0 || $y > $by1} {
+          fault pin_order [format "%s at y = %.3f um is not beside beam %d (%.3f to %.3f um)" \
+            $name [to_um $y] $index [to_um $by0] [to_um $by1]]
+        }
       } elseif {[string match lpbk_* $name]} {
         set group loop-back
       } else {
         continue
       }
-      foreach pin [$bterm getBPins] {
-        lassign [rect [$pin getBBox]] x0 y0 x1 y1
-        set x [expr {($x0 + $x1) / 2}]
-        if {[dict exists $spans $group]} {
-          lassign [dict get $spans $group] low high
-          dict set spans $group [list [expr {min($low, $x)}] [expr {max($high, $x)}]]
-        } else {
-          dict set spans $group [list $x $x]
-        }
-        if {$group ne "loop-back"} {
-          lassign [rect [[dict get $beams $index] getBBox]] bx0 by0 bx1 by1
-          if {$x < $bx0 || $x > $bx1} {
-            fault pin_order [format "%s at x = %.3f um is not under beam %d (%.3f to %.3f um)" \
-              $name [to_um $x] $index [to_um $bx0] [to_um $bx1]]
-          }
-        }
+      if {[dict exists $spans $group]} {
+        lassign [dict get $spans $group] low high
+        dict set spans $group [list [expr {min($low, $y)}] [expr {max($high, $y)}]]
+      } else {
+        dict set spans $group [list $y $y]
       }
     }
-    set order {{beam 0} {beam 1} loop-back {beam 2} {beam 3}}
-    foreach group $order {
+    note pin_order [format "%d west pins in the order of %s" [dict size $west] [file tail $order_file]]
+    note pin_order [join [lmap group {{beam 0} {beam 1} loop-back {beam 2} {beam 3}} {
       if {![dict exists $spans $group]} {
-        error "no pins of $group"
+        error "no pins of $group on the west edge"
       }
-    }
-    for {set i 1} {$i < [llength $order]} {incr i} {
-      set west [lindex $order [expr {$i - 1}]]
-      set east [lindex $order $i]
-      if {[lindex [dict get $spans $west] 1] >= [lindex [dict get $spans $east] 0]} {
-        fault pin_order [format "%s pins reach x = %.3f um, past the first %s pin at %.3f um" \
-          $west [to_um [lindex [dict get $spans $west] 1]] $east [to_um [lindex [dict get $spans $east] 0]]]
-      }
-    }
-    note pin_order [join [lmap group $order {format "%s %.1f to %.1f um" $group \
-      [to_um [lindex [dict get $spans $group] 0]] [to_um [lindex [dict get $spans $group] 1]]}] ", "]
+      format "%s %.1f to %.1f um" $group [to_um [lindex [dict get $spans $group] 1]] [to_um [lindex [dict get $spans $group] 0]]
+    }] ", "]
   }
 
-  # Beams all R0, so that one layout and one budget serve all four places
+  # Beams all R0 at one x, so that one layout, one budget and one set of feed sites serve all
+  # four places
   judge beam_orientation {
-    set count 0
-    foreach inst $partition_insts {
-      if {[[$inst getMaster] getName] eq "fde_beam"} {
-        incr count
-        if {[$inst getOrient] ne "R0"} {
-          fault beam_orientation "[plain_name [$inst getName]] is turned [$inst getOrient]"
-        }
+    set columns {}
+    dict for {index inst} $beams {
+      if {[$inst getOrient] ne "R0"} {
+        fault beam_orientation "[plain_name [$inst getName]] is turned [$inst getOrient]"
       }
+      dict lappend columns [[$inst getBBox] xMin] [plain_name [$inst getName]]
     }
-    if {$count != 4} {
-      fault beam_orientation "$count beam partitions, not 4"
+    if {[dict size $beams] != 4} {
+      fault beam_orientation "[dict size $beams] beam partitions, not 4"
     }
+    if {[dict size $columns] > 1} {
+      fault beam_orientation "beams at more than one x: [join [lmap {x names} $columns {format "%s at %.3f um" [join $names {, }] [to_um $x]}] {; }]"
+    }
+    note beam_orientation [format "%d beams at x = %.3f um" [dict size $beams] [to_um [lindex [dict keys $columns] 0]]]
   }
 
-  # Outline goals of the specification: at most 72,000 um2, 1.59 to 1.61 times as wide as high.
-  # Sign-off's goal for the aspect names figures that its runs do not measure, so this rule
-  # stands in for it.
+  # Outline goals of the specification: at most 72,000 um2, 0.6212 to 0.6289 times as wide as
+  # high. Sign-off's goal for the aspect names figures that its runs do not measure, so this
+  # rule stands in for it.
   judge outline {
     set outline_die [$block getDieArea]
     set outline_width [to_um [$outline_die dx]]
@@ -698,10 +801,73 @@ if {$level eq "fde_top"} {
     if {$outline_area > 72000.0} {
       fault outline [format "die area %.0f um2, over 72,000 um2" $outline_area]
     }
-    if {$outline_aspect < 1.59 || $outline_aspect > 1.61} {
-      fault outline [format "aspect %.4f, outside 1.59 to 1.61" $outline_aspect]
+    if {$outline_aspect < 0.6212 || $outline_aspect > 0.6289} {
+      fault outline [format "width over height %.4f, outside 0.6212 to 0.6289" $outline_aspect]
     }
-    note outline [format "%.3f x %.3f um, %.0f um2, aspect %.4f" $outline_width $outline_height $outline_area $outline_aspect]
+    note outline [format "%.3f x %.3f um, %.0f um2, width over height %.4f" $outline_width $outline_height $outline_area $outline_aspect]
+  }
+
+  # Partition origins on a 2.16 um grid in y, 45 tracks of M4, so that the partitions' west and
+  # east pins fall on the top's M4 tracks
+  set origin_grid 2.16
+  judge origins {
+    set grid [expr {round($origin_grid * $dbu)}]
+    set origins {}
+    foreach inst $partition_insts {
+      set y [expr {[[$inst getBBox] yMin] - [lindex $die 1]}]
+      if {$y % $grid != 0} {
+        fault origins [format "%s at y = %.3f um is off the %.2f um grid" [plain_name [$inst getName]] [to_um $y] $origin_grid]
+      }
+      lappend origins [format "%s %.2f" [plain_name [$inst getName]] [to_um $y]]
+    }
+    note origins "y on the $origin_grid um grid: [join [lsort -dictionary $origins] {, }]"
+  }
+
+  # The top's M7 supply straps clear the west and east edges of every partition by 0.8 um, so
+  # that every M6 to M7 via lies inside the partition and no strap covers its edge pins. The
+  # straps run north to south, so the other edges meet them only at right angles.
+  set strap_clearance 0.8
+  judge strap_clearance {
+    set straps {}
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        error "no net $net_name"
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M7"} {
+            lappend straps [list $net_name [rect $sbox]]
+          }
+        }
+      }
+    }
+    if {[llength $straps] == 0} {
+      error "no supply strap on M7"
+    }
+    set least ""
+    foreach inst $partition_insts {
+      set name [plain_name [$inst getName]]
+      lassign [rect [$inst getBBox]] x0 y0 x1 y1
+      foreach side {west east} x [list $x0 $x1] {
+        foreach strap $straps {
+          lassign [lindex $strap 1] sx0 sy0 sx1 sy1
+          if {$sy1 <= $y0 || $sy0 >= $y1} {
+            continue
+          }
+          set gap [to_um [expr {max($sx0 - $x, $x - $sx1, 0)}]]
+          set text [format "%s %s edge at x = %.3f um, %.3f um from the %s strap at %.3f to %.3f um" \
+            $name $side [to_um $x] $gap [lindex $strap 0] [to_um $sx0] [to_um $sx1]]
+          if {$gap < $strap_clearance} {
+            fault strap_clearance $text
+          }
+          if {$least eq "" || $gap < [lindex $least 0]} {
+            set least [list $gap $text]
+          }
+        }
+      }
+    }
+    note strap_clearance "[llength $straps] straps on M7, least clearance: [lindex $least 1]"
   }
 
   # Channels: every gap along each partition edge, to the nearest partition or SRAM in front of
@@ -714,6 +880,12 @@ if {$level eq "fde_top"} {
     if {[llength $partition_insts] == 0} {
       error "no partitions placed"
     }
+
+    # The limits call the settings' procedures, which use these two of the floorplan stage
+    proc snap_up {value grid} {
+      return [expr {ceil($value / $grid - 1e-9) * $grid}]
+    }
+    set row_height [to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
     set sized {}
     if {[info exists sized_channels]} {
       set sized $sized_channels

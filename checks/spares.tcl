@@ -11,6 +11,9 @@ if {[info exists ::env(CHAINS)]} {
   set chain_file $::env(CHAINS)
 }
 set feed_file [file join [file dirname [file normalize $flow_dir]] signoff $level.feeds.toml]
+if {[info exists ::env(FEEDS)]} {
+  set feed_file $::env(FEEDS)
+}
 
 # Spares that a metal-only ECO took: USED names its stage report, whose connect lines give each
 # pin that the edits joined to a net
@@ -47,11 +50,17 @@ set least_islands {fde_beam 14 fde_adapt 16 fde_top 6}
 set pin_edge_clearance 5.0
 set feed_via {0.544 0.288}
 
-# Coverage: every row site lies within this distance of an island's centre. Judged in the
-# partitions, whose rows fill the core; the top's rows are long channels around the
-# partitions, and there the figure is reported only.
+# Coverage: every row site lies within this distance of an island's centre, at every level.
+# The top's rows are the west strip, the top core, the plain channels and the east channel,
+# all of which hold logic that a metal-only fix may have to reach, so they are held to the
+# same reach as the partitions' rows.
 set coverage_reach 30.0
 set coverage_step 0.27
+
+# A feed site file fits the outline when every site lies on an M6 supply pin of its net and no
+# stretch of such a pin longer than this goes without a site. The top's straps of one net land
+# every 5.4 um, so a longer stretch means that the file was written for another outline.
+set feed_stretch 10.8
 
 # Results by rule, as in the floorplan check
 set rules {}
@@ -216,9 +225,11 @@ judge make_up {
 # Rows by height, with their spans and site origins
 set row_spans {}
 set row_boxes {}
+set row_height 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set site [to_um [[$row getSite] getWidth]]
+  set row_height [to_um [[$row getSite] getHeight]]
   dict lappend row_spans [$box yMin] [list [to_um [$box xMin]] [to_um [$box xMax]] $site]
   lappend row_boxes [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
 }
@@ -247,10 +258,19 @@ judge rows {
         fault rows "$name at [show [box_of $inst]] stands on no row site"
       }
     }
+    # Two rows, or three for the islands that the settings name as narrow
     lassign [dict get $island_boxes $island] x0 y0 x1 y1
-    # Two rows, or three for the narrow islands of the top's columns
-    if {$y1 - $y0 > 0.811} {
-      fault rows [format "island %s spans %.2f um of rows, more than three" $island [expr {$y1 - $y0}]]
+    set allowed 2
+    if {[info exists spare_narrow_islands]} {
+      foreach pattern $spare_narrow_islands {
+        if {[string match $pattern $island]} {
+          set allowed 3
+        }
+      }
+    }
+    set spanned [expr {round(($y1 - $y0) / $row_height)}]
+    if {$spanned > $allowed} {
+      fault rows "island $island spans $spanned rows, more than $allowed"
     }
   }
 }
@@ -317,21 +337,97 @@ judge feed_sites {
     note feed_sites "none at the top, whose feed sites lie inside the partitions"
   } else {
     set file [open $feed_file]
-    set sites [regexp -all -inline {\["M6", ([0-9.]+), ([0-9.]+)\]} [read $file]]
+    set net_name ""
+    set sites {}
+    foreach line [split [read $file] \n] {
+      if {[regexp {^sources\.(\S+) = \[} $line -> net_name]} {
+        continue
+      }
+      if {[regexp {^\s*\["M6", ([0-9.]+), ([0-9.]+)\]} $line -> x y]} {
+        if {$net_name eq ""} {
+          error "a site of $feed_file stands before any net"
+        }
+        dict lappend sites $net_name [list $x $y]
+      }
+    }
     close $file
-    if {[llength $sites] == 0} {
+    if {[dict size $sites] == 0} {
       error "no feed sites in $feed_file"
     }
-    lassign $feed_via via_x via_y
-    foreach {- x y} $sites {
-      set site [list [expr {$x - $via_x / 2}] [expr {$y - $via_y / 2}] [expr {$x + $via_x / 2}] [expr {$y + $via_y / 2}]]
-      dict for {island box} $island_boxes {
-        if {[overlaps $box $site]} {
-          fault feed_sites "island $island at [show $box] covers the feed site at ($x $y)"
+
+    # The file fits this outline: sites on the M6 pins of their net, and every such pin fed
+    set off {}
+    set unfed {}
+    set pins 0
+    set count 0
+    dict for {net_name list} $sites {
+      set bterm [$block findBTerm $net_name]
+      if {$bterm eq "NULL"} {
+        error "$feed_file names $net_name, which is no port"
+      }
+      set on_pin {}
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M6"} {
+            dict set on_pin [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]] {}
+          }
+        }
+      }
+      foreach site $list {
+        incr count
+        lassign $site x y
+        set found ""
+        foreach pin_box [dict keys $on_pin] {
+          lassign $pin_box px0 py0 px1 py1
+          if {$x >= $px0 && $x <= $px1 && $y >= $py0 && $y <= $py1} {
+            set found $pin_box
+            break
+          }
+        }
+        if {$found eq ""} {
+          lappend off "$net_name ($x $y)"
+        } else {
+          dict lappend on_pin $found $x
+        }
+      }
+      dict for {pin_box xs} $on_pin {
+        incr pins
+        lassign $pin_box px0 py0 px1 py1
+        set last $px0
+        set stretch 0.0
+        foreach x [concat [lsort -real $xs] $px1] {
+          set stretch [expr {max($stretch, $x - $last)}]
+          set last $x
+        }
+        if {$stretch > $feed_stretch} {
+          lappend unfed [list $stretch [format "%.1f um on the %s pin at y = %.3f um" $stretch $net_name [expr {($py0 + $py1) / 2}]]]
         }
       }
     }
-    note feed_sites "[expr {[llength $sites] / 3}] sites in $feed_file"
+    if {[llength $off] > 0} {
+      fault feed_sites "[llength $off] of $count sites of $feed_file lie on no M6 pin of their net, first [lindex $off 0]"
+    }
+    if {[llength $unfed] > 0} {
+      fault feed_sites [format "%d of %d M6 supply pins go more than %.1f um without a site of %s, longest %s" \
+        [llength $unfed] $pins $feed_stretch $feed_file [lindex [lsort -real -decreasing -index 0 $unfed] 0 1]]
+    }
+    if {[llength $off] > 0 || [llength $unfed] > 0} {
+      error "$feed_file was written for another outline; write it again from the top"
+    }
+
+    lassign $feed_via via_x via_y
+    dict for {net_name list} $sites {
+      foreach site $list {
+        lassign $site x y
+        set box [list [expr {$x - $via_x / 2}] [expr {$y - $via_y / 2}] [expr {$x + $via_x / 2}] [expr {$y + $via_y / 2}]]
+        dict for {island island_box} $island_boxes {
+          if {[overlaps $island_box $box]} {
+            fault feed_sites "island $island at [show $island_box] covers the $net_name feed site at ($x $y)"
+          }
+        }
+      }
+    }
+    note feed_sites "$count sites in $feed_file"
   }
 }
 
@@ -391,21 +487,27 @@ judge coverage {
     for {set x $x0} {$x <= $x1 + 1e-6} {set x [expr {min($x + $coverage_step, $x1 + 1.0)}]} {
       set point_x [expr {min($x, $x1)}]
       set best 1e9
+      set nearest ""
       foreach centre $near_centres {
-        set best [expr {min($best, hypot($point_x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+        set distance [expr {hypot($point_x - [lindex $centre 0], $y - [lindex $centre 1])}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest [lindex $centre 2]
+        }
       }
       incr sites
       if {$best > $farthest} {
         set farthest $best
         set where [format "(%.2f %.2f)" $point_x $y]
+        set farthest_island $nearest
       }
       if {$best > $coverage_reach} {
         incr far
       }
     }
   }
-  set text [format "farthest row site %s is %.1f um from an island's centre; %d of %d sites beyond %.0f um" \
-    $where $farthest $far $sites $coverage_reach]
+  set text [format "farthest row site %s is %.1f um from the centre of the nearest island, %s; %d of %d sites beyond %.0f um" \
+    $where $farthest $farthest_island $far $sites $coverage_reach]
   if {$far > 0} {
     fault coverage $text
   } else {

@@ -1,4 +1,4 @@
-# A cell placed inside the keep-out in front of the output memory's pins
+# A cell placed inside the keep-out in front of the output memory's pins, which face east
 source [file join [file dirname [info script]] lib.tcl]
 
 set memory [find_inst u_out.*u_ram]
@@ -9,5 +9,5 @@ foreach inst [$block getInsts] {
     break
   }
 }
-$cell setLocation [expr {[$box xMin] - [um 0.5]}] [expr {([$box yMin] + [$box yMax]) / 2}]
+$cell setLocation [expr {[$box xMax] + [um 0.5]}] [expr {([$box yMin] + [$box yMax]) / 2}]
 finish

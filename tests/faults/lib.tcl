@@ -1,6 +1,6 @@
-# Shared by the fault scripts. Each reads a clean placed database (IN) and its chain list
-# (CHAINS), damages a copy, and leaves it in OUT, with its chain list and any changed flow
-# settings in FAULT_DIR.
+# Shared by the fault scripts. Each reads a clean database (IN) and its chain list (CHAINS),
+# damages a copy, and leaves it in OUT, with its chain list and any changed copy of the flow
+# settings (FLOW_DIR) in FAULT_DIR.
 
 read_db $::env(IN)
 set block [ord::get_db_block]
@@ -84,6 +84,27 @@ proc restitch {chains} {
     }
   }
   write_chains $chains
+}
+
+# A copy of the flow settings in FAULT_DIR, which the check then reads in their place
+proc copy_settings {} {
+  set flow [file join $::fault_dir flow]
+  file delete -force $flow
+  file copy $::env(FLOW_DIR) $flow
+  return $flow
+}
+
+proc read_text {name} {
+  set file [open $name]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc write_text {name text} {
+  set file [open $name w]
+  puts -nonewline $file $text
+  close $file
 }
 
 proc finish {} {

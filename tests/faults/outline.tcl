@@ -1,4 +1,4 @@
-# The die made 2% higher, which takes the aspect below 1.59
+# The die made 2% higher, which takes the width over height below 0.6212
 source [file join [file dirname [info script]] lib.tcl]
 
 set die [$block getDieArea]

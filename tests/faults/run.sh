@@ -1,7 +1,9 @@
 #!/bin/bash
-# Each fault of faults.txt damages a copy of a placed level, and the floorplan check must then
-# fail on the named rule, which passes on the clean copy. The two SDC faults run global
-# placement on a damaged copy of the constraints instead, which must stop the flow.
+# Each fault of faults.txt damages a copy of a level's database, the placed one (STAGE) unless
+# the fault names another stage, and the floorplan check must then fail on the named rule,
+# which passes on the clean copy. On another stage's database, which holds no chains yet, the
+# check judges that rule alone. The two SDC faults run global placement on a damaged copy of
+# the constraints instead, which must stop the flow.
 # ROUTER and UNMATCHED_SDC are command lines from the Makefile; BUILD and STAGE as there.
 # FAULTS names the faults to run (all when empty) and FLOW_DIR the settings (flow/).
 set -u
@@ -14,8 +16,9 @@ shown=0
 missed=0
 
 check() {
-  local level=$1 database=$2 chains=$3 flow=$4 log=$5
-  LEVEL=$level IN=$database CHAINS=$chains FLOW_DIR=$flow $ROUTER -log "$log.log" checks/floorplan.tcl > "$log" 2>&1
+  local level=$1 database=$2 chains=$3 flow=$4 log=$5 rules=$6
+  env LEVEL=$level IN=$database CHAINS=$chains FLOW_DIR=$flow ${rules:+"RULES=$rules"} \
+    $ROUTER -log "$log.log" checks/floorplan.tcl > "$log" 2>&1
 }
 
 settings=${FLOW_DIR:-flow}
@@ -24,13 +27,19 @@ chosen() {
   [ -z "$selected" ] || [[ " $selected " == *" $1 "* ]]
 }
 
-# Rules that pass on each clean level that a chosen fault damages
-levels=$(while read -r name level rule; do
+# Rules that pass on each clean level and stage that a chosen fault damages
+declare -A clean_rules
+while read -r name level rule stage; do
   case $name in ''|'#'*) continue ;; esac
-  chosen $name && echo $level
-done < $faults/faults.txt | sort -u)
-for level in $levels; do
-  check $level "$BUILD/$level/$STAGE.odb" "$BUILD/$level/reports/scan_chains.txt" $settings "$scratch/clean_$level.txt"
+  chosen $name || continue
+  clean_rules[$level.${stage:-$STAGE}]+=" $rule"
+done < $faults/faults.txt
+for key in "${!clean_rules[@]}"; do
+  level=${key%%.*}
+  stage=${key#*.}
+  rules=""
+  [ "$stage" = "$STAGE" ] || rules=$(echo ${clean_rules[$key]} | tr ' ' '\n' | sort -u | xargs)
+  check $level "$BUILD/$level/$stage.odb" "$BUILD/$level/reports/scan_chains.txt" $settings "$scratch/clean_$key.txt" "$rules"
 done
 
 report() {
@@ -43,9 +52,12 @@ report() {
   fi
 }
 
-while read -r name level rule; do
+while read -r name level rule stage; do
   case $name in ''|'#'*) continue ;; esac
   chosen $name || continue
+  stage=${stage:-$STAGE}
+  rules=""
+  [ "$stage" = "$STAGE" ] || rules=$rule
   dir=$scratch/$name
   mkdir -p "$dir"
 
@@ -79,18 +91,18 @@ while read -r name level rule; do
       ;;
   esac
 
-  if ! grep -q "^PASS $level $rule" "$scratch/clean_$level.txt"; then
-    report $name MISSED "$rule does not pass on the clean $level, so the fault shows nothing"
+  if ! grep -q "^PASS $level $rule" "$scratch/clean_$level.$stage.txt"; then
+    report $name MISSED "$rule does not pass on the clean $level $stage, so the fault shows nothing"
     continue
   fi
-  if ! IN=$BUILD/$level/$STAGE.odb OUT=$dir/damaged.odb CHAINS=$BUILD/$level/reports/scan_chains.txt FAULT_DIR=$dir \
-      $ROUTER -log "$dir/fault.log" "$faults/$name.tcl" > /dev/null 2>&1; then
+  if ! IN=$BUILD/$level/$stage.odb OUT=$dir/damaged.odb CHAINS=$BUILD/$level/reports/scan_chains.txt FAULT_DIR=$dir \
+      FLOW_DIR=$settings $ROUTER -log "$dir/fault.log" "$faults/$name.tcl" > /dev/null 2>&1; then
     report $name MISSED "the fault script failed, see $dir/fault.log"
     continue
   fi
   flow=$settings
   [ -d "$dir/flow" ] && flow=$dir/flow
-  check $level "$dir/damaged.odb" "$dir/scan_chains.txt" $flow "$dir/check.txt"
+  check $level "$dir/damaged.odb" "$dir/scan_chains.txt" $flow "$dir/check.txt" "$rules"
   status=$?
   found=$(grep -m1 "^FAIL $level $rule:" "$dir/check.txt")
   if [ $status -ne 0 ] && [ -n "$found" ]; then

@@ -1,16 +1,11 @@
-# The beam as placed with its spare islands taken out, so that the check counts the planned
-# islands on top of the placed cells, which the spare budget at the floorplan does not allow
+# Beam settings that plan a second island beside each of the first, so that the islands' area
+# on the floorplan leaves no room in the outline
 source [file join [file dirname [info script]] lib.tcl]
 
-foreach net [$block getNets] {
-  if {[string match spare_* [$net getName]]} {
-    $net setDoNotTouch 0
-  }
+set settings [file join [copy_settings] fde_beam.tcl]
+write_text $settings "[read_text $settings]
+foreach island \[dict keys \$spare_islands\] {
+  dict set spare_islands \${island}_second \[dict get \$spare_islands \$island\]
 }
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setDoNotTouch 0
-    odb::dbInst_destroy $inst
-  }
-}
+"
 finish

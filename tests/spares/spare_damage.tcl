@@ -1,7 +1,7 @@
 # One fault of the spare islands on a copy of a level's database: FAULT missing removes an
-# island's XOR, halo moves an island into the keep-out west of the capture memory, clock ties
-# a spare flop's clock pin low, chain puts a spare flop at the head of the first scan chain
-# (netlist and the chain list written to CHAINS_OUT)
+# island's XOR, halo moves an island into the keep-out north of the capture memory, tall moves
+# an island's upper row one row up, clock ties a spare flop's clock pin low, chain puts a spare
+# flop at the head of the first scan chain (netlist and the chain list written to CHAINS_OUT)
 
 read_db $::env(IN)
 set block [ord::get_db_block]
@@ -23,19 +23,44 @@ switch $::env(FAULT) {
     $low setDoNotTouch 1
   }
   halo {
-    set sram [$block findInst u_capture.u_ram.u_ram]
-    set east -1
+    set sram [[$block findInst u_capture.u_ram.u_ram] getBBox]
+    set island_box {}
     foreach inst [$block getInsts] {
       if {[string match spare_${island}_* [$inst getName]]} {
-        set east [expr {max($east, [[$inst getBBox] xMax])}]
+        set box [$inst getBBox]
+        if {$island_box eq ""} {
+          set island_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lassign $island_box x0 y0 x1 y1
+        set island_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
       }
     }
-    set shift [expr {[[$sram getBBox] xMin] - round(0.3 * $dbu) - $east}]
+    lassign $island_box x0 y0 x1 y1
+    set shift_x [expr {([$sram xMin] + [$sram xMax] - $x0 - $x1) / 2}]
+    set shift_y [expr {[$sram yMax] + round(0.27 * $dbu) - $y0}]
     foreach inst [$block getInsts] {
       if {[string match spare_${island}_* [$inst getName]]} {
         lassign [$inst getLocation] x y
         $inst setPlacementStatus PLACED
-        $inst setLocation [expr {$x + $shift}] $y
+        $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+        $inst setPlacementStatus FIRM
+      }
+    }
+  }
+  tall {
+    set bottom ""
+    foreach inst [$block getInsts] {
+      if {[string match spare_${island}_* [$inst getName]]} {
+        set y [[$inst getBBox] yMin]
+        set bottom [expr {$bottom eq "" ? $y : min($bottom, $y)}]
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[string match spare_${island}_* [$inst getName]] && [[$inst getBBox] yMin] > $bottom} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {$y + round(0.27 * $dbu)}]
         $inst setPlacementStatus FIRM
       }
     }
