@@ -25,7 +25,11 @@ set taps_channel 10.8
 set engine_channel 20.0
 
 # Middle of the bank columns, east of the error memory
-set engine_middle 76.0
+set engine_middle 79.5
+
+# The error memory stands this far east of the second tap column, so that the 5 um in front of
+# its pins (a spare island's reach) clear both tap memories beside the gap
+set error_offset 6.08
 
 # West end: the tap memories in two columns facing each other across the tap channel, two from
 # the north and two from the south, which leaves a gap in the middle of the west edge for the
@@ -48,7 +52,7 @@ proc place_macros {} {
 
   set error_memory [macros_matching *u_error_mem*]
   set error_master [[lindex $error_memory 0] getMaster]
-  stack_macros [expr {$second + $tap_width + 2 * $::halo_x}] west middle $error_memory
+  stack_macros [expr {$second + $tap_width + $::error_offset}] west middle $error_memory
 
   set banks [macros_of fakeram7_64x28]
   set bank_width [to_um [[[lindex $banks 0] getMaster] getWidth]]
@@ -88,22 +92,25 @@ set place_density 0.60
 # Spare islands, each a target point in um that the placement stage moves to the nearest spot
 # that the rules allow: one in the error stream's gap, two down the tap channel, three down
 # the engine channel, and a grid over the open rows north and south of the banks and the
-# error memory and in the channel-estimate memory's channel
+# error memory, and four down the west side of the channel-estimate memory, which keep the
+# east strip beyond it within reach
 set spare_islands [dict create \
   stream [list 8.0 52.65] \
   taps_0 [list 15.0 20.0] \
   taps_1 [list 15.0 85.0] \
   error_0 [list 40.0 20.0] \
   error_1 [list 40.0 85.0] \
-  engine_0 [list 76.0 15.0] \
-  engine_1 [list 76.0 52.65] \
-  engine_2 [list 76.0 90.0] \
-  banks_0 [list 58.0 20.0] \
-  banks_1 [list 58.0 85.0] \
-  banks_2 [list 95.0 20.0] \
-  banks_3 [list 95.0 85.0] \
-  chan_0 [list 108.0 30.0] \
-  chan_1 [list 108.0 75.0] \
+  engine_0 [list 79.5 15.0] \
+  engine_1 [list 79.5 52.65] \
+  engine_2 [list 79.5 90.0] \
+  banks_0 [list 62.0 20.0] \
+  banks_1 [list 62.0 85.0] \
+  banks_2 [list 97.0 20.0] \
+  banks_3 [list 97.0 85.0] \
+  chan_0 [list 110.0 44.0] \
+  chan_1 [list 110.0 63.0] \
+  chan_2 [list 110.0 82.0] \
+  chan_3 [list 110.0 100.0] \
   south_0 [list 124.0 10.0] \
   south_1 [list 100.0 52.65] \
   pins [list 134.5 10.0]]

@@ -260,11 +260,11 @@ set spare_islands [dict create \
 # More islands keep every row site within 30 um of one: down the west strip between the beams'
 # stream pins, over the top core, along both plain channels, and down the east channel, whose
 # middle lies 5.94 um inside the die's east edge (209.52 um)
-foreach index {0 1 2} y {54.0 167.4 280.8} {
+foreach index {0 1 2 3 4} y {54.0 125.0 167.4 210.0 280.8} {
   dict set spare_islands west_$index [list [expr {$west_strip / 2}] $y]
 }
-foreach index {0 1} y {135.0 200.0} {
-  dict set spare_islands core_$index [list 32.0 $y]
+foreach index {0 1 2} x {45.0 53.5 45.0} y {135.0 160.0 200.0} {
+  dict set spare_islands core_$index [list $x $y]
 }
 foreach index {0 1 2 3} x {30.0 75.0 120.0 165.0} {
   dict set spare_islands south_$index [list $x 111.24]
