@@ -4,12 +4,15 @@
 set signal_layers M2-M6
 set clock_layers M4-M6
 
-# Outline: the landscape partition's core turned a quarter, 190.08 um of rows between the two
-# pin margins, 200 rows high. Sized from the measured area with the spares for 51.5 to 52% at
-# the floorplan.
+# Outline: the landscape partition turned a quarter, 200 rows high. The rows stop five sites
+# short of the west and east edges for the M4 pins, and the top row stays empty, since beams
+# 0 and 1 and beams 2 and 3 abut. Sized from the measured area with the spares for 51.5 to 52%
+# at the floorplan.
 set die_width 191.16
 set rows 200
-set sizing_utilization 0.5175
+set pin_margin_sites 5
+set north_free_rows 1
+set sizing_utilization 0.5185
 
 # Row keep-out around SRAMs: room for the pin escapes on M4 and the hold buffers at the pins
 set halo_x 1.08

@@ -229,12 +229,21 @@ if {[llength $blocks] == 0} {
   }
   set height [expr {$rows * $row_height}]
 
-  # Rows stop ten sites short of the west and east edges, where the signal pins stand on M4
-  # and reach 0.24 um into the die, so that no rail, strap or via stack of the grid runs
-  # under a pin
-  set pin_margin [expr {10 * $site_width}]
+  # Rows stop short of the west and east edges, where the signal pins stand on M4 and reach
+  # 0.24 um into the die, so that no rail, strap or via stack of the grid runs under a pin.
+  # A partition that abuts another of its kind on its north edge leaves its top row empty:
+  # with rows to both edges, the two partitions' edge rails lay 18 nm apart and their M1 to M2
+  # vias broke the via spacing rule all along the seam.
+  if {![info exists pin_margin_sites]} {
+    set pin_margin_sites 10
+  }
+  if {![info exists north_free_rows]} {
+    set north_free_rows 0
+  }
+  set pin_margin [expr {$pin_margin_sites * $site_width}]
+  set core_top [expr {$height - $north_free_rows * $row_height}]
   initialize_floorplan -die_area [list 0 0 $width $height] \
-    -core_area [list $pin_margin 0 [expr {$width - $pin_margin}] $height] -site $site
+    -core_area [list $pin_margin 0 [expr {$width - $pin_margin}] $core_top] -site $site
 } else {
   lassign [top_outline] die core
   initialize_floorplan -die_area $die -core_area $core -site $site
