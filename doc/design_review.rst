@@ -665,6 +665,55 @@ release 2.2, together with the proof that the ECO starts from the released layou
      - coverage and mutant runs on the ECO's sign-off configuration, both in CI and in
        ``make signoff``
 
+Release 3.0: the portrait derivative
+------------------------------------
+
+The plan for a portrait outline, taller than wide with every wide interface on the west edge,
+was reviewed against the landscape's layouts, the lock and the floorplan scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-52
+     - The lock now holds the portrait's limits and release 2.2.1's patched bench. Every
+       landscape release's configurations include limits that are no longer locked, and its
+       ``tb/`` is release 2.2's bench, so a landscape release rebuilt beside the lock fails
+       sign-off's ``lock`` at every level, and the README's recipe would not give that
+       release's verdicts there.
+     - high
+     - A landscape release is rebuilt in a clean clone of its own commit, as each was signed
+       off, where the lock check has nothing to compare. The README's Building section says
+       so, and the main line builds the portrait alone.
+     - the README's Building section; no landscape rebuild was made for release 3.0
+   * - DR-53
+     - Turned, the adaptation partition's 104.976 um becomes its height, 388.8 rows, which
+       the floorplan stage refuses. At 389 rows the same netlist reads 52.06%, over the 52%
+       bound at the first floorplan.
+     - medium
+     - Every partition is sized again from its measured area with the spares, in whole
+       rows: the adaptation partition at 390 rows. Turned, its 136.62 um of rows still read
+       52.14%, since the memories break more rows and the end caps grow, so its rows are
+       137.70 um long. The channels between the bands are 6.48 and 7.02 um, and the
+       origins lie on a 2.16 um grid in y.
+     - the floorplan rule's utilization on each partition's floorplan and placed database
+   * - DR-54
+     - At the landscape's M7 offset the beams' east edge (x = 197.64 um) lies on the centre
+       of a VSS strap. Half the M6 to M7 vias fall outside the partitions, the east-edge pins
+       lie under the strap, and the last full feed of each M6 strap is 5.4 um from the edge,
+       against the 3.24 um that closed DR-27.
+     - low
+     - The M7 pairs move 2.16 um, which clears both beam edges by 0.81 um. The adaptation
+       partition stands 1.62 um in from the beams' east line, so its west edge clears a strap
+       by 0.81 um and its east edge by 1.35 um.
+     - the floorplan rule's strap clearance on the top; the feed-site check (the same sites
+       in all four beams) and sign-off ``ir`` of each partition at the real via sites
+
 State of the covering tests and runs
 ------------------------------------
 
