@@ -21,7 +21,7 @@ module crossing_tb;
   localparam int CH_ADDR = 12;
   localparam int ERR_ENERGY0 = 16;
 
-  localparam logic [31:0] ID_VALUE = 32'h4644_1002;
+  localparam logic [31:0] ID_VALUE = 32'h4644_1003;
   localparam logic [31:0] STATUS_FIXED_MASK = 32'hFF08_000F;
 
   // Interface figures
@@ -249,12 +249,18 @@ module crossing_tb;
   logic [31:0] model [int];
   logic [31:0] field_mask [int];
 
+  // CTRL resets with RELOCK_STOP set. The loop-back input is idle here, so no relock ever
+  // clears the enables.
+  logic [31:0] reset_value [int];
+
   initial begin
-    field_mask[CTRL] = 32'h0000_000F;
+    field_mask[CTRL] = 32'h0000_001F;
     field_mask[STEP] = 32'h0000_FFFF;
     field_mask[ALIGN] = 32'h0000_01FF;
     for (int j = 0; j < 4; j++) field_mask[CH_DATA0 + j] = 32'hFFFF_FFFF;
-    foreach (field_mask[a]) model[a] = '0;
+    foreach (field_mask[a]) reset_value[a] = '0;
+    reset_value[CTRL] = 32'h0000_0010;
+    foreach (field_mask[a]) model[a] = reset_value[a];
   end
 
   function automatic bit is_rw(input int word);
@@ -645,7 +651,7 @@ module crossing_tb;
 
     if (dut.core_rst_n === 1'b0) begin
       candidates.delete();
-      foreach (model[a]) model[a] = '0;
+      foreach (model[a]) model[a] = reset_value[a];
     end else if (dut.access_valid === 1'b1) begin
       request = dut.access_request;
       word = int'(request[41:32]);
