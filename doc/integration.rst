@@ -5,15 +5,16 @@ Kadina-FDE is a four-beam frequency-domain pre-equalizer for the modulator of a 
 gateway. It takes four 16-bit I/Q streams from the beam router, one sample every four cycles of
 the sample clock, filters each by overlap-save with per-bin complex weights, and returns them
 at the same rate and a fixed latency. The weights adapt by block LMS from a loop-back capture
-of the transmit chain. The block runs on one sample clock (``clk``) and has an AHB-Lite
-register port on an asynchronous 500 MHz fabric clock (``hclk``). The chip places it four
-times, for 16 beams.
+of the transmit chain. The block runs on one sample clock (``clk``) at 1.0 GHz and has an
+AHB-Lite register port on an asynchronous 500 MHz fabric clock (``hclk``). The chip places it
+four times, for 16 beams, in a column beside the beam router, which abuts each block on its
+west side.
 
-Release 2.2.1 comes in two speed grades from one set of layouts, those of release 2.2 with a
-metal-only change of the top: 1.0 GHz (grade ``1g0``, ``clk`` at 1.0 ns, streams at 250 MS/s)
-and 1.1 GHz (grade ``1g1``, ``clk`` at 0.909 ns, streams at 275 MS/s). Both grades have the same outline, pins and pin order, and every port
-behaves in the same cycle of ``clk`` at both. Only the length of that cycle changes, and with
-it the views that carry time.
+Release 3.0 is the portrait form of the block. It has the function, register map and port
+timing of release 2.2.1, on an outline 209.52 um wide and 334.80 um high with every stream on
+the west edge, and one speed grade, 1.0 GHz (``clk`` at 1.0 ns, streams at 250 MS/s). The
+landscape releases 1.0 to 2.2.1, with their streams on the south edge, are described under
+Landscape releases and are built from their own commits (Changes in release 3.0).
 
 Inside, the block holds four hardened beam partitions (``fde_beam``, instances ``u_beam0`` to
 ``u_beam3``), one adaptation partition (``fde_adapt``, ``u_adapt``) and the top's own logic
@@ -26,143 +27,116 @@ and collected at the end, in Figures of the build.
 Views
 -----
 
-``make eco-handoff`` writes the hand-off views of release 2.2.1 under ``build/eco/handoff/``
-from the ECO top and the partitions' final databases, with ``masks.txt``, the GDS layers whose
-shapes differ from release 2.2. ``make handoff`` writes release 2.2's own views under
-``build/handoff/``. In each, ``MANIFEST.txt`` lists each file with its SHA-256 and the
-commit it was built from (marked ``dirty`` if the tree had uncommitted changes). The views are
-built from a clean checkout, and either target builds every level first if needed.
-None of them is committed. The commit of the release, and the sign-off run that it rests on,
-are given in the README (Status) and in ``runs/`` (the run table and ``runs/signoff.csv``), so
-the views handed over must come from that commit.
+``make handoff`` writes the hand-off views of release 3.0 under ``build/handoff/`` from the
+final databases of every level, building them first if needed. ``MANIFEST.txt`` lists each
+file with its SHA-256 and the commit it was built from (marked ``dirty`` if the tree had
+uncommitted changes). The views are built from a clean checkout, and none of them is
+committed. The commit of the release, and the sign-off run that it rests on, are given in the
+README (Status) and in ``runs/`` (the run table and ``runs/signoff.csv``), so the views handed
+over must come from that commit. The module, instance and macro names are those of the
+landscape releases, so a chip that uses both products tells their views apart by the commit in
+the manifest, never by a cell name.
 
-Three kinds of view depend on the speed grade, the top's Liberty, the SDC and the partitions'
-views, and each grade has its own under ``lib/GRADE``, ``sdc/GRADE`` and ``partitions/GRADE``.
-All other views are one set for both grades, since the layouts are the same.
+Release 3.0 has one grade, so the files that depend on the clock period (the top's Liberty, the
+SDC and the partitions' views) stand once, under the folder of grade ``1g0``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 58
+   :widths: 38 62
 
    * - File
-     - Grade
      - Contents
    * - ``gds/fde_top.gds``
-     - both
      - the block with the partitions merged in, a copy of ``build/fde_top/final.gds``
    * - ``lef/fde_top.lef``
-     - both
      - abstract of ``fde_top`` (below)
-   * - ``lib/GRADE/fde_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - each
+   * - ``lib/1g0/fde_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model of ``fde_top`` in mode ``func`` at each corner
    * - ``netlist/LEVEL.v``
-     - both
      - final netlist of ``fde_beam``, ``fde_adapt`` and ``fde_top``
    * - ``spef/LEVEL_CORNER.spef``
-     - both
      - parasitics of each level at ``slow``, ``typical`` and ``fast``
-   * - ``sdc/GRADE/LEVEL_MODE.sdc``
-     - each
+   * - ``sdc/1g0/LEVEL_MODE.sdc``
      - constraints of each level in ``func`` and ``shift``, as the timer reads them
-   * - ``partitions/GRADE/fde_beam/``, ``partitions/GRADE/fde_adapt/``
-     - each
+   * - ``partitions/1g0/fde_beam/``, ``partitions/1g0/fde_adapt/``
      - LEF and timing Liberty (slow, typical, fast) of each partition, and its typical Liberty
        with power (``_typical_power.lib``, below)
 
-The LEF abstract is written by ``flow/handoff_abstract.tcl``. It holds the signal pins on M5
-along the north and south edges, the supply pins on M9 (vertical straps over the full height)
+The LEF abstract is written by ``flow/handoff_abstract.tcl``. It holds the signal pins on M4
+along the west and east edges, the supply pins on M9 (vertical straps over the full height)
 and supply shapes on M1, M2, M6 and M8 at the east and west edges, as listed under Supply
-pins in Figures of the build. Every layer in use is
-covered by an obstruction over the whole block, with a slot open to the edge around each
-signal pin that keeps 96 nm to the pin on each side. M9 carries nothing but the supply pins and
-has no obstruction, so the chip's grid can drop its vias onto every strap. The script refuses
-to write the abstract if an M9 strap of the grid is not a pin.
+pins in Figures of the build. Every layer in use is covered by an obstruction over the whole
+block, with a slot open to the edge around each signal pin that keeps 96 nm to the pin on each
+side. M9 carries nothing but the supply pins and has no obstruction, so the chip's grid can
+drop its vias onto every strap. The script refuses to write the abstract if an M9 strap of the
+grid is not a pin.
 
-Each corner's Liberty of a grade is written in its own session by ``flow/handoff_liberty.tcl``,
-from that corner's parasitics and from the level's SDC at that grade with every
-``set_driving_cell`` removed. The drivers of the SDC would otherwise count into every arc of
-the model, on top of the chip's own drivers. The model covers mode ``func``. For scan shift
-the chip uses the netlists, parasitics and ``sdc/GRADE/*_shift.sdc``.
+Each corner's Liberty is written in its own session by ``flow/handoff_liberty.tcl``, from that
+corner's parasitics and from the level's 1.0 GHz SDC with every ``set_driving_cell`` removed.
+The drivers of the SDC would otherwise count into every arc of the model, on top of the chip's
+own drivers. The model covers mode ``func``. For scan shift the chip uses the netlists,
+parasitics and ``sdc/1g0/*_shift.sdc``.
 
-Each partition's LEF and timing views are written at each grade by ``flow/abstract.tcl``, one
-session a corner, from the partition's constraints at that grade with every
-``set_driving_cell`` removed. The LEF is the same at both grades, and so is every Liberty
-but the fast beam view, whose minimum pulse width on ``clk`` differs in the last digit of
-one value. The views of grade ``1g1``, against which every level was laid out, are byte for
-byte those that the top's layout and sign-off read (``build/views``).
+Each partition's LEF and timing views are written by ``flow/abstract.tcl``, one session a
+corner, from the partition's 1.0 GHz constraints with every ``set_driving_cell`` removed. The
+top's own layout and sign-off read views of the same layouts written from the layout
+constraints at 0.909 ns (``build/views``). Their LEF is the same, and in the landscape
+releases the Liberty views written at the two periods differed only in the last digit of one
+minimum pulse width.
 
 The kit has one extraction rule set for ASAP7, so ``flow/handoff_spef.tcl`` extracts every
 corner with the same rules. The three SPEF files of a level therefore carry the same
 parasitics, and they differ only in the last digit of a few values. They do not model RC
 variation between corners, and a chip flow that wants corner RC must scale them itself. The
-SDC files of a grade are the committed constraints (``constraints/grade_GRADE.sdc`` followed by
-the level's own) after the timer has read them on the slow parasitics
-(``flow/handoff_sdc.tcl``), so the port delays counted from the mean clock arrival appear as
-plain numbers with their reference pins.
+SDC files are the committed constraints (``constraints/grade_1g0.sdc`` followed by the level's
+own) after the timer has read them on the slow parasitics (``flow/handoff_sdc.tcl``), so the
+port delays counted from the mean clock arrival appear as plain numbers with their reference
+pins.
 
 Three targets check the views:
 
-- ``make handoff-check`` compares the LEF with the final DEF, the pins of each Liberty of each
-  grade and the LEF's signal pins with the final netlist, and every copied file with its
-  original.
+- ``make handoff-check`` compares the LEF with the final DEF, the pins of each Liberty and the
+  LEF's signal pins with the final netlist, and every copied file with its original.
 - ``make handoff-check-fault`` shows that this check fails on a LEF with one pin moved by
   144 nm, on a Liberty with one pin's direction flipped, and on a missing Liberty.
-- ``make handoff-readback`` reads the LEF and each Liberty of each grade back alone, with a
-  wrapper that instantiates the block and a clock at that grade's period.
+- ``make handoff-readback`` reads the LEF and each Liberty back alone, with a wrapper that
+  instantiates the block and a clock at 1.0 ns.
 
 Power views
 ~~~~~~~~~~~
 
-Each partition's ``_typical_power.lib`` is its typical timing view of the grade with the power
-of its own sign-off run at that grade added, for the chip's power analysis at TT. The run is
-the testbench's workload (``+test=workload``) at TT, with ``clk`` at the grade's period. The
-leakage of every cell and SRAM in the partition becomes the cell's ``cell_leakage_power``.
-Internal power of every cell and SRAM and switching power of every net inside the partition,
-clock tree included, are divided by the run's clock frequency and stand as one energy per
-cycle in the ``internal_power`` of ``clk``, on the rising edge. A power analysis that clocks
-``clk`` at the grade's period therefore gives the partition's power on the workload. The
-energy is an average over that run, so a view holds for that workload only, and there is no
-slow or fast power view. Like the other power figures of the block it is an estimate, because
-the SRAM models give typical figures only and the run has no cell delays.
+Each partition's ``_typical_power.lib`` is its typical timing view with the power of its own
+sign-off run added, for the chip's power analysis at TT. The run is the testbench's workload
+(``+test=workload``) at TT, with ``clk`` at 1.0 ns. The leakage of every cell and SRAM in the
+partition becomes the cell's ``cell_leakage_power``. Internal power of every cell and SRAM and
+switching power of every net inside the partition, clock tree included, are divided by the
+run's clock frequency and stand as one energy per cycle in the ``internal_power`` of ``clk``,
+on the rising edge. A power analysis that clocks ``clk`` at 1.0 ns therefore gives the
+partition's power on the workload. The energy is an average over that run, so a view holds for
+that workload only, and there is no slow or fast power view. Like the other power figures of
+the block it is an estimate, because the SRAM models give typical figures only and the run has
+no cell delays.
 
 Sign-off's own power figure for a partition is higher, since its IR drop analysis adds the
 specification's estimate to each SRAM (``power.macro_mw``). The views leave these additions
 out, so that the chip gets no estimate as real power. ``flow/power_views.py`` writes each view
-from ``power/instances.tsv`` and ``report.json`` of the run in ``build/signoff/CONFIG``, and
-refuses when the instances and the configuration's estimates do not make up the run's figure.
-At 1.1 GHz the simulator ran ``clk`` at 0.91 ns, not 0.909 ns. We take the energy per cycle at
-the period that was run, so an analysis at 0.909 ns reads 0.1% more than that run.
+from ``power/instances.tsv`` and ``report.json`` of the run in
+``build/signoff/LEVEL_portrait``, and refuses when the instances and the configuration's
+estimates do not make up the run's figure.
 
 The top's own sign-off keeps reading the timing views in ``build/views``. It counts every
 partition instance with the power figure of that partition's own run, and a view with power
-would add the partition a second time (325.85 mW in place of 202.79 mW at 1.0 GHz).
+would add the partition a second time.
 
-``make power-views`` analyses the top at TT at each grade with ``sta``, from the hand-off
-netlist, the typical SPEF and the grade's ``func`` SDC, with the power views of the
-partitions and the activity that the top's sign-off recorded on its own workload run
-(``build/signoff/CONFIG/activity/``). It fails when the result is more than 5% away from the
-block's Liberty power, which is the top's sign-off figure less the SRAM estimates that every
-level's drop analysis adds, or when an input cannot be read. ``make power-views-fault`` shows
-it failing on a beam view whose energy per cycle is halved and on a missing activity file.
-On the build of release 2.1:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Grade
-     - Analysis (mW)
-     - Block's Liberty power (mW)
-     - Difference
-   * - 1.0 GHz (``1g0``)
-     - 128.79
-     - 128.79
-     - 0.00%
-   * - 1.1 GHz (``1g1``)
-     - 140.76
-     - 140.62
-     - +0.10%
+``make power-views`` analyses the top at TT with ``sta``, from the hand-off netlist, the
+typical SPEF and the ``func`` SDC, with the power views of the partitions and the activity
+that the top's sign-off recorded on its own workload run
+(``build/signoff/fde_top_portrait/activity/``). It fails when the result is more than 5% away
+from the block's Liberty power, which is the top's sign-off figure less the SRAM estimates that
+every level's drop analysis adds, or when an input cannot be read. ``make power-views-fault``
+shows it failing on a beam view whose energy per cycle is halved and on a missing activity
+file. The block's Liberty power of the release run is given in Figures of the build (Power and
+IR drop).
 
 The SRAMs of the kit have a typical timing view only, which sign-off derates by 10% each way.
 Every view whose timing passes through an SRAM rests on that model, so the slow and fast
@@ -172,37 +146,69 @@ IR figures. Nothing else in the views rests on an estimate.
 Pins
 ----
 
-Every wide interface is on the south edge, directly below the partition that uses it, in the
-order of the adjacent beam router. From west to east these are beam 0 (``bin0_*`` then
-``bout0_*``), beam 1, the loop-back (``lpbk_*``), beam 2 and beam 3. Within a bus bit 0 is
-furthest west, and each bus starts with its valid. The pins sit on M5 tracks, so the step
-between neighbours alternates between two track multiples. The beam router must use the x of
+Every wide interface is on the west edge, level with the partition that uses it, in the order
+of the adjacent beam router. From north to south these are beam 0 (``bin0_*`` then
+``bout0_*``), beam 1, the loop-back (``lpbk_valid``, ``lpbk_i``, ``lpbk_q``, then
+``lpbk_sel``), beam 2 and beam 3. Within a bus bit 0 is furthest north, and each stream starts
+with its valid. ``flow/west_pin_order.txt`` holds this order, and the floorplan check holds
+every west pin of the layout to it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Order
+     - Group
+     - Pins, north to south
+   * - 1
+     - beam 0
+     - ``bin0_valid``, ``bin0_i[0:15]``, ``bin0_q[0:15]``, ``bout0_valid``, ``bout0_i[0:15]``,
+       ``bout0_q[0:15]``
+   * - 2
+     - beam 1
+     - the same with ``bin1`` and ``bout1``
+   * - 3
+     - loop-back
+     - ``lpbk_valid``, ``lpbk_i[0:15]``, ``lpbk_q[0:15]``, ``lpbk_sel[0:1]``
+   * - 4
+     - beam 2
+     - the same with ``bin2`` and ``bout2``
+   * - 5
+     - beam 3
+     - the same with ``bin3`` and ``bout3``
+
+Each stream's pins stand level with its beam's own stream pins, so beam *b*'s pins lie within
+its 54 um of the edge, and the loop-back pins within 4.8 um of the middle of the edge
+(y = 167.4 um). The pins are 0.24 by 0.024 um rectangles on M4 tracks, whose pitch is
+0.048 um, so the step between neighbours varies by a track. The beam router must use the y of
 each pin as listed in Figures of the build (Outline and pins), where the compact table gives
 each group's span and mean pitch and the full listing gives every pin.
 
-The north edge carries ``clk`` at the middle with ``rst_n`` beside it, the AHB-Lite port,
-``hclk`` and ``hresetn`` to the west of those, the top's own scan ports, ``scan_en`` and
-``scan_mode`` to the east, and each partition's scan ports straight above that partition.
+The east edge carries ``clk`` at the middle (y = 167.4 um) with ``rst_n`` just north of it,
+``hclk``, ``hresetn`` and the AHB-Lite port north of those, ``scan_en``, ``scan_mode`` and the
+top's own scan ports south of the clock, and each partition's scan ports straight east of that
+partition. The north and south edges carry no signal pin.
 
 Clocks
 ------
 
-``clk`` runs at 1.0 ns in the 1.0 GHz grade and at 0.909 ns in the 1.1 GHz grade, and ``hclk``
-at 2.0 ns in both. The two clocks are asynchronous to each other. The block contains the whole
-tree of both clocks. The top's tree drives each partition's clock port, and each partition has
-its own tree behind it. The clock report of the final run (Figures of the build, Sample clock)
-gives the arrival at every partition clock port and at every SRAM clock pin, with the skew and
-the insertion delay over every flop and SRAM clock pin of both levels at SS and FF. It is
-measured in flat timing with the extracted parasitics of all levels, by
-``checks/flat_timing.tcl`` through ``make flat-timing``, once at each grade. No arrival depends
-on the period, so both grades have the same tree and the same report. The specification's
-limits are a skew of at most 100 ps and an insertion delay of at most 595 ps at both grades.
+``clk`` runs at 1.0 ns and ``hclk`` at 2.0 ns. The two clocks are asynchronous to each other.
+The block contains the whole tree of both clocks. The top's tree drives each partition's clock
+port, at the middle of the partition's east edge, and each partition has its own tree behind
+it. The clock report of the final run (Figures of the build, Sample clock) gives the arrival at
+every partition clock port and at every SRAM clock pin, with the skew and the insertion delay
+over every flop and SRAM clock pin of both levels at SS and FF. It is measured in flat timing
+with the extracted parasitics of all levels, by ``checks/flat_timing.tcl`` through
+``make flat-timing``. The specification's limits are a skew of at most 100 ps and an insertion
+delay of at most 595 ps.
 
-The chip drives ``clk`` and ``hclk`` at the block's pins and sees the block's registers one
-insertion delay later. The port budgets count from that mean arrival at the port registers,
-which is listed per level, clock and grade in the port-register table of Figures of the build
-(Budgets and the final run against them). The beam router's registers on the south streams
-must therefore be clocked to match that arrival within what the router's own budget allows.
+The chip drives ``clk`` and ``hclk`` at the block's pins on the east edge and sees the block's
+registers one insertion delay later. The port budgets count from that mean arrival at the port
+registers, which is listed per level and clock in the port-register table of Figures of the
+build (Budgets and the final run against them). The stream registers stand in the west strip,
+the top's flops farthest from the ``clk`` pin, so their arrival differs from that of release
+2.2.1. The beam router's registers on the west streams must be clocked to match it within what
+the router's own budget allows.
 
 Budgets
 -------
@@ -214,27 +220,30 @@ not change before it. An output budget of 0 to 0.35 ns means that the chip needs
 cycle from the pin to its own register, and that it can rely on the output not changing before
 the arrival. Every port of the block is registered just inside it. The top's budgets by mode,
 with the driver and load that sign-off models at each port, are listed in Figures of the build
-(Budgets and the final run against them). They are the same in nanoseconds at both grades, so
-at 1.1 GHz the block keeps a shorter remainder of each ``clk`` cycle. The stream, loop-back and
-AHB-Lite ports keep their functional budgets while scan shifts, and ``ahb_*`` count against
-``hclk``.
+(Budgets and the final run against them). They are those of release 2.2.1 in nanoseconds. The
+stream, loop-back and AHB-Lite ports keep their functional budgets while scan shifts, and
+``ahb_*`` count against ``hclk``.
 
 ``rst_n`` and ``hresetn`` are asynchronous. They reach only the reset synchronizers, and their
-delay inside the block is bounded to one sample clock period (1,000 ps at 1.0 GHz, 909 ps at
-1.1 GHz) so that an assertion reaches every synchronizer within one cycle of ``clk``. The
-``clk``/``hclk`` crossings of the register handshake have the same bound. The chip must drive
-every input at least as strongly as the modelled driver and load every output with no more
-than the modelled load, or time the ports again with the Liberty.
+delay inside the block is bounded to one sample clock period (1,000 ps) so that an assertion
+reaches every synchronizer within one cycle of ``clk``. The ``clk``/``hclk`` crossings of the
+register handshake have the same bound. The chip must drive every input at least as strongly
+as the modelled driver and load every output with no more than the modelled load, or time the
+ports again with the Liberty.
 
 Each partition's budgets give the top most of every cycle on every functional port, since the
 top's wires are long, and the scan ports a wider share while scan shifts. A partition keeps
-250 ps of each functional port's cycle at both grades, and the top has the rest outside it:
-750 ps at 1.0 GHz and 659 ps at 1.1 GHz. The partition constraints assume a source latency
-at the partition's clock port, given with the budgets. Because the budgets count from the mean
-arrival at the registers, that latency drops out of the budget, and it only places the
-partition's registers in time during its own sign-off.
-One beam budget holds in all four places, since the beams are identical placements with the
-same surroundings. Figures of the build lists each configuration entry with its file, and
+250 ps of each functional port's cycle, and the top has the other 750 ps outside it. The
+layout was repaired against 0.909 ns constraints, which give the top 659 ps, so the top's wires
+were laid out against 91 ps less than they have at 1.0 GHz. The partition constraints assume
+a source latency at the partition's clock port, given with the budgets. Because the budgets
+count from the mean arrival at the registers, that latency drops out of the budget, and it only
+places the partition's registers in time during its own sign-off.
+
+One beam budget holds in all four places. The beams are identical placements, each with its
+stream pins beside its own port registers in the west strip and its other pins facing the east
+channel. The wires from the adaptation partition are longest to the outer beams, 0 and 3,
+and the budget covers those. Figures of the build lists each configuration entry with its file, and
 the worst slack of the final run across each partition boundary, both flat through each
 instance and for each partition alone under its budgets.
 
@@ -302,7 +311,7 @@ table in Figures of the build marks the chains whose output is inverted.
 ``build/LEVEL/reports/scan_chains.txt`` lists the flops of every chain in chain order.
 
 For shifting, ``scan_mode`` is held at 1 and ``scan_en`` at 1, ``rst_n`` and ``hresetn`` stay
-high, and both ``clk`` and ``hclk`` run at 10 ns at either grade. ``scan_in``, ``scan_out`` and
+high, and both ``clk`` and ``hclk`` run at 10 ns. ``scan_in``, ``scan_out`` and
 ``scan_en`` then have 3 ns of the cycle outside the block. Because the shift mode does not hold
 ``scan_en`` constant, its analysis at 10 ns also covers the capture cycle with ``scan_en`` at 0.
 In functional use ``scan_en`` and ``scan_mode`` must be 0. The SRAM wrappers hold every chip
@@ -315,58 +324,218 @@ Power and supply
 ----------------
 
 Power is estimated on the testbench's workload run (``+test=workload``, all four beams active
-and adapting) at the typical corner, with ``clk`` at the grade's period and each partition at
-the power of its own run at that grade. It is an estimate, because the SRAM models give typical
-figures only and the activity comes from a run without cell delays. ``hclk`` runs at 2.0 ns
-in that run at both grades, as on the chip. The figures for each level and grade and their
-breakdown are in Figures of the build (Power and IR drop).
+and adapting) at the typical corner, with ``clk`` at 1.0 ns, ``hclk`` at 2.0 ns as on the
+chip, and each partition at the power of its own run. It is an estimate, because the SRAM
+models give typical figures only and the activity comes from a run without cell delays. The
+figures for each level and their breakdown are in Figures of the build (Power and IR drop).
 
 The block's static IR drop budget is 2.5% per rail, shared as 1.75% for the top and 0.75% for
 each partition. Each partition is analysed with its supply fed only at the via sites where the
-top's M7 pairs land on the partition's M6 straps. ``flow/feed_sites.tcl`` reads these sites
-from the routed top, checks that all four beams see the same sites, and writes them into
-``signoff/fde_beam.feeds.toml`` and ``signoff/fde_adapt.feeds.toml``. The top is analysed with
-ideal supplies on every one of its M9 supply pins.
+top's M7 pairs land on the partition's M6 straps, 700 sites a net in a beam and 1,014 in the
+adaptation partition. ``make feed-sites`` reads these sites from the routed top
+(``flow/feed_sites.tcl``), checks that all four beams see the same sites, and writes them into
+``signoff/fde_beam.feeds.toml`` and ``signoff/fde_adapt.feeds.toml``, and ``make signoff``
+fails when the committed files differ from the routed top. The top is analysed with ideal
+supplies on every one of its M9 supply pins.
 
 This places a requirement on the chip's grid. It must deliver the supply to every M9 strap of
 the block, VDD and VSS alike, and keep its own drop down to those straps within the chip's
 budget, which is separate from the block's 2.5%. The specification (Floorplan, Power grid)
-estimates that bumps
-feeding M8 and M9 of the kit directly would hold the top's 1.75% only near a 40 um
-micro-bump pitch for each net, and not at a 150 um flip-chip pitch. At a C4 pitch the chip
-needs a grid above M9 that spreads the current to every strap.
+estimates that bumps feeding M8 and M9 of the kit directly would hold the top's 1.75% only near
+a 40 um micro-bump pitch for each net, and not at a 150 um flip-chip pitch. At a C4 pitch the
+chip needs a grid above M9 that spreads the current to every strap.
 
-Changes in release 1.1
+Changes in release 3.0
 ----------------------
 
-Release 1.1 adds the per-beam error energy readout, ``ERR_ENERGY0`` to ``ERR_ENERGY3`` at 0x040
-to 0x04C (read-only), and the ``ID`` register reads 0x46441002 (revision 2). What software sees
-is described in Kadina-FDE interface (Register map, Error energy). The top was changed by a
-functional ECO on its routed database of release 1.0.1, so for chip integration:
+Release 3.0 is the block for a chip that carries its four blocks in a column beside the beam
+router, which abuts each of them on its west side. It keeps the function, the register map,
+the port timing in cycles of ``clk`` and the timing, power and area targets of release 2.2.1,
+and changes the outline and the pins. It is a new mask set: every level is synthesized and
+laid out again from one RTL, and no view of release 2.2.1 carries over. What changes for
+integration:
 
-- The top's LEF is byte for byte that of release 1.0.1: outline, pins, pin order, supply pins
-  and obstructions are unchanged, and so are the partitions' LEF, Liberty and GDS.
-- The top's GDS, netlists, parasitics and timing models are new. The Liberty of 1.1 against
-  that of 1.0.1, arc by arc, is listed in ``runs/release-1.1-liberty.txt`` for each corner.
-- At the ports the changes are in the AHB-Lite inputs and in ``scan_out[41]``. The slow
-  model's setup requirement of ``ahb_haddr`` grew by up to 201 ps (to 593 ps, against the
-  1,100 ps that the 0.9 ns input budget leaves of the 2 ns period), of ``ahb_hwrite`` by 98 ps
-  and of ``ahb_hsize`` by 83 ps, since the slave's decode now also knows the new addresses.
-  ``scan_out[41]`` comes up to 166 ps later, as its chain now ends at the new registers.
-  The streams, the loop-back and ``ahb_hrdata`` moved by 9 ps at most.
-- Scan chain 41 is now 820 flops long (597 before), so a shift takes 884 cycles of ``clk``;
-  the chain list in Figures of the build gives the new order.
+- Outline: 209.52 um wide and 334.80 um high (70,147 um2, width over height 0.6258), where
+  release 2.2.1 was 334.8 by 209.52 um. The specification (Floorplan) derives it.
+- Pins: every stream and the loop-back on the west edge, north to south in release 2.2.1's
+  order (beam 0, beam 1, loop-back, beam 2, beam 3), where they ran west to east on the south
+  edge. Bit 0 of each bus, which stood furthest west, now stands furthest north. AHB-Lite, the
+  clocks, the resets and the scan ports move from the north edge to the east edge. Signal pins
+  are on M4, where they were on M5. The names, directions and budgets of the pins do not
+  change (Pins).
+- Function: release 2.2.1's change is folded into the sources. ``rtl/``, ``model/`` and
+  ``tb/`` are release 2.2's with release 2.2.1's RTL, model and bench patches applied, and the
+  testbench vectors are written again by the model. Software sees release 2.2.1's register map,
+  ``RELOCK_STOP`` and ``ADAPT_STOP`` included, and ``ID`` reads 0x46441003 as in release 2.2.1,
+  so only the chip's own identification tells the two products apart. ``eco/`` keeps release
+  2.2.1's patches as a record, and make no longer reads it.
+- One grade: 1.0 GHz. The 1.1 GHz grade of releases 2.0 to 2.2.1 is not part of release 3.0,
+  and the hand-off has one set of Liberty, SDC and partition views (Views). Every level is
+  still synthesized and repaired against the 0.909 ns constraints of that grade, which keeps
+  the netlists that sized the partitions and leaves a margin for the longer wires of the new
+  outline. Sign-off, flat timing and the hand-off run at 1.0 GHz only.
+- Clock: ``clk`` enters on the east edge and the stream registers stand in the west strip, so
+  the arrival at the port registers, from which the budgets count, is new (Clocks, and Figures
+  of the build).
+- Scan: still 44 chains on the same ports. ``RELOCK_STOP`` is now an ordinary register on one
+  of the top's ``clk`` chains, and the lengths are new (Figures of the build, Scan chains).
+- Spares: 16 islands in each beam, 19 in the adaptation partition and 32 at the top, all
+  unused, with the revision field in tie cells as in release 2.2.
+- Timing, power and IR drop are those of the new layout (Figures of the build). Crosstalk is
+  still not computed (Changes in release 1.1). What the final run leaves to absorb it is the
+  flat setup slack at SS and the flat hold slack at SS and FF, in Figures of the build (Timing
+  summary).
 
-Crosstalk is not computed for this block. It needs a static timing analyser with
-signal-integrity analysis (crosstalk delay and glitch from coupled parasitics), and none of the
-timers on this machine (OpenSTA, the router's own and the sign-off command's) computes it; the
-parasitics they read ground every coupling capacitance. The final run of release 1.1 leaves,
-in flat timing over both levels, +25.9 ps of setup slack at SS and +30.3 ps (SS) and +5.9 ps
-(FF) of hold slack to absorb it; each level alone in sign-off has at least +18.5 ps of setup
-at SS and +5.3 ps of hold at FF.
+Each product is built from the commit that holds it. The portrait, release 3.0, is built
+from the main line by ``make signoff``, which rebuilds every level from a clean checkout to GDS
+and signs it off under ``signoff/fde_beam_portrait.toml``, ``signoff/fde_adapt_portrait.toml``
+and ``signoff/fde_top_portrait.toml``, then ``make handoff`` writes its views. The main line
+builds the portrait alone.
+
+A landscape release is built in a clean clone of its own commit, where sign-off's lock check
+has nothing to compare, as each landscape release was signed off. Its configurations include
+limits that are no longer locked, and its bench is not the one locked now, so in a tree with
+the current lock a landscape rebuild fails ``lock`` at every level (Design review, DR-52). For
+release 2.2.1:
+
+.. code-block:: sh
+
+   git clone REPO kadina-2.2.1 && cd kadina-2.2.1 && git checkout c0d2737 && make signoff
+
+where ``REPO`` is this repository. That gives release 2.2.1's verdicts at both of its grades,
+and its ``make eco-handoff`` then writes its views. Earlier landscape releases are built the
+same way from the commits that the README lists.
+
+Landscape releases
+------------------
+
+The sections below describe the changes of the landscape releases, 1.1 to 2.2.1, newest
+first. Their outline is 334.8 by 209.52 um with the streams on the south edge, and releases
+2.0 to 2.2.1 come in two grades, 1.0 GHz and 1.1 GHz. Where they name a table of Figures of
+the build, they mean that release's own integration notes, at its commit.
+
+Changes in release 2.2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2.1 makes a relock of the loop-back framer stop adaptation, so that the weights do
+not drift on an error whose loop-back has moved by a sample (Kadina-FDE interface, Relock
+stop). It is a metal-only change of release 2.2's top: the placement and base layers of every
+level are those of release 2.2, the partitions do not change at all, and the top's hand-off
+LEF and every partition view are byte for byte release 2.2's, so the block drops into a chip
+built for release 2.2. What changes for integration:
+
+- ``CTRL[4]`` ``RELOCK_STOP`` (read and write, reset 1) and ``STATUS[19]`` ``ADAPT_STOP``
+  (write 1 to clear). While ``RELOCK_STOP`` is 1, a loop-back relock clears every ``ADAPT_EN``
+  bit and sets ``ADAPT_STOP`` if adaptation was on. Every ``CTRL`` write also writes bit 4,
+  so software written for release 2.2 that writes ``CTRL`` with 0xF turns the stop off and sees
+  the behaviour of release 2.2; to keep the stop it writes 0x1F.
+- A system whose transmit chains return the loop-back at a different frame phase for each beam
+  relocks at every loop-back switch, and must write ``RELOCK_STOP`` as 0. The stop is only for
+  systems whose loop-back keeps one phase for every beam and through each switch.
+- After a stop, software finds the alignment again with adaptation off, by stepping ``ALIGN``
+  and reading ``ERR_ENERGYb``, then clears ``ADAPT_STOP`` and enables (Kadina-FDE interface,
+  Relock stop).
+- ``ID`` reads 0x46441003.
+- Masks: the revision changes M2 to M7 and V1 to V6, twelve layers (``make eco-masks`` writes
+  the list into the hand-off). Every base layer, V0 and M1 are release 2.2's.
+- Spares: 33 of the top's 588, in the islands ``registers`` (15, one spare flop left),
+  ``north_2`` (14) and ``ahb`` (4); every other island keeps its 21 cells and both flops, and
+  the partitions' islands are untouched (``runs/eco-2.2.1.rst``). The spare flop that holds
+  ``RELOCK_STOP`` is clocked from a leaf of the ``clk`` tree and is on no scan chain; the 44
+  chains and their lengths do not change.
+- Timing, power and IR drop are those of release 2.2 within the figures' last digit: the
+  new paths have 42.5 ps of setup slack or more at 1.1 GHz on the top's own extraction, and
+  flat timing's worst paths lie elsewhere (Figures of the build).
+
+Release 2.2.1 is built by ``make signoff`` at its commit (tag ``v2.2.1``). Make rebuilds release
+2.2's layouts from ``rtl/`` and ``flow/``, which are release 2.2's, holds them to the release's
+committed digests (``make base-check``), and applies the ECO from ``eco/release-2.2.1``: the
+RTL, model and bench patches on a copy of the sources, and the edit file on the routed top.
+Release 2.2 is built by ``make signoff`` in a checkout of ``28532cb`` (tag ``v2.2``), and each
+earlier release likewise from its own commit.
+
+Changes in release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 lays out every level again with spare cells in its base layers and a revision
+field that a metal change can set, on the outline, pins, pin order and port timing of release
+2.1 at both grades. The partitions' RTL is unchanged, every port behaves in the same cycle of
+``clk``, and each partition's LEF and the top's hand-off LEF are byte for byte those of
+release 2.1 (and so of 2.0.1): the partitions' obstructions did not change. What changes for
+integration:
+
+- Spare islands (Kadina-FDE specification, Spare cells and revision field): 14 in each beam,
+  16 in the adaptation partition and 28 at the top, 21 RVT cells each (two scan flops on
+  ``clk``, four NAND2, four NOR2, two inverters, two buffers, two AOI22, two OAI22, an XOR2 and
+  a tie cell of each polarity). ``build/LEVEL/reports/spare_islands.txt`` lists every island
+  with its place and cells. An ECO uses them in metal alone: the ECO stage
+  (``flow/eco_metal.tcl``) takes a list of connections, lifts ``dont_touch`` from exactly the
+  spares and tie nets that it rewires, routes the touched nets again and writes the final
+  views, with placement and base layers unchanged (``runs/eco-trial-2.2.rst``). The spare
+  flops are on no scan chain; the chains and their lengths are as before.
+- ``ID`` still reads 0x46441002. Its revision byte now comes from eight tie cells beside the
+  north channel's islands, so a metal-only release can step it.
+- The partitions' views are handed over at each grade (``partitions/GRADE/``), and a second
+  typical view of each carries its power (Power views). The top's own sign-off keeps reading
+  the timing views.
+- Power at TT on the workload, the Liberty figure: 128.71 mW at 1.0 GHz and 140.54 mW at
+  1.1 GHz for the block, 0.06% below release 2.1. The clock power of each level moved by less
+  than 0.05 mW with the spare flops on the tree. Static IR drop with the SRAM estimates added:
+  the top 0.540% and 0.592%, the beam 0.469% and 0.514%, the adaptation partition 0.226% and
+  0.246% (Figures of the build).
+- The trees are longer and wider for the spare flops: flat skew 54.8 ps at SS (39.1 ps in
+  release 2.1) and insertion 367.6 ps, both well inside the limits; the partitions' clock pins
+  carry new insertion delays in their timing views.
+
+Changes in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is a new implementation of every level from the RTL, with the outline, pins, pin
+order and port timing of release 2.0.1 at both grades. Every port behaves in the same cycle
+of ``clk`` as before, and each partition's LEF is byte for byte that of release 2.0.1, so the
+top's LEF footprint and pins are unchanged for the chip as well. What changes for
+integration:
+
+- Each SRAM clock runs only in the cycles in which the macro is accessed, behind a clock gate
+  of its own (Kadina-FDE specification, SRAM clock gating). The gates open in ``shift``. No
+  port, reset or test pin changes, and no new exception is needed at the chip.
+- Power at TT on the workload (``hclk`` at 2.0 ns), the Liberty figure: 128.8 mW at 1.0 GHz
+  and 140.6 mW at 1.1 GHz for the block, 47.6% and 47.8% below release 2.0.1 (245.8 and
+  269.2 mW). Sign-off's own figure is 202.8 and 222.0 mW, because its drop analysis adds the
+  specification's estimate to each of the 68 SRAMs (74.0 mW at 1.0 GHz, 81.4 mW at 1.1 GHz),
+  so that no gated macro counts for less than the estimate.
+- Static IR drop, with the estimates added: the top 0.659% and 0.724%, the beam 0.469% and
+  0.514%, the adaptation partition 0.226% and 0.246% (1.0 and 1.1 GHz), inside the 1.75% and
+  0.75% shares. The busy beam banks now draw about as much as before, and every other macro
+  less.
+- The partitions' timing views carry new clock-pin insertion delays, since each partition's
+  tree was built again. The hand-off Liberty views carry timing only, as in earlier releases;
+  power is given here and in that release's Figures of the build.
+- Cell area: the partitions are back at 51.4% (beam) and 51.8% (adaptation) utilization at
+  the floorplan and 52.7% and 53.1% routed, from 54.1% and 54.3% at the floorplan in
+  release 2.0.1.
+
+Changes in release 2.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0.1 keeps the layouts of release 2.0: the final DEF of every level is byte for byte
+that of 2.0, and so are the views handed over, so nothing changes for chip integration. What
+changed is the top-level testbench and what sign-off judges with it:
+
+- The testbench takes ``hclk``'s period (``+hclk_period_ns``), so the workload runs at each
+  grade's real clocks, ``clk`` at 0.909 ns or 1.0 ns against ``hclk`` at 2.0 ns, the phase
+  drifting at 0.909 ns. Every output sample matches the model at both, and every register
+  access after initialization has the specification's six wait states. The testbench refuses
+  a ratio outside the specification's and clocks whose edges would meet.
+- Sign-off's power check runs the workload with both periods at both grades, so the power and
+  IR drop of the top at 1.1 GHz are judged by sign-off, and pass. The bound that stood in for
+  the IR drop is gone. The figures are in Figures of the build (Both speed grades, Power and
+  IR drop).
+- Still simulated at 2:1 only: the other eleven runs of the top-level testbench, whose vectors
+  were written for that ratio; ``tb/README.rst`` says which of them do not hold at 2.2.
 
 Changes in release 2.0
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 adds the 1.1 GHz grade and is a drop-in for release 1.1 at either grade. The
 outline, the pins and their order are those of 1.1, and every port behaves in the same cycle of
@@ -414,127 +583,37 @@ The same fixed ratio left the power and IR drop of the top at 1.1 GHz unjudged b
 release 2.0: the power check wants the workload with ``hclk`` at 2.0 ns beside ``clk`` at
 0.909 ns, and the testbench could only run ``hclk`` at 1.818 ns there. Both checks were listed
 as open and the top's verdict at 1.1 GHz was OPEN, with the total read on that run and a bound
-on the drop (1000/909 times the 1.0 GHz drop) standing in. Release 2.0.1 closes both (below).
+on the drop (1000/909 times the 1.0 GHz drop) standing in. Release 2.0.1 closes both (Changes
+in release 2.0.1).
 
-Changes in release 2.2.1
-------------------------
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.2.1 makes a relock of the loop-back framer stop adaptation, so that the weights do
-not drift on an error whose loop-back has moved by a sample (Kadina-FDE interface, Relock
-stop). It is a metal-only change of release 2.2's top: the placement and base layers of every
-level are those of release 2.2, the partitions do not change at all, and the top's hand-off
-LEF and every partition view are byte for byte release 2.2's, so the block drops into a chip
-built for release 2.2. What changes for integration:
+Release 1.1 adds the per-beam error energy readout, ``ERR_ENERGY0`` to ``ERR_ENERGY3`` at 0x040
+to 0x04C (read-only), and the ``ID`` register reads 0x46441002 (revision 2). What software sees
+is described in Kadina-FDE interface (Register map, Error energy). The top was changed by a
+functional ECO on its routed database of release 1.0.1, so for chip integration:
 
-- ``CTRL[4]`` ``RELOCK_STOP`` (read and write, reset 1) and ``STATUS[19]`` ``ADAPT_STOP``
-  (write 1 to clear). While ``RELOCK_STOP`` is 1, a loop-back relock clears every ``ADAPT_EN``
-  bit and sets ``ADAPT_STOP`` if adaptation was on. Every ``CTRL`` write also writes bit 4,
-  so software written for release 2.2 that writes ``CTRL`` with 0xF turns the stop off and sees
-  the behaviour of release 2.2; to keep the stop it writes 0x1F.
-- A system whose transmit chains return the loop-back at a different frame phase for each beam
-  relocks at every loop-back switch, and must write ``RELOCK_STOP`` as 0. The stop is only for
-  systems whose loop-back keeps one phase for every beam and through each switch.
-- After a stop, software finds the alignment again with adaptation off, by stepping ``ALIGN``
-  and reading ``ERR_ENERGYb``, then clears ``ADAPT_STOP`` and enables (Kadina-FDE interface,
-  Relock stop).
-- ``ID`` reads 0x46441003.
-- Masks: the revision changes M2 to M7 and V1 to V6, twelve layers (``make eco-masks`` writes
-  the list into the hand-off). Every base layer, V0 and M1 are release 2.2's.
-- Spares: 33 of the top's 588, in the islands ``registers`` (15, one spare flop left),
-  ``north_2`` (14) and ``ahb`` (4); every other island keeps its 21 cells and both flops, and
-  the partitions' islands are untouched (``runs/eco-2.2.1.rst``). The spare flop that holds
-  ``RELOCK_STOP`` is clocked from a leaf of the ``clk`` tree and is on no scan chain; the 44
-  chains and their lengths do not change.
-- Timing, power and IR drop are those of release 2.2 within the figures' last digit: the
-  new paths have 42.5 ps of setup slack or more at 1.1 GHz on the top's own extraction, and
-  flat timing's worst paths lie elsewhere (Figures of the build).
+- The top's LEF is byte for byte that of release 1.0.1: outline, pins, pin order, supply pins
+  and obstructions are unchanged, and so are the partitions' LEF, Liberty and GDS.
+- The top's GDS, netlists, parasitics and timing models are new. The Liberty of 1.1 against
+  that of 1.0.1, arc by arc, is listed in ``runs/release-1.1-liberty.txt`` for each corner.
+- At the ports the changes are in the AHB-Lite inputs and in ``scan_out[41]``. The slow
+  model's setup requirement of ``ahb_haddr`` grew by up to 201 ps (to 593 ps, against the
+  1,100 ps that the 0.9 ns input budget leaves of the 2 ns period), of ``ahb_hwrite`` by 98 ps
+  and of ``ahb_hsize`` by 83 ps, since the slave's decode now also knows the new addresses.
+  ``scan_out[41]`` comes up to 166 ps later, as its chain now ends at the new registers.
+  The streams, the loop-back and ``ahb_hrdata`` moved by 9 ps at most.
+- Scan chain 41 is now 820 flops long (597 before), so a shift takes 884 cycles of ``clk``;
+  the chain list in Figures of the build gives the new order.
 
-Release 2.2.1 is built by ``make signoff`` at its commit (tag ``v2.2.1``). Make rebuilds release
-2.2's layouts from ``rtl/`` and ``flow/``, which are release 2.2's, holds them to the release's
-committed digests (``make base-check``), and applies the ECO from ``eco/release-2.2.1``: the
-RTL, model and bench patches on a copy of the sources, and the edit file on the routed top.
-Release 2.2 is built by ``make signoff`` in a checkout of ``28532cb`` (tag ``v2.2``), and each
-earlier release likewise from its own commit.
-
-Changes in release 2.2
-----------------------
-
-Release 2.2 lays out every level again with spare cells in its base layers and a revision
-field that a metal change can set, on the outline, pins, pin order and port timing of release
-2.1 at both grades. The partitions' RTL is unchanged, every port behaves in the same cycle of
-``clk``, and each partition's LEF and the top's hand-off LEF are byte for byte those of
-release 2.1 (and so of 2.0.1): the partitions' obstructions did not change. What changes for
-integration:
-
-- Spare islands (Kadina-FDE specification, Spare cells and revision field): 14 in each beam,
-  16 in the adaptation partition and 28 at the top, 21 RVT cells each (two scan flops on
-  ``clk``, four NAND2, four NOR2, two inverters, two buffers, two AOI22, two OAI22, an XOR2 and
-  a tie cell of each polarity). ``build/LEVEL/reports/spare_islands.txt`` lists every island
-  with its place and cells. An ECO uses them in metal alone: the ECO stage
-  (``flow/eco_metal.tcl``) takes a list of connections, lifts ``dont_touch`` from exactly the
-  spares and tie nets that it rewires, routes the touched nets again and writes the final
-  views, with placement and base layers unchanged (``runs/eco-trial-2.2.rst``). The spare
-  flops are on no scan chain; the chains and their lengths are as before.
-- ``ID`` still reads 0x46441002. Its revision byte now comes from eight tie cells beside the
-  north channel's islands, so a metal-only release can step it.
-- The partitions' views are handed over at each grade (``partitions/GRADE/``), and a second
-  typical view of each carries its power (Power views). The top's own sign-off keeps reading
-  the timing views.
-- Power at TT on the workload, the Liberty figure: 128.71 mW at 1.0 GHz and 140.54 mW at
-  1.1 GHz for the block, 0.06% below release 2.1. The clock power of each level moved by less
-  than 0.05 mW with the spare flops on the tree. Static IR drop with the SRAM estimates added:
-  the top 0.540% and 0.592%, the beam 0.469% and 0.514%, the adaptation partition 0.226% and
-  0.246% (Figures of the build).
-- The trees are longer and wider for the spare flops: flat skew 54.8 ps at SS (39.1 ps in
-  release 2.1) and insertion 367.6 ps, both well inside the limits; the partitions' clock pins
-  carry new insertion delays in their timing views.
-
-Changes in release 2.1
-----------------------
-
-Release 2.1 is a new implementation of every level from the RTL, with the outline, pins, pin
-order and port timing of release 2.0.1 at both grades. Every port behaves in the same cycle
-of ``clk`` as before, and each partition's LEF is byte for byte that of release 2.0.1, so the
-top's LEF footprint and pins are unchanged for the chip as well. What changes for
-integration:
-
-- Each SRAM clock runs only in the cycles in which the macro is accessed, behind a clock gate
-  of its own (Kadina-FDE specification, SRAM clock gating). The gates open in ``shift``. No
-  port, reset or test pin changes, and no new exception is needed at the chip.
-- Power at TT on the workload (``hclk`` at 2.0 ns), the Liberty figure: 128.8 mW at 1.0 GHz
-  and 140.6 mW at 1.1 GHz for the block, 47.6% and 47.8% below release 2.0.1 (245.8 and
-  269.2 mW). Sign-off's own figure is 202.8 and 222.0 mW, because its drop analysis adds the
-  specification's estimate to each of the 68 SRAMs (74.0 mW at 1.0 GHz, 81.4 mW at 1.1 GHz),
-  so that no gated macro counts for less than the estimate.
-- Static IR drop, with the estimates added: the top 0.659% and 0.724%, the beam 0.469% and
-  0.514%, the adaptation partition 0.226% and 0.246% (1.0 and 1.1 GHz), inside the 1.75% and
-  0.75% shares. The busy beam banks now draw about as much as before, and every other macro
-  less.
-- The partitions' timing views carry new clock-pin insertion delays, since each partition's
-  tree was built again. The hand-off Liberty views carry timing only, as in earlier releases;
-  power is given here and in the figures below.
-- Cell area: the partitions are back at 51.4% (beam) and 51.8% (adaptation) utilization at
-  the floorplan and 52.7% and 53.1% routed, from 54.1% and 54.3% at the floorplan in
-  release 2.0.1.
-
-Changes in release 2.0.1
-------------------------
-
-Release 2.0.1 keeps the layouts of release 2.0: the final DEF of every level is byte for byte
-that of 2.0, and so are the views handed over, so nothing changes for chip integration. What
-changed is the top-level testbench and what sign-off judges with it:
-
-- The testbench takes ``hclk``'s period (``+hclk_period_ns``), so the workload runs at each
-  grade's real clocks, ``clk`` at 0.909 ns or 1.0 ns against ``hclk`` at 2.0 ns, the phase
-  drifting at 0.909 ns. Every output sample matches the model at both, and every register
-  access after initialization has the specification's six wait states. The testbench refuses
-  a ratio outside the specification's and clocks whose edges would meet.
-- Sign-off's power check runs the workload with both periods at both grades, so the power and
-  IR drop of the top at 1.1 GHz are judged by sign-off, and pass. The bound that stood in for
-  the IR drop is gone. The figures are in Figures of the build (Both speed grades, Power and
-  IR drop).
-- Still simulated at 2:1 only: the other eleven runs of the top-level testbench, whose vectors
-  were written for that ratio; ``tb/README.rst`` says which of them do not hold at 2.2.
+Crosstalk is not computed for this block. It needs a static timing analyser with
+signal-integrity analysis (crosstalk delay and glitch from coupled parasitics), and none of the
+timers on this machine (OpenSTA, the router's own and the sign-off command's) computes it; the
+parasitics they read ground every coupling capacitance. The final run of release 1.1 leaves,
+in flat timing over both levels, +25.9 ps of setup slack at SS and +30.3 ps (SS) and +5.9 ps
+(FF) of hold slack to absorb it; each level alone in sign-off has at least +18.5 ps of setup
+at SS and +5.3 ps of hold at FF.
 
 Reference model
 ---------------
@@ -572,17 +651,16 @@ Figures of the build
 --------------------
 
 The tables below are written by ``doc/integration_figures.py`` from a build folder. It reads
-the layouts that ``build/release/1g0`` and ``build/release/1g1`` link (the final DEF of the top
-and the chain lists), the flat timing of each grade in ``build/flat/1g0`` and
-``build/flat/1g1``, the sign-off report of each level at each grade in
-``build/signoff/CONFIG/report.json``, and the configurations and constraints in ``signoff/``
-and ``constraints/``. Where a figure depends on the grade, a table gives it for both grades
-side by side, and figures of the layout alone (outline, pins, scan chains) are given once. It
-is run from the repository as ``python3 doc/integration_figures.py build`` after ``make
-signoff`` (``--build-commit`` names the commit of a build that another checkout made). It
-refuses to write anything when an input is missing or a line cannot be read, when the two
-grades' release folders link different layouts, or when the top's DEF is not the one that
-both of the top's sign-off reports judged. It accepts no missing figure. The
-fragment names the commit and the build folder that it was generated from.
+the layouts that ``build/release/1g0`` links (the final DEF of the top, the chain lists, and
+each partition's floorplan log and placed and final summaries), the flat timing in
+``build/flat/1g0``, the sign-off report of each level in
+``build/signoff/LEVEL_portrait/report.json``, and the configurations, constraints and pin order
+in ``signoff/``, ``constraints/`` and ``flow/west_pin_order.txt``. It is run from the
+repository as ``python3 doc/integration_figures.py build`` after ``make signoff``
+(``--build-commit`` names the commit of a build that another checkout made). It refuses to
+write anything when an input is missing or a line cannot be read, when the west pins of the
+top's DEF do not follow ``flow/west_pin_order.txt``, or when that DEF is not the one that the
+top's sign-off report judged. It accepts no missing figure. The fragment names the commit and
+the build folder that it was generated from.
 
 .. include:: integration_figures.rst

@@ -19,13 +19,15 @@ INSTANCES = [instance for instances in PARTITIONS.values() for instance in insta
 SCENES = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 
-# Speed grades: one set of layouts, signed off at each grade by a configuration of its own
-GRADES = ["1g0", "1g1"]
-GRADE_NAMES = {"1g0": "1.0 GHz", "1g1": "1.1 GHz"}
+# The release's speed grades, each signed off by configurations of its own. Every table and
+# check below runs over this one list; release 3.0 has the 1.0 GHz grade only.
+GRADES = ["1g0"]
+GRADE_NAMES = {"1g0": "1.0 GHz"}
+CONFIG_SUFFIX = {"1g0": "_portrait"}
 
 
 def config_name(level, grade):
-    return level if grade == "1g0" else f"{level}_{grade}"
+    return level + CONFIG_SUFFIX[grade]
 
 
 # Where the top's configurations, layouts, flat timing and sign-off runs are: the release's own,
@@ -221,26 +223,27 @@ def file_digest(path):
     return digest.hexdigest()
 
 
-# Signal pins on the two edges, each as (name, x, direction, layer, width, height)
+# Signal pins on the two edges, each as (name, y, direction, layer, width, height), north to
+# south
 def edge_pins(die, pins):
-    south = []
-    north = []
+    west = []
+    east = []
     for name, pin in pins.items():
         if pin["special"] or pin["use"] in ("POWER", "GROUND"):
             continue
         if len(pin["boxes"]) != 1:
             raise InputError(f"signal pin {name} has {len(pin['boxes'])} shapes")
         layer, (left, bottom, right, top) = pin["boxes"][0]
-        row = (name, (left + right) / 2, pin["direction"], layer, right - left, top - bottom)
-        if bottom <= die[1] + 1e-6:
-            south.append(row)
-        elif top >= die[3] - 1e-6:
-            north.append(row)
+        row = (name, (bottom + top) / 2, pin["direction"], layer, right - left, top - bottom)
+        if left <= die[0] + 1e-6:
+            west.append(row)
+        elif right >= die[2] - 1e-6:
+            east.append(row)
         else:
-            raise InputError(f"signal pin {name} is on neither the south nor the north edge")
-    south.sort(key=lambda row: row[1])
-    north.sort(key=lambda row: row[1])
-    return south, north
+            raise InputError(f"signal pin {name} is on neither the west nor the east edge")
+    west.sort(key=lambda row: -row[1])
+    east.sort(key=lambda row: -row[1])
+    return west, east
 
 
 def bus_of(name):
@@ -248,16 +251,37 @@ def bus_of(name):
     return match.group(1), None if match.group(2) is None else int(match.group(2))
 
 
-def south_group(name):
+def west_group(name):
     match = re.match(r"(bin|bout)(\d)_", name)
     if match:
         return f"beam {match.group(2)} {'input' if match.group(1) == 'bin' else 'output'}"
     if name.startswith("lpbk_"):
         return "loop-back"
-    raise InputError(f"south pin {name} belongs to no stream group")
+    raise InputError(f"west pin {name} belongs to no stream group")
 
 
-# Consecutive pins that share a key, west to east; a key seen in two runs is an error
+# The beam router's order of the west edge, one pin a name, north to south
+def west_pin_order(path):
+    order = []
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        match = re.fullmatch(r"(\w+)(?:\[(\d+):(\d+)\])?", text)
+        if not match:
+            raise InputError(f"{path}:{number}: not a pin or bus: {text!r}")
+        if match.group(2) is None:
+            order.append(match.group(1))
+        else:
+            first, last = int(match.group(2)), int(match.group(3))
+            step = 1 if last >= first else -1
+            order += [f"{match.group(1)}[{bit}]" for bit in range(first, last + step, step)]
+    if not order:
+        raise InputError(f"{path}: no pins")
+    return order
+
+
+# Consecutive pins that share a key, north to south; a stream group seen in two runs is an error
 def runs_of(rows, key):
     runs = []
     for row in rows:
@@ -267,12 +291,12 @@ def runs_of(rows, key):
             runs.append((key(row[0]), [row]))
     keys = [name for name, _ in runs]
     for name in keys:
-        if keys.count(name) > 1 and key is south_group:
-            raise InputError(f"the pins of {name} are not contiguous on the south edge")
+        if keys.count(name) > 1 and key is west_group:
+            raise InputError(f"the pins of {name} are not contiguous on the west edge")
     return runs
 
 
-# Buses of a run written west to east, bit ranges in the order the bits appear
+# Buses of a run written north to south, bit ranges in the order the bits appear
 def bus_list(rows):
     parts = []
     for bus, members in runs_of(rows, lambda name: bus_of(name)[0]):
@@ -542,40 +566,41 @@ def budget_rows(entries):
 
 # Sections of the fragment
 
-def outline_section(die, south, north, supplies, def_path):
+def outline_section(die, west, east, supplies, def_path):
     lines = heading("Outline and pins")
     width = die[2] - die[0]
     height = die[3] - die[1]
-    lines.append(f"The die of ``fde_top`` is {width:.3f} by {height:.3f} um ({width * height:,.0f} um2, aspect "
-                 f"{width / height:.3f}), from the DIEAREA of ``{def_path}``. Pin positions are the x of each "
-                 f"pin's centre from the west edge of the die.")
+    lines.append(f"The die of ``fde_top`` is {width:.3f} um wide and {height:.3f} um high "
+                 f"({width * height:,.0f} um2, width over height {width / height:.4f}), from the DIEAREA of "
+                 f"``{def_path}``. Pin positions are the y of each pin's centre from the south edge of the die.")
     lines.append("")
-    shapes = sorted({(row[3], round(row[4], 3), round(row[5], 3)) for row in south + north})
+    shapes = sorted({(row[3], round(row[4], 3), round(row[5], 3)) for row in west + east})
     lines.append("Every signal pin is a " + " or ".join(f"{w:.3f} by {h:.3f} um rectangle on {layer}"
                                                          for layer, w, h in shapes)
-                 + f", on the edge itself. The south edge holds {len(south)} pins and the north edge "
-                   f"{len(north)}.")
+                 + f", on the edge itself. The west edge holds {len(west)} pins and the east edge "
+                   f"{len(east)}. The north and south edges hold none.")
     lines.append("")
 
-    lines += ["South edge, west to east. Within a bus the bits run in the order given, so ``[0:15]`` puts bit 0 "
-              "furthest west. Pitch is the mean step from the first pin to the last, and the steps between "
-              "neighbours vary because every pin sits on an M5 track.", ""]
+    lines += ["West edge, north to south, in the order of ``flow/west_pin_order.txt``. Within a bus the bits "
+              "run in the order given, so ``[0:15]`` puts bit 0 furthest north. Pitch is the mean step from "
+              "the first pin to the last, and the steps between neighbours vary because every pin sits on an "
+              "M4 track.", ""]
     rows = []
-    for group, members in runs_of(south, south_group):
-        xs = [row[1] for row in members]
-        steps = [b - a for a, b in zip(xs, xs[1:])]
-        pitch = (xs[-1] - xs[0]) / (len(xs) - 1) if len(xs) > 1 else 0.0
+    for group, members in runs_of(west, west_group):
+        ys = [row[1] for row in members]
+        steps = [a - b for a, b in zip(ys, ys[1:])]
+        pitch = (ys[0] - ys[-1]) / (len(ys) - 1) if len(ys) > 1 else 0.0
         step_text = f"{min(steps):.3f} to {max(steps):.3f}" if steps else ""
-        rows.append([group, bus_list(members), len(members), um(xs[0]), um(xs[-1]), um(pitch), step_text])
-    lines += list_table(["Group", "Pins, west to east", "Count", "First x (um)", "Last x (um)", "Pitch (um)",
+        rows.append([group, bus_list(members), len(members), um(ys[0]), um(ys[-1]), um(pitch), step_text])
+    lines += list_table(["Group", "Pins, north to south", "Count", "First y (um)", "Last y (um)", "Pitch (um)",
                          "Steps (um)"], rows, [10, 40, 6, 9, 9, 8, 12])
 
-    lines += ["North edge, west to east:", ""]
+    lines += ["East edge, north to south:", ""]
     rows = []
-    for _, members in runs_of(north, lambda name: bus_of(name)[0]):
-        xs = [row[1] for row in members]
-        rows.append([bus_list(members), len(members), members[0][2].lower(), um(xs[0]), um(xs[-1])])
-    lines += list_table(["Pins", "Count", "Direction", "First x (um)", "Last x (um)"], rows, [40, 8, 10, 10, 10])
+    for _, members in runs_of(east, lambda name: bus_of(name)[0]):
+        ys = [row[1] for row in members]
+        rows.append([bus_list(members), len(members), members[0][2].lower(), um(ys[0]), um(ys[-1])])
+    lines += list_table(["Pins", "Count", "Direction", "First y (um)", "Last y (um)"], rows, [40, 8, 10, 10, 10])
 
     lines += ["Supply pins:", ""]
     rows = []
@@ -591,18 +616,18 @@ def outline_section(die, south, north, supplies, def_path):
             else:
                 places = {}
                 for box in boxes:
-                    west = box[0] <= die[0] + 1e-6
-                    east = box[2] >= die[2] - 1e-6
-                    place = ("across the die" if west and east else "at the west edge" if west
-                             else "at the east edge" if east else "inside the die")
+                    at_west = box[0] <= die[0] + 1e-6
+                    at_east = box[2] >= die[2] - 1e-6
+                    place = ("across the die" if at_west and at_east else "at the west edge" if at_west
+                             else "at the east edge" if at_east else "inside the die")
                     places[place] = places.get(place, 0) + 1
                 where = ", ".join(f"{count} {place}" for place, count in places.items())
             rows.append([code(net), layer, len(boxes), where])
     lines += list_table(["Net", "Layer", "Shapes", "Where"], rows, [8, 8, 8, 60])
 
-    lines += ["Every south pin, west to east:", "",
-              ".. csv-table::", "   :header: Order, Pin, Direction, x (um)", "   :widths: 8, 20, 12, 12", ""]
-    for order, row in enumerate(south):
+    lines += ["Every west pin, north to south:", "",
+              ".. csv-table::", "   :header: Order, Pin, Direction, y (um)", "   :widths: 8, 20, 12, 12", ""]
+    for order, row in enumerate(west):
         lines.append(f"   {order}, {row[0]}, {row[2].lower()}, {row[1]:.3f}")
     lines.append("")
     return lines
@@ -738,9 +763,11 @@ def sink_group(clock, corner, group, clock_path):
 # Sections of the fragment
 
 def grades_section(reports, report_paths, flat, clocks, clock_paths):
-    lines = heading("Both speed grades")
-    lines.append("The main figures of the final run at each grade. Sign-off figures are those of each level "
-                 "alone, flat figures those of both levels with their extracted parasitics.")
+    lines = heading("Main figures")
+    lines.append("The main figures of the final run at "
+                 + " and ".join(GRADE_NAMES[grade] for grade in GRADES)
+                 + ". Sign-off figures are those of each level alone, flat figures those of both levels with "
+                   "their extracted parasitics.")
     lines.append("")
     rows = []
 
@@ -791,7 +818,8 @@ def grades_section(reports, report_paths, flat, clocks, clock_paths):
     row("static IR drop of the top, worst rail (%)",
         [f"{need(reports[grade]['fde_top']['figures'], 'ir_drop_pct', report_paths[grade]['fde_top']):.3f}"
          for grade in GRADES])
-    lines += list_table(["Figure"] + [GRADE_NAMES[grade] for grade in GRADES], rows, [52, 24, 24])
+    lines += list_table(["Figure"] + [GRADE_NAMES[grade] for grade in GRADES], rows,
+                        [52] + [48 // len(GRADES)] * len(GRADES))
     return lines
 
 
@@ -810,14 +838,18 @@ def clock_section(clocks, flat, clock_paths):
         rows.append(cells)
     lines += list_table(["Corner"] + graded("Skew", "ps") + ["Limit"] + graded("Insertion", "ps") + ["Limit"], rows)
 
-    # Arrival times do not depend on the period, so the grades' reports must agree
-    if clocks["1g0"] != clocks["1g1"]:
-        raise InputError(f"{relative(clock_paths['1g0'])} and {relative(clock_paths['1g1'])} differ in their "
-                         f"arrivals, so they were not timed on one set of layouts")
-    clock = clocks["1g0"]
-    lines.append("The two reports agree in every arrival, since the period enters none of them, and the tables "
-                 "below hold for both grades.")
-    lines.append("")
+    # Arrival times do not depend on the period, so where there are several grades their reports must
+    # agree
+    first = GRADES[0]
+    for grade in GRADES[1:]:
+        if clocks[grade] != clocks[first]:
+            raise InputError(f"{relative(clock_paths[first])} and {relative(clock_paths[grade])} differ in their "
+                             f"arrivals, so they were not timed on one set of layouts")
+    clock = clocks[first]
+    if len(GRADES) > 1:
+        lines.append("The reports agree in every arrival, since the period enters none of them, and the tables "
+                     "below hold for every grade.")
+        lines.append("")
     rows = [[code(port["port"]), code(port["driver"]), ps(port["driver_ss"]), ps(port["driver_ff"]),
              code(port["inside"]), ps(port["inside_ss"]), ps(port["inside_ff"])] for port in clock["ports"]]
     lines += list_table(["Partition clock port", "Top's driver", "SS", "FF", "First cell inside", "SS", "FF"],
@@ -837,7 +869,7 @@ def clock_section(clocks, flat, clock_paths):
     ss = {row["group"]: row for row in clock["sinks"]["SS"]}
     ff = {row["group"]: row for row in clock["sinks"]["FF"]}
     if set(ss) != set(ff):
-        raise InputError(f"{relative(clock_paths['1g0'])}: the sink groups at SS and FF differ")
+        raise InputError(f"{relative(clock_paths[first])}: the sink groups at SS and FF differ")
     rows = []
     for group in ss:
         cells = [group, ss[group]["count"]]
@@ -882,34 +914,39 @@ def budget_section(top_entries, partition_entries, latencies, flat, alone, repor
                  "holds in every mode, and where two entries match a port in one mode the first listed binds.")
     lines.append("")
 
-    # The top's budgets are the same in time at both grades
-    if [entry for _, entry in top_entries["1g0"]] != [entry for _, entry in top_entries["1g1"]]:
-        raise InputError("the top's [[timing.port]] entries differ between signoff/fde_top.toml and "
-                         "signoff/fde_top_1g1.toml with their includes")
-    lines += ["The top, as the chip sees it, the same at both grades (the 1.1 GHz grade's entries stand in "
-              "``signoff/fde_top_1g1.toml`` and the files that it includes):", ""]
+    # The top's budgets are the same in time at every grade
+    first = GRADES[0]
+    for grade in GRADES[1:]:
+        if [entry for _, entry in top_entries[grade]] != [entry for _, entry in top_entries[first]]:
+            raise InputError(f"the top's [[timing.port]] entries differ between "
+                             f"{relative(config_path('fde_top', first))} and "
+                             f"{relative(config_path('fde_top', grade))} with their includes")
+    lines += ["The top, as the chip sees it, from "
+              + " and ".join(f"``{relative(config_path('fde_top', grade))}``" for grade in GRADES)
+              + " and the files that it includes:", ""]
     header = ["Ports", "Modes", "Input (ns)", "Output (ns)", "Driver", "Load (fF)", "From"]
-    lines += list_table(header, budget_rows(top_entries["1g0"]), [22, 9, 10, 10, 18, 7, 24])
+    lines += list_table(header, budget_rows(top_entries[first]), [22, 9, 10, 10, 18, 7, 24])
 
     header = ["Ports", "Modes"] + graded("Input", "ns") + graded("Output", "ns") + ["Driver", "Load (fF)"]
     for level in PARTITIONS:
         entries = {grade: partition_entries[grade][level] for grade in GRADES}
-        if [entry_key(entry) for _, entry in entries["1g0"]] != [entry_key(entry) for _, entry in entries["1g1"]]:
-            raise InputError(f"signoff/{level}.toml and signoff/{level}_1g1.toml do not list the same ports, "
-                             f"modes, drivers and loads")
+        for grade in GRADES[1:]:
+            if [entry_key(entry) for _, entry in entries[grade]] != [entry_key(entry) for _, entry in entries[first]]:
+                raise InputError(f"{relative(config_path(level, first))} and {relative(config_path(level, grade))} "
+                                 f"do not list the same ports, modes, drivers and loads")
         rows = []
-        for pair in zip(entries["1g0"], entries["1g1"]):
-            names, modes, driver, load = entry_key(pair[0][1])
+        for group in zip(*(entries[grade] for grade in GRADES)):
+            names, modes, driver, load = entry_key(group[0][1])
             rows.append([", ".join(code(name) for name in names), ", ".join(modes)]
-                        + [budget_range(entry, "input_ns") for _, entry in pair]
-                        + [budget_range(entry, "output_ns") for _, entry in pair]
+                        + [budget_range(entry, "input_ns") for _, entry in group]
+                        + [budget_range(entry, "output_ns") for _, entry in group]
                         + [code(driver) if driver else "", f"{load:g}" if load is not None else ""])
         sources = [", ".join(code(source) for source in dict.fromkeys(source for source, _ in entries[grade]))
                    + f" at {GRADE_NAMES[grade]}" for grade in GRADES]
         clocks = ", ".join(f"{ps(value)} ps on ``{clock}``" for clock, value in latencies[level])
         lines += [f"``{level}``, from {' and '.join(sources)}, with a source latency of {clocks} assumed at its "
-                  f"clock port at both grades (``constraints/{level}.sdc``):", ""]
-        lines += list_table(header, rows, [16, 10, 11, 11, 11, 11, 20, 10])
+                  f"clock port (``constraints/{level}.sdc``):", ""]
+        lines += list_table(header, rows, [16, 10] + [11] * (2 * len(GRADES)) + [20, 10])
 
     lines += ["Worst slack in ps across each partition boundary in mode ``func``, from the flat timing: "
               "through the pins of each instance with both levels flat, and each partition alone under its "
@@ -931,10 +968,10 @@ def budget_section(top_entries, partition_entries, latencies, flat, alone, repor
                         cells.append(f"{value:.2f}")
                 rows.append(cells)
     lines += list_table(["Boundary", "Ports"] + graded("Setup SS") + graded("Hold SS") + graded("Hold FF"),
-                        rows, [16, 8, 10, 10, 10, 10, 10, 10])
+                        rows, [16, 8] + [10] * (3 * len(GRADES)))
 
-    lines += ["In mode ``shift``, where both clocks run at 10 ns at either grade, the same boundaries keep "
-              "setup slack at SS of:", ""]
+    lines += ["In mode ``shift``, where both clocks run at 10 ns, the same boundaries keep setup slack at SS "
+              "of:", ""]
     rows = []
     for master, instances in PARTITIONS.items():
         for instance in instances + [master]:
@@ -964,18 +1001,19 @@ def budget_section(top_entries, partition_entries, latencies, flat, alone, repor
             rows.append([kind.replace("_", " "), mode, corner] + [f"{slack:.1f}" for slack, _, _ in found]
                         + [alike([f"{code(start)} to {code(end)}" for _, start, end in found])])
     lines += list_table(["Check", "Mode", "Corner"] + graded("Slack", "ps") + ["Worst path"], rows,
-                        [11, 6, 6, 8, 8, 61])
+                        [11, 6, 6] + [8] * len(GRADES) + [61])
 
     lines += ["Spread of the port registers' clock arrival about the mean, in mode ``func`` at SS, "
-              "from each level's sign-off at each grade:", ""]
+              "from each level's sign-off:", ""]
     rows = []
     for level in LEVELS:
         found = {grade: port_register_items(reports[grade][level], report_paths[grade][level]) for grade in GRADES}
-        for name in sorted(found["1g0"]):
+        for name in sorted(found[first]):
             if not name.startswith("port_skew/func/SS/"):
                 continue
-            if name not in found["1g1"]:
-                raise InputError(f"{relative(report_paths['1g1'][level])}: no clocks item {name}")
+            for grade in GRADES[1:]:
+                if name not in found[grade]:
+                    raise InputError(f"{relative(report_paths[grade][level])}: no clocks item {name}")
             pair = [found[grade][name] for grade in GRADES]
             rows.append([code(level), code(name.rsplit("/", 1)[1]), alike([str(item["registers"]) for item in pair])]
                         + [ps(item["mean"]) for item in pair] + [ps(item["offset"]) for item in pair]
@@ -988,9 +1026,9 @@ def budget_section(top_entries, partition_entries, latencies, flat, alone, repor
 def power_section(reports, report_paths):
     lines = heading("Power and IR drop")
     lines.append("Power is that of the testbench's workload run (``+test=workload``) at the typical corner in "
-                 "mode ``func``, with each grade's period of ``clk`` and ``hclk`` at 2.0 ns. It is an estimate, because the SRAM models "
-                 "give typical figures only and the activity comes from a run without cell delays, so glitch "
-                 "power is left out.")
+                 "mode ``func``, with ``clk`` at the period of sign-off and ``hclk`` at 2.0 ns. It is an estimate, "
+                 "because the SRAM models give typical figures only and the activity comes from a run without "
+                 "cell delays, so glitch power is left out.")
     for grade in GRADES:
         for clock, (run, signed) in sorted(periods(reports[grade]["fde_top"],
                                                    report_paths[grade]["fde_top"]).items()):
@@ -1068,16 +1106,16 @@ def power_section(reports, report_paths):
                                   for match, _ in known]),
                            alike([fed for _, fed in known])])
     lines += list_table(["Level", "Rail"] + graded("Drop", "%") + graded("Drop", "mV")
-                        + ["Share (%)", "Worst at (um)", "Fed at"], rows, [9, 5, 7, 7, 7, 7, 7, 31, 20])
+                        + ["Share (%)", "Worst at (um)", "Fed at"], rows,
+                        [9, 5] + [7] * (2 * len(GRADES)) + [7, 31, 20])
 
     return lines
 
 
 def timing_section(reports, report_paths, flat, flat_paths):
     lines = heading("Timing summary")
-    lines.append("Worst slack in ps of each level's sign-off at each grade, with the partitions alone under "
-                 "their budgets and the top on the partitions' timing views, and of the flat timing of the "
-                 "whole block.")
+    lines.append("Worst slack in ps of each level's sign-off, with the partitions alone under their budgets and "
+                 "the top on the partitions' timing views, and of the flat timing of the whole block.")
     lines.append("")
     columns = [(level, grade) for level in LEVELS for grade in GRADES]
     rows = [["verdict"] + [reports[grade][level]["verdict"] for level, grade in columns] + ["" for _ in GRADES]]
@@ -1108,8 +1146,48 @@ def timing_section(reports, report_paths, flat, flat_paths):
                      + " and ".join(f"``{relative(flat_paths[grade] / 'flat.timing.rpt')}``" for grade in GRADES)
                      + ".")
     else:
-        lines.append("Flat timing has no failing endpoint in any scene at either grade.")
+        lines.append("Flat timing has no failing endpoint in any scene.")
     lines.append("")
+    return lines
+
+
+FLOORPLAN_LINE = re.compile(r"floorplan: core ([\d.]+) x ([\d.]+) um, cells (\d+) um2, macros (\d+) um2, "
+                            r"utilization ([\d.]+)%, ([\d.]+)% with (\d+) spare islands \(([\d.]+) um2\)")
+
+
+# A partition's utilization at the floorplan, with its planned spare islands, from the line that the
+# floorplan stage writes into its log
+def floorplan_utilization(path):
+    found = [match for match in map(FLOORPLAN_LINE.fullmatch, read_text(path).splitlines()) if match]
+    if len(found) != 1:
+        raise InputError(f"{path}: {len(found)} floorplan utilization lines, not one")
+    match = found[0]
+    return {"core": (float(match.group(1)), float(match.group(2))), "percent": float(match.group(6)),
+            "islands": int(match.group(7))}
+
+
+def utilization_section(layouts, reports, report_paths):
+    lines = heading("Utilization")
+    lines.append("Utilization of each partition: cells, taps and SRAMs over the core. At the floorplan every flop "
+                 "counts as the scan flop that replaces it and the spare islands that global placement adds "
+                 "are counted too. The placed and routed figures are the flow's own at the end of detailed "
+                 "placement and of the final stage, and the last column is sign-off's on the final layout.")
+    lines.append("")
+    rows = []
+    for level in PARTITIONS:
+        folder = layouts[GRADES[0]] / level
+        plan = floorplan_utilization(folder / "logs" / "floorplan.log")
+        placed = read_figures(folder / "reports" / "place_detail.summary")
+        routed = read_figures(folder / "reports" / "final.summary")
+        signed = [need(reports[grade][level]["figures"], "utilisation_pct", report_paths[grade][level])
+                  for grade in GRADES]
+        rows.append([code(level), f"{plan['core'][0]:.2f} x {plan['core'][1]:.2f}", plan["islands"],
+                     f"{plan['percent']:.2f}",
+                     f"{need(placed, 'utilization_pct', folder / 'reports' / 'place_detail.summary'):.1f}",
+                     f"{need(routed, 'utilization_pct', folder / 'reports' / 'final.summary'):.1f}",
+                     alike([f"{value:.2f}" for value in signed])])
+    lines += list_table(["Level", "Core (um)", "Spare islands", "Floorplan (%)", "Placed (%)", "Routed (%)",
+                         "Sign-off (%)"], rows)
     return lines
 
 
@@ -1129,15 +1207,17 @@ def generate(build, commit):
                 raise InputError(f"{relative(report_paths[grade][level])} is the report of "
                                  f"{report.get('name')!r}, not of {config_name(level, grade)}")
 
-    # Both grades link one set of layouts
+    # Every grade links one set of layouts
+    first = GRADES[0]
     for level in LEVELS:
-        digests = {file_digest(layouts[grade] / level / "final.def") for grade in GRADES}
-        if len(digests) != 1:
-            raise InputError(f"{relative(layouts['1g0'] / level)} and {relative(layouts['1g1'] / level)} hold "
-                             f"different layouts")
+        digest = file_digest(layouts[first] / level / "final.def")
+        for grade in GRADES[1:]:
+            if file_digest(layouts[grade] / level / "final.def") != digest:
+                raise InputError(f"{relative(layouts[first] / level)} and {relative(layouts[grade] / level)} hold "
+                                 f"different layouts")
 
     # Each top configuration gives the DEF that its report judged, by its path in the checkout
-    def_path = layouts["1g0"] / "fde_top" / "final.def"
+    def_path = layouts[first] / "fde_top" / "final.def"
     digest = file_digest(def_path)
     unmatched = []
     for grade in GRADES:
@@ -1152,7 +1232,16 @@ def generate(build, commit):
             unmatched.append(relative(report_paths[grade]["fde_top"]))
 
     die, pins = parse_def(def_path)
-    south, north = edge_pins(die, pins)
+    west, east = edge_pins(die, pins)
+    order_path = ROOT / "flow" / "west_pin_order.txt"
+    order = west_pin_order(order_path)
+    placed = [row[0] for row in west]
+    if placed != order:
+        wrong = next((index for index, (a, b) in enumerate(zip(placed, order)) if a != b), min(len(placed), len(order)))
+        raise InputError(f"the west pins of {relative(def_path)} do not follow {relative(order_path)}: "
+                         f"{placed[wrong] if wrong < len(placed) else 'nothing'} stands where "
+                         f"{order[wrong] if wrong < len(order) else 'nothing'} is listed (pin {wrong}, "
+                         f"{len(placed)} placed, {len(order)} listed)")
     supplies = supply_pins(pins)
     clocks = {grade: parse_clock_report(clock_paths[grade]) for grade in GRADES}
     flat = {grade: read_figures(flat_paths[grade] / "flat.figures") for grade in GRADES}
@@ -1172,23 +1261,26 @@ def generate(build, commit):
     where = relative(build)
     top_where = relative(top_build)
     lines = [f".. Generated by doc/integration_figures.py from the build of commit {commit}; do not edit.", ""]
-    lines.append(f"These figures come from ``{where}`` at commit {commit}: the layouts that ``{top_where}/release/1g0`` "
-                 f"and ``{top_where}/release/1g1`` link, which are one set for both grades, the flat timing in "
-                 f"``{top_where}/flat/1g0`` and ``{top_where}/flat/1g1``, and the sign-off runs "
-                 f"``{where}/signoff/CONFIG/report.json``. CONFIG is ``fde_beam``, ``fde_adapt`` and ``fde_top`` "
-                 f"at 1.0 GHz (grade 1g0), and the same names with ``_1g1`` at 1.1 GHz (grade 1g1)"
+    lines.append(f"These figures come from ``{where}`` at commit {commit}: the layouts that "
+                 + " and ".join(f"``{top_where}/release/{grade}``" for grade in GRADES)
+                 + " link, the flat timing in "
+                 + " and ".join(f"``{top_where}/flat/{grade}``" for grade in GRADES)
+                 + f", and the sign-off runs ``{where}/signoff/CONFIG/report.json``. CONFIG is "
+                 + "; ".join(", ".join(f"``{config_name(level, grade)}``" for level in LEVELS)
+                             + f" at {GRADE_NAMES[grade]} (grade {grade})" for grade in GRADES)
                  + (f"; the top's runs are those of the configurations in ``{relative(TOP['configs'])}``, in "
                     f"``{top_where}/signoff/CONFIG/report.json``" if TOP["build"] else "")
                  + ". The final DEF of the top "
-                 + ("is the layout that both of the top's sign-off reports judged." if not unmatched else
+                 + ("is the layout that the top's sign-off judged." if not unmatched else
                     "is NOT the layout that " + " and ".join(f"``{path}``" for path in unmatched)
                     + " judged, so the sign-off figures of that run belong to another layout."))
     lines.append("")
     lines += grades_section(reports, report_paths, flat, clocks, clock_paths)
-    lines += outline_section(die, south, north, supplies, relative(def_path))
+    lines += outline_section(die, west, east, supplies, relative(def_path))
+    lines += utilization_section(layouts, reports, report_paths)
     lines += clock_section(clocks, flat, clock_paths)
     lines += budget_section(top_entries, partition_entries, latencies, flat, alone, reports, report_paths)
-    lines += scan_section(layouts["1g0"])
+    lines += scan_section(layouts[first])
     lines += power_section(reports, report_paths)
     lines += timing_section(reports, report_paths, flat, flat_paths)
     while lines and not lines[-1]:

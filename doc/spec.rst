@@ -5,11 +5,10 @@ Kadina-FDE is the four-beam frequency-domain pre-equalizer of a satellite
 gateway modulator. It filters four 16-bit I/Q streams at a quarter of the
 sample clock by overlap-save with per-bin complex weights, and adapts those
 weights by constrained frequency-domain block LMS from a loop-back capture of
-the transmit chain. It runs on one sample clock (``clk``), with an AHB-Lite
-register port on a 500 MHz fabric clock (``hclk``). The sample clock is
-1.0 GHz (250 MS/s a beam), or 1.1 GHz (275 MS/s) in the faster speed grade,
-with the same function cycle for cycle and the same layouts (see Speed
-grades). The chip carries four of these blocks for 16 beams.
+the transmit chain. It runs on one sample clock (``clk``) at 1.0 GHz (250 MS/s
+a beam), with an AHB-Lite register port on a 500 MHz fabric clock (``hclk``).
+The chip carries four of these blocks for 16 beams, in a column beside its beam
+router, which abuts each block on its west side.
 
 The block is built as four hardened beam partitions (``fde_beam``, instances
 ``u_beam0`` to ``u_beam3``), one adaptation partition (``fde_adapt``,
@@ -18,10 +17,11 @@ bit-exact to the RTL and is the definition wherever this text is terse.
 
 The RTL is frozen at the commit that the README names. From then on an RTL
 change needs a reason from a report, a review or a failing test, and is
-recorded in runs/. The outline set at the freeze is at most 72,000 um2 and 1.59 to 1.61
-times as wide as high. With the partitions at 52% and channels of at most 12 um it comes to
-334.8 by 209.52 um (see Floorplan), and the south pin order for the beam router is written
-in the integration notes.
+recorded in runs/. Release 3.0 keeps the function of release 2.2.1 and lays every level out
+again on a portrait outline of at most 72,000 um2, 0.6212 to 0.6289 times as wide as high.
+With the partitions at no more than 52% and channels of at most 12 um it comes to 209.52 by
+334.80 um (see Floorplan). Every stream is on the west edge, in the beam router's order
+(``flow/west_pin_order.txt``), and the integration notes list the pins.
 
 Levels and memories
 -------------------
@@ -234,57 +234,41 @@ to the nearest spot that keeps these rules:
      - Islands
      - Where
    * - beam
-     - 14
-     - one between the input ring and the output memory, two beside the second ring
-       memory, two in the engine channel between the bank stacks, eight in the open rows
-       between the memory groups, and one between the weight and capture memories
-   * - adaptation
      - 16
-     - two in the engine channel, four around the bank columns and the error memory, a
-       3 x 3 grid over the rows north of the banks, and one by the pins
+     - one in the stream gap at the west end, three around the ring memories and the output
+       memory, three down the engine channel, eight in the open bands between the memory
+       groups, and one between the weight and capture memories
+   * - adaptation
+     - 19
+     - one in the error stream's gap, two down the tap channel, two beside the error memory,
+       three down the engine channel, four around the bank columns, four down the west side of
+       the channel-estimate memory, which keep the rows east of it within reach, two more in
+       the open rows, and one by the east pins
    * - top
-     - 28
-     - two in the north channel by the AHB slave and the registers and six more along it,
-       one in the south strip under each beam's stream registers and three more between
-       beams 1 and 2, one each beside the error formation and the reference delay, three in
-       the rows between the reference delay memories and the adaptation partition, and four
-       down each column beside that partition, in three rows, since a column's rows are too
-       short for two
+     - 32
+     - two in the east channel by the AHB slave and the registers and eight more down it, one
+       in the west strip beside each beam's stream pins and five more down it, one each beside
+       the error formation and the reference delay, three more over the top core (one at the
+       adaptation partition's west edge), and four along each of the two plain channels
 
 The layout lists every island with its cells in ``build/LEVEL/reports/spare_islands.txt``.
 ``make spares`` holds the placed and final layouts of each level to these rules.
 
-Revision field. ``ID`` reads ``{16'h4644, COEF_W, revision}``. The revision was 8'h02 in
-release 2.2 and is 8'h03 from release 2.2.1. Each
-of its eight bits is the output of its own tie cell in ``fde_revision`` (instance
-``u_ahb.u_revision``), which synthesis and every stage of the layout keep, and the read logic
-takes the eight nets as inputs. Each tie cell is placed beside an island in the north channel,
-and every island holds a tie cell of each polarity. A metal-only fix changes the revision by
-moving the loads of a bit's net from its own tie cell to the island's spare tie cell of the
-other polarity. The project's simulations use models of the two kit cells
-(``model/cells/``).
+Revision field. ``ID`` reads ``{16'h4644, COEF_W, revision}``. The revision was 8'h02 in release
+2.2 and is 8'h03 from release 2.2.1. Each of its eight bits is the output of its own tie cell in
+``fde_revision`` (instance ``u_ahb.u_revision``), which synthesis and every stage of the layout
+keep, and the read logic takes the eight nets as inputs. The tie cells are placed beside the
+islands nearest the read logic, in the east channel, and every island holds a tie cell of each
+polarity. A metal-only fix changes the revision by moving the loads of a bit's net from its own
+tie cell to the island's spare tie cell of the other polarity. The project's simulations use
+models of the two kit cells (``model/cells/``).
 
-Release 2.2.1 is the first change made with the spares. It adds the relock stop (Kadina-FDE
-interface, Relock stop) to the top's register file, ``fde_regs``, and moves the loads of
-revision bit 0 to a spare tie-high cell. The base layers of every level stay those of release
-2.2, and the partitions do not change. Its RTL change is a patch (``eco/release-2.2.1/``)
-that make applies to a copy of the RTL, so the RTL of release 2.2 stays as it was.
-
-- ``ADAPT_STOP`` is the register that release 2.2 already holds for ``STATUS[19]``
-  (``u_regs.sticky[15]``), which synthesis kept with a set input tied to 0. The fix adds the
-  set by an OR gate in its D input, placed before the reset gating. Its clear, its reset, its
-  scan connection and its read path stay as they were.
-- ``RELOCK_STOP`` takes one spare flop near the register file. Its logic is the ``CTRL``
-  write, a reset value of 1 and a term in read data bit 4. Its clock pin moves from the
-  spare flops' net ahead of the tree to the ``clk`` leaf of ``ADAPT_EN[0]``, and SI and SE
-  stay on the island's tie-low net, so it works as a functional register outside every scan
-  chain.
-- The clear of the four enables, a multiplexer in front of each change flag, the set of
-  ``ADAPT_STOP``, the logic of ``RELOCK_STOP`` and the move of revision bit 0 use
-  combinational spares in the islands nearest the register file. A hold fix would use spare
-  buffers only.
-
-The run records list the spares used in each island and give the timing.
+Release 2.2.1 was the first change made with the spares, a metal-only ECO of the landscape
+top. It added the relock stop (Kadina-FDE interface, Relock stop) to the register file and
+moved revision bit 0 to a spare tie-high cell, with ``RELOCK_STOP`` on a spare flop outside
+every scan chain. Release 3.0 folds that change into ``rtl/``. ``RELOCK_STOP`` is an ordinary
+register of ``fde_regs`` on a scan chain like its neighbours, the revision stays 8'h03, and
+every spare of every level is unused.
 
 Number formats
 --------------
@@ -645,9 +629,10 @@ Framing
 
 The top's frame timer starts when initialization is done, and block
 period *g* = 0 begins then. Each
-beam input and the loop-back pass through a framer (``fde_framer``) in the
-top's south strip, which re-times the valid to the frame slot (every fourth
-cycle) so that every beam is block-aligned whatever phase the router drives.
+beam input passes through a framer (``fde_framer``) in the top's west strip,
+and the loop-back through one in the top core. A framer re-times the valid to
+the frame slot (every fourth cycle) so that every beam is block-aligned
+whatever phase the router drives.
 
 - After reset the framer is unlocked. The first valid locks its phase, and
   that valid is accepted.
@@ -685,7 +670,7 @@ Clocks, resets and modes
      - Domain
    * - sample clock
      - ``clk``
-     - 1.0 ns, or 0.909 ns in the 1.1 GHz grade
+     - 1.0 ns
      - datapath of every partition and the top
    * - fabric clock
      - ``hclk``
@@ -695,6 +680,18 @@ Clocks, resets and modes
 Modes are ``func`` and ``shift``. In ``func`` ``scan_en`` and ``scan_mode``
 are 0. In ``shift`` ``scan_mode`` is 1, both clocks run at 10 ns and
 ``scan_en`` is timed as an input under the scan port budget.
+
+``clk`` enters at the middle of the top's east edge (y = 167.4 um), and ``hclk`` just north
+of it with the AHB-Lite port. Each partition's clock pin stands at the middle of its own east
+edge, so the top's trunks to all five run in the east channel, the one to the adaptation
+partition only 13.5 um long. The tree builder reads each partition's own insertion delay from
+its timing view and reaches the partition's clock pin that much earlier than the top's own
+registers, so that the registers of both levels are clocked together. The top's own flops
+farthest from the root are the stream registers of the west strip, about 200 um west of the
+clock pin and up to about 145 um north or south of it. The limits are a skew of 100 ps over
+every flop and SRAM clock pin of both levels and an insertion delay of 595 ps, at SS and at FF.
+The final run's arrivals at every partition clock pin and SRAM clock pin are given in the
+integration notes (Figures of the build, Sample clock).
 
 ``rst_n`` resets the sample domain and ``hresetn`` the fabric domain. Each
 enters its own domain through ``fde_reset_sync`` (asynchronous assertion,
@@ -706,8 +703,7 @@ from the top.
 
 Minimum reset lengths: ``rst_n`` low for 40 ns (covers the fabric-side
 synchronizers and the request returning low into ``clk``), ``hresetn`` low
-for 20 ns. They hold at both speed grades, since ``hclk`` does not change
-and the part of ``rst_n`` that waits for ``clk`` only gets shorter at 0.909 ns.
+for 20 ns.
 
 Register crossings. Every register but ``ID`` lives in the sample domain.
 An AHB access to one crosses from ``hclk`` to ``clk`` by a four-phase request
@@ -725,100 +721,78 @@ access that is pending then ends with an ERROR response and has no effect.
 Speed grades
 ------------
 
-Release 2.0 adds a 1.1 GHz speed grade to the 1.0 GHz of the earlier releases. Both grades
-run the function of release 1.1 cycle for cycle, from one set of layouts that is signed off
-at both. The block is a drop-in for the chip at either grade: the outline, the pins and their
-order are the same, and every port behaves in the same cycle of ``clk``. Only the length of
-that cycle changes. Kadina-FDE interface (Timing at each speed grade) gives the figures that
-the chip sees in nanoseconds at both grades.
+Release 3.0 has one speed grade, 1.0 GHz, and is signed off under
+``signoff/fde_beam_portrait.toml``, ``signoff/fde_adapt_portrait.toml`` and
+``signoff/fde_top_portrait.toml``. The landscape releases 2.0 to 2.2.1 also had a 1.1 GHz grade
+(``clk`` at 0.909 ns), which is not part of release 3.0. Its constraints are still used for
+layout (see Constraints).
 
 .. list-table::
    :header-rows: 1
 
    * - Target
-     - 1.0 GHz grade
-     - 1.1 GHz grade
+     - Value
    * - ``clk`` period in ``func``
      - 1.0 ns
-     - 0.909 ns
    * - beam sample rate, one sample every four cycles
      - 250 MS/s
-     - 275 MS/s
    * - ``hclk`` period, asynchronous to ``clk``
-     - 2.0 ns
      - 2.0 ns
    * - both clocks in ``shift``
      - 10 ns
-     - 10 ns
    * - setup uncertainty on ``clk`` and on ``hclk``
-     - 30 ps, 60 ps
      - 30 ps, 60 ps
    * - hold uncertainty
      - 10 ps
-     - 10 ps
    * - corners
-     - setup at SS with 5% OCV, hold at SS and FF
      - setup at SS with 5% OCV, hold at SS and FF
    * - stream ports: delay outside the block, share left to the block
      - 350 ps, 650 ps
-     - 350 ps, 559 ps
    * - loop-back ports: outside, block
      - 500 ps, 500 ps
-     - 500 ps, 409 ps
    * - AHB-Lite ports against ``hclk``: outside, block
-     - 900 ps, 1,100 ps
      - 900 ps, 1,100 ps
    * - functional partition ports: the partition's share, the top's share
      - 250 ps, 750 ps
-     - 250 ps, 659 ps
    * - maximum delay of the ``clk``/``hclk`` crossings and of the assertion of ``rst_n`` and
        ``hresetn``
      - 1,000 ps
-     - 909 ps
    * - skew of ``clk`` over every flop and SRAM clock pin of both levels, insertion delay
-     - 100 ps, 595 ps
      - 100 ps, 595 ps
    * - SLVT cells, hold buffers
      - at most 25% of cells, under 10% of cell area
-     - at most 25% of cells, under 10% of cell area
+   * - utilization of each partition at the floorplan, spare islands counted
+     - 51.5 to 52.0%
    * - plain channels, outline
-     - at most 12 um, at most 72,000 um2 at an aspect of 1.59 to 1.61
-     - at most 12 um, at most 72,000 um2 at an aspect of 1.59 to 1.61
+     - at most 12 um, at most 72,000 um2 at a width over height of 0.6212 to 0.6289
    * - static IR drop a rail (partition share, top share)
-     - 2.5% (0.75%, 1.75%)
      - 2.5% (0.75%, 1.75%)
    * - SRAM power estimate of the requirements (64x28)
      - 1.5 mW (0.8 mW)
-     - 1.65 mW (0.88 mW)
    * - block, output interval, latency from ``bin`` to ``bout`` pins
-     - 768 cycles, 4 cycles, 1,558 to 1,561 cycles (at most 1,600)
      - 768 cycles, 4 cycles, 1,558 to 1,561 cycles (at most 1,600)
    * - weight update of each beam
      - every 8 blocks (6,144 cycles)
-     - every 8 blocks (6,144 cycles)
 
-The delays outside the block stay the same in picoseconds, so the block keeps 91 ps less of
-each stream and loop-back cycle at 1.1 GHz. The SRAM power estimate scales with the clock.
 Up to release 2.0.1 no SRAM power was added on top of the Liberty's, whose figure was the
 higher one while every SRAM clock ran in every cycle (Design review, DR-10). From release 2.1
 the SRAM clocks are gated (SRAM clock gating), so a lightly used macro's Liberty power falls
-below the estimate. Sign-off's drop analysis therefore adds the estimate to each macro at
-each grade, and the block's own power is sign-off's figure less those additions.
+below the estimate. Sign-off's drop analysis therefore adds the estimate to each macro, and
+the block's own power is sign-off's figure less those additions.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition keeps 250 ps of every functional port's cycle at both grades, and the top takes
-the rest: 750 ps at 1.0 GHz and 659 ps at 1.1 GHz. The partition's share is made of cell
-delays, setup and uncertainty, and none of these shrink with the period (see Port budgets), so
-the 91 ps come out of the top's share. One budget serves all four beam instances, since they
-are one layout, and the adaptation partition has the same budget. The scan ports keep their
-shift budgets of 4 ns, which do not depend on the grade.
+Each partition keeps 250 ps of every functional port's cycle, and the top takes the other
+750 ps. The partition's share is made of cell delays, setup and uncertainty (see Port
+budgets). One budget serves all four beam instances, since they are one layout, so it must
+hold for the beam with the longest wires to the adaptation partition. The adaptation partition
+has the same budget. The scan ports keep their shift budgets of 4 ns.
 
 Spare cycles
 ~~~~~~~~~~~~
 
-Because no port may move by a cycle, a path that misses 0.909 ns can get an extra register
+Because no port may move by a cycle, a path that misses its cycle can get an extra register
 only where the schedules absorb it. In the shared transform engine each added register costs
 one drain cycle in every stage (a stage then takes 73 cycles at full rate and 137 at half
 rate), and both partitions run their stages back to back:
@@ -862,13 +836,18 @@ each weight set lands must be checked again.
 Constraints
 ~~~~~~~~~~~
 
-Three figures follow the grade, and each grade's constraints file sets them: the period of
-``clk`` in ``func``, the crossing bound and the top's share of a partition port.
-``constraints/grade_1g0.sdc`` carries the 1.0 GHz grade and ``constraints/grade_1g1.sdc`` the
-1.1 GHz grade. The levels' own constraints (``constraints/fde_beam.sdc``, ``fde_adapt.sdc`` and
-``fde_top.sdc``) hold everything else, the same at both grades, and stop with an error unless a
-grade's file was read first. Every level is laid out once, against the 1.1 GHz constraints,
-and sign-off runs that layout at each grade with a configuration of its own.
+Three figures follow the clock period, and a grade file sets them: the period of ``clk`` in
+``func``, the crossing bound and the top's share of a partition port.
+``constraints/grade_1g0.sdc`` holds those of 1.0 GHz (1,000, 1,000 and 750 ps) and
+``constraints/grade_1g1.sdc`` those of 0.909 ns (909, 909 and 659 ps). The levels' own constraints
+(``constraints/fde_beam.sdc``, ``fde_adapt.sdc`` and ``fde_top.sdc``) hold everything else and
+stop with an error unless a grade file was read first.
+
+Synthesis and every repair of the layout read ``grade_1g1.sdc``, as in the landscape releases.
+This keeps the netlists from which the partitions were sized, and the 91 ps that the tighter
+period takes from every path are left as a margin for the longer wires of the portrait
+outline. The partition still keeps its 250 ps of a port's cycle there, so the top's wires are
+laid out against 659 ps. Sign-off, flat timing and the hand-off read ``grade_1g0.sdc`` only.
 
 Scan
 ----
@@ -884,7 +863,6 @@ Timing
 ------
 
 All times here are in cycles of ``clk`` and count from the frame timer.
-They are the same at both speed grades.
 Frame cycle *f* (0 to 767) of global block *g* is the cycle in which the
 frame timer holds *f*, and *f* = 0 of *g* = 0 is the cycle after the top has
 seen every partition's ``sts_init_done``. That is two cycles after the last of
@@ -1038,11 +1016,10 @@ access rights in ``hclk``, and answers ``ID`` itself. A sample-domain access
 then holds ``ahb_hreadyout`` low for six ``hclk`` cycles when the crossing is
 free, and its write takes effect before the acknowledge is raised. The
 acknowledge rises three ``clk`` cycles after the first ``clk`` edge that sees
-the request, at most 4.0 ns after the request at 1.0 GHz and 3.6 ns at
-1.1 GHz, and ``hclk`` samples it at its second edge after the request, 4 ns
-after it. At 1.0 GHz the acknowledge can therefore meet that edge when the
-edges of the two clocks nearly coincide, and the access then takes seven
-cycles. At 1.1 GHz it always takes six. An access counts as pending at a
+the request, at most 4.0 ns after the request, and ``hclk`` samples it at its
+second edge after the request, 4 ns after it. The acknowledge can therefore
+meet that edge when the edges of the two clocks nearly coincide, and the
+access then takes seven cycles. An access counts as pending at a
 sample-domain reset if it has not completed by the third rising edge of
 ``hclk`` after ``rst_n`` falls, the first that sees the synchronized ``rst_n``
 low. The AHB slave takes its first address phase on the third rising edge of
@@ -1065,15 +1042,12 @@ only decides how the cycle is split between the two levels. We give the top
 most of it, because its wires are long and the partition's are not.
 
 Budgets count from the mean clock arrival at the partition's registers, as
-sign-off measures them. The plan put every flop and SRAM clock pin of both
-levels near 540 ps after the top's ``clk`` pin, with 280 ps to each partition
-clock pin and 260 ps inside. The built trees are shorter. In the flat timing of
-the routed block the top's tree reaches the first cell inside each partition
-at 122 to 170 ps at SS (74 to 105 ps at FF), and the registers of both levels
-arrive between 299 and 324 ps at SS and between 185 and 194 ps at FF. The
-partition SDC states 160 ps as the source latency of ``clk``. Since a budget
-counts from the registers, the insertion delay drops out of it, and what is left for the budget to cover is the offset of a port
-register from the mean and the wire between the pin and that register.
+sign-off measures them. The partition SDC states 160 ps as the source latency of
+``clk``. Since a budget counts from the registers, the insertion delay drops out
+of it, and what is left for the budget to cover is the offset of a port register
+from the mean and the wire between the pin and that register. The final run's
+arrivals at each partition clock pin and at the registers of both levels are
+given in the integration notes (Figures of the build, Sample clock).
 
 The partition's share was sized from the first synthesis of both partitions,
 at the slow corner with 5% derate:
@@ -1111,13 +1085,13 @@ at the slow corner with 5% derate:
 
 So the top gets 750 ps of an input's cycle and 750 ps of an output's, for
 every functional port of ``fde_beam`` and ``fde_adapt``. None of the delays in
-the table gets shorter with the period, so at 0.909 ns the partition keeps the
-same 250 ps and the top gets 659 ps. The minimum delay is
+the table gets shorter with the period, so the layout constraints at 0.909 ns
+keep the same 250 ps and give the top 659 ps. The minimum delay is
 0 in both directions: an input may change right at the mean arrival, and an
 output must not change before it. Where a port register is clocked later than
 the mean, hold buffers go on the side that is late.
 
-The input share was 200 ps at first. On the routed partitions the input
+The input share was 200 ps in release 1.0. On the routed partitions the input
 paths then closed setup at SS and hold at FF within 3.5 ps of each other, and
 sign-off's extraction left two of them 1.2 ps short of hold with no setup
 slack for a hold buffer (see the run records), so the partition's share was
@@ -1125,24 +1099,29 @@ raised to 250 ps.
 
 On the top's side, a top register that feeds a partition input has 750 ps
 less its own clock-to-output (about 100 ps), so about 650 ps of wire and
-repeaters, and about 559 ps at 0.909 ns. A partition output that feeds a top
-register leaves 750 ps (659 ps) less that register's setup and uncertainty. A
-net that ran from one partition straight into another would have the cycle
-less both partitions' shares, 500 ps (409 ps), but every such exchange passes
-a register in the top's north channel (the ``wt_`` and ``sp_`` pipes).
+repeaters, and about 559 ps in the layout constraints. A partition output that
+feeds a top register leaves 750 ps (659 ps) less that register's setup and
+uncertainty. A net that ran from one partition straight into another would have
+the cycle less both partitions' shares, 500 ps (409 ps), but every such exchange
+passes a register of the top in the east channel (the ``wt_`` and ``sp_`` pipes).
 
 While scan shifts at 100 MHz, each partition's scan ports and ``scan_en``
 leave 4 ns of the 10 ns cycle outside the partition. The top's scan pins
 leave 3 ns outside the block, so the top has 1 ns between its pins and a
 partition's in each direction.
 
-The four beams are identical R0 placements with the same surroundings: stream
-pins on the south edge above their own port registers in the south strip,
-and adaptation pins on the north edge below the north channel. One budget
-therefore holds in all four places. The outer beams, ``u_beam0`` and
-``u_beam3``, have the longest routes to the adaptation partition, and the
-top's 650 ps (559 ps at 0.909 ns) must cover those. The inner two see shorter
-routes, which only matter for hold.
+The four beams are identical R0 placements at one x, stacked north to south.
+Each has its stream pins on its west edge beside its own port registers in the
+west strip, and its adaptation pins on its east edge, facing the east channel,
+so no beam bus passes over another partition. Inside each beam the ports see
+the same surroundings, and one budget holds in all four places. What differs is
+the length of the wires along the channel to the adaptation partition, whose
+``wt_`` and ``sp_`` pins stand on its east edge between y = 115 and 162 um. The
+``wt_`` pins of beam 0 stand 172 to 218 um north of them, and the ``sp_`` pins of
+beam 0 and beam 3 up to about 166 um away. These outer beams have the longest
+routes, and the top's 650 ps (559 ps in the layout constraints) must cover them,
+with the pipe register on the way. The inner two see shorter routes, which only
+matter for hold.
 
 .. list-table::
    :header-rows: 1
@@ -1154,13 +1133,13 @@ routes, which only matter for hold.
      - Mode
    * - ``fde_beam``, ``fde_adapt``
      - all but the scan ports
-     - 750 / 0, 659 / 0 at 0.909 ns
-     - 750 / 0, 659 / 0 at 0.909 ns
+     - 750 / 0 (659 / 0 in the layout constraints)
+     - 750 / 0 (659 / 0 in the layout constraints)
      - func, shift
    * - ``fde_beam``, ``fde_adapt``
      - ``scan_in``, ``scan_out``
-     - 750 / 0, 659 / 0 at 0.909 ns
-     - 750 / 0, 659 / 0 at 0.909 ns
+     - 750 / 0 (659 / 0 in the layout constraints)
+     - 750 / 0 (659 / 0 in the layout constraints)
      - func
    * - ``fde_beam``, ``fde_adapt``
      - ``scan_en``, ``scan_in``, ``scan_out``
@@ -1182,47 +1161,66 @@ The top's functional port budgets are the specification's (350 ps on the
 stream ports, 500 ps on the loop-back and 900 ps on AHB-Lite), and hold in
 shift mode as well. In functional mode the top's scan outputs carry only the
 last flop of each chain, and 300 ps leaves the route from a partition's scan
-pin to the north edge 450 ps (359 ps at 0.909 ns).
+pin to the east edge 450 ps (359 ps in the layout constraints). That route is
+short, since each partition's scan ports stand straight east of its own, across
+the east channel.
 
 Floorplan
 ---------
 
-The block is laid out in one row: beams 0 and 1, the adaptation partition, beams 2 and 3.
-Every wide stream enters and leaves on the south edge, straight below the beam that uses it,
-and the fabric port, the clocks and the scan ports enter on the north edge. The partitions
-are sized from their measured cell and SRAM areas at 52% utilization, and the top outline is
-about 1.6 times as wide as it is high. This page derives those sizes. The layout scripts are in
-``flow/``, with one settings file for each level (``flow/fde_beam.tcl``,
-``flow/fde_adapt.tcl``, ``flow/fde_top.tcl``).
+The block is laid out as a column, north to south: beams 0 and 1, a middle band with the top
+core and the adaptation partition, then beams 2 and 3. The beam router abuts the west edge, so
+every stream enters and leaves there, level with the beam that uses it, and the loop-back
+enters in the middle. The fabric port, the clocks, the resets and the scan ports are on the
+east edge. The partitions are sized from their measured cell and SRAM areas with the spare
+islands, at no more than 52% utilization, and the top outline is about 0.63 times as wide as
+it is high. This section derives those sizes. The layout scripts are in ``flow/``, with one
+settings file for each level (``flow/fde_beam.tcl``, ``flow/fde_adapt.tcl``,
+``flow/fde_top.tcl``).
 
-The figures below come from the synthesized netlists of the release.
+The first floorplan was the landscape outline of releases 1.0 to 2.2.1 (334.8 by 209.52 um,
+streams on the south edge) turned a quarter turn clockwise, which keeps its data flow: its
+south edge becomes the west edge, its north edge the east edge and its west edge the north
+edge. Each level was then drawn again from there. The areas below are those of the floorplan
+stage of release 3.0, on the netlists synthesized against the layout constraints.
 
 Grid
 ~~~~
 
-ASAP7 rows are 0.27 um high and sites 0.054 um wide. The scripts place every object on
-these grids:
+ASAP7 rows are 0.27 um high and sites 0.054 um wide. M4 runs east to west and M5 north to
+south, both at a pitch of 0.048 um. The scripts place every object on these grids:
 
 - Outlines are whole sites wide and whole rows high.
-- SRAMs lie flush with the core edge on their outer side and at a multiple of 0.048 um in y,
-  so that their M4 pins fall on M4 tracks. Their pins face the logic (the kit's SRAMs have
-  all pins on one edge, so a west column is mirrored and an east column is not).
-- Partitions sit at multiples of 0.432 um in x, the common multiple of the site and of the
-  M5 track pitch (0.048 um), so that their pins stay on the top's tracks. Their y positions
-  are whole rows.
-- Pins lie on M5 tracks on the north and south edges. A row of pins is spread over whole
-  tracks from its first pin, so the same row drawn in a partition and at the top lines up
-  exactly.
+- The signal pins of every level stand on M4 tracks of the west and east edges, 0.24 um long
+  and 0.024 um wide. A row of pins is spread over whole tracks from its first pin, so the same
+  row drawn in a partition and at the top lines up exactly.
+- In a partition the rows stop short of the west and east edges, where the pins reach 0.24 um
+  into the die, so that no rail, strap or via stack runs under a pin: ten sites (0.54 um) in
+  the adaptation partition and five (0.27 um) in the beam.
+- The beam leaves its top row empty. Beams 0 and 1, and beams 2 and 3, abut, and with rows up
+  to both edges the two beams' edge rails and their M1 to M2 vias lay 18 nm apart along the
+  seam, which breaks the kit's V1 spacing rule.
+- Partition origins at the top lie on a 2.16 um grid in y, the least common multiple of the
+  row height (8 rows) and of the M4 pitch (45 tracks), so that the partitions' pins fall on the
+  top's M4 tracks. In x they are whole sites, chosen with the top's M7 straps in view (see
+  Power grid).
+- SRAMs lie at a multiple of 0.048 um in y, so that their M4 pins fall on M4 tracks, either
+  flush with a core edge on their outer side or at a set distance from one. The kit's SRAMs
+  have all their pins on one vertical edge, so each macro is placed R0 or mirrored (MY) to
+  turn that edge to the logic it serves.
 
 Utilization counts cells, taps and SRAMs over the core area, with each flop counted as the
-scan flop that replaces it. A partition's height follows from its width:
+scan flop that replaces it. Global placement adds the spare islands later, so the figure at
+the floorplan counts their area as well, and each partition is held to 51.5 to 52.0% there.
+For a partition of *n* rows:
 
 .. code-block:: text
 
-   height = (cell area + SRAM area) / (0.52 * width - tap area per um of height)
+   utilization = (cells and taps + SRAMs + islands x 2.51 um2) / (row length x n x 0.27 um)
 
-rounded up to a whole row. Placement repair and the scan-enable tree then add about 0.7% of
-the core.
+Placement repair, the scan-enable tree, the clock tree and hold repair then add to it. The
+placed and routed figures of the release run are given in the integration notes (Figures of
+the build, Utilization).
 
 SRAM keep-out
 ~~~~~~~~~~~~~
@@ -1233,8 +1231,8 @@ the via stacks in front of them, and keeps the hold buffers that the SRAM inputs
 next to the pins rather than on them. Stacked SRAMs stand 1.08 um apart, which is inside both
 keep-outs, so no short row is left between them.
 
-All outer SRAMs are flush with the core edge, so no row is cut into a piece shorter than
-14 um beside them. Every row piece also ends in a tap cell at both ends.
+Every row piece ends in a tap cell at both ends, so each memory that cuts a row adds end caps.
+The portrait's memories cut more rows than the landscape's (see Adaptation partition).
 
 Beam partition
 ~~~~~~~~~~~~~~
@@ -1245,26 +1243,50 @@ Beam partition
    * - Item
      - Value
    * - cells after the scan swap, with taps
-     - 2,844 um2
+     - 2,762 um2
    * - SRAMs (5 x 128x64 at 361.2 um2, 8 x 64x28 at 87.8 um2)
      - 2,508 um2
-   * - width (five feed pitches of the top's M7 straps, see below)
+   * - spare islands (16)
+     - 40.1 um2
+   * - height (200 rows, 199 of them with cells)
      - 54.0 um
-   * - height at 52%, with two rows kept free at the north and south edges
-     - 191.16 um (708 rows)
-   * - utilization at the floorplan
-     - 52.1%
+   * - width (190.62 um of rows and two pin margins of 0.27 um)
+     - 191.16 um
+   * - utilization at the floorplan, with the islands
+     - 51.85%
 
-The input ring (two 128x64) is stacked at the south-west corner and the output memory at the
-south-east corner, above the stream pins. The weight memory is at the north-west corner and
-the capture memory at the north-east corner, below the adaptation-side pins. The eight
-working banks stand in two columns of four at mid-height, set 0 on the west edge and set 1 on
-the east edge, with the engine between them. Between the 128x64 columns the rows are
-54.0 - 2 x 16.72 - 2 x 1.08 = 18.40 um wide, and between the bank columns 22.58 um.
+The landscape beam's core was 54.0 by 190.08 um. Turned, it gives rows of 190.08 um, 200 rows
+high, and the netlist reads (2,762 + 2,508 + 40.1) / (190.08 x 54.0) = 5,310 / 10,264 =
+51.74%. The height is also 25 steps of the 2.16 um grid, so the four beams stack on it. The
+empty top row (see Grid) takes 0.27 um of core height, and the narrower pin margins give back
+0.54 um of row length, so the core stays nearly the same:
+5,310 / (190.62 x 53.73) = 5,310 / 10,242 = 51.85%.
 
-Pins: ``bin_*`` over the west half and ``bout_*`` over the east half of the south edge.
-On the north edge ``wt_*`` over the weight memory, ``sp_*`` over the capture memory, and
-between them ``rst_n``, ``frm_*``, ``sts_*``, the scan ports and ``clk`` at the middle.
+The input and output memories stand at the west end, the weight and capture memories at the
+east end, and the working banks in the middle, every memory facing the logic that it serves:
+
+- The first input ring memory stands in the north-west corner and the output memory in the
+  south-west corner, both facing east. The stream pins stand on M4 in the 10.5 um gap between
+  them (53.73 - 2 x 21.6, less the snap of the north memory to the M4 grid), ``bin_*`` over its
+  north half and ``bout_*`` over its south half, each north to south in the router's order
+  (valid, then I and Q from bit 0).
+- The second ring memory stands east of the first across a 10.8 um ring channel, facing west,
+  so that the ring's logic in the channel reaches both.
+- The eight working banks stand in two columns of four at mid-width, centred in y and facing
+  each other across a 20 um engine channel (95.58 +/- 10 um from the west edge).
+- The weight memory (north) and the capture memory (south) stand 4.32 um in from the east core
+  edge, facing west.
+
+Between the memory groups the open rows are 24.3 um long east of the ring memories and
+47.5 um long between the banks and the east memories, and the engine channel holds rows of
+17.84 um.
+
+The east edge holds 166 pins on M4, north to south: ``wt_*`` over the weight memory, then
+``rst_n``, ``frm_*``, ``sts_init_done`` and ``scan_en``, ``clk`` at the middle (y = 27.0 um),
+the scan chains, and ``sp_*`` over the capture memory. With the weight and capture memories
+flush with the east corners, these pins would take about 85% of the 196 M4 tracks left between
+the two keep-outs. Standing 4.32 um in, the memories leave all 1,125 tracks of the edge free,
+and the pins' wires reach over the memories on M5 and M6.
 
 Adaptation partition
 ~~~~~~~~~~~~~~~~~~~~
@@ -1275,88 +1297,128 @@ Adaptation partition
    * - Item
      - Value
    * - cells after the scan swap, with taps
-     - 3,542 um2
+     - 3,491 um2
    * - SRAMs (8 x 64x28, 4 x 256x34 at 375.1 um2, 256x128 at 1,404.5 um2, 128x64)
      - 3,968 um2
-   * - width (243 x 0.432 um, see below)
-     - 104.976 um
-   * - height at 52%, with two rows kept free at the north and south edges
-     - 137.70 um (510 rows)
-   * - utilization at the floorplan
-     - 52.4%
+   * - spare islands (19)
+     - 47.6 um2
+   * - height
+     - 105.30 um (390 rows)
+   * - width (137.70 um of rows and two pin margins of 0.54 um)
+     - 138.78 um
+   * - utilization at the floorplan, with the islands
+     - 51.77%
 
-Its SRAMs are 321.6 um high in all, more than two edge columns of 136 um can hold, so the
-small ones move to the middle. The channel-estimate memory (84 um high) and tap set 0 fill
-the west edge (84 + 1.08 + 42 = 127.1 um), tap sets 1 to 3 the east edge
-(3 x 42 + 2 x 1.08 = 128.2 um). The working banks stand in two facing columns in the middle,
-16.2 um apart so that the rows between them are 14 um long, with the engine between them.
-The error memory sits below the banks at the middle of the south edge, next to the
-``err_*`` pins.
+Turned, the landscape's width of 104.976 um would be 388.8 rows, so the height had to be rounded
+(Design review, DR-53). At 389 rows the netlist read over 52%. At 390 rows (105.30 um) on the
+landscape's 136.62 um of rows it read 52.14%, because the memories now cut more rows and so take
+more end caps. The rows were therefore lengthened by 20 sites: (3,491 + 3,968 + 47.6) / (137.70
+x 105.30) = 7,507 / 14,500 = 51.77%. At a width of 138.78 um both edges of the partition also
+clear the top's M7 straps, where at 137.70 um its west edge would lie on the centre of a VDD
+strap (see Power grid).
 
-Pins: the beam side (``sp_*``, ``wt_*``), the channel-estimate writes ``ch_*``,
-``cfg_step``, ``frm_block``, ``sts_*``, the scan ports and ``clk`` (middle) on the north
-edge, ``err_*`` on the south edge.
+The 256x128 channel-estimate memory is 84 um tall, which sets the least height of the middle
+band. The memories stand as follows:
+
+- The four tap memories (256x34, 8.93 by 42 um) stand at the west end in two columns across a
+  10.8 um tap channel, the west column facing east and the east column facing west, two from
+  the north edge and two from the south. That leaves about 21.3 um (105.30 - 2 x 42, less the
+  snap to the M4 grid) in the middle of the west edge, where the ``err_*`` pins stand on M4
+  within 6 um of the middle.
+- The error memory (128x64) stands at mid-height 6.08 um east of the tap columns, facing west
+  toward the error pins. At that distance the 5 um in front of its pins hold open rows and
+  clear both tap memories beside the gap.
+- The working banks stand in two columns facing each other across a 20 um engine channel
+  centred 79.5 um from the west edge.
+- The channel-estimate memory stands 4.32 um in from the east core edge, from the north,
+  facing west toward the engine.
+
+The east edge holds the beam-side pins on M4, north to south: ``ch_*`` over the
+channel-estimate memory, then ``rst_n``, ``frm_block``, ``cfg_step`` and ``sts_*``, ``clk`` at
+the middle (y = 52.65 um), the scan ports with ``scan_en``, ``sp_*``, and ``wt_*`` toward the
+south end.
 
 Top
----
+~~~
 
 .. code-block:: text
 
-    x:  0       54.0    108.0 114.912        219.888 226.8   280.8    334.8
-        +-------------------------------------------------------------+  209.52
-        |              north channel (AHB, registers, pipes)          |
-        +--------+--------+---+---------------+---+--------+---------+  197.64
-        |        |        |   |    u_adapt    |   |        |         |
-        | beam 0 | beam 1 |   |               |   | beam 2 | beam 3  |
-        |        |        |   +---------------+   |        |         |   59.94
-        |        |        |   | ref. | top | ref|  |        |         |
-        +--------+--------+---+---------------+---+--------+---------+    6.48
-        |              south strip (stream port registers)            |
-        +-------------------------------------------------------------+    0
+    x:  0  6.48        57.24                             197.64   209.52
+        +--+------------------------------------------------+----------+  334.80
+        |  |                     beam 0                     |          |
+        |  +------------------------------------------------+          |  280.80
+        |w |                     beam 1                     |   east   |
+        |e +------------------------------------------------+  channel |  226.80
+        |s |                north channel                   |          |
+        |t +-------------+--------------------------------+-+          |  219.78
+        |  | ref. delay  |                                | |  AHB,    |
+        |s |             |                                | |  regs,   |
+        |t |  top core   |            u_adapt             | |  wt_ and |
+        |r |  lpbk pins  |                                | |  sp_     |
+        |i |             |                                | |  pipes   |
+        |p | ref. delay  |                                | |          |
+        |  +-------------+--------------------------------+-+          |  114.48
+        |  |                south channel                   |          |  108.00
+        |  +------------------------------------------------+          |
+        |  |                     beam 2                     |          |   54.00
+        |  +------------------------------------------------+          |
+        |  |                     beam 3                     |          |
+        +--+------------------------------------------------+----------+    0
 
-The outline follows from the partitions at 52%, channels of at most 12 um and a north channel
+The outline follows from the partitions, plain channels of at most 12 um and an east channel
 sized to its buses:
 
-- The beams stand at multiples of the feed pitch P = 10.8 um (25 x 0.432 um), so that the
-  top's M7 pairs cross all four at the same places and one power run serves all four. The
-  beam is 5P = 54.0 um wide. Beam 2 starts at 21P = 226.8 um and beam 3 at 26P = 280.8 um.
-- The adaptation partition and its two columns fill 11 feed pitches (118.8 um) between
-  beam 1 and beam 2. At 104.976 um (243 x 0.432 um) it leaves columns of
-  (118.8 - 104.976) / 2 = 6.912 um, which carry the clock trunk and the repeaters of the
-  north-south nets. A soft placement blockage keeps other logic out of them.
-- The two 256x64 reference memories (42 um high) stand on the south strip below the
-  adaptation partition, at its west and east ends with their pins turned to the middle. The
-  partition stands at the north end of the band, so the gap between them is
-  191.16 - 137.70 - 42 = 11.46 um (59.94 - 48.48 um), rounded to rows. The space between
-  the two memories holds the reference delay's control, the loop-back framer and the error
-  path.
-- The south strip is 6.48 um (24 rows), enough for the stream port registers and framers at
-  about 20% density.
-- The north channel carries the buses between the adaptation partition and the beams on M4
-  and M6. Its busiest cut lies beside the adaptation partition. There each beam's outputs
-  on its north edge (``sp_data`` and ``sts_init_done``, 65 wires) run on wires of their own
-  to the return multiplexer, and the inputs of both beams on that side (84 wires: ``wt_*``,
-  ``sp_rd``, ``sp_addr``, ``frm_*``, ``rst_n`` and ``scan_en``) can share one bus up to each
-  beam's own pipe registers. That is 84 + 2 x 65 = 214 wires. At half of the M4 and M6
-  tracks (20.83 and 15.63 a um), since the channel's own cells, pins and straps take the
-  rest, they need 214 / 18.23 = 11.74 um, or 11.88 um in whole rows.
+- The beams are four R0 placements at x = 6.48 um, at y = 280.8 um (beam 0), 226.8 um
+  (beam 1), 54.0 um (beam 2) and 0 (beam 3), which are 130, 105, 25 and 0 steps of the
+  2.16 um grid. Beams 0 and 1, and 2 and 3, abut.
+- The west strip, 6.48 um wide, holds the port registers and framers of the four streams,
+  level with each beam's stream pins.
+- The middle band takes the adaptation partition, 105.30 um high, which is more than the two
+  reference memories need (2 x 42 + 4 x 0.54 = 86.16 um). The outline keeps the landscape's
+  334.80 um, which leaves 334.80 - 4 x 54.0 - 105.30 = 13.50 um for the two plain channels
+  around the band. The south channel is 6.48 um, three grid steps, which puts the band at
+  y = 114.48 um on the grid, and the north channel takes the other 7.02 um, which brings
+  beam 1 to 226.80 um, also on the grid. A soft blockage keeps both channels' rows for the
+  clock trunk and the repeaters of east-west nets.
+- The adaptation partition stands at (57.24, 114.48) um. Its east edge, at 196.02 um, is
+  1.62 um west of the beams' east edge (197.64 um), so that both its edges clear the M7
+  straps (see Power grid). Its beam-side pins face the east channel and its ``err_*`` pins
+  face the top core.
+- The top core, 50.76 um wide west of the adaptation partition, holds the two reference delay
+  memories (256x64, 16.72 by 42 um) at x = 7.56 um, one from the band's north end and one from
+  its south end, both facing east toward the error formation and the scheduler. The loop-back
+  pins stand in the middle of the west edge, in the 21.3 um between them.
+- The frame timer is kept in a placement region of the top core, (26, 155) to (50, 185) um.
+  It feeds the framers in the west strip, the reference delay, the loop-back framer and the
+  partitions' frame strobes. Left free, the placer pulled its counter into the east channel and
+  its decode into the top core, and the counter's own paths crossed the adaptation partition
+  (-528 ps as placed, against the layout constraints).
+- The east channel holds the AHB-Lite slave, the register file and the ``wt_`` and ``sp_``
+  pipes, and carries the buses between the adaptation partition and the beams north and south
+  on M5 and M7. Its busiest cut lies beside the adaptation partition's north and south ends.
+  There each beam's outputs on its east edge (``sp_data`` and ``sts_init_done``, 65 wires) run
+  on wires of their own to the return multiplexer, and the inputs of both beams on that side
+  (84 wires: ``wt_*``, ``sp_rd``, ``sp_addr``, ``frm_*``, ``rst_n`` and ``scan_en``) share one
+  bus up to each beam's own pipe registers. That is 84 + 2 x 65 = 214 wires. At half of the M5
+  and M7 tracks (20.83 and 15.63 a um, 18.23 together), since the channel's own cells, pins
+  and straps take the rest, they need 214 / 18.23 = 11.74 um, or 11.88 um rounded up to a
+  multiple of 0.27 um.
 
-That gives 4 x 54.0 + 118.8 = 334.8 um by 6.48 + 191.16 + 11.88 = 209.52 um (776 rows),
-70,147 um2 with an aspect of 1.598, inside the outline goals (at most 72,000 um2, aspect 1.59
-to 1.61). The beams can grow by about 2.5% in height before the area goal is passed, so the
-partitions are held at 52%. The floorplan script derives the north channel in this way and
-refuses an outline outside the aspect range. A trial global route of the placed top
-(``build/fde_top/logs/place_detail.log``) uses 21% of M4 and 19% of M6 over the whole die,
-with no edge over its capacity; its tightest spot, at 98% of what detailed routing can fill,
-lies in the north channel above the adaptation partition's west pins. Beams 0 and 1, and 2
-and 3, abut.
+That gives 6.48 + 191.16 + 11.88 = 209.52 um by 4 x 54.0 + 6.48 + 105.30 + 7.02 = 334.80 um,
+70,147 um2 at a width over height of 0.6258, inside the outline goals (at most 72,000 um2,
+0.6212 to 0.6289). The floorplan script derives the east channel in this way and refuses an
+outline outside the aspect range, a plain channel over 12 um and a partition origin off the
+2.16 um grid.
 
-Pins: each beam's ``bin<b>_*`` and ``bout<b>_*`` stand directly below the beam's own
-``bin_*`` and ``bout_*`` pins, in the same order (west to east: beam 0, beam 1, loop-back,
-beam 2, beam 3), and the loop-back pins below the reference delay. ``clk`` is at the middle
-of the north edge, with ``rst_n`` beside it and the AHB port and ``hclk`` to the west. Each
-scan port that feeds a partition stands straight above that partition's pin, and the top's
-own chains, ``scan_en`` and ``scan_mode`` east of the adaptation partition's scan pins.
+Pins on the west edge run north to south in the beam router's order, as
+``flow/west_pin_order.txt`` lists them: beam 0 (``bin0_*`` then ``bout0_*``), beam 1, the
+loop-back (``lpbk_valid``, ``lpbk_i``, ``lpbk_q``, then ``lpbk_sel``), beam 2 and beam 3. Each
+stream's pins stand level with its beam's own ``bin_*`` or ``bout_*`` pins, in the same order,
+so every stream runs straight east through its port registers. The loop-back pins stand within
+4.8 um of the middle of the edge (y = 167.4 um). On the east edge ``clk`` stands at the middle,
+``rst_n`` 1 um north of it, and ``hclk``, ``hresetn`` and the AHB-Lite port from 2 to 48 um
+north of it. ``scan_en``, ``scan_mode`` and the top's own chains stand 6 to 11 um south of the
+clock, and each partition's scan ports straight east of that partition's own.
 
 Power grid
 ~~~~~~~~~~
@@ -1411,51 +1473,82 @@ Power grid
      - mesh, supply pins of the top, where the chip's grid lands
 
 M6 and M8 are both horizontal, so a partition's M6 straps are fed only where M7 crosses them,
-and those via sites are the partition's feed points in its own drop analysis. Each M7 pair
-(VDD and VSS, 0.536 um apart) is centred in its half feed pitch. From a beam's west edge VDD
-lies at 2.16 um and VSS at 3.24 um, then every 5.4 um. For the adaptation partition, at
-x = 114.912 um, they fall at 0.648 um (VDD) and 1.728 um (VSS) from its west edge. The sites
-are read from the routed top by ``flow/feed_sites.tcl``, which writes them into the
-partitions' sign-off files and checks that all four beams see the same sites.
+and those via sites are the partition's feed points in its own drop analysis. An M7 pair is a
+VDD and a VSS strap 0.536 um apart, every 5.4 um. The first VDD strap's centre lies 4.32 um
+from the die's west edge, so VDD straps are centred at 4.32 + 5.4 *k* um and VSS straps at
+5.4 (*k* + 1) um.
 
-The drop along an M6 strap between two feed points is the part of the partition's share that
-the feed points decide. A strap 0.288 um wide has about 1.3 ohm/um and carries a band as high
-as its pitch. A column of four working banks draws about 0.041 mA/um2 (2.84 mW each at the
-Liberty's figures). Fed from both ends over a span *f*, a strap of pitch *p* drops
-J p R f^2 / 8, and fed from one end over a length *d*, J p R d^2 / 2:
+That offset is chosen for the partition edges. A strap over an edge would put half of its
+M6 to M7 vias outside the partition, cover the edge's pins, and leave each M6 strap's last full
+feed further from the edge. The landscape's offset (first VDD centre at 2.16 um) would put the
+beams' east edge, at 197.64 um, on the centre of a VSS strap (Design review, DR-54). At 4.32 um
+every edge clears the nearest strap, measured from the strap's near side, and the floorplan
+check holds every partition edge at least 0.8 um from a strap:
 
 .. list-table::
    :header-rows: 1
 
-   * - Grid
-     - Between feed points
-     - Edge to first feed point
-   * - M6 at 5.4 um, one M7 strap of each net every 10.8 um (edge up to 8.1 um)
-     - 4.2 mV
-     - 9.4 mV (1.3%)
-   * - M6 at 2.7 um, M7 pairs every 5.4 um (edge up to 3.24 um)
-     - 0.5 mV
-     - 0.8 mV (0.11%)
+   * - Edge
+     - x (um)
+     - Nearest strap, centre (um)
+     - Clearance (um)
+   * - beams, west
+     - 6.48
+     - VSS, 5.40
+     - 0.808
+   * - beams, east
+     - 197.64
+     - VDD, 198.72
+     - 0.808
+   * - adaptation partition, west
+     - 57.24
+     - VDD, 58.32
+     - 0.808
+   * - adaptation partition, east
+     - 196.02
+     - VSS, 194.40
+     - 1.348
 
-The first grid would break the partition's 0.75% share at beam 0's west edge on its own. On
-the second, the drop along M6 adds about 0.1% to the 0.52% that the routed partitions
-measured through their M5 straps and the SRAMs' M4 pins, for about 0.63%. The M6 straps run
-at 2.7 um over the whole partition, which takes about a quarter of its M6 tracks. Fed only at
-the via sites, the routed partitions measure 0.488% (beam) and 0.460% (adaptation partition)
-on their worse rail, and the top 0.421% (``runs/release-1.0.rst``). The denser M6 grid
-lowered the drop at the banks as well, so the estimate above is pessimistic.
+A beam has 20 M6 straps of each net (54.0 / 2.7), and 35 M7 straps of that net cross it, so
+it is fed at 700 sites a net. The beams share one x, so all four see the same sites. The
+adaptation partition has 39 M6 straps a net and 26 M7 straps cross it, 1,014 sites a net.
+``make feed-sites`` reads the sites from the routed top (``flow/feed_sites.tcl``), checks that
+all four beams see the same sites, and writes them into ``signoff/fde_beam.feeds.toml`` and
+``signoff/fde_adapt.feeds.toml``. ``make signoff`` fails when the committed files differ from
+the routed top.
 
-These figures are for 1.0 GHz. Switching power grows with the clock, so at 1.1 GHz each
-drop above is up to a tenth higher. The estimate for the second grid then comes to about
-0.69%, still inside the 0.75% share.
+The drop along an M6 strap between two feed points is the part of the partition's share that
+the feed points decide. A strap 0.288 um wide has about 1.3 ohm/um and carries a band as high
+as its pitch. A column of four working banks draws about 0.041 mA/um2 (2.84 mW each, the
+Liberty's figure with the clock running in every cycle), the densest load in either partition.
+Fed from both ends over a span *f*, a strap of pitch *p* drops J p R f^2 / 8, and fed from one
+end over a length *d*, J p R d^2 / 2. At 0.7 V:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch of M6 at 2.7 um, M7 pairs every 5.4 um
+     - Drop
+   * - between two feed points (*f* = 5.4 um)
+     - 0.5 mV (0.07%)
+   * - beam edge to its first feed point (*d* up to 4.32 um)
+     - 1.3 mV (0.19%)
+   * - adaptation partition's edge to its first feed point (*d* up to 2.70 um)
+     - 0.5 mV (0.07%)
+
+In the portrait the working banks stand at mid-width, between feed points, and the partition
+ends hold the lighter ring, output, weight, capture, tap and channel-estimate memories, so the
+edge figures are upper bounds. On the landscape the same grid kept the routed partitions below
+0.5% of their 0.75% share. The drop of each level in the release run is given in the
+integration notes (Figures of the build, Power and IR drop).
 
 The top is fed over its M9 supply pins. This is the block-level assumption: the chip's grid
 above delivers the supply to every M9 strap, and its own drop belongs to the chip's budget,
 not to this block's. A bump array feeding the kit's M8 and M9 alone would hold the top's
 1.75% share only near a 40 um micro-bump pitch for each net (about 1.4% to 2.4% with the M7
 segment, the M6-M7 vias and the M8 run at a bank column), and not at a flip-chip C4 pitch of
-150 um, where spreading alone reaches about 15% at the block's 242.6 mW at 1.0 GHz. The integration
-notes state this as a requirement on the chip's grid.
+150 um, where spreading alone reached about 15% at the 242.6 mW that the block drew in
+release 1.0. The integration notes state this as a requirement on the chip's grid.
 
 The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um,
 since the default arrays break the kit's via spacing rules above M6.
@@ -1466,11 +1559,12 @@ Scan
 Plain flops are replaced by ``SDFHx1`` after the floorplan, with the enable on ``scan_en``.
 After a first global placement each clock's flops are cut into vertical strips, one for each
 declared chain. A chain runs down the west half of its strip and back up the east half, so
-both ends are near the scan ports on the north edge. Each scan output gets a buffer near its
-pin. A synchronizer's first stage (a flop fed straight from another clock or from a flop with
-an asynchronous reset) is never the last flop of a chain. ``SDFHx1`` has only QN, so each
-flop inverts the shifted data. The chains are listed in order in
-``build/<level>/reports/scan_chains.txt``.
+both of its ends lie near the north edge of its level. The scan ports are on the east edge,
+so the wires from a chain's ends to its ports can run most of the level's width, which the
+10 ns of a shift cycle allow. Each scan output gets a buffer near its pin. A synchronizer's
+first stage (a flop fed straight from another clock or from a flop with an asynchronous reset)
+is never the last flop of a chain. ``SDFHx1`` has only QN, so each flop inverts the shifted
+data. The chains are listed in order in ``build/<level>/reports/scan_chains.txt``.
 
 ``scan_en`` gets a buffer tree: a buffer at the middle of each 10 um square of loads, then one
 for each 40 um square of those buffers, and so on until the port drives at most twelve.
@@ -1481,23 +1575,19 @@ for each 40 um square of those buffers, and so on until the port drives at most 
    * - Level
      - Scan flops on chains
      - Chains
-     - Longest chain
    * - beam
      - 2,204
      - 8 on ``clk``
-     - 276
    * - adaptation
      - 3,240
      - 8 on ``clk``
-     - 405
    * - top
-     - 2,145
+     - 2,146
      - 3 on ``clk``, 1 on ``hclk``
-     - 672
 
-The spare flops of the islands (28 in the beam, 32 in the adaptation partition, 56 at the
-top) are scan flops on no chain, so that a metal-only fix can take one without breaking a
-chain. The floorplan and scan rule names them as its one exception, and the chain lengths
-are those of release 2.1. Release 2.2.1 uses one of the top's spare flops for
-``RELOCK_STOP`` (Spare cells and revision field). It stays on no chain as a functional flop,
-and the chains and their lengths do not change.
+The length of each chain is given in the integration notes (Figures of the build, Scan
+chains). The top has one flop more than in the landscape releases, since ``RELOCK_STOP`` is
+now an ordinary register on a chain. The spare flops of the islands (32 in the beam, 38 in the
+adaptation partition, 64 at the top) are scan flops on no chain, so that a metal-only fix can
+take one without breaking a chain. The floorplan and scan rule names them as its one
+exception.
