@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
-"""Hand-off views against the signed-off layout: LEF against DEF, Liberty against netlist."""
+"""Hand-off views against the signed-off layout: LEF against DEF, Liberty against netlist, copies
+against the build's, and the product line that opens each view."""
 
 import argparse
 import hashlib
+import math
+import os
 import re
 import sys
 
@@ -16,6 +19,16 @@ ORIENTATIONS = {
     "FS": lambda x, y: (x, -y),
     "FE": lambda x, y: (y, x),
     "FW": lambda x, y: (-y, -x),
+}
+
+
+# The product line that opens a hand-off view, in the comment syntax of its format
+PRODUCT_LINES = {
+    ".lef": "# {}",
+    ".sdc": "# {}",
+    ".lib": "/* {} */",
+    ".spef": "// {}",
+    ".v": "// {}",
 }
 
 
@@ -227,6 +240,137 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def sha256_body(path, product):
+    """Digest of a hand-off view after its product line."""
+    expected = product_line(path, product)
+    digest = hashlib.sha256()
+    try:
+        with open(path, "rb") as file:
+            first = file.readline().decode("utf-8", "replace").rstrip("\n")
+            if first != expected:
+                raise ViewError(f"{path} does not open with the product line")
+            for block in iter(lambda: file.read(1 << 20), b""):
+                digest.update(block)
+    except OSError as error:
+        raise ViewError(f"cannot read {path}: {error.strerror}")
+    return digest.hexdigest()
+
+
+def product_line(path, product):
+    extension = os.path.splitext(path)[1]
+    if extension not in PRODUCT_LINES:
+        raise ViewError(f"{path}: no comment syntax known for {extension or 'a file without extension'}")
+    return PRODUCT_LINES[extension].format(product)
+
+
+def check_product(path, product, failures):
+    try:
+        expected = product_line(path, product)
+        with open(path, "rb") as file:
+            first = file.readline().decode("utf-8", "replace").rstrip("\n")
+    except ViewError as error:
+        failures.append(str(error))
+        return
+    except OSError as error:
+        failures.append(f"cannot read {path}: {error.strerror}")
+        return
+    if first != expected:
+        failures.append(f"{path}: first line {first[:60]!r}, not the product line {expected!r}")
+
+
+def time_unit_ps(path):
+    found = re.search(r'^\s*time_unit\s*:\s*"1(ps|ns)"\s*;', read_text(path), re.M)
+    if not found:
+        raise ViewError(f"{path}: no time_unit of 1ps or 1ns")
+    return 1.0 if found.group(1) == "ps" else 1000.0
+
+
+def group_end(text, start):
+    depth = 1
+    index = start
+    while depth and index < len(text):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+        index += 1
+    return index
+
+
+def read_arcs(path):
+    """Every delay, transition and constraint table of a Liberty view by pin, related pin, type,
+    condition and table, and each pin's capacitance. A pin can hold several timing groups that
+    differ in condition only, so each key also counts its repeats."""
+    text = re.sub(r"/\*.*?\*/", "", read_text(path), flags=re.S)
+    arcs = {}
+    capacitance = {}
+    for match in re.finditer(r'\n\s*pin\(\s*"?([^")]+)"?\s*\)\s*\{', text):
+        pin = match.group(1)
+        body = text[match.end():group_end(text, match.end())]
+        found = re.search(r"\n\s*capacitance\s*:\s*([-0-9.eE]+)\s*;", body)
+        if found:
+            capacitance[pin] = float(found.group(1))
+        for timing in re.finditer(r"\n\s*timing\s*\(\s*\)\s*\{", body):
+            group = body[timing.end():group_end(body, timing.end())]
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"', group)
+            kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", group)
+            condition = re.search(r'(?:sdf_cond|when)\s*:\s*"([^"]*)"', group)
+            head = (pin, related.group(1) if related else "-", kind.group(1) if kind else "combinational",
+                    condition.group(1) if condition else "-")
+            for table in re.finditer(r"\n\s*(\w+)\s*\(\s*\w*\s*\)\s*\{\s*values\s*\(([^;]*)\)\s*;", group):
+                values = [float(value) for value in re.findall(r"[-+0-9.eE]+", table.group(2).replace("\\", " "))]
+                key = head + (table.group(1),)
+                repeat = 0
+                while key + (repeat,) in arcs:
+                    repeat += 1
+                arcs[key + (repeat,)] = values
+    if not arcs:
+        raise ViewError(f"{path}: no timing arc")
+    return arcs, capacitance
+
+
+def arc_text(key):
+    pin, related, kind, condition, table, repeat = key
+    return f"{pin} from {related} {kind}{'' if condition == '-' else ' when ' + condition} {table}" + \
+        (f" (group {repeat + 1})" if repeat else "")
+
+
+def compare_arcs(copy, original, tolerance_ps, failures):
+    """Every arc of the original in the copy and no other, each table within the tolerance. Gives
+    the largest move, or None on a failure."""
+    copy_arcs, copy_caps = read_arcs(copy)
+    original_arcs, original_caps = read_arcs(original)
+    copy_scale = time_unit_ps(copy)
+    original_scale = time_unit_ps(original)
+    before = len(failures)
+    for key in sorted(set(original_arcs) - set(copy_arcs)):
+        failures.append(f"{copy}: arc {arc_text(key)} of {original} is missing")
+    for key in sorted(set(copy_arcs) - set(original_arcs)):
+        failures.append(f"{copy}: arc {arc_text(key)} is not in {original}")
+    worst = (0.0, None)
+    for key in sorted(set(copy_arcs) & set(original_arcs)):
+        values = copy_arcs[key]
+        reference = original_arcs[key]
+        if len(values) != len(reference):
+            failures.append(f"{copy}: arc {arc_text(key)} has {len(values)} entries, {original} {len(reference)}")
+            continue
+        move = max((abs(value * copy_scale - base * original_scale) for value, base in zip(values, reference)),
+                   default=0.0)
+        if move > worst[0]:
+            worst = (move, key)
+    if worst[0] > tolerance_ps:
+        failures.append(f"{copy}: arc {arc_text(worst[1])} moves by {worst[0]:.2f} ps from {original}, "
+                        f"at most {tolerance_ps:g} ps")
+    for pin in sorted(set(copy_caps) ^ set(original_caps)):
+        failures.append(f"{copy}: pin {pin} has a capacitance in only one of the two models")
+    for pin in sorted(set(copy_caps) & set(original_caps)):
+        if not math.isclose(copy_caps[pin], original_caps[pin], rel_tol=1e-6):
+            failures.append(f"{copy}: pin {pin} capacitance {copy_caps[pin]}, {original} {original_caps[pin]}")
+    if len(failures) > before:
+        return None
+    return worst[0]
+
+
 def compare_lef_def(lef_path, def_path, failures):
     design, dbu, die, def_pins = read_def(def_path)
     macro, size, lef_pins = read_lef(lef_path, dbu)
@@ -265,6 +409,10 @@ def shape_text(shape, dbu):
     return f"{layer} " + " ".join(f"{value / dbu:g}" for value in box)
 
 
+def count(items, noun, plural=None):
+    return f"{len(items)} {noun if len(items) == 1 else plural or noun + 's'}"
+
+
 def compare_ports(label, pins, ports, failures):
     for name in sorted(set(ports) - set(pins)):
         failures.append(f"{label}: port {name} of the netlist is missing")
@@ -283,7 +431,20 @@ def main():
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE", required=True)
     parser.add_argument("--same", action="append", default=[], metavar="COPY=ORIGINAL",
                         help="a hand-off copy that must equal its original byte for byte")
+    parser.add_argument("--same-body", action="append", default=[], metavar="COPY=ORIGINAL",
+                        help="a hand-off view that must equal its original byte for byte after its product line")
+    parser.add_argument("--same-arcs", action="append", default=[], metavar="COPY=ORIGINAL",
+                        help="a hand-off Liberty with the arcs and pin capacitances of ORIGINAL")
+    parser.add_argument("--tolerance-ps", type=float, default=1.0,
+                        help="largest move of a table entry under --same-arcs")
+    parser.add_argument("--view", action="append", default=[], metavar="FILE",
+                        help="a further hand-off view, checked for its product line")
+    parser.add_argument("--product", metavar="TEXT",
+                        help="product line that must open every view given (LEF, Liberty, netlist, --same-body, "
+                             "--same-arcs and --view files)")
     arguments = parser.parse_args()
+    if (arguments.same_body or arguments.view) and not arguments.product:
+        parser.error("--same-body and --view need --product")
 
     failures = []
     summary = []
@@ -320,7 +481,40 @@ def main():
         except ViewError as error:
             failures.append(str(error))
     if arguments.same:
-        summary.append(f"{len(arguments.same)} copies equal to the build's")
+        summary.append(f"{count(arguments.same, 'copy', 'copies')} equal to the build's")
+
+    for item in arguments.same_body:
+        copy, _, original = item.partition("=")
+        try:
+            if sha256_body(copy, arguments.product) != sha256(original):
+                failures.append(f"{copy} differs from {original} after its product line")
+        except ViewError as error:
+            failures.append(str(error))
+    if arguments.same_body:
+        summary.append(f"{count(arguments.same_body, 'view')} equal to the build's after the product line")
+
+    worst = 0.0
+    for item in arguments.same_arcs:
+        copy, _, original = item.partition("=")
+        try:
+            result = compare_arcs(copy, original, arguments.tolerance_ps, failures)
+        except ViewError as error:
+            failures.append(str(error))
+            continue
+        if result is not None:
+            worst = max(worst, result)
+    if arguments.same_arcs:
+        summary.append(f"{count(arguments.same_arcs, 'Liberty view')} with the build's arcs, "
+                       f"tables within {worst:.2f} ps")
+
+    if arguments.product:
+        views = [arguments.lef, arguments.netlist] + [item.partition("=")[2] for item in arguments.lib]
+        views += [item.partition("=")[0] for item in arguments.same_body + arguments.same_arcs]
+        views += arguments.view
+        views = list(dict.fromkeys(views))
+        for path in views:
+            check_product(path, arguments.product, failures)
+        summary.append(f"{count(views, 'view')} open with the product line")
 
     if failures:
         for failure in failures:

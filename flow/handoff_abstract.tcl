@@ -4,7 +4,9 @@ read_db $::env(IN)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
+set die_left [expr {double([$die xMin]) / $dbu}]
 set die_bottom [expr {double([$die yMin]) / $dbu}]
+set die_right [expr {double([$die xMax]) / $dbu}]
 set die_top [expr {double([$die yMax]) / $dbu}]
 
 # Signal pins by layer, each as {left bottom right top} in microns, and the supply pins on M9
@@ -41,10 +43,20 @@ write_abstract_lef -bloat_occupied_layers $output
 
 # Each layer in use is covered over the whole block. On a layer with signal pins the cover
 # gets a slot open to the edge around each pin, keeping the spacing to wide metal (96 nm)
-# beside and beyond the pin, or the chip's router sees every wire to the pin as a short.
-# M9 holds nothing but the supply pins, so it is left open for the chip's grid. M8 keeps its
-# cover: the mesh there is no pin, only its ends at the east and west edges are.
+# beside and beyond the pin, or the chip's router sees every wire to the pin as a short. A
+# layer's pins stand on the west and east edges or on the south and north edges, never on both
+# pairs. M9 holds nothing but the supply pins, so it is left open for the chip's grid. M8 keeps
+# its cover: the mesh there is no pin, only its ends at the east and west edges are.
 set margin 0.096
+
+# One piece of a band between slots, across the band on a vertical edge pair or along it
+proc band_rect {vertical band_low band_high piece_low piece_high} {
+  if {$vertical} {
+    return [format "     RECT  %.3f %.3f %.3f %.3f ;" $band_low $piece_low $band_high $piece_high]
+  }
+  return [format "     RECT  %.3f %.3f %.3f %.3f ;" $piece_low $band_low $piece_high $band_high]
+}
+
 set file [open $output]
 set lines [split [read $file] \n]
 close $file
@@ -69,39 +81,65 @@ foreach line $lines {
     }
     if {[dict exists $pins $layer]} {
       lassign [lrange $words 1 4] left bottom right top
-      set inner_bottom $bottom
-      set inner_top $top
-      set south {}
-      set north {}
+
+      # Edge of each pin, and the inner edge of the cover on that side
+      set inner [dict create west $left east $right south $bottom north $top]
+      set slots [dict create west {} east {} south {} north {}]
       foreach pin [dict get $pins $layer] {
         lassign $pin pin_left pin_bottom pin_right pin_top
-        set slot [list [expr {$pin_left - $margin}] [expr {$pin_right + $margin}]]
-        if {$pin_bottom <= $die_bottom} {
-          lappend south $slot
-          set inner_bottom [expr {max($inner_bottom, $pin_top + $margin)}]
+        if {$pin_left <= $die_left} {
+          dict lappend slots west [list [expr {$pin_bottom - $margin}] [expr {$pin_top + $margin}]]
+          dict set inner west [expr {max([dict get $inner west], $pin_right + $margin)}]
+        } elseif {$pin_right >= $die_right} {
+          dict lappend slots east [list [expr {$pin_bottom - $margin}] [expr {$pin_top + $margin}]]
+          dict set inner east [expr {min([dict get $inner east], $pin_left - $margin)}]
+        } elseif {$pin_bottom <= $die_bottom} {
+          dict lappend slots south [list [expr {$pin_left - $margin}] [expr {$pin_right + $margin}]]
+          dict set inner south [expr {max([dict get $inner south], $pin_top + $margin)}]
         } elseif {$pin_top >= $die_top} {
-          lappend north $slot
-          set inner_top [expr {min($inner_top, $pin_bottom - $margin)}]
+          dict lappend slots north [list [expr {$pin_left - $margin}] [expr {$pin_right + $margin}]]
+          dict set inner north [expr {min([dict get $inner north], $pin_bottom - $margin)}]
         } else {
-          error "pin at $pin on $layer is on neither the north nor the south edge"
+          error "pin at $pin on $layer is on no edge"
         }
       }
-      lappend result [format "     RECT  %.3f %.3f %.3f %.3f ;" $left $inner_bottom $right $inner_top]
-      foreach band [list [list $bottom $inner_bottom $south] [list $inner_top $top $north]] {
-        lassign $band band_bottom band_top slots
-        if {$band_top <= $band_bottom} {
+      set vertical [expr {[llength [dict get $slots west]] + [llength [dict get $slots east]] > 0}]
+      set horizontal [expr {[llength [dict get $slots south]] + [llength [dict get $slots north]] > 0}]
+      if {$vertical && $horizontal} {
+        error "pins on $layer stand on both pairs of edges"
+      }
+
+      set inner_left [dict get $inner west]
+      set inner_right [dict get $inner east]
+      set inner_bottom [dict get $inner south]
+      set inner_top [dict get $inner north]
+      lappend result [format "     RECT  %.3f %.3f %.3f %.3f ;" $inner_left $inner_bottom $inner_right $inner_top]
+
+      # The bands between the inner cover and each edge, less the pins' slots
+      if {$vertical} {
+        set bands [list [list $left $inner_left [dict get $slots west]] [list $inner_right $right [dict get $slots east]]]
+        set low $bottom
+        set high $top
+      } else {
+        set bands [list [list $bottom $inner_bottom [dict get $slots south]] [list $inner_top $top [dict get $slots north]]]
+        set low $left
+        set high $right
+      }
+      foreach band $bands {
+        lassign $band band_low band_high band_slots
+        if {$band_high <= $band_low} {
           continue
         }
-        set from $left
-        foreach slot [lsort -real -index 0 $slots] {
-          lassign $slot slot_left slot_right
-          if {$slot_left > $from} {
-            lappend result [format "     RECT  %.3f %.3f %.3f %.3f ;" $from $band_bottom $slot_left $band_top]
+        set from $low
+        foreach slot [lsort -real -index 0 $band_slots] {
+          lassign $slot slot_low slot_high
+          if {$slot_low > $from} {
+            lappend result [band_rect $vertical $band_low $band_high $from $slot_low]
           }
-          set from [expr {max($from, $slot_right)}]
+          set from [expr {max($from, $slot_high)}]
         }
-        if {$from < $right} {
-          lappend result [format "     RECT  %.3f %.3f %.3f %.3f ;" $from $band_bottom $right $band_top]
+        if {$from < $high} {
+          lappend result [band_rect $vertical $band_low $band_high $from $high]
         }
       }
       continue

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Power-bearing typical view of a hardened partition at one speed grade.
 
-python3 flow/power_views.py --timing TYPICAL_LIB --run SIGNOFF_DIR --config CONFIG_TOML --out LIB
+python3 flow/power_views.py --timing TYPICAL_LIB --run SIGNOFF_DIR --config CONFIG_TOML --out LIB [--product TEXT]
 """
 import argparse
 import csv
@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--run", required=True, type=Path)
     parser.add_argument("--config", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--product")
     args = parser.parse_args()
 
     # Sign-off's run at the grade
@@ -124,11 +125,15 @@ def main():
     if abs(run_ns - signed_ns) > 0.01 * signed_ns:
         fail(f"{report_path}: the workload ran clk at {run_ns} ns, sign-off times it at {signed_ns} ns")
 
-    # Timing view of the partition at the grade
+    # Timing view of the partition at the grade. A hand-off view's product line moves up, to open
+    # the power view too.
     try:
         text = args.timing.read_text()
     except OSError as error:
         fail(f"{args.timing}: {error}")
+    product = f"/* {args.product} */\n" if args.product else ""
+    if product and text.startswith(product):
+        text = text[len(product):]
     cell_match = re.search(r"^([ \t]*)cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[ \t]*\n", text, re.MULTILINE)
     if not cell_match or len(re.findall(r"^\s*cell\s*\(", text, re.MULTILINE)) != 1:
         fail(f"{args.timing}: expected exactly one cell")
@@ -173,7 +178,7 @@ def main():
               f"and {args.config}; do not edit. Typical corner only. Power of the workload run without the "
               f"{added_mw:.2f} mW of SRAM estimates that sign-off adds for its drop analysis. */\n")
     args.out.parent.mkdir(parents=True, exist_ok=True)
-    args.out.write_text(header + text)
+    args.out.write_text(product + header + text)
     print(f"{args.out}: {cell_match.group(2)} leakage {sums['leakage_w'] * 1e3:.3f} mW, {energy * energy_unit * 1e12:.3f} pJ "
           f"a cycle on {clock_pin} ({dynamic_w * 1e3:.3f} mW at {run_ns:g} ns), {added_mw:.2f} mW of estimates left out")
 
