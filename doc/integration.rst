@@ -540,7 +540,7 @@ Changes in release 2.0
 Release 2.0 adds the 1.1 GHz grade and is a drop-in for release 1.1 at either grade. The
 outline, the pins and their order are those of 1.1, and every port behaves in the same cycle of
 ``clk`` as in 1.1. What the chip sees in nanoseconds at each grade is given in Kadina-FDE
-interface (Timing at each speed grade). The register map and the ``ID`` value are unchanged.
+interface (Timing in time). The register map and the ``ID`` value are unchanged.
 Software sees one difference, in the wait states of a sample-domain register access, which
 depend on the ratio of the two clocks.
 
