@@ -454,7 +454,7 @@ FLAT_FAULTS := $(FLAT)/faults
 
 flat-timing-fault: $(RELEASE_LAYOUTS)
 	@rm -rf $(FLAT_FAULTS)
-	@$(call flat_run,flat,$(RELEASE)/$(LAYOUT_GRADE),$(FLAT_FAULTS)/clean,$(LAYOUT_GRADE)) || { tail -3 $(FLAT_FAULTS)/clean/flat.log; exit 1; }
+	@$(call flat_run,flat,$(RELEASE)/$(firstword $(GRADES)),$(FLAT_FAULTS)/clean,$(firstword $(GRADES))) || { tail -3 $(FLAT_FAULTS)/clean/flat.log; exit 1; }
 	@status=0; \
 	for fault in missing empty; do \
 	  for level in $(LEVELS); do \
@@ -464,7 +464,7 @@ flat-timing-fault: $(RELEASE_LAYOUTS)
 	  rm $(FLAT_FAULTS)/$$fault/fde_adapt/final.spef; \
 	  [ $$fault = empty ] && awk '/^\*D_NET/ && ++nets > 1 {exit} {print}' $(BUILD)/fde_adapt/final.spef \
 	    > $(FLAT_FAULTS)/$$fault/fde_adapt/final.spef; \
-	  if $(call flat_run,flat,$(FLAT_FAULTS)/$$fault,$(FLAT_FAULTS)/$$fault,$(LAYOUT_GRADE)); then \
+	  if $(call flat_run,flat,$(FLAT_FAULTS)/$$fault,$(FLAT_FAULTS)/$$fault,$(firstword $(GRADES))); then \
 	    echo "FAIL fault $$fault: the check passed"; status=1; \
 	  else \
 	    echo "fault $$fault caught: $$(grep -h 'FLAT FAIL' $(FLAT_FAULTS)/$$fault/flat.log)"; \
