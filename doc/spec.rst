@@ -1043,7 +1043,9 @@ most of it, because its wires are long and the partition's are not.
 
 Budgets count from the mean clock arrival at the partition's registers, as
 sign-off measures them. The partition SDC states 160 ps as the source latency of
-``clk``. Since a budget counts from the registers, the insertion delay drops out
+``clk``, the arrival that the landscape's top measured. The portrait's top reaches the
+partition clock pins at 124 to 141 ps at SS, and the value is kept, since a budget counts
+from the registers, so the insertion delay drops out
 of it, and what is left for the budget to cover is the offset of a port register
 from the mean and the wire between the pin and that register. The final run's
 arrivals at each partition clock pin and at the registers of both levels are
