@@ -901,3 +901,17 @@ State of the covering tests and runs
      - pass in both: coverage 99.26% of lines and 99.15% of branches; mutants leave release
        2.2's three survivors, all outside the change; ``lpbk`` keeps its release 2.2 cases
        after a re-enable
+   * - DR-52
+     - the README's Building section
+     - done: a landscape release is rebuilt in a clean clone of its own commit; no landscape
+       rebuild was made for release 3.0, so the recipe itself was not run in this release
+   * - DR-53
+     - the floorplan rule's utilization on each partition's floorplan and placed database
+     - pass: 51.85% beam and 51.77% adaptation at the floorplan with the spares (390 rows,
+       137.70 um of rows), 52.37% and 52.2% as placed
+   * - DR-54
+     - the floorplan rule's strap clearance on the top; the feed-site check; sign-off ``ir``
+       of each partition at the via sites
+     - pass: every partition edge at least 0.808 um from an M7 strap; 700 feed sites a net in
+       each beam, the same in all four, and 1,014 in the adaptation partition, as the routed
+       top gives them; partition drop 0.447% (beam) and 0.285% (adaptation)

@@ -27,18 +27,18 @@ and collected at the end, in Figures of the build.
 Views
 -----
 
-``make handoff`` writes the hand-off views of release 3.0 under ``build/handoff/`` from the
-final databases of every level, building them first if needed. ``MANIFEST.txt`` lists each
-file with its SHA-256 and the commit it was built from (marked ``dirty`` if the tree had
-uncommitted changes). The views are built from a clean checkout, and none of them is
+``make handoff`` writes the hand-off views of release 3.0 under ``build/handoff/portrait/``
+from the final databases of every level, building them first if needed. ``MANIFEST.txt``
+lists each file with its SHA-256 and the commit it was built from (marked ``dirty`` if the tree
+had uncommitted changes). The views are built from a clean checkout, and none of them is
 committed. The commit of the release, and the sign-off run that it rests on, are given in the
 README (Status) and in ``runs/`` (the run table and ``runs/signoff.csv``), so the views handed
 over must come from that commit. The module, instance and macro names are those of the
-landscape releases, so a chip that uses both products tells their views apart by the commit in
-the manifest, never by a cell name.
+landscape releases, so the portrait's views are kept apart by their folder and by a first line
+in every written view that names the product, ``Kadina-FDE portrait derivative, release 3.0``,
+in the format's own comment syntax. The GDS is a byte copy of the signed-off one.
 
-Release 3.0 has one grade, so the files that depend on the clock period (the top's Liberty, the
-SDC and the partitions' views) stand once, under the folder of grade ``1g0``.
+Release 3.0 has one grade, 1.0 GHz, so the files that depend on the clock period stand once.
 
 .. list-table::
    :header-rows: 1
@@ -50,17 +50,24 @@ SDC and the partitions' views) stand once, under the folder of grade ``1g0``.
      - the block with the partitions merged in, a copy of ``build/fde_top/final.gds``
    * - ``lef/fde_top.lef``
      - abstract of ``fde_top`` (below)
-   * - ``lib/1g0/fde_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - ``lib/fde_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing model of ``fde_top`` in mode ``func`` at each corner
    * - ``netlist/LEVEL.v``
      - final netlist of ``fde_beam``, ``fde_adapt`` and ``fde_top``
    * - ``spef/LEVEL_CORNER.spef``
      - parasitics of each level at ``slow``, ``typical`` and ``fast``
-   * - ``sdc/1g0/LEVEL_MODE.sdc``
+   * - ``sdc/LEVEL_MODE.sdc``
      - constraints of each level in ``func`` and ``shift``, as the timer reads them
-   * - ``partitions/1g0/fde_beam/``, ``partitions/1g0/fde_adapt/``
+   * - ``partitions/fde_beam/``, ``partitions/fde_adapt/``
      - LEF and timing Liberty (slow, typical, fast) of each partition, and its typical Liberty
        with power (``_typical_power.lib``, below)
+   * - ``west_pin_order.txt``
+     - the west edge's pin order, north to south, as the floorplan rule holds it
+   * - ``budgets.txt``
+     - each level's port budgets by mode, with the driver and load that sign-off times each
+       port with, written by ``flow/handoff_budgets.py`` from the sign-off configurations
+   * - ``model/``, ``rtl/fde_pkg.sv``
+     - the reference model with its tests, and the package whose constants it reads
 
 The LEF abstract is written by ``flow/handoff_abstract.tcl``. It holds the signal pins on M4
 along the west and east edges, the supply pins on M9 (vertical straps over the full height)
@@ -75,7 +82,7 @@ Each corner's Liberty is written in its own session by ``flow/handoff_liberty.tc
 corner's parasitics and from the level's 1.0 GHz SDC with every ``set_driving_cell`` removed.
 The drivers of the SDC would otherwise count into every arc of the model, on top of the chip's
 own drivers. The model covers mode ``func``. For scan shift the chip uses the netlists,
-parasitics and ``sdc/1g0/*_shift.sdc``.
+parasitics and ``sdc/*_shift.sdc``.
 
 Each partition's LEF and timing views are written by ``flow/abstract.tcl``, one session a
 corner, from the partition's 1.0 GHz constraints with every ``set_driving_cell`` removed. The
@@ -96,11 +103,17 @@ pins.
 Three targets check the views:
 
 - ``make handoff-check`` compares the LEF with the final DEF, the pins of each Liberty and the
-  LEF's signal pins with the final netlist, and every copied file with its original.
+  LEF's signal pins with the final netlist, every copied file with its original (a netlist
+  after its product line), each partition's LEF with the one the top was built with and its
+  Liberty views arc by arc within 1 ps, the budgets with a fresh run of their generator, and
+  requires the product line in every written view.
 - ``make handoff-check-fault`` shows that this check fails on a LEF with one pin moved by
-  144 nm, on a Liberty with one pin's direction flipped, and on a missing Liberty.
+  144 nm, on a Liberty with one pin's direction flipped, on a missing Liberty, on a view
+  without the product line, on a changed netlist, on an arc moved by 5 ps and on changed
+  budgets.
 - ``make handoff-readback`` reads the LEF and each Liberty back alone, with a wrapper that
-  instantiates the block and a clock at 1.0 ns.
+  instantiates the block and a clock at 1.0 ns, and runs the reference model's tests from the
+  hand-off's copy.
 
 Power views
 ~~~~~~~~~~~

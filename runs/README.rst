@@ -580,6 +580,78 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      -
      - 7 of 7 parts
+   * - portrait floorplans, first placement (``floorplan-3.0.rst``)
+     - ``c5d52e8``
+     - beam / adapt / top
+     - detailed placement at 0.909 ns, SS; the top first on the partitions' placed views
+     - +21 / +10 / -528, then +65 with the frame timer's region (placed); GR +4 / +17
+     -
+     -
+     - 13 / 12 edges one track over
+     -
+     - 51.74% / 51.73% at the floorplan with the spares
+   * - portrait first full pass
+     - ``c5d52e8``
+     - beam / adapt / top
+     - routed and streamed; the top placed -225, +83 with the tree built
+     - +10.8 / +22.6 / +77.6 (0.909 ns, flow's extraction); flat +122.1 (1.0 GHz)
+     - 0
+     - +8.6 / +5.5 / +14.0 (FF); flat +6.9
+     -
+     -
+     - 2,903.5 / 3,644.0 / 1,595.5
+   * - sign-off of the first pass
+     - ``c5d52e8``
+     - beam / adapt / top
+     - every check but ``record`` in the partitions; the top fails ``drc`` (V1.S.1, 141
+       markers at the seam of beams 2 and 3) and ``levels``
+     - +12.0 / +21.7 (alone); top +178.3
+     -
+     - +7.8 / +4.5; top +13.7
+     -
+     - 141 V1.S.1
+     - power 203.66 mW (top, sign-off)
+   * - spare coverage, error memory and the beam's seam
+     - ``6ac9d67``, ``fdc18e1``
+     - adapt / top / beam
+     - islands added for 30 um coverage; error memory and banks moved; beam's top row empty
+     - +15.1 / +57.2 / +13.6 (0.909 ns, flow); flat +123.3 (1.0 GHz)
+     - 0
+     - +8.0 / +14.1 / +5.2 (FF); flat +7.1
+     -
+     -
+     - 2,877.3 / 3,669.0 / 1,582.4; 51.85% / 51.77% at the floorplan
+   * - sign-off records, clean clone built at 8 threads
+     - ``cc6146e``
+     - beam / adapt / top
+     - SIGNOFF PASS on the three portrait configurations, with ``--record``
+     - +14.6 / +13.8 / +167.0 (alone, 1.0 GHz)
+     - 0
+     - +5.5 / +7.0 / +11.6
+     - 0
+     - 0
+     - power 41.56 / 28.29 / 203.31 mW (sign-off)
+   * - release 3.0, ``make -j2 signoff``
+     - ``7ff90ca``
+     - block
+     - clean checkout, 2,169 s; SIGNOFF PASS on the three portrait configurations, also under
+       ``--release``; every project check and its faults (``release-3.0.rst``)
+     - +123.25 flat (1.0 GHz, SS); alone +14.6 / +13.8 / +167.0
+     - 0
+     - +7.07 flat (FF)
+     - 0
+     - 0
+     - 2,879.8 / 3,673.8 / 1,585.8; block 129.31 mW (Liberty)
+   * - ``.ci/run`` for release 3.0
+     - ``7ff90ca``
+     - block
+     - clean checkout, ``HOME`` unset, 1,148 s beside the release runs
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 parts
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
@@ -587,7 +659,9 @@ of the beam, its netlist naming fault and the input-port hold miss), ``closure.r
 outline, the IR drop at the feed points, the clock balance between the levels and the
 sign-off runs on the new outline), ``release-1.0.rst``, ``release-1.0.1.rst``,
 ``release-1.1.rst``, ``release-2.0.rst``, ``release-2.0.1.rst``, ``release-2.1.rst``,
-``release-2.2.rst`` and ``release-2.2.1.rst`` (the clean runs at each release commit), ``recovery-2.1.rst`` with
+``release-2.2.rst``, ``release-2.2.1.rst`` and ``release-3.0.rst`` (the clean runs at each release commit),
+``floorplan-3.0.rst`` (the portrait derivative's floorplans, its first full pass and the seam between abutting
+beams), ``recovery-2.1.rst`` with
 ``sram-duty-1g0.txt`` and ``sram-duty-1g1.txt`` (the measurements behind release 2.1, the SRAM
 clock gates in the layout, the area recovery and the power), ``eco-readiness-2.2.rst`` (the
 spare islands and the revision field of release 2.2), ``eco-trial-2.2.rst`` (the trial of
@@ -597,8 +671,9 @@ mapping, its runs and its figures),
 ``timing-1g1-start.rst`` with ``timing-1g1-start-endpoints.txt`` (release 1.1's layouts timed
 at 0.909 ns, the work list of the 1.1 GHz grade) and ``closure-2.0.rst`` (the runs that closed
 it). ``signoff-CONFIG.txt`` are excerpts of each configuration's sign-off run with its five
-worst setup and hold paths, written by ``excerpt.py`` from the clean run of release 2.2.1
-(the top's from its ECO configurations), and
+worst setup and hold paths, written by ``excerpt.py``: the portrait's three
+(``signoff-fde_beam_portrait.txt`` and the others) from the clean run of release 3.0, the
+landscape's from the clean run of release 2.2.1 (the top's from its ECO configurations), and
 ``release-1.1-liberty.txt`` and ``release-2.0-liberty.txt`` set the top's Liberty of two
 releases side by side; ``signoff.csv`` holds the figures that sign-off recorded.
 Layout pictures are named by the release whose layout they show, drawn by ``make pictures``
@@ -612,7 +687,10 @@ release 2.1, and ``LEVEL-2.2-final.png`` each level as routed in release 2.2, wi
 ``fde_top-2.2.1-final.png`` is the ECO top of release 2.2.1 as routed, and
 ``fde_top-2.2.1-eco.png`` and ``fde_top-2.2.1-eco-registers.png`` (the north channel alone)
 keep its macros, spare islands, rewired cells and routed-again nets only, drawn by ``make
-eco-pictures``; the partitions of release 2.2.1 are those of release 2.2.
+eco-pictures`` at that commit; the partitions of release 2.2.1 are those of release 2.2.
+``LEVEL-3.0-final.png`` is each level of the portrait derivative as routed, and
+``LEVEL-3.0-spares.png`` its macros and spare islands alone, drawn by ``make pictures`` from
+the build whose final DEFs the clean run of release 3.0 gives byte for byte.
 
 Before the new outline the top's whole run on the first full pass passed 28 checks and
 failed ``constrained`` in ``shift``, since false paths had cut ``scan_en``'s cross-clock pairs

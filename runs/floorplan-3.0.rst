@@ -112,7 +112,7 @@ Every level routed and streamed, on commit ``c5d52e8``, with the flow's extracti
 Flat timing over both levels at 1.0 GHz read +122.1 ps of setup and +29.1 / +6.9 ps of hold,
 with 43.1 / 26.0 ps of skew and 330.6 / 199.1 ps of insertion at SS / FF. Both partitions
 passed every sign-off check but ``record`` (no row yet). Scan shift passed through all 44
-chains, with ``u_regs.relock_stop`` on the chain of ``scan_in[40]``.
+chains.
 
 The top's first sign-off run on this pass failed ``drc`` on one rule that stock blocks do not
 break, V1.S.1 (the spacing of V1 cuts on parallel M2 tracks that are not aligned), with 141
