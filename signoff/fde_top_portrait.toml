@@ -3,6 +3,12 @@ include = "signoff/fde_top_portrait.limits.toml"
 design = "design.json"
 patience = 3
 
+# Ports, pins, pin order and outline held to release 3.0's routed top, whose outline and pins
+# flow/outline_def.py wrote with the checksum of the DEF they came from
+[frozen]
+start = "signoff/fde_top-3.0.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 # Power of the workload run at this grade's clocks: clk at 1.0 ns and hclk at 2.0 ns, the
 # specification's fabric clock at both grades
 [power]
