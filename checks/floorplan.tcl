@@ -1296,6 +1296,76 @@ judge scan_ends {
   note scan_ends "$first_stages synchronizer first stages among the scan flops"
 }
 
+# Chains turned toward their scan pins (specification, Scan): each end of a chain no further
+# from its own pin than the chain's median flop, with one band of 5 um for the flop's place,
+# and at most two steps along the chain, pins included, that run more than half the level's
+# width away from the pins' edge, one out and one back, so that no chain crosses the level
+# once a band
+judge scan_order {
+  if {[llength $chains] == 0} {
+    error "no chains read"
+  }
+  set die [$block getDieArea]
+  set slack [expr {5.0 * $::dbu}]
+  set worst_end ""
+  set most_crossings 0
+  foreach entry $chains insts $chain_insts {
+    set scan_in [dict get $entry scan_in]
+    if {[llength $insts] == 0} {
+      continue
+    }
+    set points {}
+    foreach name [list $scan_in [dict get $entry scan_out]] {
+      set port [$block findBTerm $name]
+      if {$port eq "NULL" || [llength [$port getBPins]] == 0} {
+        error "no pin of port $name"
+      }
+      set box [[lindex [$port getBPins] 0] getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    lassign $points in_pin out_pin
+    # The pins' edge decides which extent of a step counts: across the level from it
+    lassign $in_pin px py
+    set gaps [list [expr {[$die xMax] - $px}] x [expr {$px - [$die xMin]}] x [expr {[$die yMax] - $py}] y [expr {$py - [$die yMin]}] y]
+    set axis [lindex [lsort -real -index 0 [lmap {gap axis} $gaps {list $gap $axis}]] 0 1]
+    set width [expr {$axis eq "x" ? [$die xMax] - [$die xMin] : [$die yMax] - [$die yMin]}]
+
+    set flops {}
+    foreach inst $insts {
+      set box [$inst getBBox]
+      lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    set distances [lsort -real [lmap flop $flops {
+      expr {abs([lindex $flop 0] - $px) + abs([lindex $flop 1] - $py)}
+    }]]
+    set median [lindex $distances [expr {[llength $distances] / 2}]]
+    foreach {end pin label} [list [lindex $flops 0] $in_pin first [lindex $flops end] $out_pin last] {
+      set distance [expr {abs([lindex $end 0] - [lindex $pin 0]) + abs([lindex $end 1] - [lindex $pin 1])}]
+      if {$distance > $median + $slack} {
+        fault scan_order [format "chain %s: its %s flop lies %.1f um from its pin, its median flop %.1f um" \
+          $scan_in $label [to_um $distance] [to_um $median]]
+      }
+      if {$worst_end eq "" || $distance - $median > [lindex $worst_end 0]} {
+        set worst_end [list [expr {$distance - $median}] $scan_in]
+      }
+    }
+    set path [concat [list $in_pin] $flops [list $out_pin]]
+    set crossings 0
+    set index [expr {$axis eq "x" ? 0 : 1}]
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+      if {abs([lindex $to $index] - [lindex $from $index]) > $width / 2.0} {
+        incr crossings
+      }
+    }
+    if {$crossings > 2} {
+      fault scan_order "chain $scan_in crosses more than half the level's width $crossings times, at most 2"
+    }
+    set most_crossings [expr {max($most_crossings, $crossings)}]
+  }
+  note scan_order [format "worst end %+.1f um from its chain's median flop (%s), at most %d crossings a chain" \
+    [to_um [lindex $worst_end 0]] [lindex $worst_end 1] $most_crossings]
+}
+
 # Every scan flop on exactly one chain, and the netlist shifts through each chain in the
 # listed order, from its scan input port to its scan output port
 judge scan_coverage {

@@ -1,5 +1,5 @@
-# Global placement: a first pass to stitch the scan chains by, then the timing-driven pass and
-# the spare islands
+# Global placement, timing-driven, then the scan chains stitched by location and the spare
+# islands
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -26,11 +26,11 @@ if {[info exists unit_regions]} {
   }
 }
 
-global_placement -density $place_density
+# The chains are stitched on the timing-driven placement itself, so that the order fits where
+# the flops stand, and the scan wires pull on no flop
+global_placement -timing_driven -density $place_density
 
 source $flow_dir/scan_stitch.tcl
-
-global_placement -timing_driven -density $place_density
 
 source $flow_dir/spares.tcl
 

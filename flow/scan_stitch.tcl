@@ -1,12 +1,17 @@
-# Scan stitch by location, after a first global placement.
-# Each clock's flops are cut into vertical strips, one a chain. A chain runs down the west half
-# of its strip and back up the east half, so both of its ends lie near the north edge where the
-# scan ports are. Chains never mix clocks, and none ends on a synchronizer's first stage.
-# SDFHx1 has only QN, so each flop inverts the shifted data.
+# Scan stitch by location, on the timing-driven global placement.
+# The scan ports of every level stand together on one edge. Each clock's flops are cut into
+# strips across that edge, one a chain, of equal count, and the chains take the strips in the
+# order of their pins along the edge. A strip is cut into narrow bands parallel to the edge; its
+# chain runs out from the edge through every other band and back through the rest, each band
+# along the edge one way and the next the other way, so both of its ends lie at the edge beside
+# its pins, and it passes between flops that stand apart (the west strip and the east channel
+# of the top) once on its way out and once back. Chains never mix clocks, and none ends on a
+# synchronizer's first stage. SDFHx1 has only QN, so each flop inverts the shifted data.
 
 set max_chain_length 1200
 set scan_out_buffer BUFx2_ASAP7_75t_R
-set scan_band 5.0
+# Width of a strip's bands, in um
+set scan_band 1.5
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -132,31 +137,65 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine through horizontal bands, from the north down or from the south up
-proc serpentine {flops downward} {
-  set band [um $::scan_band]
-  set rows {}
-  foreach flop $flops {
-    lassign [center $flop] x y
-    dict lappend rows [expr {$y / $band}] [list $x $flop]
+# Band of a flop {ACROSS DEPTH FLOP}: its depth from the edge in steps of the band width
+proc band_of {entry} {
+  return [expr {int(floor([lindex $entry 1] / double([um $::scan_band])))}]
+}
+
+# Flops {ACROSS DEPTH FLOP} band by band, away from the edge (AWAY 1) or back to it, each band
+# along the edge in turn one way and the other. The band at the edge starts (going away) or
+# ends (coming back) at the side where the pins stand, ACROSS as the flops count it.
+proc bands {entries away pins_across} {
+  if {[llength $entries] == 0} {
+    return {}
   }
-  set order {}
-  set reverse 0
+  set rows {}
+  foreach entry $entries {
+    dict lappend rows [band_of $entry] $entry
+  }
   set keys [lsort -integer [dict keys $rows]]
-  if {$downward} {
+  if {!$away} {
     set keys [lreverse $keys]
   }
+  set acrosses [lsort -real [lmap entry $entries {lindex $entry 0}]]
+  set pins_above [expr {$pins_across >= [lindex $acrosses [expr {[llength $acrosses] / 2}]]}]
+  if {$away} {
+    set ascending [expr {!$pins_above}]
+  } else {
+    set ascending [expr {([llength $keys] - 1) % 2 == 0 ? $pins_above : !$pins_above}]
+  }
+  set order {}
   foreach key $keys {
-    set row [lsort -integer -index 0 [dict get $rows $key]]
-    if {$reverse} {
+    set row [lsort -real -index 0 [dict get $rows $key]]
+    if {!$ascending} {
       set row [lreverse $row]
     }
     foreach entry $row {
-      lappend order [lindex $entry 1]
+      lappend order [lindex $entry 2]
     }
-    set reverse [expr {!$reverse}]
+    set ascending [expr {!$ascending}]
   }
   return $order
+}
+
+# Middle of a port's pin
+proc pin_centre {name} {
+  set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Outward direction of the die edge nearest to a point, as an angle
+proc edge_normal {x y} {
+  set die [$::block getDieArea]
+  set pi [expr {acos(-1)}]
+  set best ""
+  foreach {gap normal} [list [expr {[$die xMax] - $x}] 0.0 [expr {$y - [$die yMin]}] [expr {-$pi / 2}] \
+      [expr {$x - [$die xMin]}] $pi [expr {[$die yMax] - $y}] [expr {$pi / 2}]] {
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $normal]
+    }
+  }
+  return [lindex $best 1]
 }
 
 # Scan flops by clock
@@ -203,13 +242,38 @@ set chain_file [open $report_dir/scan_chains.txt w]
 set port_index 0
 set stitched 0
 foreach {clock count} $scan_chains {
+  # The clock's chains, the middle of all their pins and the outward direction of their edge
+  set chain_ports {}
+  set sum_x 0.0
+  set sum_y 0.0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set scan_in [lindex $free_inputs [expr {$port_index + $chain}]]
+    set scan_out [lindex $free_outputs [expr {$port_index + $chain}]]
+    lassign [pin_centre $scan_in] in_x in_y
+    lassign [pin_centre $scan_out] out_x out_y
+    lappend chain_ports [list $scan_in $scan_out [expr {($in_x + $out_x) / 2}] [expr {($in_y + $out_y) / 2}]]
+    set sum_x [expr {$sum_x + ($in_x + $out_x) / 2}]
+    set sum_y [expr {$sum_y + ($in_y + $out_y) / 2}]
+  }
+  incr port_index $count
+  set normal [edge_normal [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set cos_n [expr {round(cos($normal))}]
+  set sin_n [expr {round(sin($normal))}]
+
+  # Coordinates against the edge: ACROSS runs along it (north on an east edge), DEPTH inward
+  # from it. Chains in the order of their pins along the edge, the furthest across first.
+  set chain_ports [lsort -real -decreasing -index 2 [lmap entry $chain_ports {
+    lassign $entry scan_in scan_out x y
+    list $scan_in $scan_out [expr {$y * $cos_n - $x * $sin_n}]
+  }]]
   set flops {}
   dict for {flop flop_clock} $clock_of {
     if {$flop_clock eq $clock} {
-      lappend flops [list [lindex [center $flop] 0] $flop]
+      lassign [center $flop] x y
+      lappend flops [list [expr {$y * $cos_n - $x * $sin_n}] [expr {-($x * $cos_n + $y * $sin_n)}] $flop]
     }
   }
-  set flops [lsort -integer -index 0 $flops]
+  set flops [lsort -real -decreasing -index 0 $flops]
   set total [llength $flops]
   if {$total == 0} {
     error "scan: no flops on $clock"
@@ -222,17 +286,17 @@ foreach {clock count} $scan_chains {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
     set strip [lrange $flops $first $last]
-    set middle [lindex $strip [expr {[llength $strip] / 2}] 0]
-    set west {}
-    set east {}
+    lassign [lindex $chain_ports $chain] scan_in scan_out pins_across
+    set outward {}
+    set inward {}
     foreach entry $strip {
-      if {[lindex $entry 0] < $middle} {
-        lappend west [lindex $entry 1]
+      if {[band_of $entry] % 2 == 0} {
+        lappend outward $entry
       } else {
-        lappend east [lindex $entry 1]
+        lappend inward $entry
       }
     }
-    set order [concat [serpentine $west 1] [serpentine $east 0]]
+    set order [concat [bands $outward 1 $pins_across] [bands $inward 0 $pins_across]]
 
     # Move a synchronizer's first stage away from the end
     set end [expr {[llength $order] - 1}]
@@ -243,9 +307,6 @@ foreach {clock count} $scan_chains {
       set order [concat [lrange $order 0 $end-1] [lrange $order $end+1 end] [list [lindex $order $end]]]
     }
 
-    set scan_in [lindex $free_inputs $port_index]
-    set scan_out [lindex $free_outputs $port_index]
-    incr port_index
     set previous [$block findNet $scan_in]
     puts $chain_file "chain $scan_in $scan_out $clock [llength $order]"
     foreach flop $order {
