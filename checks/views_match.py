@@ -371,7 +371,27 @@ def compare_arcs(copy, original, tolerance_ps, failures):
     return worst[0]
 
 
-def compare_lef_def(lef_path, def_path, failures):
+def inside(box, outer):
+    return outer[0] <= box[0] and outer[1] <= box[1] and box[2] <= outer[2] and box[3] <= outer[3]
+
+
+def compare_supply_sites(name, lef_pin, def_pin, dbu, failures):
+    """A partition's supply pin drawn at its feed sites: every LEF shape lies inside a DEF pin
+    shape of its layer, and every DEF shape on that layer holds at least one LEF shape."""
+    layers = {layer for layer, _ in lef_pin["shapes"]}
+    stray = [shape for shape in lef_pin["shapes"]
+             if not any(layer == shape[0] and inside(shape[1], box) for layer, box in def_pin["shapes"])]
+    if stray:
+        failures.append(f"pin {name}: {len(stray)} LEF shapes lie on no DEF pin shape, first {shape_text(stray[0], dbu)}")
+    empty = [shape for shape in def_pin["shapes"] if shape[0] in layers
+             and not any(layer == shape[0] and inside(box, shape[1]) for layer, box in lef_pin["shapes"])]
+    if empty:
+        failures.append(f"pin {name}: {len(empty)} DEF pin shapes hold no LEF shape, first {shape_text(empty[0], dbu)}")
+    if not layers:
+        failures.append(f"pin {name} has no shape in the LEF")
+
+
+def compare_lef_def(lef_path, def_path, failures, supply_sites=False):
     design, dbu, die, def_pins = read_def(def_path)
     macro, size, lef_pins = read_lef(lef_path, dbu)
     if macro != design:
@@ -387,7 +407,9 @@ def compare_lef_def(lef_path, def_path, failures):
         def_pin = def_pins[name]
         if def_pin["direction"] and lef_pin["direction"] != def_pin["direction"]:
             failures.append(f"pin {name} is {lef_pin['direction']} in the LEF, {def_pin['direction']} in the DEF")
-        if sorted(lef_pin["shapes"]) != sorted(def_pin["shapes"]):
+        if supply_sites and lef_pin["use"] in ("POWER", "GROUND"):
+            compare_supply_sites(name, lef_pin, def_pin, dbu, failures)
+        elif sorted(lef_pin["shapes"]) != sorted(def_pin["shapes"]):
             extra = sorted(set(lef_pin["shapes"]) - set(def_pin["shapes"]))
             missing = sorted(set(def_pin["shapes"]) - set(lef_pin["shapes"]))
             details = []
@@ -435,6 +457,9 @@ def main():
                         help="a hand-off view that must equal its original byte for byte after its product line")
     parser.add_argument("--same-arcs", action="append", default=[], metavar="COPY=ORIGINAL",
                         help="a hand-off Liberty with the arcs and pin capacitances of ORIGINAL")
+    parser.add_argument("--supply-sites", action="store_true",
+                        help="supply pins drawn at feed sites: each LEF shape on a DEF pin shape, each DEF shape of "
+                             "the LEF's layers holding one")
     parser.add_argument("--tolerance-ps", type=float, default=1.0,
                         help="largest move of a table entry under --same-arcs")
     parser.add_argument("--view", action="append", default=[], metavar="FILE",
@@ -449,7 +474,7 @@ def main():
     failures = []
     summary = []
     try:
-        macro, size, dbu, lef_pins, signal, supply_layers = compare_lef_def(arguments.lef, arguments.def_file, failures)
+        macro, size, dbu, lef_pins, signal, supply_layers = compare_lef_def(arguments.lef, arguments.def_file, failures, arguments.supply_sites)
         summary.append(f"LEF {macro} {size[0] / dbu:g} x {size[1] / dbu:g} um, {len(lef_pins)} pins "
                        f"({len(signal)} signal, supply on {' '.join(supply_layers)}) as in the DEF")
     except ViewError as error:

@@ -136,4 +136,13 @@ proc open_pin_slots {lef_file} {
 
 write_abstract_lef -bloat_occupied_layers $output
 open_pin_slots $output
+
+# Supply pins drawn where the top lands on them: one shape at each feed site of the committed
+# feed file, which feed-sites-check holds to the routed top
+set feeds [file join [file dirname $flow_dir] signoff $level.feeds.toml]
+if {[catch {exec python3 [file join $flow_dir abstract_supply.py] $output $feeds $feed_strap_width} message]} {
+  puts "Error: abstract supply pins: $message"
+  exit 1
+}
+puts $message
 write_timing_model -library_name $level $output_stem.lib

@@ -50,6 +50,10 @@ set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 set lib_dir $platform_dir/lib/NLDM
 set srams {fakeram7_64x28 fakeram7_128x64 fakeram7_256x34 fakeram_256x128 fakeram_256x64}
 
+# Width of the top's M7 straps, which land on the partitions' M6 supply pins at the feed sites;
+# a partition's abstract draws one supply pin shape of this width at each site
+set feed_strap_width 0.544
+
 # Hardened partitions of this level, with their views in BLOCK_VIEWS/NAME/NAME.lef and .lib
 set blocks {}
 set block_views build

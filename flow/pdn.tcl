@@ -33,7 +33,7 @@ if {[llength $blocks] == 0} {
   # first VDD strap's centre 4.32 um into each pitch, so that every partition edge (the beams at
   # 6.48 and 197.64 um, the adaptation partition at 57.24 and 196.02 um) clears the nearest
   # strap by 0.81 um or more.
-  set m7_width 0.544
+  set m7_width $feed_strap_width
   set m7_spacing 0.536
   set m7_pitch [expr {$feed_pitch_m7 / 2}]
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
