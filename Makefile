@@ -12,14 +12,14 @@ VIEWS := $(BUILD)/views
 PARTITIONS := fde_beam fde_adapt
 LEVELS := $(PARTITIONS) fde_top
 
-# Release 3.0 is signed off at 1.0 GHz (grade 1g0) under the configurations LEVEL_portrait.
-# Every level is synthesized and laid out against the landscape's 1.1 GHz constraints (grade
-# 1g1, clk at 0.909 ns), which keeps the netlists that sized the partitions and leaves a margin
-# for the portrait's longer wires.
-GRADES := 1g0
+# Release 3.1 is signed off at 1.0 GHz (grade 1g0) under the configurations LEVEL_portrait and
+# at 1.1 GHz (grade 1g1, clk at 0.909 ns) under LEVEL_portrait_1g1, from one layout of each
+# level. Every level is synthesized and laid out against the 1.1 GHz constraints, whose limits
+# imply the slower grade's but for the period.
+GRADES := 1g0 1g1
 LAYOUT_GRADE := 1g1
 CONSTRAINT_GRADES := 1g0 1g1
-grade_suffix = $(if $(filter 1g0,$(1)),_portrait,_$(1))
+grade_suffix = $(if $(filter 1g0,$(1)),_portrait,_portrait_$(1))
 
 # Checks that read every level at once take them from the links in RELEASE/GRADE: each
 # level's layout, and its sign-off run at that grade. TOP_DIR and TOP_SIGNOFF name the top's
@@ -155,7 +155,8 @@ $(foreach l,$(LEVELS),$(eval $(call gds_level,$(l))))
 # Partition views for the top: flow/abstract.tcl writes OUT as LEF and the
 # timing model beside it, in one session for each corner
 define views_level
-$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb flow/abstract.tcl flow/common.tcl flow/$(1).tcl FORCE
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb flow/abstract.tcl flow/abstract_supply.py signoff/$(1).feeds.toml \
+  flow/common.tcl flow/$(1).tcl FORCE
 	$$(call stamp,views $(1))
 
 $(call view_files,$(1)) &: $(BUILD)/$(1)/views.stamp
@@ -316,7 +317,7 @@ xreset-faults:
 early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v)
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  level=$${config%_portrait}; \
+	  level=$${config%%_portrait*}; \
 	  design=$(BUILD)/$$level/place_global.def; \
 	  [ -f $$design ] || design=$(BUILD)/$$level/synth/$$level.v; \
 	  signoff run signoff/$$config.toml --early $$design --out $(BUILD)/signoff/$$config.early || status=1; \
@@ -328,8 +329,9 @@ early: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth/$(l).v)
 # limits, the SRAM clock gates, the spare islands, scan shift, four-state reset, the floorplan
 # rules, the top's power with the partitions' power views, and the hand-off views against the
 # final layout
-SIGNOFF_CHECKS := flat-timing level-limits sram-gates spares scan-shift xreset xreset-netlist check-floorplan power-views \
-  handoff-check handoff-readback
+SIGNOFF_CHECKS := flat-timing level-limits sram-gates spares scan-shift xreset xreset-netlist check-floorplan
+# Checks of each grade's hand-off, run once for each grade (flow/handoff.mk)
+GRADED_CHECKS := power-views handoff-check handoff-readback supply-pins
 
 # SLVT share and hold-buffer share of each routed level, and the check shown failing once
 level-limits: $(RELEASE_LAYOUTS)
@@ -384,11 +386,13 @@ spares-fault: $(call final_dir,fde_beam)/final.odb
 
 # Both partitions are signed off side by side, then the top, which reads their verdicts. The
 # project's checks follow, and then each of them is shown failing on its damaged inputs.
+# The four partition runs (two partitions at two grades) go side by side, then each grade's top.
 PARTITION_CONFIGS := $(filter-out fde_top%,$(SIGNOFF_CONFIGS))
+TOP_CONFIGS := $(filter fde_top%,$(SIGNOFF_CONFIGS))
 TOP_CONFIG := fde_top$(call grade_suffix,1g0)
 SIGNOFF_JOBS := 4
 SIGNOFF_FAULTS := feed-sites-check-fault flat-timing-fault level-limits-fault sram-gates-fault spares-fault \
-  scan-shift-faults power-views-fault handoff-check-fault
+  scan-shift-faults power-views-fault handoff-check-fault supply-pins-fault
 
 signoff: $(LEVELS) $(RELEASE_LAYOUTS)
 	status=0; \
@@ -398,9 +402,20 @@ signoff: $(LEVELS) $(RELEASE_LAYOUTS)
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	for config in $(PARTITION_CONFIGS); do tail -1 $(BUILD)/signoff-$$config.log; done; \
-	signoff run signoff/$(TOP_CONFIG).toml -j 8 > $(BUILD)/signoff-$(TOP_CONFIG).log 2>&1 || status=1; \
-	tail -1 $(BUILD)/signoff-$(TOP_CONFIG).log; \
-	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_FAULTS); do \
+	for config in $(TOP_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j 8 > $(BUILD)/signoff-$$config.log 2>&1 || status=1; \
+	  tail -1 $(BUILD)/signoff-$$config.log; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	for grade in $(GRADES); do \
+	  for check in $(GRADED_CHECKS); do \
+	    echo "== $$check, grade $$grade"; \
+	    $(MAKE) --no-print-directory $$check HANDOFF_GRADE=$$grade || status=1; \
+	  done; \
+	done; \
+	for check in $(SIGNOFF_FAULTS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -514,8 +529,14 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# The 1.1 GHz top's configuration differs from the 1.0 GHz one in its clock period, power run
+# and partition reports: its lock and design checks run here, and its bench, coverage and
+# mutants, which do not depend on the grade, run at 1.0 GHz alone
+CI_TOP_OTHER_GRADES := $(filter-out $(TOP_CONFIG),$(TOP_CONFIGS))
+
 ci-signoff:
 	signoff run signoff/$(TOP_CONFIG).toml --only $(ci_checks) --out $(CI_DIR)/signoff/$(TOP_CONFIG) -j $(CI_JOBS)
+	$(foreach c,$(CI_TOP_OTHER_GRADES),signoff run signoff/$(c).toml --only lock,design --out $(CI_DIR)/signoff/$(c) -j $(CI_JOBS);)
 
 # Layout, failing also on an SDC line that matches nothing (grep exits 1 when it finds none)
 ci-layout:
@@ -542,7 +563,7 @@ ci-equiv: $(BUILD)/fde_beam/$(CHECK_STAGE).odb
 ci-early: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(CHECK_STAGE).odb) $(BUILD)/fde_top/synth/fde_top.v
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  level=$${config%_portrait}; \
+	  level=$${config%%_portrait*}; \
 	  design=$(BUILD)/$$level/$(CHECK_STAGE).def; \
 	  [ $$level = fde_top ] && design=$(BUILD)/fde_top/synth/fde_top.v; \
 	  signoff run signoff/$$config.toml --early $$design --out $(CI_DIR)/signoff/$$config.early -j $(CI_JOBS) || status=1; \
