@@ -25,33 +25,42 @@ proc centre {box} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-# The net of the scan_en port, followed through buffers and inverters that pass it on. Hold
-# repair of the shift mode may put the kit's delay cells (HB) on the enable, which pass it on too.
+# The net of the scan_en port, followed through buffers and inverters that pass it on, with
+# the net's polarity: the nets returned carry scan_en itself, through an even number of
+# inverters. Hold repair of the shift mode may put the kit's delay cells (HB) on the enable,
+# and repair may buffer it with pairs of inverters, which pass it on too.
 proc scan_enable_nets {} {
   set bterm [$::block findBTerm scan_en]
   if {$bterm eq "NULL"} {
     error "no scan_en port"
   }
-  set nets [list [$bterm getNet]]
-  set pending $nets
+  set start [$bterm getNet]
+  set seen [dict create $start 0]
+  set pending [list $start]
   while {[llength $pending] > 0} {
     set pending [lassign $pending net]
+    set inverted [dict get $seen $net]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set next_inverted $inverted
+      } elseif {[regexp {^(CK)?INV} $master]} {
+        set next_inverted [expr {!$inverted}]
+      } else {
         continue
       }
       set next [[$inst getFirstOutput] getNet]
-      if {$next ne "NULL" && $next ni $nets} {
-        lappend nets $next
+      if {$next ne "NULL" && ![dict exists $seen $next]} {
+        dict set seen $next $next_inverted
         lappend pending $next
       }
     }
   }
-  return $nets
+  return [dict keys [dict filter $seen value 0]]
 }
 
 set scan_nets [scan_enable_nets]

@@ -16,7 +16,7 @@ if ! run_check "$IN" "$OUT/clean.txt"; then
   tail -3 "$OUT/clean.txt"
   exit 1
 fi
-for fault in far bypass test; do
+for fault in far bypass test inverted; do
   if ! FAULT=$fault IN=$IN OUT=$OUT/$fault.odb $ROUTER -log "$OUT/damage_$fault.log" \
       tests/gating/sram_gate_damage.tcl > /dev/null 2>&1; then
     echo "FAIL $fault: the damaged copy was not written"
