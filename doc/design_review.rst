@@ -714,6 +714,61 @@ was reviewed against the landscape's layouts, the lock and the floorplan scripts
      - the floorplan rule's strap clearance on the top; the feed-site check (the same sites
        in all four beams) and sign-off ``ir`` of each partition at the real via sites
 
+Release 3.1: the 1.1 GHz grade of the portrait
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-55
+     - The plan blamed the top's drop on M9 straps 1.6 times longer. Every M9 pin shape is a
+       source, so no current runs along M9, and the pitch per net did not change. A beam's
+       59 mA spread over its area costs the top about 0.2%, against 1.697% measured. The
+       worst points lie on the beams' middle line (x = 101.5 um): the top's analysis takes a
+       hardened instance's current at the centre of each supply pin shape, and the beam's
+       twenty 190 um M6 straps a net all centre on one vertical line, with the beam's own M6
+       counted again.
+     - high
+     - Confirm from the top's current and voltage files; draw each partition's supply pins in
+       its abstract as one shape at each M6 to M7 feed site (700 a net in a beam, 1,014 in
+       the adaptation partition), the strap between them left to the obstruction; the top's
+       grid, pins and feed sites unchanged.
+     - the cause's run record; sign-off ``ir`` of the top at both grades; the partitions'
+       ``ir`` at their feed sites; the feed-site check
+   * - DR-56
+     - The top's M8 and M9 straps are its supply pins, which the chip lands on. Any change of
+       their width, pitch or direction changes the hand-off LEF and the chip's grid, and
+       sign-off's ``frozen`` check does not compare supply pins, so the drop-in would break
+       unseen.
+     - high
+     - M8 and M9 stay as released; a project check compares the top LEF's supply pin shapes
+       with release 3.0's and is shown failing once on a moved strap.
+     - ``make supply-pins`` at both grades, with ``make supply-pins-fault``
+   * - DR-57
+     - The top's configuration points its partition reports at the 1.0 GHz partition runs
+       and sets the 1.0 GHz SRAM estimates. Copied for 1.1 GHz, the top's drop would use
+       41.6 mW a beam instead of about 45.5 and pass with no fix while the real figure is
+       about 1.86%.
+     - medium
+     - The 1.1 GHz top reads the partitions' 1.1 GHz sign-off reports and the 1.1 GHz
+       estimates (1.65 / 0.88 mW); the release record lists each grade's sources.
+     - the 1.1 GHz top's sign-off power and ``ir``, and the power views at 1.1 GHz
+   * - DR-58
+     - At the top the flops sit in two columns, the west strip and the east channel, joined
+       only through the horizontal channels and the middle band, and only vertical M7 runs
+       over a partition. Horizontal serpentine bands 5 um high would cross the block once a
+       band.
+     - low
+     - Chains are cut into strips across the scan ports' edge, each running out through
+       every other band and back through the rest, so both ends lie near the level's scan
+       pins and a chain crosses between the columns once out and once back.
+     - ``make scan-shift``; the floorplan rule ``scan_order``; the record's scan wire length
+
 State of the covering tests and runs
 ------------------------------------
 
@@ -915,3 +970,26 @@ State of the covering tests and runs
      - pass: every partition edge at least 0.808 um from an M7 strap; 700 feed sites a net in
        each beam, the same in all four, and 1,014 in the adaptation partition, as the routed
        top gives them; partition drop 0.447% (beam) and 0.285% (adaptation)
+   * - DR-55
+     - ``runs/ir-cause-3.1.rst``; sign-off ``ir`` of the top at both grades; the partitions'
+       ``ir`` at their feed sites; the feed-site check
+     - pass: the files show 79 to 88% of each beam's current entering within 10.8 um of its
+       middle line with release 3.0's abstracts; with the sites as pins the top reads 0.593%
+       at 1.0 GHz and 0.651% at 1.1 GHz (release 3.0: 1.697%); beam 0.447% / 0.489%,
+       adaptation 0.236% / 0.257%, fed at the 700 and 1,014 sites that the routed top gives
+   * - DR-56
+     - ``make supply-pins`` at both grades; ``make supply-pins-fault``
+     - pass: 5,418 supply pin shapes of the top's LEF as in release 3.0's, in both hand-off
+       folders; the moved M9 strap is caught
+   * - DR-57
+     - the 1.1 GHz top's sign-off power and ``ir``; ``make power-views HANDOFF_GRADE=1g1``
+     - pass: the 1.1 GHz top counts each beam at 45.45 mW and the adaptation partition at
+       30.79 mW from their 1.1 GHz runs, with 1.65 / 0.88 mW SRAM estimates: 222.37 mW, IR
+       0.651%; the power views at 1.1 GHz give 141.11 mW against 140.97 mW
+   * - DR-58
+     - ``make scan-shift``; the floorplan rule ``scan_order`` and its fault; the scan wire of
+       ``runs/release-3.1.rst``
+     - pass: 44 chains shift; every chain end nearer its pin than the chain's median flop, at
+       most two crossings a chain (release 3.0's chains fail the rule at every level); routed
+       scan nets 24,743 to 18,798 um (beam), 31,121 to 26,372 um (adaptation), 14,007 to
+       10,441 um (top)

@@ -10,11 +10,14 @@ AHB-Lite register port on an asynchronous 500 MHz fabric clock (``hclk``). The c
 four times, for 16 beams, in a column beside the beam router, which abuts each block on its
 west side.
 
-Release 3.0 is the portrait form of the block. It has the function, register map and port
+Release 3.1 is the portrait form of the block. It has the function, register map and port
 timing of release 2.2.1, on an outline 209.52 um wide and 334.80 um high with every stream on
-the west edge, and one speed grade, 1.0 GHz (``clk`` at 1.0 ns, streams at 250 MS/s). The
-landscape releases 1.0 to 2.2.1, with their streams on the south edge, are described under
-Landscape releases and are built from their own commits (Changes in release 3.0).
+the west edge, in two speed grades from one set of layouts: 1.0 GHz (``clk`` at 1.0 ns, streams
+at 250 MS/s) and 1.1 GHz (``clk`` at 0.909 ns, streams at 275 MS/s). It is a drop-in for
+release 3.0, the portrait's first release, which had the 1.0 GHz grade only (Changes in
+release 3.1). The landscape releases 1.0 to 2.2.1, with their streams on the south edge, are
+described under Landscape releases and are built from their own commits (Changes in release
+3.0).
 
 Inside, the block holds four hardened beam partitions (``fde_beam``, instances ``u_beam0`` to
 ``u_beam3``), one adaptation partition (``fde_adapt``, ``u_adapt``) and the top's own logic
@@ -27,18 +30,21 @@ and collected at the end, in Figures of the build.
 Views
 -----
 
-``make handoff`` writes the hand-off views of release 3.0 under ``build/handoff/portrait/``
-from the final databases of every level, building them first if needed. ``MANIFEST.txt``
+``make handoff`` writes the hand-off views of the 1.0 GHz grade under
+``build/handoff/portrait/``, and ``make handoff HANDOFF_GRADE=1g1`` those of the 1.1 GHz grade
+under ``build/handoff/portrait-1g1/``, from the final databases of every level, building them
+first if needed. Both grades come from the same layouts, so the GDS, LEF, netlists and SPEF of
+the two folders are the same files; each folder holds all of them so that it stands alone. ``MANIFEST.txt``
 lists each file with its SHA-256 and the commit it was built from (marked ``dirty`` if the tree
 had uncommitted changes). The views are built from a clean checkout, and none of them is
 committed. The commit of the release, and the sign-off run that it rests on, are given in the
 README (Status) and in ``runs/`` (the run table and ``runs/signoff.csv``), so the views handed
 over must come from that commit. The module, instance and macro names are those of the
 landscape releases, so the portrait's views are kept apart by their folder and by a first line
-in every written view that names the product, ``Kadina-FDE portrait derivative, release 3.0``,
-in the format's own comment syntax. The GDS is a byte copy of the signed-off one.
-
-Release 3.0 has one grade, 1.0 GHz, so the files that depend on the clock period stand once.
+in every written view that names the product and the grade, ``Kadina-FDE portrait derivative,
+release 3.1, speed grade 1.0 GHz`` or ``... speed grade 1.1 GHz``, in the format's own comment
+syntax. The GDS is a byte copy of the signed-off one. The Liberty, SDC, budgets and partition
+views depend on the grade's clock period.
 
 .. list-table::
    :header-rows: 1
@@ -81,22 +87,32 @@ grid is not a pin.
 Each corner's Liberty is written in its own session by ``flow/handoff_liberty.tcl``, from that
 corner's parasitics and from the level's 1.0 GHz SDC with every ``set_driving_cell`` removed.
 The drivers of the SDC would otherwise count into every arc of the model, on top of the chip's
-own drivers. The model covers mode ``func``. For scan shift the chip uses the netlists,
+own drivers. The 1.1 GHz folder's views come from the 1.1 GHz SDC in the same way. The model covers mode ``func``. For scan shift the chip uses the netlists,
 parasitics and ``sdc/*_shift.sdc``.
 
 Each partition's LEF and timing views are written by ``flow/abstract.tcl``, one session a
-corner, from the partition's 1.0 GHz constraints with every ``set_driving_cell`` removed. The
-top's own layout and sign-off read views of the same layouts written from the layout
-constraints at 0.909 ns (``build/views``). Their LEF is the same, and in the landscape
-releases the Liberty views written at the two periods differed only in the last digit of one
-minimum pulse width.
+corner, from the partition's constraints at the folder's grade with every ``set_driving_cell``
+removed. The top's own layout and sign-off read views of the same layouts written from the
+layout constraints at 0.909 ns (``build/views``). Their LEF is the same, and their Liberty
+views hold the same arcs, within 1 ps (``make handoff-check``).
+
+A partition's LEF draws its supply pins where the top connects to them, not as its M6 straps:
+one pin shape of each net at each feed site, where one of the top's M7 straps lands on one of
+the partition's M6 straps, 0.544 um wide (the M7 strap) and 0.288 um high (the M6 strap), 700 a
+net in a beam and 1,014 in the adaptation partition, read from ``signoff/fde_beam.feeds.toml``
+and ``signoff/fde_adapt.feeds.toml`` by ``flow/abstract_supply.py``. The M6 between the sites
+is covered by the obstruction that covers every layer of the partition. A chip flow that
+analyses the block's drop with these abstracts therefore draws each partition's current at the
+sites where the silicon does, and counts the partition's own M6 and the grid below it in the
+partition's own drop figure (Power and supply). Release 3.0's partition abstracts gave the M6
+straps as the pins.
 
 The kit has one extraction rule set for ASAP7, so ``flow/handoff_spef.tcl`` extracts every
 corner with the same rules. The three SPEF files of a level therefore carry the same
 parasitics, and they differ only in the last digit of a few values. They do not model RC
 variation between corners, and a chip flow that wants corner RC must scale them itself. The
-SDC files are the committed constraints (``constraints/grade_1g0.sdc`` followed by the level's
-own) after the timer has read them on the slow parasitics (``flow/handoff_sdc.tcl``), so the
+SDC files are the committed constraints (``constraints/grade_1g0.sdc`` or
+``constraints/grade_1g1.sdc``, followed by the level's own) after the timer has read them on the slow parasitics (``flow/handoff_sdc.tcl``), so the
 port delays counted from the mean clock arrival appear as plain numbers with their reference
 pins.
 
@@ -112,20 +128,26 @@ Three targets check the views:
   without the product line, on a changed netlist, on an arc moved by 5 ps and on changed
   budgets.
 - ``make handoff-readback`` reads the LEF and each Liberty back alone, with a wrapper that
-  instantiates the block and a clock at 1.0 ns, and runs the reference model's tests from the
-  hand-off's copy.
+  instantiates the block and a clock at the grade's period, and runs the reference model's
+  tests from the hand-off's copy.
+- ``make supply-pins`` holds the supply pin shapes of the top's LEF, where the chip lands its
+  grid, to those of release 3.0's (``signoff/fde_top-3.0.supply.txt``), since sign-off's
+  ``frozen`` check compares the signal pins only; ``make supply-pins-fault`` shows it failing on
+  an M9 strap moved by 0.5 um.
+
+Each of these runs once for each grade in ``make signoff`` (``HANDOFF_GRADE``).
 
 Power views
 ~~~~~~~~~~~
 
 Each partition's ``_typical_power.lib`` is its typical timing view with the power of its own
 sign-off run added, for the chip's power analysis at TT. The run is the testbench's workload
-(``+test=workload``) at TT, with ``clk`` at 1.0 ns. The leakage of every cell and SRAM in the
+(``+test=workload``) at TT, with ``clk`` at the grade's period. The leakage of every cell and SRAM in the
 partition becomes the cell's ``cell_leakage_power``. Internal power of every cell and SRAM and
 switching power of every net inside the partition, clock tree included, are divided by the
 run's clock frequency and stand as one energy per cycle in the ``internal_power`` of ``clk``,
-on the rising edge. A power analysis that clocks ``clk`` at 1.0 ns therefore gives the
-partition's power on the workload. The energy is an average over that run, so a view holds for
+on the rising edge. A power analysis that clocks ``clk`` at the grade's period therefore gives
+the partition's power on the workload. The energy is an average over that run, so a view holds for
 that workload only, and there is no slow or fast power view. Like the other power figures of
 the block it is an estimate, because the SRAM models give typical figures only and the run has
 no cell delays.
@@ -134,7 +156,8 @@ Sign-off's own power figure for a partition is higher, since its IR drop analysi
 specification's estimate to each SRAM (``power.macro_mw``). The views leave these additions
 out, so that the chip gets no estimate as real power. ``flow/power_views.py`` writes each view
 from ``power/instances.tsv`` and ``report.json`` of the run in
-``build/signoff/LEVEL_portrait``, and refuses when the instances and the configuration's
+``build/signoff/LEVEL_portrait`` (1.0 GHz) or ``build/signoff/LEVEL_portrait_1g1`` (1.1 GHz),
+and refuses when the instances and the configuration's
 estimates do not make up the run's figure.
 
 The top's own sign-off keeps reading the timing views in ``build/views``. It counts every
@@ -144,7 +167,7 @@ would add the partition a second time.
 ``make power-views`` analyses the top at TT with ``sta``, from the hand-off netlist, the
 typical SPEF and the ``func`` SDC, with the power views of the partitions and the activity
 that the top's sign-off recorded on its own workload run
-(``build/signoff/fde_top_portrait/activity/``). It fails when the result is more than 5% away
+(``build/signoff/fde_top_portrait/activity/`` or ``fde_top_portrait_1g1/activity/``). It fails when the result is more than 5% away
 from the block's Liberty power, which is the top's sign-off figure less the SRAM estimates that
 every level's drop analysis adds, or when an input cannot be read. ``make power-views-fault``
 shows it failing on a beam view whose energy per cycle is halved and on a missing activity
@@ -205,7 +228,8 @@ partition. The north and south edges carry no signal pin.
 Clocks
 ------
 
-``clk`` runs at 1.0 ns and ``hclk`` at 2.0 ns. The two clocks are asynchronous to each other.
+``clk`` runs at 1.0 ns (1.0 GHz grade) or 0.909 ns (1.1 GHz grade) and ``hclk`` at 2.0 ns in
+both. The two clocks are asynchronous to each other.
 The block contains the whole tree of both clocks. The top's tree drives each partition's clock
 port, at the middle of the partition's east edge, and each partition has its own tree behind
 it. The clock report of the final run (Figures of the build, Sample clock) gives the arrival at
@@ -238,7 +262,8 @@ stream, loop-back and AHB-Lite ports keep their functional budgets while scan sh
 ``ahb_*`` count against ``hclk``.
 
 ``rst_n`` and ``hresetn`` are asynchronous. They reach only the reset synchronizers, and their
-delay inside the block is bounded to one sample clock period (1,000 ps) so that an assertion
+delay inside the block is bounded to one sample clock period (1,000 ps at 1.0 GHz, 909 ps at
+1.1 GHz) so that an assertion
 reaches every synchronizer within one cycle of ``clk``. The ``clk``/``hclk`` crossings of the
 register handshake have the same bound. The chip must drive every input at least as strongly
 as the modelled driver and load every output with no more than the modelled load, or time the
@@ -246,14 +271,14 @@ ports again with the Liberty.
 
 Each partition's budgets give the top most of every cycle on every functional port, since the
 top's wires are long, and the scan ports a wider share while scan shifts. A partition keeps
-250 ps of each functional port's cycle, and the top has the other 750 ps outside it. The
-layout was repaired against 0.909 ns constraints, which give the top 659 ps, so the top's wires
-were laid out against 91 ps less than they have at 1.0 GHz. The partition constraints assume
+250 ps of each functional port's cycle at both grades, and the top has the rest outside it:
+750 ps at 1.0 GHz and 659 ps at 1.1 GHz. The layout was repaired against the 1.1 GHz
+constraints, so the 1.0 GHz grade has 91 ps more on every path than the layout was built for. The partition constraints assume
 a source latency at the partition's clock port, given with the budgets. Because the budgets
 count from the mean arrival at the registers, that latency drops out of the budget, and it only
 places the partition's registers in time during its own sign-off.
 
-One beam budget holds in all four places. The beams are identical placements, each with its
+One beam budget holds in all four places at both grades. The beams are identical placements, each with its
 stream pins beside its own port registers in the west strip and its other pins facing the east
 channel. The wires from the adaptation partition are longest to the outer beams, 0 and 3,
 and the budget covers those. Figures of the build lists each configuration entry with its file, and
@@ -318,6 +343,14 @@ partition, bits 40 to 42 the top's own chains on ``clk``, and bit 43 the top's c
 two clocks, none ends on the first stage of a synchronizer, and none holds more than 1,200
 flops. The length of each chain is given in Figures of the build (Scan chains).
 
+From release 3.1 each level's chains are stitched toward its scan pins on the east edge: each
+clock's flops are cut into horizontal strips, one a chain, and a chain runs out westward and
+back through its strip, so both of its ends lie at the east edge. Chain 0 of each partition
+(bit 8 *b* of beam *b*, bit 32 of the adaptation partition) holds the partition's northernmost
+strip, and at the top bit 42 holds the north strip, bit 41 the middle and bit 40 the south.
+The chain lengths are those of release 3.0, but which flops a chain holds, and so the order of
+the shifted data, is new (specification, Scan).
+
 The scan flops (``SDFHx1``) have only an inverted output, so every flop inverts the shifted
 data, and a chain with an odd number of flops delivers the inverse of what entered it. The
 table in Figures of the build marks the chains whose output is inverted.
@@ -337,9 +370,10 @@ Power and supply
 ----------------
 
 Power is estimated on the testbench's workload run (``+test=workload``, all four beams active
-and adapting) at the typical corner, with ``clk`` at 1.0 ns, ``hclk`` at 2.0 ns as on the
-chip, and each partition at the power of its own run. It is an estimate, because the SRAM
-models give typical figures only and the activity comes from a run without cell delays. The
+and adapting) at the typical corner, with ``clk`` at the grade's period (1.0 or 0.909 ns),
+``hclk`` at 2.0 ns as on the chip, and each partition at the power of its own run at the same
+grade. It is an estimate, because the SRAM models give typical figures only and the activity
+comes from a run without cell delays. The
 figures for each level and their breakdown are in Figures of the build (Power and IR drop).
 
 The block's static IR drop budget is 2.5% per rail, shared as 1.75% for the top and 0.75% for
@@ -349,7 +383,10 @@ adaptation partition. ``make feed-sites`` reads these sites from the routed top
 (``flow/feed_sites.tcl``), checks that all four beams see the same sites, and writes them into
 ``signoff/fde_beam.feeds.toml`` and ``signoff/fde_adapt.feeds.toml``, and ``make signoff``
 fails when the committed files differ from the routed top. The top is analysed with ideal
-supplies on every one of its M9 supply pins.
+supplies on every one of its M9 supply pins, with each partition's current drawn at its
+abstract's supply pins, the feed sites (Views). Each grade's analysis adds that grade's
+estimate of each SRAM's power (1.5 and 0.8 mW at 1.0 GHz, 1.65 and 0.88 mW at 1.1 GHz) and
+reads the partitions' runs of the same grade.
 
 This places a requirement on the chip's grid. It must deliver the supply to every M9 strap of
 the block, VDD and VSS alike, and keep its own drop down to those straps within the chip's
@@ -357,6 +394,31 @@ budget, which is separate from the block's 2.5%. The specification (Floorplan, P
 estimates that bumps feeding M8 and M9 of the kit directly would hold the top's 1.75% only near
 a 40 um micro-bump pitch for each net, and not at a 150 um flip-chip pitch. At a C4 pitch the
 chip needs a grid above M9 that spreads the current to every strap.
+
+Changes in release 3.1
+----------------------
+
+Release 3.1 is a drop-in for release 3.0: the same outline, pins, pin order, port timing in
+cycles of ``clk``, function, ``ID`` (0x46441003) and register map. Sign-off's ``frozen`` check
+holds the top's ports, pins, pin order and outline to release 3.0's routed top
+(``signoff/fde_top-3.0.def``), and ``make supply-pins`` holds its supply pins. What changes for
+integration:
+
+- Grades: the 1.0 GHz grade of release 3.0 and a 1.1 GHz grade (``clk`` at 0.909 ns), both
+  signed off on the same layouts, each with its own hand-off folder (Views), Liberty, SDC,
+  budgets and partition views. At 1.1 GHz the partitions keep 250 ps of each functional port's
+  cycle and the top has 659 ps; the block's port budgets in nanoseconds are those of 1.0 GHz
+  (Figures of the build, Budgets and the final run against them).
+- Layout: every level is laid out again from release 3.0's netlists of the partitions; the
+  top is synthesized again from the same RTL and script, since it reads the partitions' new
+  timing views. The scan chains of every level are stitched toward the scan pins on the east
+  edge, so the shifted order of every chain is new (Scan). Timing, power and drop are those of
+  the new layouts (Figures of the build).
+- Supply: the top's grid, its M8 and M9 supply pins and every feed site are as released. The
+  partitions' abstracts draw their supply pins at the feed sites (Views). The top's static drop
+  is read with each partition's current at those sites, and so falls from 1.697% in release
+  3.0 to the figure in Figures of the build (Power and IR drop); release 3.0's figure took a
+  beam's current on the beam's middle line.
 
 Changes in release 3.0
 ----------------------
@@ -399,11 +461,13 @@ integration:
   flat setup slack at SS and the flat hold slack at SS and FF, in Figures of the build (Timing
   summary).
 
-Each product is built from the commit that holds it. The portrait, release 3.0, is built
+Each product is built from the commit that holds it. The portrait, release 3.1, is built
 from the main line by ``make signoff``, which rebuilds every level from a clean checkout to GDS
-and signs it off under ``signoff/fde_beam_portrait.toml``, ``signoff/fde_adapt_portrait.toml``
-and ``signoff/fde_top_portrait.toml``, then ``make handoff`` writes its views. The main line
-builds the portrait alone.
+and signs it off at 1.0 GHz under ``signoff/fde_beam_portrait.toml``,
+``signoff/fde_adapt_portrait.toml`` and ``signoff/fde_top_portrait.toml`` and at 1.1 GHz under
+the same names ending in ``_1g1``; then ``make handoff`` and ``make handoff HANDOFF_GRADE=1g1``
+write its views. The main line builds the portrait alone; release 3.0 is built in a clean
+clone of its own commit, as a landscape release is.
 
 A landscape release is built in a clean clone of its own commit, where sign-off's lock check
 has nothing to compare, as each landscape release was signed off. Its configurations include

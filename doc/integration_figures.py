@@ -20,10 +20,10 @@ SCENES = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 
 # The release's speed grades, each signed off by configurations of its own. Every table and
-# check below runs over this one list; release 3.0 has the 1.0 GHz grade only.
-GRADES = ["1g0"]
-GRADE_NAMES = {"1g0": "1.0 GHz"}
-CONFIG_SUFFIX = {"1g0": "_portrait"}
+# check below runs over this one list.
+GRADES = ["1g0", "1g1"]
+GRADE_NAMES = {"1g0": "1.0 GHz", "1g1": "1.1 GHz"}
+CONFIG_SUFFIX = {"1g0": "_portrait", "1g1": "_portrait_1g1"}
 
 
 def config_name(level, grade):

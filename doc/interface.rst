@@ -21,67 +21,67 @@ Ports
      - 1
      - in
      -
-     - north
-     - sample clock, 1.0 GHz
+     - east
+     - sample clock, 1.0 or 1.1 GHz by speed grade
    * - ``rst_n``
      - 1
      - in
      - async
-     - north
+     - east
      - sample-domain reset, active low
    * - ``hclk``
      - 1
      - in
      -
-     - north
+     - east
      - fabric clock, 500 MHz, asynchronous to ``clk``
    * - ``hresetn``
      - 1
      - in
      - async
-     - north
+     - east
      - fabric-domain reset, active low
    * - ``ahb_*``
      -
      -
      - ``hclk``
-     - north
+     - east
      - AHB-Lite slave (below)
    * - ``bin<b>_valid``, ``bin<b>_i``, ``bin<b>_q``
      - 1, 16, 16
      - in
      - ``clk``
-     - south
+     - west
      - beam *b* input, one valid every four cycles
    * - ``bout<b>_valid``, ``bout<b>_i``, ``bout<b>_q``
      - 1, 16, 16
      - out
      - ``clk``
-     - south
+     - west
      - beam *b* output
    * - ``lpbk_valid``, ``lpbk_i``, ``lpbk_q``
      - 1, 16, 16
      - in
      - ``clk``
-     - south
+     - west
      - loop-back capture of the beam that ``lpbk_sel`` names
    * - ``lpbk_sel``
      - 2
      - out
      - ``clk``
-     - south
+     - west
      - beam to be switched onto the loop-back
    * - ``scan_en``, ``scan_mode``
      - 1, 1
      - in
      - ``clk``
-     - north
+     - east
      - scan enable and test mode, 0 in functional use
    * - ``scan_in``, ``scan_out``
      - ``SCAN_CHAINS``
      - in, out
      - chain's clock
-     - north
+     - east
      - scan chains
 
 Streams
@@ -120,7 +120,7 @@ The slave accepts 32-bit accesses (``ahb_hsize`` = 2) at word-aligned
 addresses. ``ahb_htrans`` IDLE and BUSY get a zero-wait OKAY. Every register
 but ``ID`` lives in the sample domain, so an access to it crosses to ``clk``
 and back, and the slave holds ``ahb_hreadyout`` low until the access is done
-(six wait states of ``hclk``, see Timing in time). The value read
+(six wait states of ``hclk``, see Timing at each speed grade). The value read
 is the one in effect in the sample domain when the access was served, and a
 write is in effect when its OKAY is given.
 
@@ -395,70 +395,91 @@ After ``rst_n`` rises, initialization takes about 300 cycles and the first
 block period starts when it is over. Until then every sample-domain access
 gets ERROR, so ``INIT_DONE`` is only ever read as 1.
 
-Timing in time
---------------
+Timing at each speed grade
+--------------------------
 
-Release 3.0 runs ``clk`` at 1.0 ns (1.0 GHz), with the streams at a quarter of it, 250 MS/s.
-Every figure that this page and the specification give in cycles is fixed, and the chip sees
-these in time (the landscape's 1.1 GHz grade ran the same cycles at 0.909 ns):
+The block comes in two speed grades from the same layouts, with ``clk`` at 1.0 ns (1.0 GHz)
+or at 0.909 ns (1.1 GHz). Every port behaves in the same cycle of ``clk`` at both grades, so
+each figure that this page and the specification give in cycles holds at both, and only its
+length in time changes. The streams run at a quarter of ``clk``, 250 MS/s or 275 MS/s. The
+figures that the chip sees in time are these:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Cycles of ``clk``
-     - At 1.0 GHz
+     - 1.0 GHz
+     - 1.1 GHz
    * - stream sample period, one valid every four cycles
      - 4
      - 4 ns
+     - 3.636 ns
    * - block period of 192 samples
      - 768
      - 768 ns
+     - 698.1 ns
    * - latency from the ``bin<b>`` pins to the ``bout<b>`` pins, by phase offset
      - 1,558 to 1,561
      - 1.558 to 1.561 us
+     - 1.416 to 1.419 us
    * - latency limit
      - 1,600
      - 1.600 us
+     - 1.454 us
    * - zeros on every output after initialization (two block periods)
      - 1,536
      - 1.536 us
+     - 1.396 us
    * - spacing of successive capture windows
      - 1,536
      - 1.536 us
+     - 1.396 us
    * - capture window, first to last loop-back slot
      - 765
      - 765 ns
+     - 695.4 ns
    * - ``lpbk_sel`` stable before the next window's first loop-back valid
      - 766
      - 766 ns
+     - 696.3 ns
    * - one step of ``ALIGN`` (one loop-back sample)
      - 4
      - 4 ns
+     - 3.636 ns
    * - ``ALIGN`` from 0 to 511
      - 2,044
      - 2.044 us
+     - 1.858 us
    * - longest loop-back delay that ``ALIGN`` can align
      - 2,042
      - 2.042 us
+     - 1.856 us
    * - weight update of each beam, one capture every eight block periods
      - 6,144
      - 6.144 us
+     - 5.585 us
    * - ``UPDATES`` of one beam wraps, at one update every eight block periods
      - 1,572,864
      - 1.573 ms
+     - 1.430 ms
    * - ``FRAME`` wraps (65,536 block periods)
      - 50,331,648
      - 50.33 ms
+     - 45.75 ms
    * - initialization after ``rst_n`` rises
      - about 300
      - about 300 ns
+     - about 273 ns
 
-The minimum reset lengths are given in time: the 40 ns of ``rst_n`` are 40 cycles of ``clk``
-and 20 cycles of ``hclk``, and the 20 ns of ``hresetn`` are 10 cycles of ``hclk``.
+The minimum reset lengths are given in time and are the same at both grades. The 40 ns of
+``rst_n`` are 40 cycles of ``clk`` at 1.0 GHz and 44 at 1.1 GHz, and 20 cycles of ``hclk``.
+The 20 ns of ``hresetn`` are 10 cycles of ``hclk``.
 
-``hclk`` runs at 2.0 ns (500 MHz) and is asynchronous to ``clk``. One ``hclk`` cycle is 2.0
-cycles of ``clk``, but the phase between them drifts, and only the wait states of a register
-access depend on it. A sample-domain access takes six wait states of ``hclk`` (12 ns), or
-seven when the edges of the two clocks nearly coincide, because the acknowledge can then meet the ``hclk`` edge that samples it (see
+``hclk`` stays at 2.0 ns (500 MHz) in both grades and is asynchronous to ``clk``. The ratio of
+the two clocks is therefore not fixed: one ``hclk`` cycle is 2.0 cycles of ``clk`` at 1.0 GHz
+and 2.2 at 1.1 GHz, and at either grade the phase between them drifts. Only the wait states of
+a register access depend on it. A sample-domain access takes six wait states of ``hclk``
+(12 ns) at 1.1 GHz. At 1.0 GHz it takes six too, or seven when the edges of the two clocks
+nearly coincide, because the acknowledge can then meet the ``hclk`` edge that samples it (see
 the specification, Timing).

@@ -721,11 +721,13 @@ access that is pending then ends with an ERROR response and has no effect.
 Speed grades
 ------------
 
-Release 3.0 has one speed grade, 1.0 GHz, and is signed off under
+Release 3.1 has two speed grades from one layout of each level: 1.0 GHz, signed off under
 ``signoff/fde_beam_portrait.toml``, ``signoff/fde_adapt_portrait.toml`` and
-``signoff/fde_top_portrait.toml``. The landscape releases 2.0 to 2.2.1 also had a 1.1 GHz grade
-(``clk`` at 0.909 ns), which is not part of release 3.0. Its constraints are still used for
-layout (see Constraints).
+``signoff/fde_top_portrait.toml``, and 1.1 GHz (``clk`` at 0.909 ns, 275 MS/s a beam), signed
+off under the same names ending in ``_1g1``, each including the locked limits of its name.
+Every limit of the 1.0 GHz grade is implied by the 1.1 GHz grade's but the period, so one
+layout serves both. Release 3.0 had the 1.0 GHz grade only; the landscape releases 2.0 to 2.2.1
+had both. The table gives the 1.0 GHz grade; at 1.1 GHz only the figures below it change.
 
 .. list-table::
    :header-rows: 1
@@ -774,6 +776,23 @@ layout (see Constraints).
    * - weight update of each beam
      - every 8 blocks (6,144 cycles)
 
+.. list-table::
+   :header-rows: 1
+
+   * - Target at 1.1 GHz, where it differs
+     - Value
+   * - ``clk`` period in ``func``, beam sample rate
+     - 0.909 ns, 275 MS/s
+   * - functional partition ports: the partition's share, the top's share
+     - 250 ps, 659 ps
+   * - maximum delay of the ``clk``/``hclk`` crossings and of the assertion of ``rst_n`` and
+       ``hresetn``
+     - 909 ps
+   * - SRAM power estimate (64x28)
+     - 1.65 mW (0.88 mW)
+   * - block power at TT on the workload, Liberty
+     - at most 188.4 mW (1.0 GHz: at most 172.0 mW)
+
 Up to release 2.0.1 no SRAM power was added on top of the Liberty's, whose figure was the
 higher one while every SRAM clock ran in every cycle (Design review, DR-10). From release 2.1
 the SRAM clocks are gated (SRAM clock gating), so a lightly used macro's Liberty power falls
@@ -783,10 +802,10 @@ the block's own power is sign-off's figure less those additions.
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition keeps 250 ps of every functional port's cycle, and the top takes the other
-750 ps. The partition's share is made of cell delays, setup and uncertainty (see Port
-budgets). One budget serves all four beam instances, since they are one layout, so it must
-hold for the beam with the longest wires to the adaptation partition. The adaptation partition
+Each partition keeps 250 ps of every functional port's cycle at both grades, and the top
+takes the other 750 ps at 1.0 GHz and 659 ps at 1.1 GHz. The partition's share is made of cell delays, setup and uncertainty (see Port
+budgets). One budget serves all four beam instances at both grades, since they are one layout, so it
+must hold for the beam with the longest wires to the adaptation partition at 1.1 GHz. The adaptation partition
 has the same budget. The scan ports keep their shift budgets of 4 ns.
 
 Spare cycles
@@ -843,11 +862,11 @@ Three figures follow the clock period, and a grade file sets them: the period of
 (``constraints/fde_beam.sdc``, ``fde_adapt.sdc`` and ``fde_top.sdc``) hold everything else and
 stop with an error unless a grade file was read first.
 
-Synthesis and every repair of the layout read ``grade_1g1.sdc``, as in the landscape releases.
-This keeps the netlists from which the partitions were sized, and the 91 ps that the tighter
-period takes from every path are left as a margin for the longer wires of the portrait
-outline. The partition still keeps its 250 ps of a port's cycle there, so the top's wires are
-laid out against 659 ps. Sign-off, flat timing and the hand-off read ``grade_1g0.sdc`` only.
+Synthesis and every repair of the layout read ``grade_1g1.sdc``, as in the landscape releases,
+so the layout is built for the faster grade and the 1.0 GHz grade has 91 ps more on every
+path. The partition still keeps its 250 ps of a port's cycle there, so the top's wires are
+laid out against 659 ps. Sign-off, flat timing and the hand-off read each grade's file for
+that grade.
 
 Scan
 ----
@@ -1043,8 +1062,9 @@ most of it, because its wires are long and the partition's are not.
 
 Budgets count from the mean clock arrival at the partition's registers, as
 sign-off measures them. The partition SDC states 160 ps as the source latency of
-``clk``, the arrival that the landscape's top measured. The portrait's top reaches the
-partition clock pins at 124 to 141 ps at SS, and the value is kept, since a budget counts
+``clk``, the arrival that the landscape's top measured. The portrait's top of release 3.1
+reaches the partition clock pins at 136 to 174 ps at SS (release 3.0: 124 to 141 ps), and the
+value is kept, since a budget counts
 from the registers, so the insertion delay drops out
 of it, and what is left for the budget to cover is the offset of a port register
 from the mean and the wire between the pin and that register. The final run's
@@ -1544,6 +1564,26 @@ edge figures are upper bounds. On the landscape the same grid kept the routed pa
 0.5% of their 0.75% share. The drop of each level in the release run is given in the
 integration notes (Figures of the build, Power and IR drop).
 
+Supply pins of the partition abstracts. The top's drop analysis takes a hardened instance's
+current at the centre of each of its supply pin shapes. An abstract that gave the M6 straps
+themselves as the supply pins, as release 3.0's did, drew all of a beam's current onto one
+line: the twenty straps a net, each the width of the beam, all centre at x = 102.06 um, so that
+79 to 88% of each beam's current entered the top's grid within 10.8 um of that line, and the
+beam's own M6 was counted again on top of the partition's run. The top then read 1.697% on
+VSS at 1.0 GHz, most of it at the beams' terminals, where the chip draws its current over the
+beam's whole width (``runs/ir-cause-3.1.rst``). From release 3.1 each partition's abstract
+draws its supply pins where the top really connects to them: one shape at each feed site, the
+M7 strap's width (0.544 um) over the M6 strap that holds the site, 700 a net in a beam and
+1,014 in the adaptation partition, read from the committed feed files
+(``flow/abstract_supply.py``). The straps between the sites stay covered by the abstract's
+obstruction of M6, and the stubs of the partition's lower straps at its edges leave the pins,
+since nothing of the top joins them. The split stays clean: the partition's M6 and everything
+below are counted by the partition's run, fed at those same sites, and the grid above them by
+the top's run. The top's grid, its M8 and M9 supply pins and every feed site are as released;
+``make supply-pins`` holds the top abstract's supply pin shapes to release 3.0's
+(``signoff/fde_top-3.0.supply.txt``), since sign-off's frozen check does not compare supply
+pins.
+
 The top is fed over its M9 supply pins. This is the block-level assumption: the chip's grid
 above delivers the supply to every M9 strap, and its own drop belongs to the chip's budget,
 not to this block's. A bump array feeding the kit's M8 and M9 alone would hold the top's
@@ -1559,14 +1599,30 @@ Scan
 ~~~~
 
 Plain flops are replaced by ``SDFHx1`` after the floorplan, with the enable on ``scan_en``.
-After a first global placement each clock's flops are cut into vertical strips, one for each
-declared chain. A chain runs down the west half of its strip and back up the east half, so
-both of its ends lie near the north edge of its level. The scan ports are on the east edge,
-so the wires from a chain's ends to its ports can run most of the level's width, which the
-10 ns of a shift cycle allow. Each scan output gets a buffer near its pin. A synchronizer's
-first stage (a flop fed straight from another clock or from a flop with an asynchronous reset)
-is never the last flop of a chain. ``SDFHx1`` has only QN, so each flop inverts the shifted
-data. The chains are listed in order in ``build/<level>/reports/scan_chains.txt``.
+The chains are stitched by location on the timing-driven global placement
+(``flow/scan_stitch.tcl``), so the order fits where the flops stand and the scan wires pull on
+no flop. Every level's scan ports stand on its east edge. Each clock's flops are cut into
+strips across that edge (horizontal strips in the portrait), of equal count, one a chain; the
+chain whose pins lie furthest north takes the northernmost strip. A strip is cut into bands
+1.5 um wide parallel to the edge; the chain runs out from the edge through every other band
+and back through the rest, each band along the edge one way and the next the other, so both
+of its ends lie at the east edge beside its pins. At the top, whose flops stand in the west
+strip, the middle band west of the adaptation partition and the east channel, and where only
+vertical M7 crosses a partition, a chain passes between the east channel and the flops in the
+west once on its way out and once back, never once a band. A synchronizer's first stage (a
+flop fed straight from another clock or from a flop with an asynchronous reset) is never the
+last flop of a chain. Each scan output gets a buffer near its pin. ``SDFHx1`` has only QN, so
+each flop inverts the shifted data. The chains are listed in order in
+``build/<level>/reports/scan_chains.txt``; the floorplan rule ``scan_order`` holds each chain
+end no further from its pin than the chain's median flop (with 5 um for the flop's place) and
+allows at most two steps of a chain across half the level's width.
+
+Releases up to 3.0 cut the flops into vertical strips whose chains ended toward the north edge,
+where the landscape's scan ports stood. In the portrait that left the chain ends up to 349 um
+from their pins on the east edge, and one chain of the top crossed the block 16 times. Turned,
+the routed nets that feed the scan inputs shrank from 24,743 to 18,798 um in a beam, from
+31,121 to 26,372 um in the adaptation partition and from 14,007 to 10,441 um at the top
+(``runs/release-3.1.rst``, measured by ``runs/scan_wirelength.tcl``).
 
 ``scan_en`` gets a buffer tree: a buffer at the middle of each 10 um square of loads, then one
 for each 40 um square of those buffers, and so on until the port drives at most twelve.
@@ -1577,18 +1633,24 @@ for each 40 um square of those buffers, and so on until the port drives at most 
    * - Level
      - Scan flops on chains
      - Chains
+     - Chain lengths (flops), north to south
    * - beam
      - 2,204
      - 8 on ``clk``
+     - 275 and 276 in turn, ``scan_in[0]`` to ``[7]``
    * - adaptation
      - 3,240
      - 8 on ``clk``
+     - 405 each
    * - top
      - 2,146
      - 3 on ``clk``, 1 on ``hclk``
+     - ``clk``: 671, 672, 672 (``scan_in[42]``, ``[41]``, ``[40]``); ``hclk``: 131
+       (``scan_in[43]``)
 
-The length of each chain is given in the integration notes (Figures of the build, Scan
-chains). The top has one flop more than in the landscape releases, since ``RELOCK_STOP`` is
+The strips are cut by count, so the lengths follow from the flop counts alone; which flops a
+chain holds follows the placement, and the list in ``build/<level>/reports/scan_chains.txt``
+gives them. The top has one flop more than in the landscape releases, since ``RELOCK_STOP`` is
 now an ordinary register on a chain. The spare flops of the islands (32 in the beam, 38 in the
 adaptation partition, 64 at the top) are scan flops on no chain, so that a metal-only fix can
 take one without breaking a chain. The floorplan and scan rule names them as its one

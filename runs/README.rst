@@ -652,6 +652,39 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      -
      - 7 of 7 parts
+   * - release 3.0's top with redrawn partition abstracts, ``signoff run --only power,ir``
+     - ``0e2a341``
+     - top
+     - release 3.0's routed top at 1.0 GHz, only the partition LEFs replaced
+       (``ir-cause-3.1.rst``)
+     -
+     -
+     -
+     -
+     -
+     - IR 1.697% to 0.687% (VSS), 1.25% to 0.60% (VDD); power 203.31 mW
+   * - scan stitch turned, stitch on the timing-driven placement; every level laid out again
+     - ``326c6a0``
+     - beam / adapt / top
+     - routed and streamed, views with supply pins at the feed sites
+     - +11.1 / +13.2 / +66.7 (0.909 ns, flow's extraction); flat +24.5 (1.1 GHz), +115.5
+       (1.0 GHz)
+     - 0
+     - +7.8 / +6.4 / +14.0 (FF, flow); flat +20.4 / +7.8 (SS / FF)
+     -
+     -
+     - 2,877.1 / 3,659.2 / 1,613.1; scan nets 18,798 / 26,372 / 10,441 um routed
+   * - sign-off of the six configurations, with ``--record``
+     - ``9b4e52b``
+     - beam / adapt / top at 1.0 and 1.1 GHz
+     - SIGNOFF PASS on all six; the top's ``frozen`` against release 3.0 passes
+     - +13.1 / +12.4 / +164.4 (alone, 1.0 GHz); top +73.4 (1.1 GHz)
+     - 0
+     - +6.5 / +5.9 / +13.8
+     - 0
+     - 0
+     - power 41.50 / 28.17 / 203.10 mW (1.0 GHz), 45.45 / 30.79 / 222.37 mW (1.1 GHz); top IR
+       0.593% / 0.651%
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
@@ -659,7 +692,8 @@ of the beam, its netlist naming fault and the input-port hold miss), ``closure.r
 outline, the IR drop at the feed points, the clock balance between the levels and the
 sign-off runs on the new outline), ``release-1.0.rst``, ``release-1.0.1.rst``,
 ``release-1.1.rst``, ``release-2.0.rst``, ``release-2.0.1.rst``, ``release-2.1.rst``,
-``release-2.2.rst``, ``release-2.2.1.rst`` and ``release-3.0.rst`` (the clean runs at each release commit),
+``release-2.2.rst``, ``release-2.2.1.rst``, ``release-3.0.rst`` and ``release-3.1.rst`` (the clean runs at each release commit),
+``ir-cause-3.1.rst`` (the top's static drop of release 3.0, its cause in the sign-off current and voltage files, and the fix),
 ``floorplan-3.0.rst`` (the portrait derivative's floorplans, its first full pass and the seam between abutting
 beams), ``recovery-2.1.rst`` with
 ``sram-duty-1g0.txt`` and ``sram-duty-1g1.txt`` (the measurements behind release 2.1, the SRAM
@@ -691,6 +725,11 @@ eco-pictures`` at that commit; the partitions of release 2.2.1 are those of rele
 ``LEVEL-3.0-final.png`` is each level of the portrait derivative as routed, and
 ``LEVEL-3.0-spares.png`` its macros and spare islands alone, drawn by ``make pictures`` from
 the build whose final DEFs the clean run of release 3.0 gives byte for byte.
+``LEVEL-3.1-final.png`` is each level of release 3.1 as routed, drawn the same way from the
+build whose final DEFs the clean run of release 3.1 gives byte for byte (``release-3.1.rst``).
+``fde_top-3.0-ir.png`` and ``fde_top-3.1-ir.png`` map the top's static drop on VSS from the
+voltage files of release 3.0's sign-off at 1.0 GHz and release 3.1's at 1.1 GHz, drawn by
+``ir_map.py`` at 12 mV full scale.
 
 Before the new outline the top's whole run on the first full pass passed 28 checks and
 failed ``constrained`` in ``shift``, since false paths had cut ``scan_en``'s cross-clock pairs
