@@ -35,18 +35,34 @@ fde_adapt_portrait,bench_block_cycles,768
 fde_adapt_portrait,bench_latency_cycles,1561
 fde_adapt_portrait,bench_output_interval_cycles,4
 fde_adapt_portrait,bench_update_blocks,8
-fde_adapt_portrait,cell_area_um2,3673.82
+fde_adapt_portrait,cell_area_um2,3664.01
 fde_adapt_portrait,core_area_um2,14499.8
 fde_adapt_portrait,die_area_um2,14613.5
 fde_adapt_portrait,excepted_endpoints,0
 fde_adapt_portrait,exceptions,1
-fde_adapt_portrait,hold_slack_ns,0.006977
+fde_adapt_portrait,hold_slack_ns,0.005928
 fde_adapt_portrait,period_ns,1
-fde_adapt_portrait,power_mw,28.2931
-fde_adapt_portrait,setup_slack_ns,0.01375
+fde_adapt_portrait,power_mw,28.1717
+fde_adapt_portrait,setup_slack_ns,0.012441
 fde_adapt_portrait,synth_cells,22910
 fde_adapt_portrait,timed_endpoints,17641
-fde_adapt_portrait,wire_length_um,156430
+fde_adapt_portrait,wire_length_um,155318
+fde_adapt_portrait_1g1,bench_block_cycles,768
+fde_adapt_portrait_1g1,bench_latency_cycles,1561
+fde_adapt_portrait_1g1,bench_output_interval_cycles,4
+fde_adapt_portrait_1g1,bench_update_blocks,8
+fde_adapt_portrait_1g1,cell_area_um2,3664.01
+fde_adapt_portrait_1g1,core_area_um2,14499.8
+fde_adapt_portrait_1g1,die_area_um2,14613.5
+fde_adapt_portrait_1g1,excepted_endpoints,0
+fde_adapt_portrait_1g1,exceptions,1
+fde_adapt_portrait_1g1,hold_slack_ns,0.005928
+fde_adapt_portrait_1g1,period_ns,0.909
+fde_adapt_portrait_1g1,power_mw,30.7902
+fde_adapt_portrait_1g1,setup_slack_ns,0.012441
+fde_adapt_portrait_1g1,synth_cells,22910
+fde_adapt_portrait_1g1,timed_endpoints,17641
+fde_adapt_portrait_1g1,wire_length_um,155318
 fde_beam,bench_block_cycles,768
 fde_beam,bench_latency_cycles,1561
 fde_beam,bench_output_interval_cycles,4
@@ -83,18 +99,34 @@ fde_beam_portrait,bench_block_cycles,768
 fde_beam_portrait,bench_latency_cycles,1561
 fde_beam_portrait,bench_output_interval_cycles,4
 fde_beam_portrait,bench_update_blocks,8
-fde_beam_portrait,cell_area_um2,2879.77
+fde_beam_portrait,cell_area_um2,2879.62
 fde_beam_portrait,core_area_um2,10242
 fde_beam_portrait,die_area_um2,10322.6
 fde_beam_portrait,excepted_endpoints,0
 fde_beam_portrait,exceptions,1
-fde_beam_portrait,hold_slack_ns,0.005502
+fde_beam_portrait,hold_slack_ns,0.00646
 fde_beam_portrait,period_ns,1
-fde_beam_portrait,power_mw,41.557
-fde_beam_portrait,setup_slack_ns,0.014629
+fde_beam_portrait,power_mw,41.499
+fde_beam_portrait,setup_slack_ns,0.013073
 fde_beam_portrait,synth_cells,19152
 fde_beam_portrait,timed_endpoints,12530
-fde_beam_portrait,wire_length_um,138591
+fde_beam_portrait,wire_length_um,135293
+fde_beam_portrait_1g1,bench_block_cycles,768
+fde_beam_portrait_1g1,bench_latency_cycles,1561
+fde_beam_portrait_1g1,bench_output_interval_cycles,4
+fde_beam_portrait_1g1,bench_update_blocks,8
+fde_beam_portrait_1g1,cell_area_um2,2879.62
+fde_beam_portrait_1g1,core_area_um2,10242
+fde_beam_portrait_1g1,die_area_um2,10322.6
+fde_beam_portrait_1g1,excepted_endpoints,0
+fde_beam_portrait_1g1,exceptions,1
+fde_beam_portrait_1g1,hold_slack_ns,0.00646
+fde_beam_portrait_1g1,period_ns,0.909
+fde_beam_portrait_1g1,power_mw,45.4494
+fde_beam_portrait_1g1,setup_slack_ns,0.013073
+fde_beam_portrait_1g1,synth_cells,19152
+fde_beam_portrait_1g1,timed_endpoints,12530
+fde_beam_portrait_1g1,wire_length_um,135293
 fde_top,bench_block_cycles,768
 fde_top,bench_latency_cycles,1561
 fde_top,bench_output_interval_cycles,4
@@ -171,17 +203,35 @@ fde_top_portrait,bench_block_cycles,768
 fde_top_portrait,bench_latency_cycles,1561
 fde_top_portrait,bench_output_interval_cycles,4
 fde_top_portrait,bench_update_blocks,8
-fde_top_portrait,cell_area_um2,1585.78
+fde_top_portrait,cell_area_um2,1616.48
 fde_top_portrait,core_area_um2,70147.3
 fde_top_portrait,die_area_um2,70147.3
 fde_top_portrait,excepted_endpoints,6796
 fde_top_portrait,exceptions,10
-fde_top_portrait,hold_slack_ns,0.011608
+fde_top_portrait,hold_slack_ns,0.013778
 fde_top_portrait,max_delays_ns,11
 fde_top_portrait,outline_aspect,0.625806
 fde_top_portrait,period_ns,1
-fde_top_portrait,power_mw,203.313
-fde_top_portrait,setup_slack_ns,0.166955
-fde_top_portrait,synth_cells,7324
+fde_top_portrait,power_mw,203.103
+fde_top_portrait,setup_slack_ns,0.164373
+fde_top_portrait,synth_cells,7402
 fde_top_portrait,timed_endpoints,12990
-fde_top_portrait,wire_length_um,150204
+fde_top_portrait,wire_length_um,152213
+fde_top_portrait_1g1,bench_block_cycles,768
+fde_top_portrait_1g1,bench_latency_cycles,1561
+fde_top_portrait_1g1,bench_output_interval_cycles,4
+fde_top_portrait_1g1,bench_update_blocks,8
+fde_top_portrait_1g1,cell_area_um2,1616.48
+fde_top_portrait_1g1,core_area_um2,70147.3
+fde_top_portrait_1g1,die_area_um2,70147.3
+fde_top_portrait_1g1,excepted_endpoints,6796
+fde_top_portrait_1g1,exceptions,10
+fde_top_portrait_1g1,hold_slack_ns,0.013778
+fde_top_portrait_1g1,max_delays_ns,10.909
+fde_top_portrait_1g1,outline_aspect,0.625806
+fde_top_portrait_1g1,period_ns,0.909
+fde_top_portrait_1g1,power_mw,222.371
+fde_top_portrait_1g1,setup_slack_ns,0.073373
+fde_top_portrait_1g1,synth_cells,7402
+fde_top_portrait_1g1,timed_endpoints,12990
+fde_top_portrait_1g1,wire_length_um,152213
