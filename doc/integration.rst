@@ -728,10 +728,11 @@ Figures of the build
 --------------------
 
 The tables below are written by ``doc/integration_figures.py`` from a build folder. It reads
-the layouts that ``build/release/1g0`` links (the final DEF of the top, the chain lists, and
-each partition's floorplan log and placed and final summaries), the flat timing in
-``build/flat/1g0``, the sign-off report of each level in
-``build/signoff/LEVEL_portrait/report.json``, and the configurations, constraints and pin order
+the layouts that ``build/release/1g0`` and ``build/release/1g1`` link (the final DEF of the
+top, the chain lists, and each partition's floorplan log and placed and final summaries), the
+flat timing in ``build/flat/1g0`` and ``build/flat/1g1``, the sign-off report of each level at
+each grade in ``build/signoff/LEVEL_portrait/report.json`` and
+``build/signoff/LEVEL_portrait_1g1/report.json``, and the configurations, constraints and pin order
 in ``signoff/``, ``constraints/`` and ``flow/west_pin_order.txt``. It is run from the
 repository as ``python3 doc/integration_figures.py build`` after ``make signoff``
 (``--build-commit`` names the commit of a build that another checkout made). It refuses to

@@ -1626,6 +1626,8 @@ the routed nets that feed the scan inputs shrank from 24,743 to 18,798 um in a b
 
 ``scan_en`` gets a buffer tree: a buffer at the middle of each 10 um square of loads, then one
 for each 40 um square of those buffers, and so on until the port drives at most twelve.
+Timing repair may buffer it further, with buffers or with pairs of inverters; the SRAM clock
+gate check follows both and counts the inversions.
 
 .. list-table::
    :header-rows: 1

@@ -685,6 +685,29 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      - 0
      - power 41.50 / 28.17 / 203.10 mW (1.0 GHz), 45.45 / 30.79 / 222.37 mW (1.1 GHz); top IR
        0.593% / 0.651%
+   * - release 3.1, ``make -j2 signoff``
+     - ``50af1d8``
+     - block, both grades
+     - clean checkout, 2,982 s; SIGNOFF PASS on the six portrait configurations, also under
+       ``--release``; every project check and its faults at both grades (``release-3.1.rst``)
+     - +115.52 (1.0 GHz) and +24.52 (1.1 GHz) flat, SS; alone +13.1 / +12.4 / +164.4 and top
+       +73.4
+     - 0
+     - +20.44 / +7.83 flat (SS / FF)
+     - 0
+     - 0
+     - 2,877.1 / 3,659.2 / 1,613.1; block 129.10 / 140.97 mW (Liberty); top IR 0.593 /
+       0.651%
+   * - ``.ci/run`` for release 3.1
+     - ``50af1d8``
+     - block
+     - clean checkout, ``HOME`` unset, 1,206 s after the release runs
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 parts
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
@@ -705,8 +728,9 @@ mapping, its runs and its figures),
 ``timing-1g1-start.rst`` with ``timing-1g1-start-endpoints.txt`` (release 1.1's layouts timed
 at 0.909 ns, the work list of the 1.1 GHz grade) and ``closure-2.0.rst`` (the runs that closed
 it). ``signoff-CONFIG.txt`` are excerpts of each configuration's sign-off run with its five
-worst setup and hold paths, written by ``excerpt.py``: the portrait's three
-(``signoff-fde_beam_portrait.txt`` and the others) from the clean run of release 3.0, the
+worst setup and hold paths, written by ``excerpt.py``: the portrait's six
+(``signoff-fde_beam_portrait.txt``, ``signoff-fde_beam_portrait_1g1.txt`` and the others)
+from the clean run of release 3.1, the
 landscape's from the clean run of release 2.2.1 (the top's from its ECO configurations), and
 ``release-1.1-liberty.txt`` and ``release-2.0-liberty.txt`` set the top's Liberty of two
 releases side by side; ``signoff.csv`` holds the figures that sign-off recorded.
