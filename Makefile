@@ -339,8 +339,15 @@ level-limits: $(RELEASE_LAYOUTS)
 	$(foreach g,$(GRADES),echo "== grade $(g)"; python3 checks/level_limits.py $(RELEASE)/$(g) || status=1;) \
 	exit $$status
 
+# The hold-share fault puts the ECO stage's cells in front of every hold end of the beam until
+# they alone make 12% of its cell area, and writes its final summary
+ECO_HOLD_FAULT := $(BUILD)/faults/eco_hold/fde_beam
 level-limits-fault: $(RELEASE_LAYOUTS)
-	tests/faults/level_limits.sh $(RELEASE)/1g0
+	rm -rf $(ECO_HOLD_FAULT) && mkdir -p $(ECO_HOLD_FAULT)
+	LEVEL=fde_beam IN=$(call final_dir,fde_beam)/final.odb OUT=$(ECO_HOLD_FAULT)/final.odb \
+	  SDC=$(BUILD)/fde_beam/synth/fde_beam.sdc BLOCK_VIEWS=$(VIEWS) SHARE_PCT=12 \
+	  $(call pnr_run,tests/faults/eco_hold_share.tcl,$(ECO_HOLD_FAULT)/eco_hold_share.log) | grep '^ECO FAULT'
+	ECO_HOLD_SUMMARY=$(ECO_HOLD_FAULT)/reports/final.summary tests/faults/level_limits.sh $(RELEASE)/1g0
 
 .PHONY: level-limits level-limits-fault
 

@@ -199,6 +199,50 @@ proc write_stage {} {
   write_def $::output_stem.def
 }
 
+# Hold cells. Every cell that a hold repair inserts is named with this prefix, and the hold
+# share of stage_summary counts exactly those: repair_timing -hold names its buffers
+# hold<N>, and the route and ECO stages name their cells in front of short ends by
+# insert_hold_cells.
+set hold_cell_prefix hold
+
+proc is_hold_cell {inst} {
+  return [string match ${::hold_cell_prefix}* [$inst getName]]
+}
+
+# Hold ends whose slack is under MARGIN (ps) in any scene, each once, with the cell that its
+# setup slack allows: a delay cell where setup has over 70 ps, a buffer from SETUP_FLOOR ps,
+# and none below that. COUNT paths a scene are looked at. An output port takes no cell.
+proc short_hold_ends {margin setup_floor count} {
+  set short_ends {}
+  foreach scene [get_scenes] {
+    foreach path [find_timing_paths -scenes $scene -path_delay min -slack_max $margin \
+                    -group_path_count $count] {
+      set pin [get_full_name [get_property $path endpoint]]
+      if {[llength [get_pins -quiet $pin]] == 0 || $pin in [dict keys $short_ends]} {
+        continue
+      }
+      set setup_slack [get_property [get_pins $pin] slack_max]
+      if {$setup_slack < $setup_floor} {
+        continue
+      }
+      dict set short_ends $pin [expr {$setup_slack > 70 ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+    }
+  }
+  return $short_ends
+}
+
+# A cell in front of each end of SHORT_ENDS (pin to cell), named hold_TAG and driving a net
+# hold_TAG_net, to which the timer appends a number of its own, where TAG names the stage;
+# returns the instances inserted
+proc insert_hold_cells {short_ends tag} {
+  set inserted {}
+  dict for {pin cell} $short_ends {
+    lappend inserted [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+      -buffer_name ${::hold_cell_prefix}_$tag -net_name ${::hold_cell_prefix}_${tag}_net]
+  }
+  return $inserted
+}
+
 # Figures of a stage from the clock tree on: slack in each scene, the tree at each corner,
 # area and the share of hold buffers. Writes them to REPORT_DIR/STAGE.summary and the worst
 # paths to STAGE.timing.rpt.
@@ -221,7 +265,7 @@ proc stage_summary {clock_figures} {
     }
     incr cells
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
+    if {[is_hold_cell $inst]} {
       set hold_area [expr {$hold_area + $area}]
     }
     if {[string match *_SL [$master getName]]} {

@@ -32,17 +32,7 @@ proc worst_hold {} {
 set hold_before [worst_hold]
 
 # Ends short of the margin, each once, with the cell its setup slack allows
-set short_ends {}
-foreach scene [get_scenes] {
-  foreach path [find_timing_paths -scenes $scene -path_delay min -slack_max $hold_margin -group_path_count 100] {
-    set pin [get_full_name [get_property $path endpoint]]
-    set setup_slack [get_property [get_pins $pin] slack_max]
-    if {$pin in [dict keys $short_ends] || $setup_slack < $setup_floor} {
-      continue
-    }
-    dict set short_ends $pin [expr {$setup_slack > 70 ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
-  }
-}
+set short_ends [short_hold_ends $hold_margin $setup_floor 100]
 
 # Unchanged cells stay where they are; only the new ones are legalized
 set old_cells [[ord::get_db_block] getInsts]
@@ -53,12 +43,7 @@ foreach inst $old_cells {
 }
 
 global_route -start_incremental
-set index 0
-dict for {pin cell} $short_ends {
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name eco_hold_$index \
-    -net_name eco_hold_net_$index
-  incr index
-}
+set index [llength [insert_hold_cells $short_ends eco]]
 detailed_placement
 foreach inst $old_cells {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -68,23 +68,8 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 read_constraints
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-set short_ends {}
-foreach scene [get_scenes] {
-  foreach path [find_timing_paths -scenes $scene -path_delay min -slack_max 0 -group_path_count 20] {
-    set pin [get_full_name [get_property $path endpoint]]
-    set setup_slack [get_property [get_pins $pin] slack_max]
-    if {$pin in [dict keys $short_ends] || $setup_slack < 40} {
-      continue
-    }
-    dict set short_ends $pin [expr {$setup_slack > 70 ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
-  }
-}
-set index 0
-dict for {pin cell} $short_ends {
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name hold_end_$index \
-    -net_name hold_end_net_$index
-  incr index
-}
+set short_ends [short_hold_ends 0 40 20]
+insert_hold_cells $short_ends end
 detailed_placement
 global_route -end_incremental
 puts "$stage: cells in front of ends short of hold: $short_ends"

@@ -1,6 +1,7 @@
 #!/bin/bash
 # The level-limits check on damaged copies of the final summaries and sign-off results. Each
-# fault must fail it with its own line, where the clean copy passes.
+# fault must fail it with its own line, where the clean copy passes. ECO_HOLD_SUMMARY names the
+# summary of tests/faults/eco_hold_share.tcl.
 set -u
 build=${1:-build}
 copy=$build/faults/level_limits
@@ -50,6 +51,16 @@ expect slvt '^FAIL fde_beam slvt_pct'
 damage hold_missing
 sed -i '/^hold_buffer_area_pct/d' "$copy/hold_missing/fde_adapt/reports/final.summary"
 expect hold_missing '^FAIL fde_adapt hold_buffer_area_pct'
+
+# The beam's summary with a cell of the ECO stage in front of every hold end, written by
+# tests/faults/eco_hold_share.tcl from the beam's final database (ECO_HOLD_SUMMARY)
+damage eco_hold
+if ! cp "${ECO_HOLD_SUMMARY:?the ECO stage's fault summary is not named}" "$copy/eco_hold/fde_beam/reports/final.summary"; then
+  echo "level limits fault eco_hold cannot be built"
+  missed=$((missed + 1))
+else
+  expect eco_hold '^FAIL fde_beam hold_buffer_area_pct'
+fi
 
 damage drop_missing
 python3 - "$copy/drop_missing/signoff/fde_adapt/report.json" <<'EOF'
