@@ -127,8 +127,13 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # Register writes and status cross between hclk and clk by a four-phase
 # handshake with held data and two-flop synchronizers. The held data and the
 # request are bounded to one sample clock period (the grade's crossing bound), well inside the two
-# synchronizer cycles before the data is used; hold has no meaning between the
-# two unrelated clocks.
+# synchronizer cycles before the data is used. In func the two clocks are unrelated, so hold
+# between them has no meaning. In shift both run at 10 ns on one waveform, and the bound is
+# tighter than the cycle; hold between them is not timed because a scan capture pulses clk and
+# hclk in separate cycles, or masks the 44 clk and 35 hclk registers that capture across the
+# crossing, as the integration notes (Scan) require of the chip's test program. scan_en's pairs
+# across the clocks need no hold check either, since its input delay on each clock checks it
+# against each register's own clock.
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] $::crossing_bound
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $::crossing_bound
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -359,7 +359,14 @@ table in Figures of the build marks the chains whose output is inverted.
 For shifting, ``scan_mode`` is held at 1 and ``scan_en`` at 1, ``rst_n`` and ``hresetn`` stay
 high, and both ``clk`` and ``hclk`` run at 10 ns. ``scan_in``, ``scan_out`` and
 ``scan_en`` then have 3 ns of the cycle outside the block. Because the shift mode does not hold
-``scan_en`` constant, its analysis at 10 ns also covers the capture cycle with ``scan_en`` at 0.
+``scan_en`` constant, its analysis at 10 ns also covers a capture cycle with ``scan_en`` at 0
+on each clock. Between the two clocks it times setup against the crossing bound but not hold,
+so a capture must pulse ``clk`` and ``hclk`` in separate cycles, or mask the registers that
+capture data from the other clock: on ``clk`` the first stage of the request synchronizer
+(``u_handshake.u_request_sync``) and the 43 bits of the request register
+(``u_handshake.dst_request``), on ``hclk`` the first stages of the acknowledge and
+initialization synchronizers (``u_handshake.u_ack_sync``, ``u_init_sync``) and the 33 bits of
+the response register (``u_handshake.src_response``).
 In functional use ``scan_en`` and ``scan_mode`` must be 0. The SRAM wrappers hold every chip
 enable off while ``scan_en`` is 1, so shifting never writes a memory. ``scan_mode`` is read by
 no logic in the block and is kept for the chip's test controller, since every reset below the

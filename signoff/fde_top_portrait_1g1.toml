@@ -153,7 +153,7 @@ reason = "initialization done, a level that stays high until the next sample-dom
 scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "hresetn", "u_handshake.request", "u_handshake.ack", "u_handshake.request_data", "u_handshake.response_data", "u_frame.run"]
-reason = "while scan shifts, the scan multiplexers feed every synchronizer stage from its own chain, which never mixes clk and hclk"
+reason = "while scan shifts, the scan multiplexers feed every synchronizer stage from its own chain, which never mixes clk and hclk; a capture pulses clk and hclk in separate cycles or masks the crossing's capture registers (integration notes, Scan)"
 
 # scan_mode has no function: every reset below the synchronizers is synchronous
 [[allow]]
