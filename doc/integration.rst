@@ -305,8 +305,9 @@ sample-domain reset together, at the third rising edge of ``clk`` after ``rst_n`
      - 40 ns
      - Every sample-domain register, the frame and every partition are reset. After the
        release the partitions initialize their memories for about 300 cycles, and the first
-       block period starts when they are done. No output valid is driven while ``rst_n`` is
-       low, and the first two block periods after it carry zeros.
+       block period starts when they are done. No output valid is driven from the second
+       rising edge of ``clk`` after ``rst_n`` falls; the first may still launch the regular
+       valid with its sample. The first two block periods after the reset carry zeros.
      - An AHB access that is pending when ``rst_n`` falls ends with ERROR and has no effect.
        An access counts as pending if it has not completed by the third rising edge of
        ``hclk`` after ``rst_n`` falls. Every access but ``ID`` gets ERROR until

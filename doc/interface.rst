@@ -100,8 +100,9 @@ back-pressures.
   sample and sets the MISSING bit. Before lock every slot takes zero.
 - Valids before the reset's initialization is done are ignored.
 
-Each output stream gives one valid every four cycles from the first block
-period onwards, at a fixed cycle of the frame, whatever the input does. The
+Each output stream gives one valid every four cycles from frame cycle 21 of
+block 0 (``TOP_OUT_FIRST`` - 1,536) onwards, at a fixed cycle of the frame,
+whatever the input does. The
 first two block periods carry zeros from initialization. The latency from ``bin<b>`` to ``bout<b>``, port registers included,
 is ``LATENCY_CYCLES`` plus the stream's phase offset (0 to 3 cycles), as given
 in the specification.
@@ -120,7 +121,8 @@ The slave accepts 32-bit accesses (``ahb_hsize`` = 2) at word-aligned
 addresses. ``ahb_htrans`` IDLE and BUSY get a zero-wait OKAY. Every register
 but ``ID`` lives in the sample domain, so an access to it crosses to ``clk``
 and back, and the slave holds ``ahb_hreadyout`` low until the access is done
-(six wait states of ``hclk``, see Timing at each speed grade). The value read
+(six wait states of ``hclk``, see Timing at each speed grade). ``ID`` is
+answered without wait states. The value read
 is the one in effect in the sample domain when the access was served, and a
 write is in effect when its OKAY is given.
 
@@ -229,9 +231,12 @@ The order is free, and software that needs a defined estimate for an update
 writes the table while adaptation of that beam is off.
 
 A write to ``ALIGN`` cancels every capture in flight, and a change of a
-beam's ``ADAPT_EN`` bit marks that beam's captures in flight as not valid.
-The updates that they would have fed are not run (``SKIP`` where the beam is
-enabled). Writing ``CTRL`` with a beam's bit unchanged has no effect on that
+beam's ``ADAPT_EN`` bit marks that beam's captures in flight as not valid
+(in flight: the cycles that the specification gives under Timing). The
+updates that they would have fed are not run (``SKIP`` where the beam is
+enabled and the capture's window ends or is dropped; a capture whose window
+start under the new ``ALIGN`` has already passed gets no window and sets no
+``SKIP``). Writing ``CTRL`` with a beam's bit unchanged has no effect on that
 beam. A loop-back that has not locked makes every window not valid.
 
 A bit of ``ADAPT_EN`` changes either by a ``CTRL`` write or by the clear that a
@@ -251,8 +256,9 @@ converged. It is loaded at the last sample of each of the beam's capture
 windows, with the energy of that window's 192 error samples, if and only if
 the window is valid at that sample. The validity is the one that decides
 whether the update runs or ``SKIP`` is set: no ``ALIGN`` write and no
-change of the beam's ``ADAPT_EN`` bit came after the capture started, and no
-loop-back slot of the window was missing, off its phase or unlocked.
+change of the beam's ``ADAPT_EN`` bit was served in the cycles that the
+specification gives (Timing), and no loop-back slot of the window was missing,
+off its phase or unlocked.
 The load does not depend on ``ADAPT_EN`` itself. In every other case the
 register keeps its value:
 
@@ -480,6 +486,7 @@ The 20 ns of ``hresetn`` are 10 cycles of ``hclk``.
 the two clocks is therefore not fixed: one ``hclk`` cycle is 2.0 cycles of ``clk`` at 1.0 GHz
 and 2.2 at 1.1 GHz, and at either grade the phase between them drifts. Only the wait states of
 a register access depend on it. A sample-domain access takes six wait states of ``hclk``
-(12 ns) at 1.1 GHz. At 1.0 GHz it takes six too, or seven when the edges of the two clocks
+(12 ns) at 1.1 GHz, whatever access came before it. At 1.0 GHz it takes six too, whatever
+access came before it, or seven when the edges of the two clocks
 nearly coincide, because the acknowledge can then meet the ``hclk`` edge that samples it (see
 the specification, Timing).

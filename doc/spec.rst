@@ -463,8 +463,8 @@ rate and output timing never depends on the input.
 
 The weight memory holds 256 weights, two a word in point order (word *w*
 holds points ``2w`` and ``2w+1``, the lower point in bits 63:32). It is read
-only between local cycles ``BEAM_WEIGHT_BUSY_FIRST`` and
-``BEAM_WEIGHT_BUSY_LAST``. Weight words from ``wt_`` are written at any other
+only between local cycles ``BEAM_WEIGHT_BUSY_FIRST`` (352) and
+``BEAM_WEIGHT_BUSY_LAST`` (479). Weight words from ``wt_`` are written at any other
 time, so every block uses one complete weight set. The capture memory holds
 ``X`` in the same layout, with each 14-bit part left-justified in 16 bits.
 
@@ -495,8 +495,8 @@ samples that start ``ALIGN`` samples after the first loop-back slot at or
 after *T*. Windows therefore open exactly 1,536 cycles apart whatever
 ``ALIGN`` is. ``ALIGN`` is taken when the capture starts. ``lpbk_sel``
 names the beam whose window is next or open. At the end of every window,
-cancelled or not, it moves to the beam after the latest capture whose window
-has started or was dropped, which in steady operation is the next beam in
+cancelled or not, it moves to the beam after the capture whose window most
+recently opened or was dropped, which in steady operation is the next beam in
 the rotation. The rotation visits every beam whether or not its adaptation
 is enabled (see Timing for the case of an ``ALIGN`` write).
 
@@ -531,6 +531,10 @@ Update. The update of beam *b* starts when its window closes:
        sending two weights a cycle on ``wt_``
      - up to 255, then 141
 
+The weights of the update of captured block *g* are first used to filter
+block *g* + 3 + floor((841 + 4 ``ALIGN``) / 768): *g* + 4 up to ``ALIGN`` 173,
+*g* + 5 up to 365 and *g* + 6 above.
+
 Bit *s* of ``GRAD_SCALE`` (``4'b1100``) makes inverse stage *s* of the
 gradient divide by two, so only the last two stages scale. With fewer scaled
 stages the gradient saturates on the first updates at -12 dBFS, and with more
@@ -538,10 +542,17 @@ it loses resolution near convergence. ``STEP_FRAC`` is 14.
 
 Step range. ``STEP`` is unsigned, 0 to 65535, and 0 freezes the taps. Each
 tap moves by ``step * 2^-17`` times the block's error and input correlation,
-with samples normalized to full scale. At -12 dBFS input with the transmit
-chain of the workload, a loop gain of 1 is a step of about 13,500, the loop
+with samples normalized to full scale. With the workload's input (16-QAM at
+one symbol a sample, -12 dBFS) and transmit chain (0.9 x [1, (0.12 + 0.05j)
+j^b, -0.04] for beam *b*), a loop gain of 1 is a step of about 13,500, the loop
 diverges above about 17,400, and 1024 (loop gain 0.08) converges in about 65
-updates to -60.5 dB of residual error. One accumulator LSB is 2^-15 of unity,
+updates to -60.5 dB of residual error. The loop gain of a bin grows with that
+bin's input power, so these figures hold for an input spread evenly over the
+band. An input that puts its power into fewer bins needs a step lowered in
+proportion: with a chain of gain 1 and the block's update cadence, a comb of 40
+tones over 80% of the band at -12 dBFS diverges at 9,000, where white noise at
+-12 dBFS stays bounded at 12,000 (``runs/step-range-3.1.1.txt``). One
+accumulator LSB is 2^-15 of unity,
 so the smallest positive gradient value that moves a tap at step *s* is
 ``ceil(2^13 / s)`` (8 at a step of 1024, 79 at 105, 1 from 8192 upward), and
 rounding half up makes a negative one need ``floor(2^13 / s) + 1`` (9 at
@@ -575,9 +586,10 @@ bits 127:96, 95:64, 63:32 and 31:0, each as a 16-bit coefficient field pair.
 
 Validity. Each update carries a valid bit, set only when the captured block,
 its reference segment and all 192 loop-back samples came after the last
-reset, the last ``ALIGN`` write and the last change of that beam's enable
-bit, the loop-back framer was locked for the whole window, and no loop-back
-slot in the window was missing or off its phase. Writing ``ALIGN`` cancels
+reset, no ``ALIGN`` write and no change of that beam's enable bit was served
+in the cycles that Timing gives for them, the loop-back framer was locked for
+the whole window, and no loop-back slot in the window was missing or off its
+phase. Writing ``ALIGN`` cancels
 every capture in flight: its window streams no error, so two windows with
 different ``ALIGN`` never write the error memory together. Whether an update
 runs is decided when its window closes: an update of a disabled beam is not
@@ -988,13 +1000,22 @@ meet at a memory.
 beam's ``ADAPT_EN`` and the capture's valid bit so far, and its value with
 ``err_last`` decides the update. The valid bit is set at frame cycle 0 of the
 captured block. It is cleared by an ``ALIGN`` write or a change of the beam's
-``ADAPT_EN`` bit in any later cycle up to the last window slot, and by a
-window slot whose loop-back sample was missing, whose slot dropped an
-off-phase valid, or that came while the loop-back framer was unlocked.
+``ADAPT_EN`` bit served from frame cycle -1 of the captured block up to *W* + 762,
+since such a write reaches the valid bits two cycles after the cycle that
+serves it, and by a window slot whose loop-back sample was missing, whose slot
+dropped an off-phase valid, or that came while the loop-back framer was
+unlocked.
 From release 2.2.1 the relock stop's clear raises the change flags of the bits that were 1,
 at the same edge as a ``CTRL`` write would, so it clears the valid bit of those beams only.
 ``SKIP`` is set two cycles after the last slot of a window that is enabled
-but not valid.
+but not valid. A ``PHASE`` or ``RELOCK`` bit, and ``ADAPT_STOP``, is set at the
+end of the second cycle after the cycle in which the valid is on the pins, and
+a ``MISSING`` bit at the end of frame cycle 4 *k* + 1 for slot *k*. ``UPDATES``
+counts at the end of cycle *A* + 2, where *A* is the cycle in which the set's
+last weight word leaves the adaptation partition's output register. That is
+cycle *W* + 767 + ``UPDATE_SEND`` + ``UPDATE_DONE`` + *h* [*W* + 1,942 + *h*],
+where *h*, 0 to ``UPDATE_SEND_WAIT_MAX`` [255], is the wait of the send for the
+beam's free window.
 
 The top also carries the valid bit without the enable beside each error
 sample, and its value with ``err_last`` decides the ``ERR_ENERGY`` load. The
@@ -1015,9 +1036,8 @@ time, moves ``lpbk_sel`` and sets ``SKIP`` if its beam is enabled. A window
 that was already streaming completes with ``err_run`` = 0, so the adaptation
 partition always sees 192 samples and ``err_last``. A window that would open
 while another is still open is dropped and sets ``SKIP`` if its beam is
-enabled. At the end of a window ``lpbk_sel`` names the beam after the latest
-capture whose window has opened or been dropped, which in steady operation is
-the next beam in the rotation. The first capture that starts after the write
+enabled. At the end of a window ``lpbk_sel`` moves as Adaptation (Capture
+window) gives. The first capture that starts after the write
 therefore finds ``lpbk_sel`` on its own beam at least 766 cycles before its
 window takes its first loop-back valid, as in steady operation.
 
@@ -1032,8 +1052,8 @@ partition's input register at *A* + 6 (``SP_ROUND_TRIP``). ``cfg_step`` and the
 
 Register access. The AHB slave checks size, alignment, the address map and the
 access rights in ``hclk``, and answers ``ID`` itself. A sample-domain access
-then holds ``ahb_hreadyout`` low for six ``hclk`` cycles when the crossing is
-free, and its write takes effect before the acknowledge is raised. The
+then holds ``ahb_hreadyout`` low for six ``hclk`` cycles, whatever access came
+before it, and its write takes effect before the acknowledge is raised. The
 acknowledge rises three ``clk`` cycles after the first ``clk`` edge that sees
 the request, at most 4.0 ns after the request, and ``hclk`` samples it at its
 second edge after the request, 4 ns after it. The acknowledge can therefore
