@@ -55,7 +55,7 @@ expect hold_missing '^FAIL fde_adapt hold_buffer_area_pct'
 # The beam's summary with a cell of the ECO stage in front of every hold end, written by
 # tests/faults/eco_hold_share.tcl from the beam's final database (ECO_HOLD_SUMMARY)
 damage eco_hold
-if ! cp "${ECO_HOLD_SUMMARY:?the ECO stage's fault summary is not named}" "$copy/eco_hold/fde_beam/reports/final.summary"; then
+if ! cp "${ECO_HOLD_SUMMARY:?ECO_HOLD_SUMMARY names no summary}" "$copy/eco_hold/fde_beam/reports/final.summary"; then
   echo "level limits fault eco_hold cannot be built"
   missed=$((missed + 1))
 else
