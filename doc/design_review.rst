@@ -769,6 +769,45 @@ Release 3.1: the 1.1 GHz grade of the portrait
        pins and a chain crosses between the columns once out and once back.
      - ``make scan-shift``; the floorplan rule ``scan_order``; the record's scan wire length
 
+Release 3.1.1: the hold share and the shift-mode crossing
+---------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-59
+     - The final summary counted a hold cell by the name ``hold*``, and the ECO stage named
+       its cells ``eco_hold_N``, so the level limits judged a hold share without them. In
+       release 3.1 the top's 29 ECO cells made 3.03% where the summary gave 2.92%, and a
+       wider ECO margin would have added hold area unseen.
+     - medium
+     - One rule in the flow's shared settings: every stage that puts a cell in front of a
+       short hold end names it through one procedure (``hold_end``, ``hold_eco``), the
+       timing repair names its own ``hold<N>``, and the summary counts that prefix. A fault
+       run puts ECO-stage cells in front of every hold end of the beam until they alone make
+       12% of its cell area, and the level limits must fail on it.
+     - ``make level-limits`` at both grades; ``make level-limits-fault``; the hold cells by
+       stage (``runs/hold_share.tcl``) in the release record
+   * - DR-60
+     - In ``shift`` both clocks run at 10 ns on one waveform, so a capture that pulses
+       ``clk`` and ``hclk`` on one tester edge makes every path from an ``hclk`` register to
+       a ``clk`` register a same-edge hold check, about 240 to 290 ps short by the tree's
+       arrivals; the hold false paths between the clocks, there for unrelated clocks, left
+       them untimed while the integration notes said the capture cycle was covered.
+     - medium
+     - The integration notes (Scan) require a capture to pulse the two clocks in separate
+       cycles or to mask the 44 ``clk`` and 35 ``hclk`` registers that capture across the
+       crossing, named there; the constraints give that requirement as the reason for the
+       false paths in ``shift``, and the sign-off configurations' shift crossing entry says
+       the same. No layout change.
+     - sign-off ``sdc``, ``constrained`` and ``exceptions`` of the top in ``shift`` at both
+       grades; the registers that ``runs/crossing_ends.tcl`` lists on the final top
+
 State of the covering tests and runs
 ------------------------------------
 
@@ -993,3 +1032,17 @@ State of the covering tests and runs
        most two crossings a chain (release 3.0's chains fail the rule at every level); routed
        scan nets 24,743 to 18,798 um (beam), 31,121 to 26,372 um (adaptation), 14,007 to
        10,441 um (top)
+   * - DR-59
+     - ``make level-limits`` at both grades; ``make level-limits-fault``; the hold cells by
+       stage in ``runs/release-3.1.1.rst``
+     - pass: hold share 1.67 / 2.38 / 3.03% (beam / adapt / top), the top's 29 ECO cells
+       counted; the ``eco_hold`` fault caught (14.40%), and not caught with the ECO cells
+       named as before the fix
+   * - DR-60
+     - sign-off of ``fde_top_portrait`` and ``fde_top_portrait_1g1`` (``sdc``,
+       ``constrained``, ``exceptions`` in ``shift``); ``runs/crossing_ends.tcl`` on the final
+       top
+     - pass at both grades; 44 ``clk`` ends (``u_handshake.u_request_sync`` stage 0 and 43
+       bits of ``u_handshake.dst_request``) and 35 ``hclk`` ends (``u_handshake.u_ack_sync``
+       and ``u_init_sync`` stage 0, 33 bits of ``u_handshake.src_response``) take data across
+       the crossing, as the integration notes name them

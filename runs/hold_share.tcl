@@ -2,7 +2,7 @@
 # timing repair's hold<N>, the route stage's cells in front of short ends, and the ECO stage's
 # under its name before release 3.1.1 (eco_hold_*) and after (hold_eco*). The share counts every
 # one of them against the cell area, as the final summary does, without fill, taps or macros.
-# Usage: laypnr -exit runs/hold_share.tcl with IN set to a final.odb.
+# Usage: IN set to a final.odb, run by the layout tool (tools/README.rst).
 
 read_db $::env(IN)
 set block [ord::get_db_block]
