@@ -708,6 +708,52 @@ routing tracks over capacity. Area is standard-cell area without SRAMs.
      -
      -
      - 7 of 7 parts
+   * - release 3.1 rebuilt, layout stages only, for the hold cells by stage
+       (``hold_share.tcl``)
+     - ``50af1d8``
+     - beam / adapt / top
+     - routed and streamed, not signed off
+     -
+     -
+     -
+     -
+     -
+     - hold cells 1.67 / 2.38 / 3.03% of cell area counted in full; the top's 29 ECO cells
+       outside its summary's 2.92%
+   * - release 3.1.1, ``make -j2 signoff``
+     - ``c7fb90f``
+     - block, both grades
+     - clean checkout; SIGNOFF PASS on the six portrait configurations and every project check,
+       stopped in the level limits' fault run on a quoting error of its script
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 3.1.1, ``make -j2 signoff``
+     - ``afa7ce9``
+     - block, both grades
+     - clean checkout, 8,179 s beside a CI run; SIGNOFF PASS on the six portrait
+       configurations, also under ``--release``; every project check and its faults at both
+       grades, ``eco_hold`` among them (``release-3.1.1.rst``)
+     - +115.52 (1.0 GHz) and +24.52 (1.1 GHz) flat, SS
+     - 0
+     - +20.44 / +7.83 flat (SS / FF)
+     - 0
+     - 0
+     - 2,877.1 / 3,659.2 / 1,613.1; hold cells 1.67 / 2.38 / 3.03%; block 129.10 / 140.97 mW
+       (Liberty)
+   * - ``.ci/run`` for release 3.1.1
+     - ``afa7ce9``
+     - block
+     - clean checkout, ``HOME`` unset, 3,436 s at a lower priority beside the release run
+     -
+     -
+     -
+     -
+     -
+     - 7 of 7 parts
 
 The records of single runs are in this folder: ``synthesis-cell-counts.rst`` (the first
 synthesis and the choice of ``COEF_W``), ``beam-signoff-first.rst`` (the first whole sign-off
@@ -715,7 +761,8 @@ of the beam, its netlist naming fault and the input-port hold miss), ``closure.r
 outline, the IR drop at the feed points, the clock balance between the levels and the
 sign-off runs on the new outline), ``release-1.0.rst``, ``release-1.0.1.rst``,
 ``release-1.1.rst``, ``release-2.0.rst``, ``release-2.0.1.rst``, ``release-2.1.rst``,
-``release-2.2.rst``, ``release-2.2.1.rst``, ``release-3.0.rst`` and ``release-3.1.rst`` (the clean runs at each release commit),
+``release-2.2.rst``, ``release-2.2.1.rst``, ``release-3.0.rst``, ``release-3.1.rst`` and ``release-3.1.1.rst`` (the clean runs at each release commit),
+``step-range-3.1.1.txt`` (the reference model's closed loop on a comb, white noise and 16-QAM, written by ``step_range.py``),
 ``ir-cause-3.1.rst`` (the top's static drop of release 3.0, its cause in the sign-off current and voltage files, and the fix),
 ``floorplan-3.0.rst`` (the portrait derivative's floorplans, its first full pass and the seam between abutting
 beams), ``recovery-2.1.rst`` with
