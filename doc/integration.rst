@@ -610,7 +610,8 @@ changed is the top-level testbench and what sign-off judges with it:
 - The testbench takes ``hclk``'s period (``+hclk_period_ns``), so the workload runs at each
   grade's real clocks, ``clk`` at 0.909 ns or 1.0 ns against ``hclk`` at 2.0 ns, the phase
   drifting at 0.909 ns. Every output sample matches the model at both, and every register
-  access after initialization has the specification's six wait states. The testbench refuses
+  access after initialization, each with an idle cycle before it, has the specification's
+  six wait states. The testbench refuses
   a ratio outside the specification's and clocks whose edges would meet.
 - Sign-off's power check runs the workload with both periods at both grades, so the power and
   IR drop of the top at 1.1 GHz are judged by sign-off, and pass. The bound that stood in for

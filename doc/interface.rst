@@ -121,7 +121,7 @@ The slave accepts 32-bit accesses (``ahb_hsize`` = 2) at word-aligned
 addresses. ``ahb_htrans`` IDLE and BUSY get a zero-wait OKAY. Every register
 but ``ID`` lives in the sample domain, so an access to it crosses to ``clk``
 and back, and the slave holds ``ahb_hreadyout`` low until the access is done
-(six wait states of ``hclk``, see Timing at each speed grade). ``ID`` is
+(six wait states of ``hclk``, more in the cases given in Timing at each speed grade). ``ID`` is
 answered without wait states. The value read
 is the one in effect in the sample domain when the access was served, and a
 write is in effect when its OKAY is given.
@@ -486,7 +486,8 @@ The 20 ns of ``hresetn`` are 10 cycles of ``hclk``.
 the two clocks is therefore not fixed: one ``hclk`` cycle is 2.0 cycles of ``clk`` at 1.0 GHz
 and 2.2 at 1.1 GHz, and at either grade the phase between them drifts. Only the wait states of
 a register access depend on it. A sample-domain access takes six wait states of ``hclk``
-(12 ns) at 1.1 GHz, whatever access came before it. At 1.0 GHz it takes six too, whatever
-access came before it, or seven when the edges of the two clocks
-nearly coincide, because the acknowledge can then meet the ``hclk`` edge that samples it (see
-the specification, Timing).
+(12 ns) at 1.1 GHz, and six at 1.0 GHz, or seven when the edges of the two clocks nearly
+coincide, because the acknowledge can then meet the ``hclk`` edge that samples it. One whose
+address phase comes at the edge that completes another sample-domain access, with no idle
+cycle between, takes one more at 1.0 GHz and six or seven at 1.1 GHz, because it first waits
+for that access's acknowledge to fall (see the specification, Timing).

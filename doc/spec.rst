@@ -1052,13 +1052,16 @@ partition's input register at *A* + 6 (``SP_ROUND_TRIP``). ``cfg_step`` and the
 
 Register access. The AHB slave checks size, alignment, the address map and the
 access rights in ``hclk``, and answers ``ID`` itself. A sample-domain access
-then holds ``ahb_hreadyout`` low for six ``hclk`` cycles, whatever access came
-before it, and its write takes effect before the acknowledge is raised. The
-acknowledge rises three ``clk`` cycles after the first ``clk`` edge that sees
-the request, at most 4.0 ns after the request, and ``hclk`` samples it at its
-second edge after the request, 4 ns after it. The acknowledge can therefore
-meet that edge when the edges of the two clocks nearly coincide, and the
-access then takes seven cycles. An access counts as pending at a
+then holds ``ahb_hreadyout`` low for six ``hclk`` cycles, and its write
+takes effect before the acknowledge is raised. The acknowledge rises three
+``clk`` cycles after the first ``clk`` edge that sees the request, at most
+4.0 ns after the request, and ``hclk`` samples it at its second edge after the
+request, 4 ns after it. The acknowledge can therefore meet that edge when the
+edges of the two clocks nearly coincide, and the access then holds
+``ahb_hreadyout`` low for seven cycles. An access whose address phase the slave
+takes at the ``hclk`` edge that completes another sample-domain access first
+waits for that access's acknowledge to fall: one cycle more at 1.0 GHz, none or
+one at 1.1 GHz. An access counts as pending at a
 sample-domain reset if it has not completed by the third rising edge of
 ``hclk`` after ``rst_n`` falls, the first that sees the synchronized ``rst_n``
 low. The AHB slave takes its first address phase on the third rising edge of
